@@ -4,7 +4,6 @@ module dcs_partition
 (
   input  logic                        clk,
   input  logic                        rst_n,          // synchronous, from the spine register
-  input  logic                        test_mode,
   input  logic                        scan_en,
   input  logic [PART_SCAN_CHAINS-1:0] scan_in,
   output logic [PART_SCAN_CHAINS-1:0] scan_out,

@@ -1,0 +1,30 @@
+# Havelock-DCS build and check targets; every result lands under build/.
+
+SIGNOFF ?= signoff
+JOBS ?= 4
+
+.PHONY: all test bench mutants model early check-floorplan ci signoff clean
+
+all: test
+
+# FUNCTION CHECKS
+bench:
+	$(SIGNOFF) run signoff/dcs_partition.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_dcs_partition
+	$(SIGNOFF) run signoff/havelock_dcs.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_havelock_dcs
+
+mutants:
+	$(SIGNOFF) run signoff/dcs_partition.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants_dcs_partition
+	$(SIGNOFF) run signoff/havelock_dcs.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants_havelock_dcs
+
+test: mutants
+
+# PROTOCOL MODELS (outside CI)
+model:
+	$(MAKE) -C model all
+
+# FLOW
+-include flow/dcs_partition.mk
+-include flow/havelock_dcs.mk
+
+clean:
+	rm -rf build/signoff build/dcs_partition build/havelock_dcs

@@ -1,0 +1,49 @@
+{
+  "top": "havelock_dcs",
+  "files": [
+    "rtl/dcs_pkg.sv",
+    "rtl/dcs_clock_gate.sv",
+    "rtl/dcs_sram_2p_128x64.sv",
+    "rtl/dcs_reset_sync.sv",
+    "rtl/dcs_clock_divider.sv",
+    "rtl/dcs_forward_window.sv",
+    "rtl/dcs_state_table.sv",
+    "rtl/dcs_read_port.sv",
+    "rtl/dcs_commit_engine.sv",
+    "rtl/dcs_bucket_queue.sv",
+    "rtl/dcs_reorder_ring.sv",
+    "rtl/dcs_bucket_stats.sv",
+    "rtl/dcs_bucket.sv",
+    "rtl/dcs_part_ingress.sv",
+    "rtl/dcs_part_regs.sv",
+    "rtl/dcs_partition.sv",
+    "rtl/dcs_ingress.sv",
+    "rtl/dcs_horizon.sv",
+    "rtl/dcs_read_return.sv",
+    "rtl/dcs_commit_track.sv",
+    "rtl/dcs_axi_slave.sv",
+    "rtl/dcs_regs.sv",
+    "rtl/havelock_dcs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.1765, "target_ns": 1.1765}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "havelock_dcs_tb",
+    "files": ["tb/dcs_ref_model.sv", "tb/havelock_dcs_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/dcs_ref_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/havelock_dcs/config.mk", "sdc": ["constraints/havelock_dcs.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,140 @@
+Havelock-DCS design review
+==========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan added rows
+S1 to S4, and the protocol models added the rows marked M. Each row gives
+the failing case, its severity, the fix, and the test or run that covers
+it. Bench runs are named by their ``+test=`` argument (see the verification
+plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Keys k, j, k commit back to back in one bucket. The third compares
+       the window in C1 before the first is inserted, its SRAM read meets
+       the first's write on one edge, and the counter misses an update.
+     - serious
+     - Window written on the same edge as the result register; C1 compares
+       against the window and the index in C2; the SRAM model reads a wrong
+       word on a same-edge read and write.
+     - ``directed`` (k, j, k with j a commit and with j a counter write);
+       pipeline model; mutants in the bypass select
+   * - R2
+     - A thread reading one bank every cycle stops every commit to it, and
+       ``ord_committed`` freezes.
+     - serious
+     - Hits skip the state read; ``rdq_ready`` gap after four reads in a
+       row to one bank.
+     - ``directed`` (reads to one bank every cycle with commits);
+       ``workload`` and ``hotkey`` rates
+   * - R3
+     - ``ord_committed`` taken from the C0 pointer runs ahead of what a read
+       can see while a commit stalls.
+     - serious
+     - A bucket reports the oldest sequence number whose result is not yet
+       in the window.
+     - read rule check in every run; message model
+   * - R4
+     - A late, duplicate or out-of-window update drags the horizon and the
+       pointers backwards.
+     - serious
+     - Window and opcode checks at the lane input stage; failures never
+       join the horizon; buckets drop updates outside their own window;
+       pointers only move forward.
+     - ``errors``; message model
+   * - R5
+     - AXI counter accesses during the clear or the core reset are lost or
+       read power-up contents.
+     - serious
+     - Core-side accesses wait for core ready and end with SLVERR in core
+       reset.
+     - ``reset_core``, ``reset_first``
+   * - R6
+     - A lane accepts on the edge where reset takes hold.
+     - serious
+     - Synchronizers of non-scan flops; every ``ready`` and ``valid``
+       gated by the synchronized reset.
+     - ``reset_xfer``; four-state reset simulation (not yet run)
+   * - R7
+     - AXI counter writes break the read rule as first written.
+     - minor
+     - The read rule counts counter writes as events between commits.
+     - ``axi``, ``directed``
+   * - R8
+     - Leaving ``test_mode`` hands back scan-loaded state.
+     - minor
+     - Both resets held while ``test_mode`` falls.
+     - scan shift simulation (not yet built)
+   * - R9
+     - Nothing ties the AXI master's clock phase to the divider.
+     - minor
+     - ``div_align`` input sets the phase (see S2).
+     - ``phase``; flat timing of the AXI ports (not yet run)
+   * - R10
+     - Two updates with one sequence number share a ring slot.
+     - minor
+     - A second update of one sequence number is a duplicate and is
+       dropped by its bucket.
+     - ``errors``
+   * - R11
+     - The platform's SRAM model has the wrong ports and cannot show R1.
+     - minor
+     - Own model from the LEF and Liberty pins.
+     - sign-off macros check; ``directed``
+   * - R12
+     - 6 um macro channels are too narrow for the nets and hold buffers.
+     - minor
+     - Channels of about 9 um; one tie net for each macro's write mask.
+     - partition global route (not yet run)
+   * - R13
+     - The IR split of 0.7% and 2.3% is off.
+     - minor
+     - Split 0.6% and 2.4%; the top fed at bump sites 50 um apart.
+     - sign-off ir at each level (not yet run)
+   * - R14
+     - The pointer search with a nine-way serial minimum in one cycle is
+       too slow.
+     - minor
+     - Bucket horizon registered, with below-horizon flags per slot.
+     - partition placed timing
+   * - S1
+     - With ``FWD_DEPTH`` = 16, counter A commits, then 16 other counters
+       of the bucket, then A again. When A's second update is in C1, A's
+       result is the oldest window entry and it is shifted out on the edge
+       that registers the match flags, while the second update skips its
+       state read. C2 then has no operand.
+     - serious
+     - A match on the oldest entry is not a hit while C2 holds a writing
+       operation; the commit reads the SRAM instead.
+     - ``directed`` (reuse distances 15 to 18); pipeline model, which
+       finds the fault with the rule removed
+   * - S2
+     - The AXI master cannot know the phase of the internally divided
+       clock, so it can take one write twice.
+     - serious
+     - ``div_align`` input on ``clk`` sets the divider's phase, with its own
+       timing; the master is clocked by the same rule.
+     - ``phase``
+   * - S3
+     - ``ord_committed`` is undefined during core reset and clear, and a
+       reset value of 0 makes a running ordering unit drop its own window.
+     - serious
+     - The pointers follow the horizon through reset and clear, so
+       ``ord_committed`` follows the horizon; lanes become ready only after
+       the loaded pointers are on ``ord_committed``.
+     - ``reset_core`` (horizon held at 3000)
+   * - S4
+     - An asynchronous reset assertion reaches ``ready`` outputs in
+       mid-cycle and corrupts the neighbours' state.
+     - serious
+     - Assertion synchronized as well as release; outputs gated from the
+       synchronizer flops; the minimum reset length includes the delay.
+     - ``reset_xfer``, ``reset_min``
