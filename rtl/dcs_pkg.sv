@@ -62,4 +62,36 @@ package dcs_pkg;
     return seq_below(b, a) ? b : a;
   endfunction
 
+  // PARTITION UPDATE FIELDS
+  localparam int PUPD_SEQ_LSB = 0;
+  localparam int PUPD_PKEY_LSB = PUPD_SEQ_LSB + SEQ_W;              // 12
+  localparam int PUPD_OP_LSB = PUPD_PKEY_LSB + PKEY_W;              // 21
+  localparam int PUPD_OPERAND_LSB = PUPD_OP_LSB + OP_W;             // 24
+  localparam int PUPD_TAG_LSB = PUPD_OPERAND_LSB + OPERAND_W;       // 56
+
+  // PARTITION READ FIELDS
+  localparam int PRDQ_PKEY_LSB = 0;
+  localparam int PRDQ_TAG_LSB = PKEY_W;                             // 9
+  localparam int RDR_VALUE_LSB = 0;
+  localparam int RDR_TAG_LSB = VALUE_W;                             // 64
+
+  // RING AND STATISTICS SIZES
+  localparam int RING_COUNT_W = SLOT_W + 1;                         // 0 to 128 slots full
+  localparam int STAT_W = 32;
+
+  // PARTITION REGISTER MAP (word addresses)
+  localparam logic [REG_ADDR_W-1:0] REG_BUCKET_STRIDE = 10'h040;   // 0x100 bytes
+  localparam logic [REG_ADDR_W-1:0] REG_COMMITS = 10'h000;
+  localparam logic [REG_ADDR_W-1:0] REG_READS = 10'h001;
+  localparam logic [REG_ADDR_W-1:0] REG_DROPS = 10'h002;
+  localparam logic [REG_ADDR_W-1:0] REG_QUEUE_STALLS = 10'h003;
+  localparam logic [REG_ADDR_W-1:0] REG_RING_HWM = 10'h004;
+  localparam logic [REG_ADDR_W-1:0] REG_POINTER = 10'h005;
+  localparam logic [REG_ADDR_W-1:0] REG_CNT_INDEX = 10'h200;       // byte offset 0x800
+  localparam logic [REG_ADDR_W-1:0] REG_CNT_DATA_LO = 10'h201;
+  localparam logic [REG_ADDR_W-1:0] REG_CNT_DATA_HI = 10'h202;
+  localparam logic [REG_ADDR_W-1:0] REG_CNT_COMMAND = 10'h203;
+  localparam logic [DATA_W-1:0] CNT_CMD_READ = 32'd1;
+  localparam logic [DATA_W-1:0] CNT_CMD_WRITE = 32'd2;
+
 endpackage

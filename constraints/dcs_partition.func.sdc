@@ -1,0 +1,73 @@
+# CORE CLOCK
+create_clock -name core_clk -period 1176.5 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The register file has a typical view only, which is used at every corner,
+# so its arcs carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The partition's timing views are written with an ideal clock port, because
+# write_timing_model would add the clock driver to every arc.
+if {![info exists ::partition_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
+set_load 10 [all_outputs]
+
+# MODE
+# Scan enable is low in functional operation. Shift paths are timed in the
+# shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set input_budget 500
+set output_budget 500
+
+# UPDATE LANES
+set update_inputs [get_ports {upd0_valid upd0_data[*] upd1_valid upd1_data[*] hzn_value[*]}]
+set_input_delay {*}$outside -max $input_budget $update_inputs
+set_input_delay {*}$outside -min 0 $update_inputs
+set_output_delay {*}$outside -max $output_budget [get_ports {upd_credit[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {upd_credit[*]}]
+
+# READS
+set read_inputs [get_ports {rdq_valid rdq_data[*]}]
+set_input_delay {*}$outside -max $input_budget $read_inputs
+set_input_delay {*}$outside -min 0 $read_inputs
+set read_outputs [get_ports {rdr_valid rdr_data[*]}]
+set_output_delay {*}$outside -max $output_budget $read_outputs
+set_output_delay {*}$outside -min 0 $read_outputs
+
+# COMMITTED POINTER
+set pointer_outputs [get_ports {cmt_pointer[*] cmt_ready}]
+set_output_delay {*}$outside -max $output_budget $pointer_outputs
+set_output_delay {*}$outside -min 0 $pointer_outputs
+
+# REGISTER BUS
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max $input_budget $register_inputs
+set_input_delay {*}$outside -min 0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_err reg_rdata[*]}]
+set_output_delay {*}$outside -max $output_budget $register_outputs
+set_output_delay {*}$outside -min 0 $register_outputs
+
+# RESET
+set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# SCAN
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $input_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,43 @@
+# CORE CLOCK
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The register file has a typical view only, which is used at every corner,
+# so its arcs carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# MODE
+# Scan enable is held high for the whole shift, so every flop takes its scan
+# input and every clock gate passes each edge.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# SCAN
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# FUNCTIONAL PORTS
+# The other ports keep their functional budgets, so that hold is checked at
+# every pin in this mode too.
+set functional_inputs [get_ports {rst_n upd0_valid upd0_data[*] upd1_valid upd1_data[*] hzn_value[*] rdq_valid rdq_data[*] reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max 500 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set functional_outputs [get_ports {upd_credit[*] rdr_valid rdr_data[*] cmt_pointer[*] cmt_ready reg_ack reg_err reg_rdata[*]}]
+set_output_delay {*}$outside -max 500 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs

@@ -1,0 +1,62 @@
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set centre [expr {$die_width / 2.0}]
+
+# Neighbouring pins alternate between M5 and M7, 0.096 um apart, so that each
+# layer carries a pin on every fourth M5 or third M7 track.
+set pin_pitch 0.096
+
+proc place_pin_row {names first_x y pin_pitch} {
+  set pin_layers {M5 M7}
+  set track_offset {M5 0.012 M7 0.016}
+  set track_pitch {M5 0.048 M7 0.064}
+  set pin_width {M5 0.024 M7 0.032}
+  set index 0
+  foreach name $names {
+    set layer [lindex $pin_layers [expr {$index % 2}]]
+    set offset [dict get $track_offset $layer]
+    set pitch [dict get $track_pitch $layer]
+    set x [expr {$first_x + $index * $pin_pitch}]
+    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list [dict get $pin_width $layer] 0.192] -force_to_die_boundary
+    incr index
+  }
+}
+
+proc bus_bits {base} {
+  set bits {}
+  foreach port [get_ports -quiet "$base $base\\\[*\\\]"] {
+    lappend bits [get_full_name $port]
+  }
+  return [lsort -dictionary $bits]
+}
+
+# SOUTH EDGE, COMMITTED ORDER
+set south {}
+set handle [open $::env(PIN_ORDER_FILE)]
+foreach line [split [read $handle] "\n"] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend south $line
+  }
+}
+close $handle
+place_pin_row $south [expr {$centre - ([llength $south] - 1) * $pin_pitch / 2.0}] 0 $pin_pitch
+
+# NORTH EDGE
+# AXI4-Lite lies west of the clock pin, test and reset pins east of it.
+set axi {}
+foreach base {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb
+              axi_bvalid axi_bready axi_bresp axi_arvalid axi_arready axi_araddr
+              axi_rvalid axi_rready axi_rdata axi_rresp} {
+  lappend axi {*}[bus_bits $base]
+}
+set control {}
+foreach base {rst_n rst_axi_n div_align test_mode scan_en scan_in scan_out} {
+  lappend control {*}[bus_bits $base]
+}
+place_pin_row $axi [expr {$centre - [llength $axi] * $pin_pitch}] $die_height $pin_pitch
+place_pin -pin_name clk -layer M7 -location [list [expr {0.016 + round(($centre - 0.016) / 0.064) * 0.064}] $die_height] \
+  -pin_size {0.032 0.192} -force_to_die_boundary
+place_pin_row $control [expr {$centre + $pin_pitch}] $die_height $pin_pitch

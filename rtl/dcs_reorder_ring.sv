@@ -1,0 +1,240 @@
+// Reorder ring of one bucket: 128 pending updates by sequence number and the commit pointer search.
+module dcs_reorder_ring
+  import dcs_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    clear_done,
+
+  // FROM THE QUEUE
+  input  logic                    in_valid,
+  input  logic [SEQ_W-1:0]        in_seq,
+  input  logic [OP_W-1:0]         in_op,
+  input  logic [INDEX_W-1:0]      in_index,
+  input  logic [OPERAND_W-1:0]    in_operand,
+  input  logic [SEQ_W-1:0]        hzn_bucket,
+
+  // C1 TO THE ENGINE
+  output logic                    c1_valid,
+  output logic [SEQ_W-1:0]        c1_seq,
+  output logic [OP_W-1:0]         c1_op,
+  output logic [INDEX_W-1:0]      c1_index,
+  output logic [OPERAND_W-1:0]    c1_operand,
+  input  logic                    c1_hold,
+  input  logic                    c0_pause,
+
+  // STATUS
+  output logic [SEQ_W-1:0]        pointer,        // commit pointer P
+  output logic                    drop,
+  output logic [RING_COUNT_W-1:0] occupancy
+);
+
+  localparam int BLOCK_W = SEQ_W - SLOT_W;
+
+  // Lowest set bit as a one-hot vector, through a log-depth prefix OR.
+  function automatic logic [RING_SLOTS-1:0] first_set(input logic [RING_SLOTS-1:0] bits);
+    logic [RING_SLOTS-1:0] seen;
+    seen = bits;
+    for (int step = 1; step < RING_SLOTS; step = step * 2) begin
+      seen = seen | (seen << step);
+    end
+    return bits & ~(seen << 1);
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] encode(input logic [RING_SLOTS-1:0] one_hot);
+    logic [SLOT_W-1:0] slot;
+    slot = '0;
+    for (int i = 0; i < RING_SLOTS; i++) begin
+      slot = slot | ({SLOT_W{one_hot[i]}} & SLOT_W'(i));
+    end
+    return slot;
+  endfunction
+
+  logic                  active;
+  logic [RING_SLOTS-1:0] valid;
+  logic [RING_COUNT_W-1:0] count;
+
+  // P is kept as base_seq plus base_taken. A launch loads the slot's own seq
+  // and sets base_taken, so the search loop carries no incrementer.
+  logic [SEQ_W-1:0]      base_seq;
+  logic                  base_taken;
+
+  assign active = rst_n & clear_done;
+  assign pointer = base_seq + SEQ_W'(base_taken);
+
+  // SEARCH MASKS
+  // Every valid slot lies in [P, P + 128), so slots at or after P's slot
+  // belong to P's block of 128 and the others to the next block. The first
+  // valid slot in that order is the candidate whatever the horizon, which
+  // keeps the horizon out of the priority encoder. The horizon only decides
+  // whether the candidate launches, by block comparison and a thermometer of
+  // its low bits, both taken from registers.
+  logic [SLOT_W-1:0]     base_slot;
+  logic [BLOCK_W-1:0]    base_block;
+  logic [SLOT_W-1:0]     hzn_slot;
+  logic [BLOCK_W-1:0]    hzn_block;
+  logic [RING_SLOTS-1:0] from_base;
+  logic [RING_SLOTS-1:0] below_hzn;
+
+  assign base_slot = base_seq[SLOT_W-1:0];
+  assign base_block = base_seq[SEQ_W-1:SLOT_W];
+  assign hzn_slot = hzn_bucket[SLOT_W-1:0];
+  assign hzn_block = hzn_bucket[SEQ_W-1:SLOT_W];
+
+  always_comb begin
+    for (int i = 0; i < RING_SLOTS; i++) begin
+      from_base[i] = (SLOT_W'(i) > base_slot) | ((SLOT_W'(i) == base_slot) & !base_taken);
+      below_hzn[i] = SLOT_W'(i) < hzn_slot;
+    end
+  end
+
+  // FIRST VALID SLOT
+  logic [RING_SLOTS-1:0] near;
+  logic [RING_SLOTS-1:0] far;
+  logic                  near_any;
+  logic [RING_SLOTS-1:0] near_first;
+  logic [RING_SLOTS-1:0] far_first;
+  logic [RING_SLOTS-1:0] first;
+  logic [SLOT_W-1:0]     first_slot;
+  logic [SEQ_W-1:0]      first_seq;
+
+  assign near = valid & from_base;
+  assign far = valid & ~from_base;
+  assign near_any = |near;
+  assign near_first = first_set(near);
+  assign far_first = first_set(far);
+  assign first = near_any ? near_first : far_first;
+  assign first_slot = near_any ? encode(near_first) : encode(far_first);
+  assign first_seq = {near_any ? base_block : base_block + BLOCK_W'(1), first_slot};
+
+  // HORIZON TEST
+  // The horizon stays within 1024 of P, so a block distance of 2 to 15 means
+  // every slot is below it and 16 to 31 means it is behind P.
+  logic [BLOCK_W-1:0] block_gap;
+  logic               same_block;
+  logic               next_block;
+  logic               far_block;
+  logic               candidate;
+  logic [SEQ_W-1:0]   hzn_gap;
+  logic               hzn_above;
+  logic               launch;
+
+  assign block_gap = hzn_block - base_block;
+  assign same_block = block_gap == BLOCK_W'(0);
+  assign next_block = block_gap == BLOCK_W'(1);
+  assign far_block = !block_gap[BLOCK_W-1] & (block_gap[BLOCK_W-2:1] != '0);
+
+  assign candidate = (same_block & |(near & below_hzn))
+                   | (next_block & (near_any | |(far & below_hzn)))
+                   | (far_block & |valid);
+
+  assign hzn_gap = hzn_bucket - pointer;
+  assign hzn_above = (hzn_gap != '0) & !hzn_gap[SEQ_W-1];
+
+  assign launch = candidate & active & !c0_pause & !c1_hold;
+
+  // COMMIT POINTER
+  // P loads the horizon in every cycle of reset and of the counter clear.
+  logic pointer_clk;
+  logic pointer_load;
+
+  assign pointer_load = launch | !active | (!candidate & hzn_above);
+
+  dcs_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    base_seq <= launch ? first_seq : hzn_bucket;
+    base_taken <= launch;
+  end
+
+  // C1 STAGE
+  logic c1_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+    end else begin
+      c1_valid <= launch | (c1_valid & c1_hold);
+    end
+  end
+
+  dcs_clock_gate u_c1_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (c1_clk)
+  );
+
+  always_ff @(posedge c1_clk) begin
+    c1_seq <= first_seq;
+  end
+
+  // RING WRITE
+  logic [SLOT_W-1:0]     in_slot;
+  logic [SEQ_W-1:0]      in_offset;
+  logic                  accept;
+  logic [RING_SLOTS-1:0] set;
+  logic [RING_SLOTS-1:0] clear;
+
+  assign in_slot = in_seq[SLOT_W-1:0];
+  assign in_offset = in_seq - pointer;
+  assign accept = in_valid & (in_offset[SEQ_W-1:SLOT_W] == '0) & !valid[in_slot];
+  assign drop = in_valid & !accept;
+  assign set = accept ? (RING_SLOTS'(1) << in_slot) : '0;
+  assign clear = launch ? first : '0;
+
+  // VALID BITS
+  logic valid_clk;
+
+  dcs_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (accept | launch | !active),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    if (!active) begin
+      valid <= '0;
+    end else begin
+      valid <= (valid & ~clear) | set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!active) begin
+      count <= '0;
+    end else begin
+      count <= count + RING_COUNT_W'(accept) - RING_COUNT_W'(launch);
+    end
+  end
+
+  assign occupancy = count;
+
+  // RING SRAM
+  localparam int ENTRY_W = OP_W + INDEX_W + OPERAND_W;
+
+  logic [VALUE_W-1:0] read_data;
+
+  dcs_sram_2p_128x64 u_sram (
+    .clk          (clk),
+    .read_enable  (launch),
+    .read_addr    (first_slot),
+    .read_data    (read_data),
+    .write_enable (accept),
+    .write_addr   (in_slot),
+    .write_data   (VALUE_W'({in_op, in_index, in_operand}))
+  );
+
+  // A held commit keeps its data because the macro output holds while
+  // read_enable is low. No legal update reaches its slot meanwhile, since it
+  // would lie 128 past the reported pointer.
+  assign {c1_op, c1_index, c1_operand} = read_data[ENTRY_W-1:0];
+
+endmodule
