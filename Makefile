@@ -26,5 +26,17 @@ model:
 -include flow/dcs_partition.mk
 -include flow/havelock_dcs.mk
 
+# CONTINUOUS INTEGRATION
+# Function checks at both levels, the partition flow through global
+# placement, the early constraint checks of both levels and the floorplan
+# check with its planted faults.
+ci: test partition-place partition-abstract top-place early floorplan-check
+
+early:
+	$(SIGNOFF) run signoff/dcs_partition.toml --early build/dcs_partition/results/3_place.odb -j $(JOBS)
+	$(SIGNOFF) run signoff/havelock_dcs.toml --early build/havelock_dcs/results/3_place.odb -j $(JOBS)
+
+floorplan-check: partition-check top-check floorplan-check-cases
+
 clean:
 	rm -rf build/signoff build/dcs_partition build/havelock_dcs

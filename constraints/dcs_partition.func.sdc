@@ -30,8 +30,8 @@ set_case_analysis 0 [get_ports scan_en]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set input_budget 500
-set output_budget 500
+set input_budget 600
+set output_budget 600
 
 # UPDATE LANES
 set update_inputs [get_ports {upd0_valid upd0_data[*] upd1_valid upd1_data[*] hzn_value[*]}]

@@ -1,6 +1,7 @@
-# CLOCKS
+# CORE CLOCK
 create_clock -name core_clk -period 1176.5 [get_ports clk]
 
+# AXI4-LITE CLOCK
 # Generated on the divider's output buffer rather than on its flop, because a
 # generated clock on a register output stops the tree builder.
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
@@ -16,14 +17,17 @@ set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan shift is off, so the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
-# PORT ELECTRICAL
-set_load 10 [all_outputs]
+# DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
 
 # DERATES
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 
+# PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
@@ -37,37 +41,40 @@ set lane_outputs [get_ports {upd0_ready upd1_ready rdq_ready rdr_valid rdr_data[
 set_output_delay {*}$core_outside -max 590 $lane_outputs
 set_output_delay {*}$core_outside -min 0 $lane_outputs
 
+# DIVIDER PHASE
+set_input_delay {*}$core_outside -max 470 [get_ports div_align]
+set_input_delay {*}$core_outside -min 0 [get_ports div_align]
+
 # ORDERING UNIT
 set_input_delay {*}$core_outside -max 640 [get_ports {ord_horizon[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {ord_horizon[*]}]
 set_output_delay {*}$core_outside -max 640 [get_ports {ord_committed[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {ord_committed[*]}]
 
-# DIVIDER PHASE
-set_input_delay {*}$core_outside -max 470 [get_ports div_align]
-set_input_delay {*}$core_outside -min 0 [get_ports div_align]
-
 # AXI4-LITE
-set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready
+  axi_arvalid axi_araddr[*] axi_rready}]
 set_input_delay {*}$axi_outside -max 940 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 
-set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
+  axi_rdata[*] axi_rresp[*]}]
 set_output_delay {*}$axi_outside -max 940 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # SCAN
-# Scan data does not move while scan_en is low. The ports keep a delay of 0
-# so that their wires to the chains stay timed within one core cycle.
-set_input_delay {*}$core_outside -max 0 [get_ports {scan_in[*]}]
+# Scan data does not move while scan_en is low. The ports keep the lane
+# budgets, so that their wires to the chains stay timed within one core cycle.
+set_input_delay {*}$core_outside -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 590 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-# rst_n and rst_axi_n are asynchronous and each enters a two-stage
-# synchronizer. The wire from the pin is bounded to one core cycle so that a
-# change reaches the first stage within one clock wherever it is placed.
+# rst_n and rst_axi_n are asynchronous, and each enters a two-stage
+# synchronizer in its own domain. The wire from the pin is bounded to one core
+# cycle, so that a change reaches the first stage within one clock wherever
+# it is placed.
 set_max_delay 1176.5 -ignore_clock_latency -from [get_ports {rst_n rst_axi_n}]
 # Any arrival time is safe at a synchronizer, so the pins have no hold check.
 set_false_path -hold -from [get_ports {rst_n rst_axi_n}]

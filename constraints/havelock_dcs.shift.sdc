@@ -1,4 +1,4 @@
-# CLOCKS
+# CORE CLOCK
 create_clock -name core_clk -period 10000 [get_ports clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -11,14 +11,17 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan_en high selects the scan inputs and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
-# PORT ELECTRICAL
-set_load 10 [all_outputs]
+# DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
 
 # DERATES
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 
+# PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

@@ -160,7 +160,8 @@ Clocks
   before ``rst_axi_n`` is released. A change of phase while ``rst_axi_n`` is
   released is not allowed.
 - ``div_align`` has the timing of an update lane input (470 ps input delay
-  against ``clk``).
+  against ``clk``). Its pin is on the south edge, at the west end of the
+  lane pins, next to the neighbour that drives the lanes.
 
 Under ``test_mode`` the divider is bypassed and ``axi_clk`` is ``clk``.
 

@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 PARTITION_WORK = $(CURDIR)/build/dcs_partition
 PARTITION_RESULTS = $(PARTITION_WORK)/results
@@ -20,7 +20,7 @@ PARTITION_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
-.PHONY: partition-synth partition-floorplan partition-place partition-abstract partition-clean
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-abstract partition-timing partition-clean
 
 partition-synth:
 	$(PARTITION_MAKE) synth
@@ -30,6 +30,9 @@ partition-floorplan:
 
 partition-place:
 	$(PARTITION_MAKE) place
+
+partition-cts:
+	$(PARTITION_MAKE) cts
 
 # VIEWS FOR THE TOP
 # Each corner is written in an openroad session of its own, because with
@@ -44,3 +47,16 @@ partition-abstract: partition-place
 
 partition-clean:
 	rm -rf $(PARTITION_WORK)
+
+# TIMING AT ONE CORNER
+# The mode's constraints as sign-off reads them, on the placed database by
+# default, one corner a session.
+PARTITION_REPORT_SOURCE ?= 3_place
+PARTITION_REPORT_MODE ?= func
+PARTITION_REPORT_CORNER ?= slow
+
+partition-timing:
+	$(PARTITION_MAKE) run CORNERS=$(PARTITION_REPORT_CORNER) REPORT_SOURCE=$(PARTITION_REPORT_SOURCE) \
+	  REPORT_SDC=$(CURDIR)/constraints/dcs_partition.$(PARTITION_REPORT_MODE).sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_$(PARTITION_REPORT_SOURCE)_$(PARTITION_REPORT_MODE)_$(PARTITION_REPORT_CORNER)

@@ -1,42 +1,79 @@
 FLOW_HOME ?= /opt/orfs/flow
-TOP_BUILD ?= $(abspath build/havelock_dcs)
+TOP_BUILD ?= $(CURDIR)/build/havelock_dcs
 TOP_RESULTS = $(TOP_BUILD)/results
+PARTITION_PLACED ?= $(CURDIR)/build/dcs_partition/results/3_place.odb
 
 # DFFHQx4 has no scan twin, so it stays out of synthesis. The platform
 # overwrites DONT_USE_CELLS from a design configuration, hence the command line.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/havelock_dcs/config.mk) \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/havelock_dcs/config.mk \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects \
-  NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+  NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: top-pin-order top-synth top-floorplan top-place top-check floorplan-check-cases
+.PHONY: top-pin-order top-synth top-floorplan top-place top-timing top-picture top-check partition-check floorplan-check-cases
 
 top-pin-order:
 	tclsh flow/pin_order/make_pin_order.tcl rtl/dcs_pkg.sv flow/pin_order/south_edge.order
 
+# The netlist needs no partition view, the database does.
 top-synth:
-	$(TOP_FLOW) synth
+	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
 
-top-floorplan: top-synth
+top-floorplan:
 	$(TOP_FLOW) floorplan
 
-top-place: top-floorplan
+top-place:
 	$(TOP_FLOW) place
 
-top-check:
-	$(TOP_FLOW) vars
-	FLOORPLAN_LEVEL=top FLOORPLAN_ODB=$(TOP_RESULTS)/3_place.odb \
-	  FLOORPLAN_VARS=$(TOP_BUILD)/objects/vars.tcl FLOORPLAN_FACTS=$(TOP_BUILD)/reports/floorplan.facts \
-	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+# FLOORPLAN CHECK
+# The settings come from each level's own configuration, written out by the
+# flow's vars target into this level's build folder.
+CHECK_FLOORPLAN = openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+PARTITION_VARS = $(TOP_BUILD)/check/partition/vars.tcl
+TOP_VARS = $(TOP_BUILD)/check/top/vars.tcl
 
-floorplan-check-cases:
-	@for case in tests/cases/floorplan/*.facts; do \
-	  if tclsh scripts/check_floorplan.tcl $$case > $$case.log 2>&1; then \
-	    echo "$$case: passed, but a fault was planted"; exit 1; \
-	  fi; \
+$(PARTITION_VARS): flow/dcs_partition/config.mk
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/dcs_partition/config.mk OBJECTS_DIR=$(dir $@) vars
+
+$(TOP_VARS): flow/havelock_dcs/config.mk
+	$(TOP_FLOW) OBJECTS_DIR=$(dir $@) vars
+
+partition-check: $(PARTITION_VARS)
+	FLOORPLAN_LEVEL=partition FLOORPLAN_ODB=$(PARTITION_PLACED) FLOORPLAN_VARS=$(PARTITION_VARS) \
+	  $(CHECK_FLOORPLAN)
+
+top-check: $(TOP_VARS)
+	FLOORPLAN_LEVEL=top FLOORPLAN_ODB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_VARS=$(TOP_VARS) \
+	  $(CHECK_FLOORPLAN)
+
+# Each case plants one fault in a level's placed database or settings, or
+# names a database that is missing, and gives the line that the check must
+# fail with.
+floorplan-check-cases: $(PARTITION_VARS) $(TOP_VARS)
+	@for case in tests/cases/floorplan/*.tcl; do \
+	  level=$$(sed -n 's/^# level: //p' $$case); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  grep -qF "$$expected" $$case.log || { echo "$$case: failed without '$$expected'"; cat $$case.log; exit 1; }; \
-	  echo "$$case: failed as expected ($$expected)"; \
-	  rm -f $$case.log; \
+	  if [ $$level = top ]; then odb=$(TOP_RESULTS)/3_place.odb; vars=$(TOP_VARS); \
+	  else odb=$(PARTITION_PLACED); vars=$(PARTITION_VARS); fi; \
+	  database=$$(sed -n 's/^# database: //p' $$case); \
+	  if [ -n "$$database" ]; then odb=$$database; fi; \
+	  log=$(TOP_BUILD)/check/$$(basename $$case .tcl).log; \
+	  if FLOORPLAN_LEVEL=$$level FLOORPLAN_ODB=$$odb FLOORPLAN_VARS=$$vars FLOORPLAN_CASE=$$case \
+	      $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	    echo "$$case: passed with a planted fault"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $$log || { echo "$$case: failed without '$$expected'"; cat $$log; exit 1; }; \
+	  echo "$$case: failed as expected: $$(grep -F -- "$$expected" $$log | head -1)"; \
 	done
+
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/havelock_dcs/placed_timing.tcl RUN_LOG_NAME_STEM=3_placed_timing
+
+top-picture:
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=$(TOP_BUILD)/picture_boxes.txt \
+	  openroad -exit -no_init -no_splash flow/havelock_dcs/picture.tcl
+	PICTURE_BOXES=$(TOP_BUILD)/picture_boxes.txt PICTURE_PNG=runs/havelock_dcs_place.png \
+	  klayout -zz -r flow/havelock_dcs/picture.py

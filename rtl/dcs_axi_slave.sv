@@ -65,6 +65,21 @@ module dcs_axi_slave
   logic [1:0]        result_resp;
   logic [DATA_W-1:0] scratch;
 
+  // CORE FLAGS
+  // The core-side flags are registered on axi_clk before any use. Every second clk edge is also an
+  // axi_clk edge, and the state flops and the clock gates of this domain must see one value of a flag.
+  logic core_in_reset_q;
+  logic core_ready_q;
+  logic core_ack_q;
+  logic core_busy_q;
+
+  always_ff @(posedge axi_clk) begin
+    core_in_reset_q <= core_in_reset;
+    core_ready_q <= core_ready;
+    core_ack_q <= core_ack;
+    core_busy_q <= core_busy;
+  end
+
   // OUTPUTS
   assign axi_awready = awready_q & rst_n;
   assign axi_wready = wready_q & rst_n;
@@ -98,8 +113,8 @@ module dcs_axi_slave
   assign axi_side = core_addr[15:8] == 8'h00;
   assign local_hit = axi_side && core_addr[7:2] <= WORD_SCRATCH;
   assign strobe_error = core_write && strobe_q != 4'hF;
-  assign local_done = strobe_error | axi_side | core_in_reset;
-  assign issue = state == EXEC && !local_done && !core_busy;
+  assign local_done = strobe_error | axi_side | core_in_reset_q;
+  assign issue = state == EXEC && !local_done && !core_busy_q;
   assign scratch_write = state == EXEC && core_write && !strobe_error && axi_side && core_addr[7:2] == WORD_SCRATCH;
 
   always_comb begin
@@ -107,7 +122,7 @@ module dcs_axi_slave
     if (!core_write && local_hit) begin
       case (core_addr[7:2])
         WORD_ID: local_rdata = BLOCK_ID;
-        WORD_STATUS: local_rdata = {30'd0, core_ready, core_in_reset};
+        WORD_STATUS: local_rdata = {30'd0, core_ready_q, core_in_reset_q};
         default: local_rdata = scratch;
       endcase
     end
@@ -131,8 +146,8 @@ module dcs_axi_slave
 
   // A waiting core-side access ends with SLVERR once the core is seen in reset, unless its ack came first.
   assign finish_local = state == EXEC && local_done;
-  assign finish_core = state == WAIT && core_ack;
-  assign abort_core = state == WAIT && !core_ack && core_in_reset;
+  assign finish_core = state == WAIT && core_ack_q;
+  assign abort_core = state == WAIT && !core_ack_q && core_in_reset_q;
   assign respond = finish_local | finish_core | abort_core;
 
   always_ff @(posedge axi_clk) begin

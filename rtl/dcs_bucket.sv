@@ -162,26 +162,29 @@ module dcs_bucket
   logic [VALUE_W-1:0] read_value;
 
   dcs_forward_window u_window (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .push         (push),
-    .push_index   (push_index),
-    .push_value   (push_value),
-    .newest_index (newest_index),
-    .newest_value (newest_value),
-    .commit_index (lookup_index),
-    .commit_hit   (lookup_hit),
-    .commit_value (lookup_value),
-    .read_index   (read_index),
-    .read_hit     (read_hit),
-    .read_value   (read_value)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .push             (push),
+    .push_index       (push_index),
+    .push_value       (push_value),
+    .newest_index     (newest_index),
+    .newest_value     (newest_value),
+    .commit_from_ring (c1_valid),
+    .ring_index       (c1_index),
+    .operation_index  (op_index),
+    .commit_hit       (lookup_hit),
+    .commit_value     (lookup_value),
+    .read_index       (read_index),
+    .read_hit         (read_hit),
+    .read_value       (read_value)
   );
 
   // STATE TABLE
   dcs_state_table u_state (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .read_valid     (read_valid),
     .read_index     (read_index),
     .commit_request (state_read_request),

@@ -60,6 +60,11 @@ module dcs_bucket_queue
   logic [SEQ_W-1:0]   in0_seq;
   logic [SEQ_W-1:0]   in1_seq;
 
+  // The tag and the bucket bit end at the bucket select.
+  logic [2*TAG_W+1:0] unused_fields;
+
+  assign unused_fields = {in1_data[PUPD_TAG_LSB +: TAG_W], in1_data[PUPD_PKEY_LSB], in0_data[PUPD_TAG_LSB +: TAG_W], in0_data[PUPD_PKEY_LSB]};
+
   assign in0_seq = in0_data[PUPD_SEQ_LSB +: SEQ_W];
   assign in1_seq = in1_data[PUPD_SEQ_LSB +: SEQ_W];
   assign in0_entry = {in0_seq,
@@ -125,6 +130,8 @@ module dcs_bucket_queue
   // Two stages of all-pairs comparison instead of a compare tree, so the
   // eleven-way serial minimum stays near twenty gate levels.
   logic [QUEUE_DEPTH-1:0]            stays;
+  logic [1:0]                        lane_term;
+  logic [QUEUE_DEPTH-1:0]            stay_term;
   logic [SEQ_W-1:0]                  lane_min;
   logic [SEQ_W-1:0]                  low_min;
   logic [SEQ_W-1:0]                  high_min;
@@ -137,12 +144,19 @@ module dcs_bucket_queue
     assign entry_seq[k] = entry[k][ENTRY_W-1 -: SEQ_W];
   end
 
-  assign lane_min = group_min({SEQ_W'(0), in1_seq, in0_seq, hzn_value}, {1'b0, in1_valid, in0_valid, 1'b1});
-  assign low_min = group_min(entry_seq[3:0], stays[3:0]);
-  assign high_min = group_min(entry_seq[7:4], stays[7:4]);
+  // In reset the queue terms are dropped, because those updates are being
+  // discarded. The bucket horizon is then the received horizon, and the
+  // pointer that loads it follows the ordering unit.
+  assign lane_term = {in1_valid, in0_valid} & {2{rst_n}};
+  assign stay_term = stays & {QUEUE_DEPTH{rst_n}};
 
+  assign lane_min = group_min({SEQ_W'(0), in1_seq, in0_seq, hzn_value}, {1'b0, lane_term, 1'b1});
+  assign low_min = group_min(entry_seq[3:0], stay_term[3:0]);
+  assign high_min = group_min(entry_seq[7:4], stay_term[7:4]);
+
+  // no reset, the horizon passes through
   always_ff @(posedge clk) begin
-    hzn_bucket <= group_min({SEQ_W'(0), high_min, low_min, lane_min}, {1'b0, |stays[7:4], |stays[3:0], 1'b1});
+    hzn_bucket <= group_min({SEQ_W'(0), high_min, low_min, lane_min}, {1'b0, |stay_term[7:4], |stay_term[3:0], 1'b1});
   end
 
 endmodule

@@ -12,18 +12,20 @@ module dcs_forward_window
   input  logic               push,
   input  logic [INDEX_W-1:0] push_index,
   input  logic [VALUE_W-1:0] push_value,
-  output logic [INDEX_W-1:0] newest_index,    // entry 0 is the result register
+  output logic [INDEX_W-1:0] newest_index,     // entry 0 is the result register
   output logic [VALUE_W-1:0] newest_value,
 
   // COMMIT LOOKUP
-  input  logic [INDEX_W-1:0] commit_index,    // C1
-  output logic               commit_hit,      // C1
-  output logic [VALUE_W-1:0] commit_value,    // C2
+  input  logic               commit_from_ring, // else a register operation
+  input  logic [INDEX_W-1:0] ring_index,       // C1
+  input  logic [INDEX_W-1:0] operation_index,
+  output logic               commit_hit,       // C1
+  output logic [VALUE_W-1:0] commit_value,     // C2
 
   // READ LOOKUP
-  input  logic [INDEX_W-1:0] read_index,      // cycle 4
-  output logic               read_hit,        // cycle 4
-  output logic [VALUE_W-1:0] read_value       // cycle 5
+  input  logic [INDEX_W-1:0] read_index,       // cycle 4
+  output logic               read_hit,         // cycle 4
+  output logic [VALUE_W-1:0] read_value        // cycle 5
 );
 
   logic [DEPTH-1:0]   entry_valid;
@@ -61,20 +63,31 @@ module dcs_forward_window
   assign newest_value = entry_value[0];
 
   // MATCH VECTORS
+  // The ring index arrives late from the ring SRAM, so both commit indices
+  // are compared and the flags are selected after the compare.
+  logic [DEPTH-1:0] ring_match;
+  logic [DEPTH-1:0] operation_match;
   logic [DEPTH-1:0] commit_match;
   logic [DEPTH-1:0] read_match;
+  logic             ring_push_match;
+  logic             operation_push_match;
   logic             commit_push_match;
   logic             read_push_match;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      commit_match[i] = entry_valid[i] && (entry_index[i] == commit_index);
+      ring_match[i] = entry_valid[i] && (entry_index[i] == ring_index);
+      operation_match[i] = entry_valid[i] && (entry_index[i] == operation_index);
       read_match[i] = entry_valid[i] && (entry_index[i] == read_index);
     end
   end
 
-  assign commit_push_match = push && (push_index == commit_index);
+  assign ring_push_match = push && (push_index == ring_index);
+  assign operation_push_match = push && (push_index == operation_index);
   assign read_push_match = push && (push_index == read_index);
+
+  assign commit_match = commit_from_ring ? ring_match : operation_match;
+  assign commit_push_match = commit_from_ring ? ring_push_match : operation_push_match;
 
   // HIT FLAGS
   // A push on this edge shifts the oldest entry out before its select is used, so a

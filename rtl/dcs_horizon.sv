@@ -3,7 +3,6 @@ module dcs_horizon
   import dcs_pkg::*;
 (
   input  logic                       clk,
-  input  logic                       rst_n,
   input  logic [SEQ_W-1:0]           ord_horizon,
   input  logic [1:0][2:0]            pending_valid,
   input  logic [1:0][2:0][SEQ_W-1:0] pending_seq,
@@ -11,51 +10,66 @@ module dcs_horizon
   output logic [3:0][SEQ_W-1:0]      part_hzn_value
 );
 
-  // Serial minimum of two terms, either of which may be absent
-  function automatic logic [SEQ_W:0] lower_term(
-    input logic             a_valid,
-    input logic [SEQ_W-1:0] a,
-    input logic             b_valid,
-    input logic [SEQ_W-1:0] b
-  );
-    if (!b_valid) begin
-      return {a_valid, a};
-    end
-    if (!a_valid) begin
-      return {1'b1, b};
-    end
-    return {1'b1, seq_min(a, b)};
-  endfunction
+  localparam int TERMS = 7;
 
   // PIN REGISTER
   always_ff @(posedge clk) begin
     horizon_sampled <= ord_horizon;
   end
 
-  // MINIMUM TREE
-  logic [1:0][2:0] term_valid;
-  logic [SEQ_W:0]  level1_a;
-  logic [SEQ_W:0]  level1_b;
-  logic [SEQ_W:0]  level1_c;
-  logic [SEQ_W:0]  level2_a;
-  logic [SEQ_W:0]  level2_b;
-  logic [SEQ_W:0]  level3;
+  // TERMS
+  // Term 0 is the horizon and is always present. The pending terms need no reset mask: after the first
+  // reset edge the skid buffers and pin registers hold nothing, and before it they hold real updates.
+  logic [TERMS-1:0]            present;
+  logic [TERMS-1:0][SEQ_W-1:0] value;
 
-  // Terms are masked in reset so that the horizon passes through unchanged while nothing is in flight.
-  assign term_valid = pending_valid & {6{rst_n}};
+  assign present = {pending_valid[1], pending_valid[0], 1'b1};
+  assign value = {pending_seq[1], pending_seq[0], horizon_sampled};
 
-  assign level1_a = lower_term(1'b1, horizon_sampled, term_valid[0][1], pending_seq[0][1]);
-  assign level1_b = lower_term(term_valid[0][2], pending_seq[0][2], term_valid[1][1], pending_seq[1][1]);
-  assign level1_c = lower_term(term_valid[1][2], pending_seq[1][2], term_valid[0][0], pending_seq[0][0]);
-  assign level2_a = lower_term(level1_a[SEQ_W], level1_a[SEQ_W-1:0], level1_b[SEQ_W], level1_b[SEQ_W-1:0]);
-  assign level2_b = lower_term(level1_c[SEQ_W], level1_c[SEQ_W-1:0], term_valid[1][0], pending_seq[1][0]);
-  assign level3 = lower_term(level2_a[SEQ_W], level2_a[SEQ_W-1:0], level2_b[SEQ_W], level2_b[SEQ_W-1:0]);
+  // ALL-PAIRS MINIMUM
+  // Every pair is compared at once and the one-hot winner selects the value, so the minimum
+  // costs one serial compare instead of three in a row.
+  logic [TERMS*TERMS-1:0]      later_below;             // at a * TERMS + b: b is below a, for a < b
+  logic [TERMS-1:0]            wins;
+  logic [SEQ_W-1:0]            lowest;
+
+  always_comb begin
+    later_below = '0;
+    for (int a = 0; a < TERMS; a++) begin
+      for (int b = 0; b < TERMS; b++) begin
+        if (b > a) begin
+          later_below[a * TERMS + b] = seq_below(value[b], value[a]);
+        end
+      end
+    end
+  end
+
+  // The first of equal values wins, so exactly one present term wins.
+  always_comb begin
+    for (int term = 0; term < TERMS; term++) begin
+      wins[term] = present[term];
+      for (int other = 0; other < TERMS; other++) begin
+        if (other < term) begin
+          wins[term] = wins[term] & (!present[other] | later_below[other * TERMS + term]);
+        end else if (other > term) begin
+          wins[term] = wins[term] & (!present[other] | !later_below[term * TERMS + other]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    lowest = '0;
+    for (int term = 0; term < TERMS; term++) begin
+      lowest = lowest | (value[term] & {SEQ_W{wins[term]}});
+    end
+  end
 
   // PARTITION HORIZON REGISTERS
   // No reset, so that the partitions' pointers keep following the horizon through a core reset.
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
-      part_hzn_value[part] <= level3[SEQ_W-1:0];
+      part_hzn_value[part] <= lowest;
     end
   end
 

@@ -71,14 +71,20 @@ module dcs_ingress
       .gated_clk   (data_clk)
     );
 
+    logic [UPD_W-1:0] pin_data;
+
     always_ff @(posedge data_clk) begin
-      lane_data[lane] <= upd_data[lane];
+      pin_data <= upd_data[lane];
     end
+
+    assign lane_data[lane] = pin_data;
   end
 
   // INPUT CHECK
   logic [1:0][SEQ_W-1:0] lane_seq;
   logic [1:0][OP_W-1:0]  lane_op;
+  logic [1:0][TAG_W-1:0] lane_tag;
+  logic [1:0][KEY_W-1:0] lane_key;
   logic [1:0][SEQ_W-1:0] window_offset;
   logic [1:0]            in_window;
   logic [1:0]            op_known;
@@ -87,6 +93,8 @@ module dcs_ingress
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
     assign lane_seq[lane] = lane_data[lane][SEQ_W-1:0];
     assign lane_op[lane] = lane_data[lane][OP_LSB +: OP_W];
+    assign lane_tag[lane] = lane_data[lane][TAG_LSB +: TAG_W];
+    assign lane_key[lane] = lane_data[lane][KEY_LSB +: KEY_W];
     assign window_offset[lane] = lane_seq[lane] - committed;
     assign in_window[lane] = window_offset[lane] < SEQ_W'(WINDOW);
     assign op_known[lane] = lane_op[lane] <= OP_LAST;
@@ -111,9 +119,13 @@ module dcs_ingress
         .gated_clk   (entry_clk)
       );
 
+      logic [UPD_W-1:0] stored;
+
       always_ff @(posedge entry_clk) begin
-        skid_entry[lane][entry] <= lane_data[lane];
+        stored <= lane_data[lane];
       end
+
+      assign skid_entry[lane][entry] = stored;
     end
   end
 
@@ -123,7 +135,7 @@ module dcs_ingress
   logic [1:0]            head_valid;
   logic [1:0][UPD_W-1:0] head_data;
   logic [1:0][1:0]       head_partition;
-  logic [1:0]            head_bucket;
+  logic [1:0][2:0]       head_bucket;                   // {partition, bucket}, the credit index
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_head
     assign head_from_skid[lane] = skid_count[lane] != 2'd0;
@@ -131,28 +143,28 @@ module dcs_ingress
     assign head_present[lane] = head_from_skid[lane] | lane_valid[lane];
     assign head_valid[lane] = head_from_skid[lane] | (lane_valid[lane] & legal[lane]);
     assign head_partition[lane] = head_data[lane][KEY_LSB +: 2];
-    assign head_bucket[lane] = head_data[lane][KEY_LSB + 2];
+    assign head_bucket[lane] = {head_data[lane][KEY_LSB +: 2], head_data[lane][KEY_LSB + 2]};
   end
 
   // CREDIT ARBITRATION
-  logic [3:0][1:0][CREDIT_W-1:0] credit_count;
-  logic [3:0][1:0]               credit_return;
-  logic [3:0][1:0]               lane1_turn;               // lane 1 takes the next contested last credit
-  logic [1:0]                    head_has_one;
-  logic                          lane0_has_two;
-  logic                          same_bucket;
-  logic                          contested;
-  logic                          turn_is_lane1;
-  logic [1:0]                    leave;
+  logic [7:0][CREDIT_W-1:0] credit_count;
+  logic [7:0]               credit_return;
+  logic [7:0]               lane1_turn;                 // lane 1 takes the next contested last credit
+  logic [1:0]               head_has_one;
+  logic                     lane0_has_two;
+  logic                     same_bucket;
+  logic                     contested;
+  logic                     turn_is_lane1;
+  logic [1:0]               leave;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_credit_look
-    assign head_has_one[lane] = credit_count[head_partition[lane]][head_bucket[lane]] != '0;
+    assign head_has_one[lane] = credit_count[head_bucket[lane]] != '0;
   end
 
-  assign lane0_has_two = credit_count[head_partition[0]][head_bucket[0]] > CREDIT_W'(1);
-  assign same_bucket = head_partition[0] == head_partition[1] && head_bucket[0] == head_bucket[1];
+  assign lane0_has_two = credit_count[head_bucket[0]] > CREDIT_W'(1);
+  assign same_bucket = head_bucket[0] == head_bucket[1];
   assign contested = head_valid[0] & head_valid[1] & same_bucket & head_has_one[0] & ~lane0_has_two;
-  assign turn_is_lane1 = lane1_turn[head_partition[0]][head_bucket[0]];
+  assign turn_is_lane1 = lane1_turn[head_bucket[0]];
 
   assign leave[0] = head_valid[0] & head_has_one[0] & ~(contested & turn_is_lane1);
   assign leave[1] = head_valid[1] & head_has_one[1] & ~(contested & ~turn_is_lane1);
@@ -166,24 +178,22 @@ module dcs_ingress
     end
   end
 
-  for (genvar part = 0; part < 4; part++) begin : g_part_credit
-    for (genvar bucket = 0; bucket < 2; bucket++) begin : g_bucket_credit
-      logic [1:0] take;
+  for (genvar bucket = 0; bucket < 8; bucket++) begin : g_bucket_credit
+    logic [1:0] take;
 
-      for (genvar lane = 0; lane < 2; lane++) begin : g_take
-        assign take[lane] = leave[lane] && head_partition[lane] == 2'(part) && head_bucket[lane] == 1'(bucket);
-      end
+    for (genvar lane = 0; lane < 2; lane++) begin : g_take
+      assign take[lane] = leave[lane] && head_bucket[lane] == 3'(bucket);
+    end
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          credit_count[part][bucket] <= CREDIT_W'(CREDITS);
-          lane1_turn[part][bucket] <= 1'b0;
-        end else begin
-          credit_count[part][bucket] <= credit_count[part][bucket] + CREDIT_W'(credit_return[part][bucket])
-                                        - CREDIT_W'(take[0]) - CREDIT_W'(take[1]);
-          if (contested && head_partition[0] == 2'(part) && head_bucket[0] == 1'(bucket)) begin
-            lane1_turn[part][bucket] <= ~lane1_turn[part][bucket];
-          end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_count[bucket] <= CREDIT_W'(CREDITS);
+        lane1_turn[bucket] <= 1'b0;
+      end else begin
+        credit_count[bucket] <= credit_count[bucket] + CREDIT_W'(credit_return[bucket])
+                                - CREDIT_W'(take[0]) - CREDIT_W'(take[1]);
+        if (contested && head_bucket[0] == 3'(bucket)) begin
+          lane1_turn[bucket] <= ~lane1_turn[bucket];
         end
       end
     end
@@ -239,10 +249,14 @@ module dcs_ingress
         .gated_clk   (steer_clk)
       );
 
-      // key[1:0] is dropped here, which leaves the partition format
+      logic [PUPD_W-1:0] steered;
+
+      // key[1:0] is dropped here, and the partition format keeps the fields up to PUPD_W
       always_ff @(posedge steer_clk) begin
-        part_upd_data[lane][part] <= {head_data[lane][UPD_W-1:KEY_LSB+2], head_data[lane][SEQ_W-1:0]};
+        steered <= {head_data[lane][PUPD_W+1:KEY_LSB+2], head_data[lane][SEQ_W-1:0]};
       end
+
+      assign part_upd_data[lane][part] = steered;
     end
   end
 
@@ -287,8 +301,8 @@ module dcs_ingress
     drop_reason <= in_window[failed_lane];
     drop_op <= lane_op[failed_lane];
     drop_seq <= lane_seq[failed_lane];
-    drop_tag <= lane_data[failed_lane][TAG_LSB +: TAG_W];
-    drop_key <= lane_data[failed_lane][KEY_LSB +: KEY_W];
+    drop_tag <= lane_tag[failed_lane];
+    drop_key <= lane_key[failed_lane];
   end
 
   // READ LANE PIN REGISTERS
@@ -369,9 +383,13 @@ module dcs_ingress
       .gated_clk   (rdq_steer_clk)
     );
 
+    logic [PRDQ_W-1:0] steered;
+
     always_ff @(posedge rdq_steer_clk) begin
-      part_rdq_data[part] <= rdq_pin_data[RDQ_W-1:2];
+      steered <= rdq_pin_data[RDQ_W-1:2];
     end
+
+    assign part_rdq_data[part] = steered;
   end
 
 endmodule

@@ -65,20 +65,36 @@ module dcs_part_regs
   logic bucket;
   logic done;
   logic read_done;
+  logic [VALUE_W-1:0] read_value;
+  logic command_start;
+  logic command_clk;
 
   assign bucket = cnt_index[INDEX_W];
   assign done = pending & op_done[bucket];
   assign read_done = done & !pending_write;
+  assign read_value = bucket ? op_rdata[1] : op_rdata[0];
+  assign command_start = write_command & command_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
+    end else begin
+      pending <= command_start | (pending & !done);
+    end
+  end
+
+  dcs_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (!rst_n) begin
       pending_write <= 1'b0;
-    end else if (write_command & command_valid) begin
-      pending <= 1'b1;
+    end else begin
       pending_write <= reg_wdata == CNT_CMD_WRITE;
-    end else if (done) begin
-      pending <= 1'b0;
     end
   end
 
@@ -127,7 +143,7 @@ module dcs_part_regs
     if (!rst_n) begin
       cnt_data_lo <= '0;
     end else if (read_done) begin
-      cnt_data_lo <= op_rdata[bucket][DATA_W-1:0];
+      cnt_data_lo <= read_value[DATA_W-1:0];
     end else begin
       cnt_data_lo <= reg_wdata;
     end
@@ -137,7 +153,7 @@ module dcs_part_regs
     if (!rst_n) begin
       cnt_data_hi <= '0;
     end else if (read_done) begin
-      cnt_data_hi <= op_rdata[bucket][VALUE_W-1:DATA_W];
+      cnt_data_hi <= read_value[VALUE_W-1:DATA_W];
     end else begin
       cnt_data_hi <= reg_wdata;
     end
@@ -176,7 +192,7 @@ module dcs_part_regs
   // RESPONSE
   // A valid counter command is answered when its operation leaves the
   // pipeline, every other access in the cycle after the request.
-  assign reg_ack = (reg_req & !(write_command & command_valid)) | done;
+  assign reg_ack = (reg_req & !command_start) | done;
   assign reg_err = write_command & !command_valid;
 
 endmodule

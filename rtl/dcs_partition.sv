@@ -36,6 +36,10 @@ module dcs_partition
   output logic [DATA_W-1:0]           reg_rdata
 );
 
+  // Chains are stitched in the netlist, the RTL only carries the ports.
+  logic [PART_SCAN_CHAINS-1:0] unused_scan_in;
+
+  assign unused_scan_in = scan_in;
   assign scan_out = '0;
 
   // PORT REGISTERS

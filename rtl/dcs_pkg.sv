@@ -2,7 +2,7 @@
 package dcs_pkg;
 
   // SIZES
-  localparam int FWD_DEPTH = 16;         // forwarding window entries per bucket
+  localparam int FWD_DEPTH = 8;          // forwarding window entries per bucket
   localparam int SEQ_W = 12;
   localparam int KEY_W = 11;
   localparam int TAG_W = 8;

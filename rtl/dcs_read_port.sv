@@ -29,7 +29,9 @@ module dcs_read_port
   logic [INDEX_W-1:0] rd_index;
   logic               rd_bucket;
 
-  assign {rd_tag, rd_index, rd_bucket} = rd_data;
+  assign rd_tag = rd_data[PRDQ_TAG_LSB +: TAG_W];
+  assign rd_index = rd_data[PRDQ_PKEY_LSB + 1 +: INDEX_W];
+  assign rd_bucket = rd_data[PRDQ_PKEY_LSB];
 
   // CYCLE 4
   logic [TAG_W-1:0] request_tag;
@@ -66,6 +68,7 @@ module dcs_read_port
     return_bank1 <= !lookup_hit && state_read_index[0];
   end
 
-  assign out_data = {return_tag, lookup_value | (bank0_data & {VALUE_W{return_bank0}}) | (bank1_data & {VALUE_W{return_bank1}})};
+  assign out_data[RDR_TAG_LSB +: TAG_W] = return_tag;
+  assign out_data[RDR_VALUE_LSB +: VALUE_W] = lookup_value | (bank0_data & {VALUE_W{return_bank0}}) | (bank1_data & {VALUE_W{return_bank1}});
 
 endmodule

@@ -36,9 +36,13 @@ module dcs_read_return
       .gated_clk   (return_clk)
     );
 
+    logic [RDR_W-1:0] held;
+
     always_ff @(posedge return_clk) begin
-      return_data[part] <= part_rdr_data[part];
+      held <= part_rdr_data[part];
     end
+
+    assign return_data[part] = held;
   end
 
   // MERGE

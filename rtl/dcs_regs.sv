@@ -27,7 +27,6 @@ module dcs_regs
   output logic                       core_busy,
   output logic [DATA_W-1:0]          core_rdata,
   output logic [1:0]                 core_resp,
-  output logic                       core_in_reset,
 
   // PARTITION REGISTER BUS
   output logic [3:0]                 part_reg_req,
@@ -49,14 +48,14 @@ module dcs_regs
 
   // ADDRESS DECODE
   logic [3:0]  region;
-  logic [11:0] offset;
+  logic [11:2] offset;                  // word offset inside the region
   logic        top_hit;
   logic        part_region;
   logic        part_hit;
   logic [1:0]  part_index;
 
   assign region = core_addr[15:12];
-  assign offset = core_addr[11:0];
+  assign offset = core_addr[11:2];
   assign top_hit = region == 4'd0 && offset[11:5] == 7'h08 && offset[4:2] <= WORD_HORIZON;
   assign part_region = region >= 4'd1 && region <= 4'd4;
   assign part_index = region[1:0] - 2'd1;
@@ -104,10 +103,6 @@ module dcs_regs
         loaded <= 1'b0;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    core_in_reset <= ~rst_n;
   end
 
   // REGISTER BUS REQUEST

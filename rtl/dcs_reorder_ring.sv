@@ -51,8 +51,9 @@ module dcs_reorder_ring
     return slot;
   endfunction
 
-  logic                  active;
-  logic [RING_SLOTS-1:0] valid;
+  logic                    active;
+  logic [RING_SLOTS-1:0]   valid;
+  logic [RING_SLOTS-1:0]   live;       // valid, less the slot launched last cycle
   logic [RING_COUNT_W-1:0] count;
 
   // P is kept as base_seq plus base_taken. A launch loads the slot's own seq
@@ -95,16 +96,14 @@ module dcs_reorder_ring
   logic                  near_any;
   logic [RING_SLOTS-1:0] near_first;
   logic [RING_SLOTS-1:0] far_first;
-  logic [RING_SLOTS-1:0] first;
   logic [SLOT_W-1:0]     first_slot;
   logic [SEQ_W-1:0]      first_seq;
 
-  assign near = valid & from_base;
-  assign far = valid & ~from_base;
+  assign near = live & from_base;
+  assign far = live & ~from_base;
   assign near_any = |near;
   assign near_first = first_set(near);
   assign far_first = first_set(far);
-  assign first = near_any ? near_first : far_first;
   assign first_slot = near_any ? encode(near_first) : encode(far_first);
   assign first_seq = {near_any ? base_block : base_block + BLOCK_W'(1), first_slot};
 
@@ -127,7 +126,7 @@ module dcs_reorder_ring
 
   assign candidate = (same_block & |(near & below_hzn))
                    | (next_block & (near_any | |(far & below_hzn)))
-                   | (far_block & |valid);
+                   | (far_block & |live);
 
   assign hzn_gap = hzn_bucket - pointer;
   assign hzn_above = (hzn_gap != '0) & !hzn_gap[SEQ_W-1];
@@ -148,19 +147,28 @@ module dcs_reorder_ring
     .gated_clk   (pointer_clk)
   );
 
+  // The gate opens for a launch, so the data side can take the earlier
+  // candidate term and launch stays off the 13 data inputs.
+  logic pointer_take;
+
+  assign pointer_take = candidate & active;
+
   always_ff @(posedge pointer_clk) begin
-    base_seq <= launch ? first_seq : hzn_bucket;
-    base_taken <= launch;
+    base_seq <= pointer_take ? first_seq : hzn_bucket;
+    base_taken <= pointer_take;
   end
 
   // C1 STAGE
   logic c1_clk;
+  logic launched;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
+      launched <= 1'b0;
     end else begin
       c1_valid <= launch | (c1_valid & c1_hold);
+      launched <= launch;
     end
   end
 
@@ -178,23 +186,31 @@ module dcs_reorder_ring
   // RING WRITE
   logic [SLOT_W-1:0]     in_slot;
   logic [SEQ_W-1:0]      in_offset;
+  logic                  in_window;
   logic                  accept;
   logic [RING_SLOTS-1:0] set;
   logic [RING_SLOTS-1:0] clear;
 
   assign in_slot = in_seq[SLOT_W-1:0];
   assign in_offset = in_seq - pointer;
-  assign accept = in_valid & (in_offset[SEQ_W-1:SLOT_W] == '0) & !valid[in_slot];
+  assign in_window = in_offset < SEQ_W'(RING_SLOTS);
+  assign accept = in_valid & in_window & !live[in_slot];
   assign drop = in_valid & !accept;
   assign set = accept ? (RING_SLOTS'(1) << in_slot) : '0;
-  assign clear = launch ? first : '0;
+
+  // DELAYED CLEAR
+  // A launched slot drops its valid bit one edge late and is masked out by
+  // live meanwhile. Launch comes at the end of the ring read, window compare
+  // and C1 stall path, and this keeps it off the 128 valid bits.
+  assign clear = launched ? (RING_SLOTS'(1) << c1_seq[SLOT_W-1:0]) : '0;
+  assign live = valid & ~clear;
 
   // VALID BITS
   logic valid_clk;
 
   dcs_clock_gate u_valid_gate (
     .clk         (clk),
-    .enable      (accept | launch | !active),
+    .enable      (accept | launched | !active),
     .test_enable (scan_en),
     .gated_clk   (valid_clk)
   );
@@ -202,16 +218,10 @@ module dcs_reorder_ring
   always_ff @(posedge valid_clk) begin
     if (!active) begin
       valid <= '0;
-    end else begin
-      valid <= (valid & ~clear) | set;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!active) begin
       count <= '0;
     end else begin
-      count <= count + RING_COUNT_W'(accept) - RING_COUNT_W'(launch);
+      valid <= (valid & ~clear) | set;
+      count <= count + RING_COUNT_W'(accept) - RING_COUNT_W'(launched);
     end
   end
 
@@ -220,7 +230,8 @@ module dcs_reorder_ring
   // RING SRAM
   localparam int ENTRY_W = OP_W + INDEX_W + OPERAND_W;
 
-  logic [VALUE_W-1:0] read_data;
+  logic [VALUE_W-1:0]         read_data;
+  logic [VALUE_W-ENTRY_W-1:0] unused_read_bits;     // stored as zero
 
   dcs_sram_2p_128x64 u_sram (
     .clk          (clk),
@@ -236,5 +247,6 @@ module dcs_reorder_ring
   // read_enable is low. No legal update reaches its slot meanwhile, since it
   // would lie 128 past the reported pointer.
   assign {c1_op, c1_index, c1_operand} = read_data[ENTRY_W-1:0];
+  assign unused_read_bits = read_data[VALUE_W-1:ENTRY_W];
 
 endmodule

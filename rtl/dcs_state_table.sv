@@ -4,6 +4,7 @@ module dcs_state_table
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // READ PATH (cycle 4)
   input  logic               read_valid,
@@ -30,12 +31,20 @@ module dcs_state_table
 
   // CLEAR
   logic [ADDR_W-1:0] clear_address;
+  logic              clear_clk;
 
-  always_ff @(posedge clk) begin
+  dcs_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (!clear_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (!rst_n) begin
       clear_address <= '0;
       clear_done <= 1'b0;
-    end else if (!clear_done) begin
+    end else begin
       clear_address <= clear_address + 1'b1;
       clear_done <= (clear_address == '1);
     end

@@ -114,6 +114,7 @@ module havelock_dcs
   logic [TAG_W-1:0]            drop_tag;
   logic [KEY_W-1:0]            drop_key;
   logic [SEQ_W-1:0]            horizon_sampled;
+  logic [SEQ_W-1:0]            check_committed;
 
   // LANES
   dcs_ingress u_ingress (
@@ -121,7 +122,7 @@ module havelock_dcs
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .all_ready       (all_ready),
-    .committed       (ord_committed),
+    .committed       (check_committed),
     .upd_valid       ({upd1_valid, upd0_valid}),
     .upd_ready       ({upd1_ready, upd0_ready}),
     .upd_data        ({upd1_data, upd0_data}),
@@ -146,7 +147,6 @@ module havelock_dcs
 
   dcs_horizon u_horizon (
     .clk             (clk),
-    .rst_n           (core_rst_n),
     .ord_horizon     (ord_horizon),
     .pending_valid   (pending_valid),
     .pending_seq     (pending_seq),
@@ -170,6 +170,7 @@ module havelock_dcs
     .part_cmt_pointer (part_cmt_pointer),
     .part_cmt_ready   (part_cmt_ready),
     .ord_committed    (ord_committed),
+    .check_committed  (check_committed),
     .all_ready        (all_ready),
     .core_ready       (core_ready)
   );
@@ -184,6 +185,8 @@ module havelock_dcs
   logic [DATA_W-1:0] core_rdata;
   logic [1:0]        core_resp;
   logic              core_in_reset;
+
+  assign core_in_reset = ~core_rst_n;
 
   dcs_axi_slave u_axi_slave (
     .axi_clk       (axi_clk),
@@ -240,7 +243,6 @@ module havelock_dcs
     .core_busy      (core_busy),
     .core_rdata     (core_rdata),
     .core_resp      (core_resp),
-    .core_in_reset  (core_in_reset),
     .part_reg_req   (part_reg_req),
     .part_reg_write (part_reg_write),
     .part_reg_addr  (part_reg_addr),

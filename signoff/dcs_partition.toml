@@ -14,6 +14,34 @@ sdc = ["constraints/dcs_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/dcs_partition.shift.sdc"]
 
+# Chains are stitched after global placement, so the netlist drives the scan
+# outputs that the RTL ties low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# PORT BUDGETS
+# The partition's own budgets, from the distances between its pins and the
+# spine registers in the top floorplan. Scan ports in shift come first, since
+# the first entry that matches a port binds.
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]

@@ -14,6 +14,44 @@ sdc = ["constraints/havelock_dcs.func.sdc"]
 name = "shift"
 sdc = ["constraints/havelock_dcs.shift.sdc"]
 
+# PORTS OUTSIDE THE LOCKED BUDGETS
+# The divider phase input and, in func, the scan ports have lane timing.
+# In shift every other port is driven and strobed like the scan ports.
+[[timing.port]]
+name = "div_align"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "dcs_partition"
+lef = "build/dcs_partition/results/dcs_partition.lef"
+gds = "build/dcs_partition/results/6_final.gds"
+lib = { slow = "build/dcs_partition/results/dcs_partition_slow.lib", fast = "build/dcs_partition/results/dcs_partition_fast.lib" }

@@ -1,6 +1,6 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-PARTITION_FLOW := $(PROJECT_ROOT)/flow/dcs_partition
-SHARED_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+export PARTITION_FLOW := $(PROJECT_ROOT)/flow/dcs_partition
+export SHARED_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
 export DESIGN_NAME = dcs_partition
 export DESIGN_NICKNAME = dcs_partition
@@ -36,25 +36,38 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# Outline from the first synthesis, see the partition floorplan note.
-export DIE_AREA = 0 0 86.4 112.32
-export CORE_AREA = 0 0 85.32 112.32
+# Outline from the synthesis at FWD_DEPTH 8: cells and macros over 0.54,
+# 1.3 tall to 1 wide, on the site grid and an even number of rows. The core
+# stands one row in from the north and south edges, because pdngen drops the
+# vias of a rail that lies on the die edge.
+export DIE_AREA = 0 0 85.158 110.70
+export CORE_AREA = 0 0.27 85.158 110.43
 export FOOTPRINT_TCL = $(SHARED_SCRIPTS)/place_pins.tcl
 export PIN_PLAN = $(PARTITION_FLOW)/pins.plan
 export POST_FLOORPLAN_TCL = $(SHARED_SCRIPTS)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 export MACRO_PLACEMENT_TCL = $(SHARED_SCRIPTS)/place_macros.tcl
 export MACRO_PLAN = $(PARTITION_FLOW)/macros.plan
+export POST_MACRO_PLACE_TCL = $(SHARED_SCRIPTS)/check_macros.tcl
+# Each macro's 64 write-mask pins stay on their one tie net.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export TAPCELL_TCL = $(SHARED_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(SHARED_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(SHARED_SCRIPTS)/check_supply.tcl
 export PDN_PIN_LAYER = M6
 export PDN_STRAP_PITCH = 5.4
+export PDN_M6_STRAP = 0.513 0.288 0.096
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Chains are stitched by location once the cells are placed, and the
+# constraint and supply checks follow.
+export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/global_place.tcl
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/detail_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -4,6 +4,7 @@ export DESIGN_NICKNAME = havelock_dcs
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_HOOKS = $(PROJECT_DIR)/flow/havelock_dcs
+SHARED_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
 # PARTITION ABSTRACT
 PARTITION_RESULTS ?= $(PROJECT_DIR)/build/dcs_partition/results
@@ -14,47 +15,71 @@ export ADDITIONAL_LEFS = $(wildcard $(PARTITION_LEF))
 export ADDITIONAL_LIBS = $(wildcard $(PARTITION_SLOW_LIB))
 
 # CORNERS
+# The first threshold voltage gives the flops and clock buffers.
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(PARTITION_SLOW_LIB))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(PARTITION_FAST_LIB))
+export LAYER_PARASITICS_FILE = $(SHARED_SCRIPTS)/set_rc.tcl
 
 # SYNTHESIS
 # The partition stays a black box, but the SystemVerilog frontend elaborates
-# its whole hierarchy, so every file of the design and the SRAM model is read.
+# from the whole file list, so every file of the design is read.
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/, \
-  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json) \
-  models/fakeregfile_128x64.v)
-export SDC_FILE = $(PROJECT_DIR)/constraints/havelock_dcs.func.sdc
+  $(shell jq -r '.files[]' $(PROJECT_DIR)/design.json) models/fakeregfile_128x64.v)
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_BLACKBOXES = dcs_partition fakeregfile_128x64
-# Flattened names keep / between levels, so that the SDC and the scan swap
-# find u_clock_divider/u_axi_clk_buf and the synchronizers as in the RTL.
+export SYNTH_BLACKBOXES = dcs_partition
+export FUNC_SDC = $(PROJECT_DIR)/constraints/havelock_dcs.func.sdc
+export SDC_FILE = $(TOP_HOOKS)/flow.sdc
+export FLOW_SDC = $(TOP_HOOKS)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176.5
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# Flattened names keep / between levels, so that the SDC finds
+# u_clock_divider/u_axi_clk_buf as in the RTL.
 export SYNTH_HIER_SEPARATOR = /
 
 # FLOORPLAN
 # The die is two partitions wide plus the spine, and two high plus the
-# channel between each stacked pair. Both are multiples of the site and row.
+# channel between each stacked pair. The north pair must sit on the common
+# grid of the partition's M4 and M6 pin tracks (0.192 um), so the channel is
+# the first width from 8 um that puts it there. The die height is then
+# rounded up to whole rows, which leaves the north pair less than a row
+# below the die edge.
 export SPINE_WIDTH = 30.024
-export PARTITION_CHANNEL = 8.1
-TOP_DIE := $(shell awk -v spine=$(SPINE_WIDTH) -v channel=$(PARTITION_CHANNEL) \
-  '$$1 == "SIZE" {printf "0 0 %.3f %.3f", 2 * $$2 + spine, 2 * $$4 + channel; exit}' $(PARTITION_LEF) 2>/dev/null)
+export CHANNEL_MIN = 8.0
+TOP_DIE := $(shell awk -v spine=$(SPINE_WIDTH) -v channel=$(CHANNEL_MIN) \
+  '$$1 == "SIZE" { \
+    width = int($$2 * 1000 + 0.5); height = int($$4 * 1000 + 0.5); gap = int(channel * 1000 + 0.5); \
+    while ((height + gap) % 192) gap++; \
+    rows = int((2 * height + gap + 269) / 270); \
+    printf "0 0 %.3f %.3f", (2 * width) / 1000 + spine, rows * 0.27; exit }' \
+  $(PARTITION_LEF) 2>/dev/null)
 export DIE_AREA = $(TOP_DIE)
 export CORE_AREA = $(TOP_DIE)
+export PIN_ORDER_FILE = $(PROJECT_DIR)/flow/pin_order/south_edge.order
+export FOOTPRINT_TCL = $(TOP_HOOKS)/place_pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/floorplan.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_SKIP = u_core_reset_sync*stage* u_axi_reset_sync*stage*
+export SPINE_SCAN_CHAINS = 6
 export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/place_partitions.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
-export PIN_ORDER_FILE = $(PROJECT_DIR)/flow/pin_order/south_edge.order
-export IO_CONSTRAINTS = $(TOP_HOOKS)/place_pins.tcl
-export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/floorplan.tcl
+export TAPCELL_TCL = $(SHARED_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE = 25
 export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
-export SPINE_SCAN_CHAINS = 6
 
 # PLACEMENT
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SHARED_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/layer_rc.tcl

@@ -30,14 +30,18 @@ proc bus_bits {base} {
   foreach port [get_ports -quiet "$base $base\\\[*\\\]"] {
     lappend bits [get_full_name $port]
   }
+  if {![llength $bits]} {
+    utl::error FLW 931 "Top pins: no port $base."
+  }
   return [lsort -dictionary $bits]
 }
 
 # SOUTH EDGE, COMMITTED ORDER
+# The row is centred on the spine's foot, west to east as in the file.
 set south {}
 set handle [open $::env(PIN_ORDER_FILE)]
 foreach line [split [read $handle] "\n"] {
-  if {$line ne "" && ![string match "#*" $line]} {
+  if {$line ne ""} {
     lappend south $line
   }
 }
@@ -45,7 +49,8 @@ close $handle
 place_pin_row $south [expr {$centre - ([llength $south] - 1) * $pin_pitch / 2.0}] 0 $pin_pitch
 
 # NORTH EDGE
-# AXI4-Lite lies west of the clock pin, test and reset pins east of it.
+# AXI4-Lite lies west of the clock pin, next to the divider and the slave,
+# and the reset, test and scan pins east of it.
 set axi {}
 foreach base {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb
               axi_bvalid axi_bready axi_bresp axi_arvalid axi_arready axi_araddr
@@ -53,10 +58,21 @@ foreach base {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata
   lappend axi {*}[bus_bits $base]
 }
 set control {}
-foreach base {rst_n rst_axi_n div_align test_mode scan_en scan_in scan_out} {
+foreach base {rst_n rst_axi_n test_mode scan_en scan_in scan_out} {
   lappend control {*}[bus_bits $base]
 }
 place_pin_row $axi [expr {$centre - [llength $axi] * $pin_pitch}] $die_height $pin_pitch
 place_pin -pin_name clk -layer M7 -location [list [expr {0.016 + round(($centre - 0.016) / 0.064) * 0.064}] $die_height] \
   -pin_size {0.032 0.192} -force_to_die_boundary
 place_pin_row $control [expr {$centre + $pin_pitch}] $die_height $pin_pitch
+
+# COMPLETENESS
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] ni {PLACED LOCKED FIRM COVER}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  utl::error FLW 932 "Top pins: [llength $unplaced] ports have no place: [lrange $unplaced 0 9]"
+}

@@ -2,9 +2,26 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {double([$die dx]) / $dbu}]
-set die_height [expr {double([$die dy]) / $dbu}]
 set pin_depth 0.5
+
+# STRAP KEEP-OUT
+# Signal pins on the strap layer stay clear of the straps and their spacing.
+set strap_layer $::env(PDN_PIN_LAYER)
+set strap_pitch $::env(PDN_STRAP_PITCH)
+lassign $::env(PDN_M6_STRAP) strap_offset strap_width strap_spacing
+set strap_band_start [expr {$strap_offset - $strap_spacing}]
+set strap_band_end [expr {$strap_offset + 2 * $strap_width + 2 * $strap_spacing}]
+set strap_origin [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+
+proc free_track {layer_name position} {
+  upvar 1 strap_layer strap_layer strap_pitch strap_pitch strap_origin origin
+  upvar 1 strap_band_start band_start strap_band_end band_end
+  if {$layer_name ne $strap_layer} {
+    return 1
+  }
+  set phase [expr {fmod($position - $origin + $strap_pitch, $strap_pitch)}]
+  return [expr {$phase < $band_start || $phase > $band_end}]
+}
 
 # PORT LISTS
 # A plan line is: edge, start and end as fractions of the edge (from its
@@ -12,6 +29,7 @@ set pin_depth 0.5
 # A bus pattern expands to its bits in ascending order.
 set plan [open $::env(PIN_PLAN)]
 set placed {}
+set taken {}
 while {[gets $plan line] >= 0} {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} {
@@ -27,12 +45,9 @@ while {[gets $plan line] >= 0} {
     foreach bterm [$block getBTerms] {
       set name [$bterm getName]
       if {[string match $glob $name] && $name ni $placed} {
+        set index 0
         regexp {\[(\d+)\]$} $name -> index
-        if {![info exists index]} {
-          set index 0
-        }
         lappend bits [list $index $name]
-        unset index
       }
     }
     if {![llength $bits]} {
@@ -44,40 +59,72 @@ while {[gets $plan line] >= 0} {
     }
   }
 
-  # PLACEMENT ALONG THE EDGE
-  set count [llength $names]
-  set step [expr {($end - $start) / $count}]
-  set position $start
-  if {$count > 1} {
-    set position [expr {$start + $step / 2.0}]
+  switch $edge {
+    east - west {
+      set edge_length [expr {double([$die dy]) / $dbu}]
+    }
+    north - south {
+      set edge_length [expr {double([$die dx]) / $dbu}]
+    }
+    default {
+      utl::error FLW 902 "Pin plan: unknown edge $edge."
+    }
   }
+
+  # PLACEMENT ALONG THE EDGE
+  # Neighbouring pins alternate between the layers. Each pin takes the free
+  # track of its layer nearest to its even share of the span.
+  set count [llength $names]
+  set step [expr {($end - $start) * $edge_length / $count}]
   for {set i 0} {$i < $count} {incr i} {
-    set layer [lindex $layers [expr {$i % [llength $layers]}]]
-    set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+    set name [lindex $names $i]
+    set layer_name [lindex $layers [expr {$i % [llength $layers]}]]
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$edge in {east west}} {
+      set tracks [$grid getGridY]
+    } else {
+      set tracks [$grid getGridX]
+    }
+    set target [expr {$start * $edge_length + ($i + 0.5) * $step}]
+
+    set best ""
+    foreach track $tracks {
+      set position [expr {double($track) / $dbu}]
+      if {[dict exists $taken $layer_name,$track] || ![free_track $layer_name $position]} {
+        continue
+      }
+      if {$best eq "" || abs($position - $target) < abs($best - $target)} {
+        set best $position
+        set best_track $track
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 905 "Pin plan: no free $layer_name track for $name."
+    }
+    dict set taken $layer_name,$best_track 1
+
+    set width [expr {double([$layer getWidth]) / $dbu}]
     switch $edge {
       east {
-        set location [list $die_width [expr {$position * $die_height}]]
+        set location [list [expr {double([$die xMax]) / $dbu}] $best]
         set size [list $pin_depth $width]
       }
       west {
-        set location [list 0 [expr {$position * $die_height}]]
+        set location [list [expr {double([$die xMin]) / $dbu}] $best]
         set size [list $pin_depth $width]
       }
       north {
-        set location [list [expr {$position * $die_width}] $die_height]
+        set location [list $best [expr {double([$die yMax]) / $dbu}]]
         set size [list $width $pin_depth]
       }
       south {
-        set location [list [expr {$position * $die_width}] 0]
+        set location [list $best [expr {double([$die yMin]) / $dbu}]]
         set size [list $width $pin_depth]
       }
-      default {
-        utl::error FLW 902 "Pin plan: unknown edge $edge."
-      }
     }
-    place_pin -pin_name [lindex $names $i] -layer $layer -location $location \
+    place_pin -pin_name $name -layer $layer_name -location $location \
       -pin_size $size -force_to_die_boundary
-    set position [expr {$position + $step}]
   }
 }
 close $plan

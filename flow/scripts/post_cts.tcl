@@ -6,6 +6,13 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The platform's dont-use list bars every xp cell, the HB delay cells too.
+# Hold repair gets them back, so a short scan hop takes one delay cell
+# rather than a string of buffers.
+unset_dont_use [get_lib_cells HB*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# SUPPLIES OF THE NEW CELLS
+global_connect

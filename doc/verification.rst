@@ -1,0 +1,273 @@
+Havelock-DCS verification
+=========================
+
+One self-checking testbench, ``havelock_dcs_tb``, drives the pins of
+``havelock_dcs`` and checks everything that the interface note specifies at
+the ports and registers. It is written from the interface note and the plan,
+not from the RTL. The partition level has no bench of its own: sign-off runs
+the same bench and judges ``dut.u_part_nw`` for power, while all four copies
+are exercised in every run.
+
+Each run is chosen by ``+test=NAME``. Sign-off runs eleven of them on
+Verilator at both levels, and every run ends with ``BENCH PASS`` or
+``BENCH FAIL``. The bench reads the window depth and every size from
+``dcs_pkg`` and overrides no parameter.
+
+Bench structure
+---------------
+
+The bench files are ``tb/havelock_dcs_tb.sv`` (clocks, drivers, monitors,
+register access and the case reader), ``tb/havelock_dcs_tests.svh`` (the
+runs) and ``tb/dcs_ref_model.sv`` (the reference model).
+
+- The core clock takes its period from ``+period_ns``. Every input moves on
+  the falling edge or at a fraction of a cycle after a rising edge, never on
+  it, because flops behind clock gates can see a change on the edge itself.
+- The AXI4-Lite master runs on the ``clk`` edges of its own phase and drives
+  ``div_align`` high on them, as the interface note's Clocks section says.
+  It never looks at the divider inside the design.
+- A traffic generator stands in for the thread array and the ordering unit.
+  It hands out sequence numbers from a pool (skipping 3%), posts them up to
+  8 places out of order, keeps every update inside [C, C + 128), and raises
+  ``ord_horizon`` to the oldest number not yet transferred, one cycle late.
+- Stimulus comes from a random generator of the bench's own, seeded by
+  ``+seed``, so that a netlist run sees the same traffic as the RTL run.
+- A watchdog ends any run that passes 200,000 cycles.
+
+Monitors check in every cycle of every run:
+
+- No ``ready`` or ``valid`` output is high while its domain is in reset. The
+  bench keeps its own copy of each two-stage synchronizer, so the edge at
+  which a reset takes effect and ends is known exactly.
+- Core outputs change only at rising edges of ``clk``, AXI outputs only at
+  rising edges of the master's clock.
+- ``ord_committed`` never falls and never passes the horizon. In reset and
+  in the counter clear it equals the horizon of 8 cycles before.
+- No lane is ready before the clear has run 128 cycles, and all are ready
+  within 150 cycles of the reset pin rising.
+- ``rdq_ready`` is low for exactly one cycle after four reads in a row to
+  one bank, and otherwise only in reset and clear.
+- Every read returns after 8 cycles with its tag, in order, and its value
+  passes the read rule below. The worst latency is kept per partition pair
+  (north: NW and NE, south: SW and SE).
+- The AXI slave holds one access at a time, never takes a read and a write
+  on one edge, takes address and data of a write on one edge, holds a
+  response until it is taken, and answers each access exactly once.
+
+Reference model
+---------------
+
+The model keeps, for each key, a base value and a list of events not yet
+folded into it: updates in sequence order and counter writes placed between
+them. It applies the opcodes of the interface note's Opcodes table.
+
+- An update is classified in the cycle after its transfer, against the
+  ``ord_committed`` value of that cycle: dropped by the window check, dropped
+  for its opcode, dropped by its bucket (a duplicate), or committed.
+- A read accepted in cycle 0 must return the value after some prefix of the
+  key's events that holds every update below ``ord_committed`` of cycle 0.
+  A counter read must also hold every counter write already answered.
+- A counter write is placed when its command is taken, after every update
+  below the horizon of that cycle. Updates between ``ord_committed`` and the
+  horizon may fall on either side, so the key is not checked until it is
+  settled again.
+- Events are folded into the base once no open read can stop before them.
+- The model also counts commits, drops, reads and lane drops for each bucket,
+  and holds the first dropped update for ``ERROR_INFO`` and ``ERROR_KEY``.
+
+A key whose outcome the interface note leaves open (a counter write cut off
+by an AXI reset, an update sent below the horizon) is marked undecided. Reads
+of it are counted and reported, and the bench settles the key from a later
+counter read where it needs the value.
+
+Runs
+----
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it does and checks
+     - interface note, review rows
+   * - ``workload``
+     - Spread keys, both lanes and the read lane valid in every cycle,
+       2,000-cycle window after warm-up, across the sequence wrap. Prints
+       the rates, the worst read latency and the run length. Its activity is
+       the one used for power.
+     - Update lanes, Reads; R2, R3
+   * - ``hotkey``
+     - Every update to one key, posted in order, reads to the same key in
+       every cycle, then two keys of one bucket. The commit rate is the rise
+       of ``ord_committed`` over 1,500 cycles.
+     - Update lanes; R2
+   * - ``errors``
+     - Starts at horizon 4000. Updates below C, at C + 128, far below C and
+       with opcodes 5 to 7, two drops on one edge, a clearing write of
+       ``ERROR_INFO``, a duplicate in one bucket, duplicates to another
+       bucket ahead of and behind its pointer while a backlog holds C back.
+       Checks lane and bucket drop counts, both capture registers, later
+       commits, and then runs traffic across the wrap.
+     - Update lanes, Ordering interface; R4, R10
+   * - ``directed``
+     - Counter A, then n other counters of its bucket back to back, then A,
+       for n = 0 to ``FWD_DEPTH`` + 2. Commits k, k with a counter write or
+       read of j due between them, swept over 28 offsets and gaps of 1 to 3
+       cycles. 60 commits to one bank under reads to that bank in every
+       cycle. Edge operands on eight counters. The case files.
+     - Commit pipeline of the plan; R1, R2, R7, R11, S1
+   * - ``axi``
+     - ``ID``, ``STATUS``, ``SCRATCH`` with every partial strobe, 12
+       unmapped addresses, read-only and strobe writes on the core side,
+       ``RING_HWM`` and ``POINTER`` with 40 updates held in one ring, counter
+       access registers, invalid commands, a read and a write offered
+       together, counter writes under a hot key, then 3,000 cycles of
+       counter and register accesses in traffic.
+     - Registers; R7
+   * - ``reset_core``
+     - Core reset alone in traffic, with ``STATUS``, ``ID``, a statistics
+       read and a counter read during the reset and a counter write during
+       the clear. Then the horizon is walked through a second reset and held
+       at 3000 through the clear, with updates at the horizon offered from
+       inside the reset.
+     - Resets; R5, S3
+   * - ``reset_axi``
+     - AXI reset alone six times in traffic with register and counter
+       accesses, then six counter writes cut off at 0 to 10 cycles after
+       the command is taken.
+     - Resets
+   * - ``reset_first``
+     - Each reset alone and both together, with lanes and reads offered
+       from inside the reset and AXI accesses offered in the first cycle
+       after each reset ends.
+     - Resets; R5
+   * - ``reset_min``
+     - Power-up with both resets at their minimum lengths from the
+       simulator's random start state, then nine more resets at minimum
+       length (core, AXI, both) at random points of traffic.
+     - Resets; R6
+   * - ``reset_xfer``
+     - A core reset and an AXI reset asserted at each of 16 cycle offsets
+       after the slave takes a core-side access (statistics read or counter
+       write), in traffic.
+     - Resets; R6, S4
+   * - ``phase``
+     - ``div_align`` on every master edge, then on none, then a new phase
+       set under an AXI reset, four times in traffic with register and
+       counter accesses.
+     - Clocks; R9, S2
+
+The review table maps each review row to these runs.
+
+Case files
+----------
+
+Directed inputs stand in ``tests/cases/*.vec`` and are played by the
+``directed`` run. Before each file, the bench resets the core and walks the
+horizon to the next multiple of 4096, so sequence numbers in a file count
+from 0 and every counter starts at 0. The bench plays its own files by name,
+then ``model_1.vec`` to ``model_99.vec`` (also written with two digits)
+where they exist. The run fails if fewer than its own four files are played.
+
+Each line is one event, ``WAIT KIND FIELDS``, and ``#`` starts a comment.
+WAIT counts cycles from the issue of the event before. An event on a lane or
+the counter port is issued once that resource is free. Numbers are decimal,
+values hexadecimal.
+
+.. list-table:: Case file events
+   :header-rows: 1
+
+   * - kind
+     - fields
+     - event
+   * - ``upd``
+     - lane, seq, key, op, operand
+     - offer an update on lane 0 or 1
+   * - ``hzn``
+     - seq
+     - raise ``ord_horizon``
+   * - ``rd``
+     - key
+     - offer a read, checked by the model
+   * - ``cnt_write``
+     - key, value
+     - counter write over AXI
+   * - ``cnt_read``
+     - key
+     - counter read over AXI, checked by the model
+   * - ``check``
+     - key, value
+     - after the file, read the key and expect the value
+
+.. list-table:: Own case files
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``r1_commit.vec``
+     - k, j, k back to back in each bucket, then k, k, k and k, j, j, k
+   * - ``s1_window_edge.vec``
+     - reuse distances 7 to 10 and 15 to 18
+   * - ``arith_edges.vec``
+     - add wrap, saturation, unsigned min and max, compare-and-set hit and
+       miss, on counters set by counter writes
+   * - ``duplicates.vec``
+     - a sequence number used twice in one bucket
+
+Results
+-------
+
+Run with ``signoff run signoff/havelock_dcs.toml --only lock,design,bench``
+and the same for ``signoff/dcs_partition.toml``: all eleven runs print
+``BENCH PASS`` at both levels, about 4.3 s of simulation in all.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - figure
+     - value
+     - goal
+     - run
+   * - ``update_rate``
+     - 2.000 a cycle
+     - at least 1.99
+     - ``workload``
+   * - ``read_rate``
+     - 1.000 a cycle
+     - at least 0.99
+     - ``workload``
+   * - ``read_latency_max``
+     - 8 cycles (north and south pairs)
+     - at most 10
+     - ``workload``
+   * - ``hot_commit_rate``
+     - 1.000 a cycle
+     - at least 0.99
+     - ``hotkey``
+   * - ``cycles``
+     - 2872
+     -
+     - ``workload``
+
+Under reads to one bank in every cycle, 60 commits to that bank took 310
+cycles in ``directed``, one commit in about 5.2 cycles, within the four-cycle
+wait that the plan allows. Reads of the hot key ran at 0.800 a cycle, as the
+bank gap requires.
+
+Not covered
+-----------
+
+- ``test_mode``, ``scan_en`` and the scan chains are held at 0. The scan
+  shift simulation and the four-state reset simulation are separate scripts
+  and are not built yet (R8).
+- Whether the counter operation of the k, j, k sweep lands exactly between
+  the two commits cannot be seen at the pins. The sweep only makes it likely.
+- The turn of the lanes at the last credit of a bucket is not visible at the
+  pins and is not checked beyond the commit results.
+- A counter command cut off by an AXI reset is accepted whether or not it
+  was carried out, because the pins do not show whether it had reached the
+  core.
+- ``QUEUE_STALLS`` is not checked, since the bench has no exact model of
+  the queue.
+- Gate-level runs, coverage and flat timing of the AXI ports have not been
+  run from this bench yet.

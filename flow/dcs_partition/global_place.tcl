@@ -1,0 +1,3 @@
+source $::env(SHARED_SCRIPTS)/stitch_scan.tcl
+source $::env(SHARED_SCRIPTS)/check_constraints.tcl
+source $::env(SHARED_SCRIPTS)/check_supply.tcl
