@@ -114,8 +114,9 @@ plan).
      - serious
      - A match on the oldest entry is not a hit while C2 holds a writing
        operation; the commit reads the SRAM instead.
-     - ``directed`` (reuse distances 15 to 18); pipeline model, which
-       finds the fault with the rule removed
+     - ``directed`` (reuse distances ``FWD_DEPTH`` - 1 to ``FWD_DEPTH``
+       + 2, and ``model_01.vec`` with a counter write to A); pipeline
+       model, which finds the fault with the rule removed
    * - S2
      - The AXI master cannot know the phase of the internally divided
        clock, so it can take one write twice.
@@ -138,3 +139,28 @@ plan).
      - Assertion synchronized as well as release; outputs gated from the
        synchronizer flops; the minimum reset length includes the delay.
      - ``reset_xfer``, ``reset_min``
+   * - M1
+     - A sequence number used twice: the first copy waits for a credit on
+       lane 0, the second is accepted later on lane 1, reaches the ring
+       first, and the first is dropped. The interface note said the
+       second is dropped.
+     - minor
+     - Rule restated: exactly one copy is committed in a bucket, and which
+       one is free.
+     - ``directed`` (``model_03.vec``); message model
+   * - M2
+     - With a one-entry window, a counter write to k, a commit to j behind
+       it and a read of k sampled on the edge of k's SRAM write: the read
+       gets an unknown word and the window no longer holds k.
+     - serious for a window below 2
+     - Derivation of the minimum depth corrected; the minimum stays 2.
+     - pipeline model with ``FWD_DEPTH`` = 1 (``make -C model faults``);
+       ``directed`` (``model_02.vec``)
+   * - M3
+     - With the oldest-entry rule removed, a counter write to A followed
+       by two commits and a commit to A loses A's written value.
+     - serious
+     - Already covered by the S1 rule, which counts counter writes as
+       writing operations.
+     - pipeline model (rule removed fails); ``directed``
+       (``model_01.vec``)

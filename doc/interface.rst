@@ -217,10 +217,12 @@ bucket with a lower sequence number, unless its bucket drops it:
   its own commit pointer P, checked when the update enters the ring.
 - A bucket drops an update whose ring slot (seq[6:0]) is already full.
 
-Both cases arise only from a sequence number used twice. A second update
-with a sequence number already used is dropped when the first went to the
-same bucket. When the first went to another bucket, the second is committed
-if its bucket's pointer has not passed it, and dropped otherwise. Bucket
+Both cases arise only from a sequence number used twice. When both copies
+go to one bucket, exactly one of them is committed, and which one is free:
+the bucket keeps the copy that reaches its ring first, which under credit
+back-pressure can be the second. When the first went to another bucket, the
+second is committed if its bucket's pointer has not passed it, and dropped
+otherwise. Bucket
 drops count in the bucket's ``DROPS`` register.
 
 Both lanes may carry updates for one key, or one bucket, in one cycle. Both

@@ -111,8 +111,8 @@ Each bucket commits at most one update a cycle:
 - C1: ring data. The counter index is compared against the index in C2 and
   the forwarding window, and the match flags are registered. The state read
   address goes to the SRAM unless the index hits.
-- C2: state data. The operand is the result register for a commit one
-  behind, the newest matching window entry for two or more behind, or else
+- C2: state data. The operand is the result register for a writing
+  operation one behind, the newest matching window entry for two or more behind, or else
   the SRAM data. The ALU result goes into the result register and the
   window on the same edge.
 - C3: state write from the result register.
@@ -131,9 +131,15 @@ of the read path waits in C1. ``rdq_ready`` drops for one cycle after four
 reads in four consecutive cycles to one bank, so that wait is four cycles
 at most. A commit that hits the result register or the window never waits.
 
-An AXI counter operation enters C1 in a cycle that C0 leaves empty. It
-passes through the same bypass, so it is ordered between two commits. A
-counter write enters the window and the SRAM like a commit.
+An AXI counter operation enters C1 in a cycle that C0 leaves empty. A
+waiting operation makes C0 pause for one cycle, so it enters within the
+bound of the register section of the interface note even while a hot key
+keeps the ring busy. It passes through the same bypass, so it is ordered
+between two commits. A counter write enters the window and the SRAM like a
+commit, needs no operand and never waits for a bank. A counter read in C2
+neither hits nor loads the result register. While an operation waits in C1
+for its bank, C0 holds and the pointer does not move. The reported pointer
+counts commits only, since counter operations carry no sequence number.
 
 Minimum window depth
 ~~~~~~~~~~~~~~~~~~~~
@@ -145,10 +151,12 @@ find a result in the window when their SRAM read fell on its write edge:
 
 - Commit path: the commit in C1 reads the SRAM at edge e. A result pushed at
   e - 1 is written at e, so the C2 operand must come from the window after
-  the push at e. That result is then at position 1.
-- Read path: the read address is sampled at edge e and the window is looked
-  up in the next cycle. A result pushed at e - 1 is at position 1 at the
-  lookup.
+  the push at e. That result is then at position 1, or at position 2 when
+  C2 also writes at e.
+- Read path: the read address is sampled at edge e, and the read's match
+  flags are registered on the same edge, under the same oldest-entry rule as
+  a commit's. A result pushed at e - 1 is at position 1 after edge e, or at
+  position 2 when C2 also writes at e.
 
 ``FWD_DEPTH`` must therefore be at least 2. A larger window serves
 throughput, not correctness: a commit that hits the window skips its state

@@ -8,7 +8,7 @@ not from the RTL. The partition level has no bench of its own: sign-off runs
 the same bench and judges ``dut.u_part_nw`` for power, while all four copies
 are exercised in every run.
 
-Each run is chosen by ``+test=NAME``. Sign-off runs eleven of them on
+Each run is chosen by ``+test=NAME``. Sign-off runs twelve of them on
 Verilator at both levels, and every run ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The bench reads the window depth and every size from
 ``dcs_pkg`` and overrides no parameter.
@@ -103,33 +103,42 @@ Runs
      - Update lanes; R2
    * - ``errors``
      - Starts at horizon 4000. Updates below C, at C + 128, far below C and
-       with opcodes 5 to 7, two drops on one edge, a clearing write of
-       ``ERROR_INFO``, a duplicate in one bucket, duplicates to another
-       bucket ahead of and behind its pointer while a backlog holds C back.
-       Checks lane and bucket drop counts, both capture registers, later
-       commits, and then runs traffic across the wrap.
+       with opcodes 5 to 7, a clearing write of ``ERROR_INFO`` followed by
+       two drops in later cycles, two drops on one edge, a duplicate in one
+       bucket, duplicates to another bucket ahead of and behind its pointer
+       while a backlog holds C back. Checks lane and bucket drop counts, both
+       capture registers, later commits, and then runs traffic across the
+       wrap.
      - Update lanes, Ordering interface; R4, R10
    * - ``directed``
-     - Counter A, then n other counters of its bucket back to back, then A,
-       for n = 0 to ``FWD_DEPTH`` + 2. Commits k, k with a counter write or
-       read of j due between them, swept over 28 offsets and gaps of 1 to 3
-       cycles. 60 commits to one bank under reads to that bank in every
-       cycle. Edge operands on eight counters. The case files.
-     - Commit pipeline of the plan; R1, R2, R7, R11, S1
+     - In every bucket: counter A, then n other counters of the bucket back
+       to back, then A, for n = 0 to ``FWD_DEPTH`` + 2; and an older update
+       held behind a burst that uses up one bucket's credits while the
+       horizon passes it, for the same bucket and for another. Commits k, k
+       with a counter write or read of j due between them, swept over 28
+       offsets, gaps of 1 to 3 cycles and all buckets. 60 commits to one
+       bank under reads to that bank in every cycle. Edge operands on eight
+       counters. The case files.
+     - Ordering interface, and the plan's Ordering and Commit pipeline; R1,
+       R2, R7, R11, R14, S1
    * - ``axi``
      - ``ID``, ``STATUS``, ``SCRATCH`` with every partial strobe, 12
        unmapped addresses, read-only and strobe writes on the core side,
-       ``RING_HWM`` and ``POINTER`` with 40 updates held in one ring, counter
-       access registers, invalid commands, a read and a write offered
-       together, counter writes under a hot key, then 3,000 cycles of
-       counter and register accesses in traffic.
+       ``RING_HWM``, ``QUEUE_STALLS`` and ``POINTER`` of every bucket with
+       40 updates held in one ring, counter access registers, invalid
+       commands, a read and a write offered together, counter writes and
+       reads in each bucket under a hot key, then 3,000 cycles of counter and
+       register accesses in traffic.
      - Registers; R7
    * - ``reset_core``
      - Core reset alone in traffic, with ``STATUS``, ``ID``, a statistics
        read and a counter read during the reset and a counter write during
-       the clear. Then the horizon is walked through a second reset and held
-       at 3000 through the clear, with updates at the horizon offered from
-       inside the reset.
+       the clear. Then every statistic, capture and counter access register
+       is made nonzero and every window is filled before a reset of minimum
+       length, and all of them must read 0 after it, through registers, lane
+       reads and counter reads. Last, the horizon is walked through a reset
+       and held at 3000 through the clear, with updates at the horizon
+       offered from inside the reset.
      - Resets; R5, S3
    * - ``reset_axi``
      - AXI reset alone six times in traffic with register and counter
@@ -156,6 +165,12 @@ Runs
        set under an AXI reset, four times in traffic with register and
        counter accesses.
      - Clocks; R9, S2
+   * - ``test_mode``
+     - Power-up under ``test_mode`` with both resets held for 200 cycles
+       while updates, a read and AXI accesses are offered, then
+       ``test_mode`` falls under the resets, the block starts, and a short
+       run of traffic with counter accesses follows.
+     - Ports, Resets; R8
 
 The review table maps each review row to these runs.
 
@@ -218,7 +233,7 @@ Results
 -------
 
 Run with ``signoff run signoff/havelock_dcs.toml --only lock,design,bench``
-and the same for ``signoff/dcs_partition.toml``: all eleven runs print
+and the same for ``signoff/dcs_partition.toml``: all twelve runs print
 ``BENCH PASS`` at both levels, about 4.3 s of simulation in all.
 
 .. list-table:: Figures
@@ -257,9 +272,9 @@ bank gap requires.
 Not covered
 -----------
 
-- ``test_mode``, ``scan_en`` and the scan chains are held at 0. The scan
-  shift simulation and the four-state reset simulation are separate scripts
-  and are not built yet (R8).
+- ``scan_en`` and the scan chains are held at 0, and ``test_mode`` is high
+  only at the start of its own run. The scan shift simulation and the
+  four-state reset simulation are separate scripts (R8).
 - Whether the counter operation of the k, j, k sweep lands exactly between
   the two commits cannot be seen at the pins. The sweep only makes it likely.
 - The turn of the lanes at the last credit of a bucket is not visible at the

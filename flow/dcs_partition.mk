@@ -20,7 +20,7 @@ PARTITION_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-abstract partition-timing partition-clean
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-final partition-abstract partition-timing partition-picture partition-clean
 
 partition-synth:
 	$(PARTITION_MAKE) synth
@@ -34,12 +34,20 @@ partition-place:
 partition-cts:
 	$(PARTITION_MAKE) cts
 
+partition-grt:
+	$(PARTITION_MAKE) grt
+
+partition-final:
+	$(PARTITION_MAKE) finish
+
 # VIEWS FOR THE TOP
 # Each corner is written in an openroad session of its own, because with
-# several corners loaded every view gets the slow clock-to-output.
-PARTITION_VIEW_SOURCE ?= 3_place
+# several corners loaded every view gets the slow clock-to-output. The views
+# come from the built tree, so that the top sees the partition's insertion
+# delay.
+PARTITION_VIEW_SOURCE ?= 4_cts
 
-partition-abstract: partition-place
+partition-abstract: partition-cts
 	$(PARTITION_MAKE) run CORNERS=slow VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
 	$(PARTITION_MAKE) run CORNERS=fast VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) \
@@ -60,3 +68,17 @@ partition-timing:
 	  REPORT_SDC=$(CURDIR)/constraints/dcs_partition.$(PARTITION_REPORT_MODE).sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=timing_$(PARTITION_REPORT_SOURCE)_$(PARTITION_REPORT_MODE)_$(PARTITION_REPORT_CORNER)
+
+# LAYOUT PICTURE
+# The placed cells coloured by unit, from a DEF of the placed database.
+PARTITION_PICTURE_SOURCE ?= 3_place
+PARTITION_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+partition-picture:
+	echo 'read_db $(PARTITION_RESULTS)/$(PARTITION_PICTURE_SOURCE).odb; write_def $(PARTITION_WORK)/$(PARTITION_PICTURE_SOURCE).def' \
+	  | openroad -exit -no_init -no_splash
+	PICTURE_DEF=$(PARTITION_WORK)/$(PARTITION_PICTURE_SOURCE).def PICTURE_LEFS='$(PARTITION_LEFS)' \
+	  PICTURE_PNG=runs/dcs_partition_place.png klayout -b -r flow/scripts/layout_picture.py

@@ -12,7 +12,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: top-pin-order top-synth top-floorplan top-place top-timing top-picture top-check partition-check floorplan-check-cases
+.PHONY: top-pin-order top-synth top-floorplan top-place top-report top-picture top-check partition-check floorplan-check-cases
 
 top-pin-order:
 	tclsh flow/pin_order/make_pin_order.tcl rtl/dcs_pkg.sv flow/pin_order/south_edge.order
@@ -69,8 +69,13 @@ floorplan-check-cases: $(PARTITION_VARS) $(TOP_VARS)
 	  echo "$$case: failed as expected: $$(grep -F -- "$$expected" $$log | head -1)"; \
 	done
 
-top-timing:
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/havelock_dcs/placed_timing.tcl RUN_LOG_NAME_STEM=3_placed_timing
+# PLACED TIMING AND CONGESTION
+top-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/havelock_dcs/placed_report.tcl RUN_LOG_NAME_STEM=3_placed_report
+	CONGESTION_ODB=$(TOP_RESULTS)/3_place.odb CONGESTION_REPORT=$(TOP_BUILD)/reports/3_placed_congestion.rpt \
+	  openroad -exit -no_init -no_splash -threads 4 flow/havelock_dcs/placed_congestion.tcl \
+	  > $(TOP_BUILD)/logs/3_placed_congestion.log 2>&1
+	grep -A12 GRT-0096 $(TOP_BUILD)/logs/3_placed_congestion.log
 
 top-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=$(TOP_BUILD)/picture_boxes.txt \

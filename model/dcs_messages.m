@@ -3,11 +3,12 @@
 -- so a bucket number is also a key.
 
 const
-  NSEQ: 4;                      -- sequence numbers in one run
+  NSEQ: 3;                      -- sequence numbers in one run
   W: 2;                         -- legal span above ord_committed and ring slots (128)
   CREDITS: 1;                   -- credits per bucket, equal to the queue depth (8)
   NBAD: 1;                      -- updates outside the contract in one run
   CAP: 2 * CREDITS + 1;         -- updates and coalesced horizons in one queue
+  REPORT_PIPE: true;            -- the reported pointer holds back for a result not yet in the window
 
 type
   Seq: 0..NSEQ-1;
@@ -125,7 +126,7 @@ end;
 
 function Reported(b: Bucket): Bound;
 begin
-  if pipe[b].valid then return pipe[b].seq; endif;
+  if pipe[b].valid & REPORT_PIPE then return pipe[b].seq; endif;
   return pointer[b];
 end;
 

@@ -7,7 +7,7 @@ const
   NSEQ: 4;                      -- updates in one run
   NKEYS: 2;                     -- counters of the bucket, indices 0 and 2, both in bank 0
   QDEPTH: 2;                    -- bucket queue entries (8)
-  FWD_DEPTH: 2;                 -- forwarding window entries (16)
+  FWD_DEPTH: 2;                 -- forwarding window entries (8)
   OLDEST_RULE: true;            -- a match on the oldest entry is not a hit while C2 writes
   READ_RUN: 4;                  -- reads in a row to one bank before the rdq_ready gap
   NCOUNTER: 1;                  -- AXI counter operations in one run
@@ -132,12 +132,6 @@ begin
   return pointer;
 end;
 
--- Every sequence number below the horizon has reached the partition
-function HorizonOk(h: Bound): boolean;
-begin
-  return forall s: Seq do s < h -> where[s] != UNPOSTED end;
-end;
-
 
 -- ONE CLOCK EDGE
 -- read_key names the read whose bank address is at the SRAM in this cycle
@@ -190,6 +184,7 @@ begin
       operand := result.value;
       assert result.valid & result.key = c2.op.key "bypass from a result of another key";
     case FROM_WINDOW:
+      -- A position past the window is an entry shifted out on the flag edge.
       if c2.position <= FWD_DEPTH then
         operand := window[c2.position].value;
         assert window[c2.position].valid & window[c2.position].key = c2.op.key "bypass from a window entry of another key";
@@ -436,6 +431,11 @@ end;
 
 invariant "reported pointer runs ahead of a result"
   forall s: Seq do s < ReportedPointer() -> where[s] = DONE end;
+
+invariant "state table misses a result"
+  forall k: Key do
+    sram[k] = events[k] | (c3_write & result.key = k & result.value = events[k])
+  end;
 
 invariant "bucket horizon above a waiting update"
   forall s: Seq do

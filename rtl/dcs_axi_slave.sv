@@ -86,8 +86,10 @@ module dcs_axi_slave
   assign axi_arready = arready_q & rst_n;
   assign axi_bvalid = bvalid_q & rst_n;
   assign axi_rvalid = rvalid_q & rst_n;
-  assign axi_bresp = result_resp;
-  assign axi_rresp = result_resp;
+  // The response codes read OKAY while no response is offered, so they are known from reset on and
+  // change only with bvalid or rvalid, also while a reset moves the divider's phase.
+  assign axi_bresp = result_resp & {2{axi_bvalid}};
+  assign axi_rresp = result_resp & {2{axi_rvalid}};
   assign axi_rdata = result_rdata;
 
   // ARBITRATION

@@ -26,7 +26,16 @@ module dcs_bucket_stats
   logic [EVENTS-1:0]             event_pulse;
   logic [EVENTS-1:0][STAT_W-1:0] counter;
 
-  assign event_pulse = {queue_stall, drop, read, commit};
+  // Events are counted one cycle late, so that every counter's gate enable
+  // starts at a flop. Drops and queue stalls come from long queue and ring
+  // logic, which would otherwise lose the gate's insertion delay.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_pulse <= '0;
+    end else begin
+      event_pulse <= {queue_stall, drop, read, commit};
+    end
+  end
 
   // EVENT COUNTERS
   for (genvar k = 0; k < EVENTS; k++) begin : g_counter

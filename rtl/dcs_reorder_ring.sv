@@ -53,8 +53,9 @@ module dcs_reorder_ring
 
   logic                    active;
   logic [RING_SLOTS-1:0]   valid;
-  logic [RING_SLOTS-1:0]   live;       // valid, less the slot launched last cycle
+  logic                    any_valid;
   logic [RING_COUNT_W-1:0] count;
+  logic                    launched;   // a slot was launched on the last edge
 
   // P is kept as base_seq plus base_taken. A launch loads the slot's own seq
   // and sets base_taken, so the search loop carries no incrementer.
@@ -71,11 +72,14 @@ module dcs_reorder_ring
   // keeps the horizon out of the priority encoder. The horizon only decides
   // whether the candidate launches, by block comparison and a thermometer of
   // its low bits, both taken from registers.
+  // A launched slot keeps its valid bit until the next edge. It is P's base
+  // slot then, so behind leaves it out while launched is set.
   logic [SLOT_W-1:0]     base_slot;
   logic [BLOCK_W-1:0]    base_block;
   logic [SLOT_W-1:0]     hzn_slot;
   logic [BLOCK_W-1:0]    hzn_block;
   logic [RING_SLOTS-1:0] from_base;
+  logic [RING_SLOTS-1:0] behind;
   logic [RING_SLOTS-1:0] below_hzn;
 
   assign base_slot = base_seq[SLOT_W-1:0];
@@ -86,6 +90,7 @@ module dcs_reorder_ring
   always_comb begin
     for (int i = 0; i < RING_SLOTS; i++) begin
       from_base[i] = (SLOT_W'(i) > base_slot) | ((SLOT_W'(i) == base_slot) & !base_taken);
+      behind[i] = (SLOT_W'(i) < base_slot) | ((SLOT_W'(i) == base_slot) & base_taken & !launched);
       below_hzn[i] = SLOT_W'(i) < hzn_slot;
     end
   end
@@ -99,8 +104,8 @@ module dcs_reorder_ring
   logic [SLOT_W-1:0]     first_slot;
   logic [SEQ_W-1:0]      first_seq;
 
-  assign near = live & from_base;
-  assign far = live & ~from_base;
+  assign near = valid & from_base;
+  assign far = valid & behind;
   assign near_any = |near;
   assign near_first = first_set(near);
   assign far_first = first_set(far);
@@ -126,7 +131,7 @@ module dcs_reorder_ring
 
   assign candidate = (same_block & |(near & below_hzn))
                    | (next_block & (near_any | |(far & below_hzn)))
-                   | (far_block & |live);
+                   | (far_block & (near_any | |far));
 
   assign hzn_gap = hzn_bucket - pointer;
   assign hzn_above = (hzn_gap != '0) & !hzn_gap[SEQ_W-1];
@@ -135,32 +140,34 @@ module dcs_reorder_ring
 
   // COMMIT POINTER
   // P loads the horizon in every cycle of reset and of the counter clear.
+  // The gate enables of the pointer and C1 groups come from registers, so
+  // launch and the search decide in the data, which has the clock tree's
+  // insertion delay in hand over a gate enable.
   logic pointer_clk;
   logic pointer_load;
 
-  assign pointer_load = launch | !active | (!candidate & hzn_above);
+  assign any_valid = |valid;
+  assign pointer_load = !active | (!candidate & hzn_above);
 
   dcs_clock_gate u_pointer_gate (
     .clk         (clk),
-    .enable      (pointer_load),
+    .enable      (!active | any_valid | hzn_above),
     .test_enable (scan_en),
     .gated_clk   (pointer_clk)
   );
 
-  // The gate opens for a launch, so the data side can take the earlier
-  // candidate term and launch stays off the 13 data inputs.
-  logic pointer_take;
-
-  assign pointer_take = candidate & active;
-
   always_ff @(posedge pointer_clk) begin
-    base_seq <= pointer_take ? first_seq : hzn_bucket;
-    base_taken <= pointer_take;
+    if (launch) begin
+      base_seq <= first_seq;
+      base_taken <= 1'b1;
+    end else if (pointer_load) begin
+      base_seq <= hzn_bucket;
+      base_taken <= 1'b0;
+    end
   end
 
   // C1 STAGE
   logic c1_clk;
-  logic launched;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,16 +181,24 @@ module dcs_reorder_ring
 
   dcs_clock_gate u_c1_gate (
     .clk         (clk),
-    .enable      (launch),
+    .enable      (any_valid),
     .test_enable (scan_en),
     .gated_clk   (c1_clk)
   );
 
   always_ff @(posedge c1_clk) begin
-    c1_seq <= first_seq;
+    if (launch) begin
+      c1_seq <= first_seq;
+    end
   end
 
   // RING WRITE
+  // A launched slot drops its valid bit one edge late, so launch, which ends
+  // the ring read, window compare and C1 stall path, drives none of the 128
+  // valid bits. Until then the slot counts as full. No legal update can meet
+  // it, since it would lie 128 past the reported pointer. The set vector
+  // leaves out the full-slot test, because setting a set bit changes nothing
+  // and the clear wins.
   logic [SLOT_W-1:0]     in_slot;
   logic [SEQ_W-1:0]      in_offset;
   logic                  in_window;
@@ -194,23 +209,17 @@ module dcs_reorder_ring
   assign in_slot = in_seq[SLOT_W-1:0];
   assign in_offset = in_seq - pointer;
   assign in_window = in_offset < SEQ_W'(RING_SLOTS);
-  assign accept = in_valid & in_window & !live[in_slot];
+  assign accept = in_valid & in_window & !valid[in_slot];
   assign drop = in_valid & !accept;
-  assign set = accept ? (RING_SLOTS'(1) << in_slot) : '0;
-
-  // DELAYED CLEAR
-  // A launched slot drops its valid bit one edge late and is masked out by
-  // live meanwhile. Launch comes at the end of the ring read, window compare
-  // and C1 stall path, and this keeps it off the 128 valid bits.
+  assign set = (in_valid & in_window) ? (RING_SLOTS'(1) << in_slot) : '0;
   assign clear = launched ? (RING_SLOTS'(1) << c1_seq[SLOT_W-1:0]) : '0;
-  assign live = valid & ~clear;
 
   // VALID BITS
   logic valid_clk;
 
   dcs_clock_gate u_valid_gate (
     .clk         (clk),
-    .enable      (accept | launched | !active),
+    .enable      (in_valid | launched | !active),
     .test_enable (scan_en),
     .gated_clk   (valid_clk)
   );
@@ -220,7 +229,7 @@ module dcs_reorder_ring
       valid <= '0;
       count <= '0;
     end else begin
-      valid <= (valid & ~clear) | set;
+      valid <= (valid | set) & ~clear;
       count <= count + RING_COUNT_W'(accept) - RING_COUNT_W'(launched);
     end
   end

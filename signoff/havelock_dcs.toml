@@ -1,6 +1,10 @@
 include = "signoff/havelock_dcs.limits.toml"
 design = "design.json"
 
+# The partition's typical view can be pointed elsewhere with -D.
+[vars]
+partition_typical = "build/dcs_partition/results/dcs_partition_typical.lib"
+
 [files]
 synth = "build/havelock_dcs/results/1_2_yosys.v"
 odb = "build/havelock_dcs/results/6_final.odb"
@@ -54,4 +58,4 @@ model = ["models/fakeregfile_128x64.v"]
 name = "dcs_partition"
 lef = "build/dcs_partition/results/dcs_partition.lef"
 gds = "build/dcs_partition/results/6_final.gds"
-lib = { slow = "build/dcs_partition/results/dcs_partition_slow.lib", fast = "build/dcs_partition/results/dcs_partition_fast.lib" }
+lib = { slow = "build/dcs_partition/results/dcs_partition_slow.lib", typical = "$partition_typical", fast = "build/dcs_partition/results/dcs_partition_fast.lib" }

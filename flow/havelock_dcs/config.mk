@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = havelock_dcs
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_HOOKS = $(PROJECT_DIR)/flow/havelock_dcs
-SHARED_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export SHARED_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
 # PARTITION ABSTRACT
 PARTITION_RESULTS ?= $(PROJECT_DIR)/build/dcs_partition/results

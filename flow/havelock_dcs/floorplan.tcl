@@ -4,4 +4,4 @@ set_dont_touch [get_cells u_clock_divider/u_axi_clk_buf]
 
 # SCAN FLOPS
 # The reset synchronizers stay plain flops, listed in SCAN_SKIP.
-source [file join [file dirname [info script]] .. scripts scan_swap.tcl]
+source $::env(SHARED_SCRIPTS)/scan_swap.tcl

@@ -1,5 +1,8 @@
 source $::env(FUNC_SDC)
 
 # Scan enable is left free in the flow, so that paths into the scan inputs
-# get hold repair. Sign-off holds it by case analysis in each mode.
+# get hold repair. Sign-off holds it by case analysis in each mode. Its
+# budget here is a lane input's, so that its fanout tree is built and timed.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

@@ -6,7 +6,8 @@ set grid [$tech getManufacturingGrid]
 
 # MACRO LEGALITY
 # Every macro must be fixed inside the core, on the site and manufacturing
-# grids, with all its signal pins on its east edge and no other macro under it.
+# grids, with all its signal pins on its east edge and on their layer's
+# tracks, and no other macro under it.
 set macros {}
 set faults 0
 foreach inst [$block getInsts] {
@@ -34,8 +35,16 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[[$iterm getBBox] xMax] != [$box xMax]} {
+    set pin_box [$iterm getBBox]
+    if {[$pin_box xMax] != [$box xMax]} {
       utl::warn FLW 934 "Macro $name has pin [[$iterm getMTerm] getName] off its east edge ([$inst getOrient])."
+      incr faults
+      break
+    }
+    set pin_layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin) % $track_step} {
+      utl::warn FLW 938 "Macro $name has pin [[$iterm getMTerm] getName] off the [$pin_layer getName] tracks."
       incr faults
       break
     }

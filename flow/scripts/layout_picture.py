@@ -47,7 +47,7 @@ def unit_of(name, is_macro):
 
 for instance in top.each_inst():
     cell = instance.cell
-    if cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
+    if cell.name.startswith(("TAPCELL", "FILLER", "DECAP", "VIA")):
         continue
     name = instance.property(1) or ""
     is_macro = cell.name.startswith("fakeregfile")
@@ -60,7 +60,8 @@ canvas.shapes(outline).insert(db.Box(die.left, die.bottom, die.right, die.top))
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-index = view.show_layout(picture, False)
+view.show_layout(picture, False)
+view.clear_layers()
 for unit, _, colour in units:
     properties = lay.LayerPropertiesNode()
     properties.source_layer = units.index((unit, _, colour)) + 1

@@ -44,6 +44,26 @@ while {[gets $plan line] >= 0} {
 
     $inst setOrient $orientation
     $inst setLocation $x $y
+
+    # The pins must sit on their layer's tracks, so the macro moves off the
+    # edge by the pins' offset from the track grid, never out of the core.
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        break
+      }
+    }
+    set pin_layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+    set pin_box [$iterm getBBox]
+    set offset [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin) % $track_step}]
+    if {$offset} {
+      if {$edge eq "north"} {
+        set y [expr {$y - $offset}]
+      } else {
+        set y [expr {$y + $track_step - $offset}]
+      }
+      $inst setLocation $x $y
+    }
     $inst setPlacementStatus LOCKED
     lappend placed [$inst getName]
     utl::info FLW 913 "Macro [$inst getName] at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) $orientation."

@@ -11,7 +11,11 @@ if {[string index $::env(REPORT_SOURCE) 0] >= 4} {
 }
 read_sdc $::env(REPORT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[string index $::env(REPORT_SOURCE) 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # REPORTS
 set corner [lindex $::env(CORNERS) 0]

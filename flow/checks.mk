@@ -1,0 +1,100 @@
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_BUILD ?= $(CURDIR)/build/checks
+CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads 2
+
+# INPUTS
+# Each check reads the final view of its level where the flow has written
+# one, else the placed database (the four-state run: the synthesized
+# netlist). Any of these can be set on the command line.
+CHECK_PARTITION_DB ?= $(firstword $(wildcard build/dcs_partition/results/6_final.odb) build/dcs_partition/results/3_place.odb)
+CHECK_TOP_DB ?= $(firstword $(wildcard build/havelock_dcs/results/6_final.odb) build/havelock_dcs/results/3_place.odb)
+CHECK_PARTITION_NETLIST ?= $(firstword $(wildcard build/dcs_partition/results/6_final.v) build/dcs_partition/results/3_place.odb)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard build/havelock_dcs/results/6_final.v) build/havelock_dcs/results/3_place.odb)
+CHECK_ROUTED_TOP_DB ?= build/havelock_dcs/results/6_final.odb
+CHECK_PARTITION_REPORT ?= build/signoff/dcs_partition/report.json
+CHECK_TOP_REPORT ?= build/signoff/havelock_dcs/report.json
+CHECK_XSTATE_NETLISTS ?= $(firstword $(wildcard build/havelock_dcs/results/6_final.v) build/havelock_dcs/results/1_2_yosys.v) \
+  $(firstword $(wildcard build/dcs_partition/results/6_final.v) build/dcs_partition/results/1_2_yosys.v) \
+  models/fakeregfile_128x64.v
+
+# COMMANDS
+# Settings go in front of each command as environment variables, so that a
+# bad case can override one by naming it again.
+SCAN_PARTITION_ENV = FLOW_HOME=$(FLOW_HOME) SCAN_LEVEL=dcs_partition SCAN_DESIGN=$(CHECK_PARTITION_NETLIST)
+SCAN_TOP_ENV = FLOW_HOME=$(FLOW_HOME) SCAN_LEVEL=havelock_dcs SCAN_DESIGN=$(CHECK_TOP_NETLIST) \
+  SCAN_PARTITION_DESIGN=$(CHECK_PARTITION_NETLIST)
+SLVT_ENV = SLVT_PARTITION_ODB=$(CHECK_PARTITION_DB) SLVT_TOP_ODB=$(CHECK_TOP_DB)
+ORDER_ENV = ORDER_ODB=$(CHECK_ROUTED_TOP_DB) ORDER_FILE=flow/pin_order/south_edge.order
+
+.PHONY: checks check-scan-shift check-reset-xstate check-reset-xstate-netlist check-slvt check-channels \
+  check-south-order check-read-latency check-ir-sum checks-cases
+
+checks: check-scan-shift check-reset-xstate check-reset-xstate-netlist check-slvt check-channels \
+  check-south-order check-read-latency check-ir-sum
+
+check-scan-shift:
+	$(SCAN_PARTITION_ENV) SCAN_RUN=$(CHECKS_BUILD)/scan_shift_dcs_partition python3 scripts/check_scan_shift.py
+	$(SCAN_TOP_ENV) SCAN_RUN=$(CHECKS_BUILD)/scan_shift_havelock_dcs python3 scripts/check_scan_shift.py
+
+check-reset-xstate:
+	FLOW_HOME=$(FLOW_HOME) XSTATE_RUN=$(CHECKS_BUILD)/reset_xstate python3 scripts/check_reset_xstate.py
+
+check-reset-xstate-netlist:
+	FLOW_HOME=$(FLOW_HOME) XSTATE_RUN=$(CHECKS_BUILD)/reset_xstate_netlist XSTATE_SOURCES="$(CHECK_XSTATE_NETLISTS)" \
+	  python3 scripts/check_reset_xstate.py
+
+check-slvt:
+	$(SLVT_ENV) $(CHECKS_OPENROAD) scripts/check_slvt_share.tcl
+
+check-channels:
+	CHANNEL_ODB=$(CHECK_TOP_DB) $(CHECKS_OPENROAD) scripts/check_channels.tcl
+
+check-south-order:
+	$(ORDER_ENV) $(CHECKS_OPENROAD) scripts/check_south_order.tcl
+
+check-read-latency:
+	python3 scripts/check_read_latency.py $(CHECK_TOP_REPORT)
+
+check-ir-sum:
+	python3 scripts/check_ir_sum.py $(CHECK_PARTITION_REPORT) $(CHECK_TOP_REPORT)
+
+# BAD INPUTS
+# Each case must make its check fail and print the given text. The cases
+# that plant a fault in a database or netlist need the placed views.
+CHECK_CASES = tests/cases/checks
+CHECK_CASE_LOGS = $(CHECKS_BUILD)/cases
+
+define check_expect_failure
+	@mkdir -p $(CHECK_CASE_LOGS)
+	@if $(3) > $(CHECK_CASE_LOGS)/$(1).log 2>&1; then echo "$(1): passed a bad input"; exit 1; fi
+	@grep -qF -- '$(2)' $(CHECK_CASE_LOGS)/$(1).log || { echo "$(1): failed without '$(2)'"; cat $(CHECK_CASE_LOGS)/$(1).log; exit 1; }
+	@echo "$(1): failed as expected: $$(grep -F -- '$(2)' $(CHECK_CASE_LOGS)/$(1).log | head -1)"
+endef
+
+checks-cases:
+	$(call check_expect_failure,scan_shift_gate_test_enable,8 chains wrong,$(SCAN_PARTITION_ENV) \
+	  SCAN_RUN=$(CHECK_CASE_LOGS)/scan_shift_gate_test_enable SCAN_CASE=$(CHECK_CASES)/scan_shift_gate_test_enable.tie \
+	  python3 scripts/check_scan_shift.py)
+	$(call check_expect_failure,scan_shift_flop_enable,1 chains wrong,$(SCAN_PARTITION_ENV) \
+	  SCAN_RUN=$(CHECK_CASE_LOGS)/scan_shift_flop_enable SCAN_CASE=$(CHECK_CASES)/scan_shift_flop_enable.tie \
+	  python3 scripts/check_scan_shift.py)
+	$(call check_expect_failure,scan_shift_missing,cannot read the netlist or database,$(SCAN_PARTITION_ENV) \
+	  SCAN_RUN=$(CHECK_CASE_LOGS)/scan_shift_missing SCAN_DESIGN=$(CHECK_CASES)/missing.v python3 scripts/check_scan_shift.py)
+	$(call check_expect_failure,reset_xstate_divider,unknown axi_awready,FLOW_HOME=$(FLOW_HOME) \
+	  XSTATE_RUN=$(CHECK_CASE_LOGS)/reset_xstate_divider XSTATE_REPLACE=$(CHECK_CASES)/reset_xstate_divider.sv \
+	  python3 scripts/check_reset_xstate.py)
+	$(call check_expect_failure,slvt_share_swap,SLVT share FAIL,$(SLVT_ENV) SLVT_CASE=$(CHECK_CASES)/slvt_share_swap.tcl \
+	  $(CHECKS_OPENROAD) scripts/check_slvt_share.tcl)
+	$(call check_expect_failure,channels_taller_die,FAIL  u_part_sw north: channel of,CHANNEL_ODB=$(CHECK_TOP_DB) \
+	  CHANNEL_CASE=$(CHECK_CASES)/channels_taller_die.tcl $(CHECKS_OPENROAD) scripts/check_channels.tcl)
+	$(call check_expect_failure,channels_wider_die,FAIL  u_part_ne east: channel of,CHANNEL_ODB=$(CHECK_TOP_DB) \
+	  CHANNEL_CASE=$(CHECK_CASES)/channels_wider_die.tcl $(CHECKS_OPENROAD) scripts/check_channels.tcl)
+	$(call check_expect_failure,south_order_swap,upd1_data[5] on the die,$(ORDER_ENV) ORDER_ODB=$(CHECK_TOP_DB) \
+	  ORDER_CASE=$(CHECK_CASES)/south_order_swap.tcl $(CHECKS_OPENROAD) scripts/check_south_order.tcl)
+	$(call check_expect_failure,latency_nine,the plan gives 8,python3 scripts/check_read_latency.py $(CHECK_CASES)/latency_nine.json)
+	$(call check_expect_failure,latency_missing,gives no read_latency_max,\
+	  python3 scripts/check_read_latency.py $(CHECK_CASES)/latency_missing.json)
+	$(call check_expect_failure,ir_sum_over,3.070%  FAIL,\
+	  python3 scripts/check_ir_sum.py $(CHECK_CASES)/ir_partition.json $(CHECK_CASES)/ir_top_over.json)
+	$(call check_expect_failure,ir_sum_missing,has no measured drop/NET item,\
+	  python3 scripts/check_ir_sum.py $(CHECK_CASES)/ir_partition.json $(CHECK_CASES)/ir_top_missing.json)
