@@ -25,12 +25,13 @@ model:
 # FLOW
 -include flow/dcs_partition.mk
 -include flow/havelock_dcs.mk
+-include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels, the partition flow through global
 # placement, the early constraint checks of both levels and the floorplan
 # check with its planted faults.
-ci: test partition-place partition-abstract top-place early floorplan-check
+ci: test partition-place partition-abstract top-place early floorplan-check checks-cases check-reset-xstate
 
 early:
 	$(SIGNOFF) run signoff/dcs_partition.toml --early build/dcs_partition/results/3_place.odb -j $(JOBS)

@@ -27,23 +27,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.1765, "target_ns": 1.1765}
+    {
+      "port": "clk",
+      "period_ns": 1.1765,
+      "target_ns": 1.1765
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "havelock_dcs_tb",
-    "files": ["tb/dcs_ref_model.sv", "tb/havelock_dcs_tb.sv"],
+    "files": [
+      "tb/dcs_ref_model.sv",
+      "tb/havelock_dcs_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=hotkey", "+test=errors", "+test=directed", "+test=axi", "+test=reset_core", "+test=reset_axi", "+test=reset_first", "+test=reset_min", "+test=reset_xfer", "+test=phase"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hotkey",
+      "+test=errors",
+      "+test=directed",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_first",
+      "+test=reset_min",
+      "+test=reset_xfer",
+      "+test=phase",
+      "+test=test_mode"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dcs_ref_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "dcs_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/havelock_dcs/config.mk", "sdc": ["constraints/havelock_dcs.func.sdc"]},
+  "flow": {
+    "config": "flow/havelock_dcs/config.mk",
+    "sdc": [
+      "constraints/havelock_dcs.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -40,7 +40,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=hotkey", "+test=errors", "+test=directed", "+test=axi", "+test=reset_core", "+test=reset_axi", "+test=reset_first", "+test=reset_min", "+test=reset_xfer", "+test=phase"]
+    "plusargs": ["+test=workload", "+test=hotkey", "+test=errors", "+test=directed", "+test=axi", "+test=reset_core", "+test=reset_axi", "+test=reset_first", "+test=reset_min", "+test=reset_xfer", "+test=phase", "+test=test_mode"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dcs_ref_model.sv",

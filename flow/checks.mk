@@ -80,7 +80,7 @@ checks-cases:
 	  python3 scripts/check_scan_shift.py)
 	$(call check_expect_failure,scan_shift_missing,cannot read the netlist or database,$(SCAN_PARTITION_ENV) \
 	  SCAN_RUN=$(CHECK_CASE_LOGS)/scan_shift_missing SCAN_DESIGN=$(CHECK_CASES)/missing.v python3 scripts/check_scan_shift.py)
-	$(call check_expect_failure,reset_xstate_divider,unknown axi_awready,FLOW_HOME=$(FLOW_HOME) \
+	$(call check_expect_failure,reset_xstate_divider,in reset: unknown or high axi_awready,FLOW_HOME=$(FLOW_HOME) \
 	  XSTATE_RUN=$(CHECK_CASE_LOGS)/reset_xstate_divider XSTATE_REPLACE=$(CHECK_CASES)/reset_xstate_divider.sv \
 	  python3 scripts/check_reset_xstate.py)
 	$(call check_expect_failure,slvt_share_swap,SLVT share FAIL,$(SLVT_ENV) SLVT_CASE=$(CHECK_CASES)/slvt_share_swap.tcl \

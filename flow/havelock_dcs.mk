@@ -12,7 +12,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: top-pin-order top-synth top-floorplan top-place top-report top-picture top-check partition-check floorplan-check-cases
+.PHONY: top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
 
 top-pin-order:
 	tclsh flow/pin_order/make_pin_order.tcl rtl/dcs_pkg.sv flow/pin_order/south_edge.order
@@ -26,6 +26,21 @@ top-floorplan:
 
 top-place:
 	$(TOP_FLOW) place
+
+# Detailed routing starts only once the global route is judged, so the
+# route stage has a target of its own.
+top-cts:
+	$(TOP_FLOW) cts
+
+top-grt:
+	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route:
+	$(TOP_FLOW) route
+
+# The partition's routed GDS is merged into the top's.
+top-final:
+	$(TOP_FLOW) finish
 
 # FLOORPLAN CHECK
 # The settings come from each level's own configuration, written out by the

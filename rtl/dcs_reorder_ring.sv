@@ -61,6 +61,7 @@ module dcs_reorder_ring
   // and sets base_taken, so the search loop carries no incrementer.
   logic [SEQ_W-1:0]      base_seq;
   logic                  base_taken;
+  logic                  base_far;   // base_taken, except on the edge after a launch
 
   assign active = rst_n & clear_done;
   assign pointer = base_seq + SEQ_W'(base_taken);
@@ -73,7 +74,7 @@ module dcs_reorder_ring
   // whether the candidate launches, by block comparison and a thermometer of
   // its low bits, both taken from registers.
   // A launched slot keeps its valid bit until the next edge. It is P's base
-  // slot then, so behind leaves it out while launched is set.
+  // slot then, so behind leaves it out until base_far is set.
   logic [SLOT_W-1:0]     base_slot;
   logic [BLOCK_W-1:0]    base_block;
   logic [SLOT_W-1:0]     hzn_slot;
@@ -90,7 +91,7 @@ module dcs_reorder_ring
   always_comb begin
     for (int i = 0; i < RING_SLOTS; i++) begin
       from_base[i] = (SLOT_W'(i) > base_slot) | ((SLOT_W'(i) == base_slot) & !base_taken);
-      behind[i] = (SLOT_W'(i) < base_slot) | ((SLOT_W'(i) == base_slot) & base_taken & !launched);
+      behind[i] = (SLOT_W'(i) < base_slot) | ((SLOT_W'(i) == base_slot) & base_far);
       below_hzn[i] = SLOT_W'(i) < hzn_slot;
     end
   end
@@ -160,9 +161,13 @@ module dcs_reorder_ring
     if (launch) begin
       base_seq <= first_seq;
       base_taken <= 1'b1;
+      base_far <= 1'b0;
     end else if (pointer_load) begin
       base_seq <= hzn_bucket;
       base_taken <= 1'b0;
+      base_far <= 1'b0;
+    end else begin
+      base_far <= base_taken;
     end
   end
 
@@ -227,10 +232,40 @@ module dcs_reorder_ring
   always_ff @(posedge valid_clk) begin
     if (!active) begin
       valid <= '0;
-      count <= '0;
     end else begin
       valid <= (valid | set) & ~clear;
-      count <= count + RING_COUNT_W'(accept) - RING_COUNT_W'(launched);
+    end
+  end
+
+  // OCCUPANCY
+  // The count follows the valid bits one cycle late, so that the slot check
+  // ends at a flop instead of running on through the adder.
+  logic accepted;
+  logic cleared;
+  logic count_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted <= 1'b0;
+      cleared <= 1'b0;
+    end else begin
+      accepted <= accept & active;
+      cleared <= launched;
+    end
+  end
+
+  dcs_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (accepted | cleared | !active),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!active) begin
+      count <= '0;
+    end else begin
+      count <= count + RING_COUNT_W'(accepted) - RING_COUNT_W'(cleared);
     end
   end
 

@@ -56,6 +56,29 @@ proc chain_driver {net} {
   return NULL
 }
 
+# The port or divider output at the root of a clock net, through the tree's
+# buffers, inverters and gates.
+proc clock_tree {net} {
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [chain_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match *u_axi_clk_buf [string map {\\ {}} [$inst getName]]]} {
+      return axi_clk
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return unknown
+}
+
 proc routing_level {name} {
   set layer [[[ord::get_db] getTech] findLayer $name]
   if {$layer eq "NULL"} {
@@ -127,12 +150,15 @@ if {[catch {
     result outline [expr {$aspect >= $low && $aspect <= $high}] \
       [format "%.1f x %.1f um, %.3f tall to 1 wide" [um [$die dx]] [um [$die dy]] $aspect]
 
+    # Flush means less than a row from the core edge, since a macro is put
+    # on its pins' track grid.
+    set row_height [[[lindex [$block getRows] 0] getBBox] dy]
     set rows {north {} south {}}
     foreach macro $macros {
       set box [$macro getBBox]
-      if {[$box yMax] == [$core yMax]} {
+      if {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < $row_height} {
         dict lappend rows north $macro
-      } elseif {[$box yMin] == [$core yMin]} {
+      } elseif {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $row_height} {
         dict lappend rows south $macro
       } else {
         result macros 0 "[$macro getName] is flush with neither the north nor the south edge"
@@ -145,7 +171,8 @@ if {[catch {
       result macros [expr {[llength $row] == 3}] "[llength $row] macros flush with the $edge edge"
       set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row]
       if {[llength $row]} {
-        result macros [expr {[[[lindex $row 0] getBBox] xMin] == [$core xMin]}] "$edge row starts at the west core edge"
+        set west_gap [expr {[[[lindex $row 0] getBBox] xMin] - [$core xMin]}]
+        result macros [expr {$west_gap >= 0 && $west_gap < $row_height}] "$edge row starts at the west core edge"
       }
       for {set i 1} {$i < [llength $row]} {incr i} {
         set gap [um [expr {[[[lindex $row $i] getBBox] xMin] - [[[lindex $row [expr {$i - 1}]] getBBox] xMax]}]]
@@ -176,8 +203,8 @@ if {[catch {
       set west [string match *w $name]
       set north [string match *_n? $name]
       set flush_x [expr {$west ? [$box xMin] == [$die xMin] : [$box xMax] == [$die xMax]}]
-      set row [[lindex [$block getRows] 0] getBBox]
-      set flush_y [expr {$north ? [$die yMax] - [$box yMax] < [$row dy] : [$box yMin] == [$die yMin]}]
+      set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+      set flush_y [expr {$north ? [$die yMax] - [$box yMax] < $row_height : [$box yMin] == [$die yMin]}]
       result macros [expr {$flush_x && $flush_y}] "$name in its corner of the die, within a row of its edges"
     }
 
@@ -337,11 +364,14 @@ if {[catch {
 
   # SCAN
   set scan 0
+  set lockups 0
   set plain {}
   foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       incr scan
+    } elseif {[info exists ::env(SCAN_LOCKUP_CELL)] && $master eq $::env(SCAN_LOCKUP_CELL)} {
+      incr lockups
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
       lappend plain [$inst getName]
     }
@@ -364,7 +394,7 @@ if {[catch {
     }
   }
   result scan [expr {![llength $unexpected] && !$synchronizers_scanned}] \
-    "$scan scan flops, [llength $plain] plain, [llength $unexpected] plain outside the synchronizers [lrange $unexpected 0 4], $synchronizers_scanned synchronizer flops scanned"
+    "$scan scan flops, $lockups lockup latches, [llength $plain] plain, [llength $unexpected] plain outside the synchronizers [lrange $unexpected 0 4], $synchronizers_scanned synchronizer flops scanned"
 
   set scan_ports [llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] {scan_in\[*}]]
   if {$level eq "top"} {
@@ -379,11 +409,14 @@ if {[catch {
   # through buffers, inverters and lockup latches, to a scan input.
   set lengths {}
   set open 0
+  set unlatched {}
   foreach bterm [$block getBTerms] {
     if {![string match {scan_out\[*} [$bterm getName]]} continue
     set net [$bterm getNet]
     set length 0
     set state open
+    set next_tree ""
+    set latched 0
     for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
       set driver [chain_driver $net]
       if {$driver eq "NULL"} break
@@ -398,8 +431,17 @@ if {[catch {
       }
       if {[string match SDF* [[$inst getMaster] getName]]} {
         incr length
+        set tree [clock_tree [[$inst findITerm CLK] getNet]]
+        if {$length > 1 && $tree ne $next_tree && !$latched} {
+          lappend unlatched "[$inst getName] ($tree to $next_tree)"
+        }
+        set next_tree $tree
+        set latched 0
         set net [[$inst findITerm SI] getNet]
       } else {
+        if {[regexp {^(DLL|DHL)} [[$inst getMaster] getName]]} {
+          set latched 1
+        }
         set inputs [lmap iterm [$inst getITerms] {
           if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE}} {set iterm} else continue
         }]
@@ -424,6 +466,8 @@ if {[catch {
       "[llength $lengths] chains stitched of $chains, $open open, $total of $scan scan flops on them"
     result scan [expr {$longest <= $chain_max && $shortest >= 0.9 * $longest}] \
       "chains of $shortest to $longest flops, $chain_max at most, balanced within 10%"
+    result scan [expr {![llength $unlatched]}] \
+      "[llength $unlatched] hops between clock trees without a lockup latch [lrange $unlatched 0 2]"
   }
 
   # ROUTING LAYERS

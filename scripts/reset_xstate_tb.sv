@@ -52,35 +52,34 @@ module reset_xstate_tb;
   always #(PERIOD_PS / 2) clk = ~clk;
 
   // CONTROL OUTPUTS
-  function automatic string unknown_outputs();
+  // Ready and valid outputs must be known and, while the pin of their
+  // domain's reset is low, also low. The others must be known once both
+  // resets have ended.
+  function automatic string wrong_outputs(bit core_in_reset, bit axi_in_reset, bit both_ended);
     string names = "";
-    if ($isunknown(upd0_ready)) names = {names, " upd0_ready"};
-    if ($isunknown(upd1_ready)) names = {names, " upd1_ready"};
-    if ($isunknown(rdq_ready)) names = {names, " rdq_ready"};
-    if ($isunknown(rdr_valid)) names = {names, " rdr_valid"};
-    if ($isunknown(ord_committed)) names = {names, " ord_committed"};
-    if ($isunknown(axi_awready)) names = {names, " axi_awready"};
-    if ($isunknown(axi_wready)) names = {names, " axi_wready"};
-    if ($isunknown(axi_bvalid)) names = {names, " axi_bvalid"};
-    if ($isunknown(axi_bresp)) names = {names, " axi_bresp"};
-    if ($isunknown(axi_arready)) names = {names, " axi_arready"};
-    if ($isunknown(axi_rvalid)) names = {names, " axi_rvalid"};
-    if ($isunknown(axi_rresp)) names = {names, " axi_rresp"};
+    if ($isunknown(upd0_ready) || (core_in_reset && upd0_ready)) names = {names, " upd0_ready"};
+    if ($isunknown(upd1_ready) || (core_in_reset && upd1_ready)) names = {names, " upd1_ready"};
+    if ($isunknown(rdq_ready) || (core_in_reset && rdq_ready)) names = {names, " rdq_ready"};
+    if ($isunknown(rdr_valid) || (core_in_reset && rdr_valid)) names = {names, " rdr_valid"};
+    if ($isunknown(axi_awready) || (axi_in_reset && axi_awready)) names = {names, " axi_awready"};
+    if ($isunknown(axi_wready) || (axi_in_reset && axi_wready)) names = {names, " axi_wready"};
+    if ($isunknown(axi_bvalid) || (axi_in_reset && axi_bvalid)) names = {names, " axi_bvalid"};
+    if ($isunknown(axi_arready) || (axi_in_reset && axi_arready)) names = {names, " axi_arready"};
+    if ($isunknown(axi_rvalid) || (axi_in_reset && axi_rvalid)) names = {names, " axi_rvalid"};
+    if (both_ended && $isunknown(ord_committed)) names = {names, " ord_committed"};
+    if (both_ended && $isunknown(axi_bresp)) names = {names, " axi_bresp"};
+    if (both_ended && $isunknown(axi_rresp)) names = {names, " axi_rresp"};
     return names;
   endfunction
 
-  // RESETS AND MONITOR
+  // RESETS
   // Both resets are asserted at power-up and released at their minimum
-  // lengths, with div_align high on the first edge. Outputs are sampled on
-  // the falling edge, halfway between two updates.
+  // lengths, with div_align sampled high at edge 2.
   int cycle = 0;
-  int failures = 0;
-  int checked = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
   initial begin
-    string names;
     @(negedge clk);
     div_align = 1'b1;
     @(negedge clk);
@@ -89,25 +88,37 @@ module reset_xstate_tb;
     rst_axi_n = 1'b1;
     repeat (CORE_RESET_CYCLES - AXI_RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
+  end
 
-    // The slower AXI reset ends at the second rising edge of axi_clk, so
-    // four core edges cover both domains.
-    repeat (4) @(negedge clk);
-    $display("resets released at cycle %0d, checking from cycle %0d", CORE_RESET_CYCLES, cycle);
-    repeat (RUN_CYCLES) begin
-      names = unknown_outputs();
+  // MONITOR
+  // The divider's state before div_align is unknown, so edge 4 is the first
+  // certain rising edge of axi_clk and the AXI reset takes effect at edge 6.
+  // Both resets have ended four core edges after the core pin rises, the
+  // second rising edge of axi_clk after its own pin rose. Outputs are
+  // sampled on the falling edge.
+  initial begin
+    string names;
+    int failures = 0;
+    int checked = 0;
+
+    wait (cycle == 6);
+    @(negedge clk);
+    while (cycle < CORE_RESET_CYCLES + 4 + RUN_CYCLES) begin
+      names = wrong_outputs(!rst_n, !rst_axi_n, cycle >= CORE_RESET_CYCLES + 4);
       checked++;
       if (names != "") begin
         failures++;
-        if (failures <= 10) $display("cycle %0d: unknown%s", cycle, names);
+        if (failures <= 10 && !rst_n) $display("cycle %0d in reset: unknown or high%s", cycle, names);
+        if (failures <= 10 && rst_n) $display("cycle %0d after the core reset pin rose: unknown%s", cycle, names);
       end
       @(negedge clk);
     end
     $display("lanes ready %b%b%b, ord_committed %0d at cycle %0d", upd0_ready, upd1_ready, rdq_ready, ord_committed, cycle);
     if (failures == 0) begin
-      $display("XSTATE PASS: no control output unknown in %0d cycles after reset", checked);
+      $display("XSTATE PASS: %0d cycles from edge 6, ready and valid low in reset, no control output unknown", checked);
     end else begin
-      $display("XSTATE FAIL: %0d of %0d cycles after reset with an unknown control output", failures, checked);
+      $display("XSTATE FAIL: %0d of %0d cycles with a control output unknown, or ready or valid high in reset",
+               failures, checked);
     end
     $finish;
   end

@@ -3,7 +3,7 @@ export DESIGN_NAME = havelock_dcs
 export DESIGN_NICKNAME = havelock_dcs
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_HOOKS = $(PROJECT_DIR)/flow/havelock_dcs
+export TOP_HOOKS = $(PROJECT_DIR)/flow/havelock_dcs
 export SHARED_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
 # PARTITION ABSTRACT
@@ -75,10 +75,25 @@ export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
+# The spine's chains are stitched by location once the cells are placed,
+# and the constraint check follows.
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place.tcl
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 
 # CLOCK TREE
+# The trunk runs from the clk pin down the spine to a root at the midpoint
+# of the four partition clock pins, which two mirrored branches reach. The
+# tree builder grows only the leaf trees below the root's taps, and each
+# tap then gets delay buffers until its registers meet the partitions'
+# registers, which sit behind their pins by the insertion delay in the
+# partition's view.
+export PRE_CTS_TCL = $(TOP_HOOKS)/clock_trunk.tcl
+export TRUNK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
+export TRUNK_PITCH = 40
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SHARED_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # FINAL REPORT

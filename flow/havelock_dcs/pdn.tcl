@@ -22,13 +22,14 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# Cuts at the default 34 nm break the V6 spacing rule and those between M8
-# and M9 the GDS wire check, so both connections get a wider cut pitch.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+# Cuts at the default 34 nm pitch break the deck's V6 spacing (45 nm) and
+# the GDS wire check between M8 and M9, so both connections get a wider
+# cut pitch across and along the strap.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.34 0.114}
 
 # PARTITIONS
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dcs_partition \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,102 @@
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PARTITION INSERTION DELAY
+# The partitions' registers sit behind their clock pins by the clock tree
+# path in the partition's slow view. The spine is balanced to the middle of
+# its minimum and maximum rise.
+set handle [open [lindex $::env(ADDITIONAL_LIBS) 0]]
+set view [read $handle]
+close $handle
+set insertion {}
+foreach kind {min max} {
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $view -> value]} {
+    utl::error FLW 982 "Clock balance: the partition's slow view has no ${kind}_clock_tree_path."
+  }
+  lappend insertion $value
+}
+set insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+set pin_sum 0.0
+foreach name {u_part_nw u_part_sw u_part_ne u_part_se} {
+  set pin_sum [expr {$pin_sum + [arrival [get_pins $name/clk]]}]
+}
+set target [expr {$pin_sum / 4 + $insertion}]
+
+# SPINE GROUPS
+# Every spine register belongs to the first tap above it: the plain flops'
+# tap, the clock gates' tap or the divided clock.
+set taps [list {*}$::clock_taps axi_clk]
+set groups {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set step 0} {$step < 50 && [$net getName] ni $taps} {incr step} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  if {[$net getName] in $taps} {
+    dict lappend groups [$net getName] $pin
+  }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# DELAY ON EACH TAP
+# Buffers go in one at a time between a tap and its tree until the group's
+# mean arrival is within half a buffer of the target.
+set delay_cell $::env(CLOCK_DELAY_CELL)
+foreach tap $taps {
+  if {![dict exists $groups $tap]} {
+    utl::error FLW 983 "Clock balance: no register behind $tap."
+  }
+  set pins [dict get $groups $tap]
+  set before [mean_arrival $pins]
+  set mean $before
+  set driver [lindex [lmap iterm [[$block findNet $tap] getITerms] {
+    if {[$iterm isOutputSignal]} {set iterm} else continue
+  }] 0]
+  set location [[$driver getInst] getLocation]
+  set location [list [expr {double([lindex $location 0]) / 1000}] [expr {double([lindex $location 1]) / 1000}]]
+  set net $tap
+  set step 20.0
+  set count 0
+  while {$target - $mean > $step / 2 && $count < 60} {
+    incr count
+    set buffer [insert_buffer -buffer_cell $delay_cell -net $net -location $location \
+      -buffer_name ${tap}_delay_$count -net_name ${tap}_delay_$count]
+    set net [[[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] getName]
+    estimate_parasitics -placement
+    set next [mean_arrival $pins]
+    set step [expr {max(5.0, $next - $mean)}]
+    set mean $next
+  }
+  utl::info FLW 984 [format "Clock balance: %s, %d registers, mean arrival %.1f ps to %.1f ps with %d buffers, target %.1f ps." \
+    $tap [llength $pins] $before $mean $count $target]
+}
+
+# PORT BUDGETS AND REPAIR
+source $::env(SHARED_SCRIPTS)/post_cts.tcl
