@@ -13,8 +13,8 @@ bench:
 	$(SIGNOFF) run signoff/havelock_dcs.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_havelock_dcs
 
 mutants:
-	$(SIGNOFF) run signoff/dcs_partition.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants_dcs_partition
-	$(SIGNOFF) run signoff/havelock_dcs.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants_havelock_dcs
+	$(SIGNOFF) run signoff/dcs_partition.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/mutants_dcs_partition
+	$(SIGNOFF) run signoff/havelock_dcs.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/mutants_havelock_dcs
 
 test: mutants
 

@@ -5,8 +5,8 @@ One self-checking testbench, ``havelock_dcs_tb``, drives the pins of
 ``havelock_dcs`` and checks everything that the interface note specifies at
 the ports and registers. It is written from the interface note and the plan,
 not from the RTL. The partition level has no bench of its own: sign-off runs
-the same bench and judges ``dut.u_part_nw`` for power, while all four copies
-are exercised in every run.
+the same bench and judges ``dut.u_part_nw``, so every directed case is
+repeated in all eight buckets rather than placed in one.
 
 Each run is chosen by ``+test=NAME``. Sign-off runs twelve of them on
 Verilator at both levels, and every run ends with ``BENCH PASS`` or
@@ -30,9 +30,13 @@ runs) and ``tb/dcs_ref_model.sv`` (the reference model).
   It hands out sequence numbers from a pool (skipping 3%), posts them up to
   8 places out of order, keeps every update inside [C, C + 128), and raises
   ``ord_horizon`` to the oldest number not yet transferred, one cycle late.
+  Directed steps may also raise it on the very edge that transfers an
+  update, which the ordering contract allows.
 - Stimulus comes from a random generator of the bench's own, seeded by
   ``+seed``, so that a netlist run sees the same traffic as the RTL run.
 - A watchdog ends any run that passes 200,000 cycles.
+- A measured rate below the stated throughput fails its run, so the goals
+  are also held by every bench run and mutant run.
 
 Monitors check in every cycle of every run:
 
@@ -98,8 +102,10 @@ Runs
      - Update lanes, Reads; R2, R3
    * - ``hotkey``
      - Every update to one key, posted in order, reads to the same key in
-       every cycle, then two keys of one bucket. The commit rate is the rise
-       of ``ord_committed`` over 1,500 cycles.
+       every cycle, over 1,000 cycles. Then the same with lane 1 carrying
+       the older of each pair, so that the bucket queue receives them out of
+       order, on a key of each bucket, then two keys of one bucket. The commit rate is the rise of
+       ``ord_committed``.
      - Update lanes; R2
    * - ``errors``
      - Starts at horizon 4000. Updates below C, at C + 128, far below C and
@@ -112,9 +118,16 @@ Runs
      - Update lanes, Ordering interface; R4, R10
    * - ``directed``
      - In every bucket: counter A, then n other counters of the bucket back
-       to back, then A, for n = 0 to ``FWD_DEPTH`` + 2; and an older update
+       to back, then A, for n = 0 to ``FWD_DEPTH`` + 2; an older update
        held behind a burst that uses up one bucket's credits while the
-       horizon passes it, for the same bucket and for another. Commits k, k
+       horizon passes it on its transfer edge, for the same bucket and for
+       another; a ring filled to 127 slots with order-sensitive operations,
+       with ``POINTER`` held at the full slot of the horizon; an update 128
+       ahead of the last commit, in the slot that commit left. A sweep puts
+       one update in every bucket and one a ring later, 128 times with the
+       start moved by nine slots, so that every slot of every bucket serves
+       as the pointer's slot, and reads ``POINTER`` of the bucket whose
+       update sits at the horizon. Commits k, k
        with a counter write or read of j due between them, swept over 28
        offsets, gaps of 1 to 3 cycles and all buckets. 60 commits to one
        bank under reads to that bank in every cycle. Edge operands on eight
@@ -133,10 +146,10 @@ Runs
    * - ``reset_core``
      - Core reset alone in traffic, with ``STATUS``, ``ID``, a statistics
        read and a counter read during the reset and a counter write during
-       the clear. Then every statistic, capture and counter access register
-       is made nonzero and every window is filled before a reset of minimum
-       length, and all of them must read 0 after it, through registers, lane
-       reads and counter reads. Last, the horizon is walked through a reset
+       the clear. Then every counter, statistic, capture and counter access
+       register is made nonzero and every window is filled before a reset
+       of minimum length, and all of them must read 0 after it, through
+       registers, a sweep of all 2,048 counters and counter reads. Last, the horizon is walked through a reset
        and held at 3000 through the clear, with updates at the horizon
        offered from inside the reset.
      - Resets; R5, S3

@@ -12,7 +12,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
+.PHONY: top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
 
 top-pin-order:
 	tclsh flow/pin_order/make_pin_order.tcl rtl/dcs_pkg.sv flow/pin_order/south_edge.order
@@ -41,6 +41,12 @@ top-route:
 # The partition's routed GDS is merged into the top's.
 top-final:
 	$(TOP_FLOW) finish
+
+# SIGN-OFF
+# The partition must have passed its own run first, on the GDS and views
+# that the top was built with.
+top-signoff: top-final
+	$(SIGNOFF) run signoff/havelock_dcs.toml -j $(JOBS) --out build/signoff/havelock_dcs
 
 # FLOORPLAN CHECK
 # The settings come from each level's own configuration, written out by the
@@ -92,8 +98,31 @@ top-report:
 	  > $(TOP_BUILD)/logs/3_placed_congestion.log 2>&1
 	grep -A12 GRT-0096 $(TOP_BUILD)/logs/3_placed_congestion.log
 
+# The routed top from its GDS, partitions included.
+top-route-picture:
+	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_PNG=runs/havelock_dcs_route.png \
+	  klayout -zz -r flow/havelock_dcs/route_picture.py
+
 top-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=$(TOP_BUILD)/picture_boxes.txt \
 	  openroad -exit -no_init -no_splash flow/havelock_dcs/picture.tcl
 	PICTURE_BOXES=$(TOP_BUILD)/picture_boxes.txt PICTURE_PNG=runs/havelock_dcs_place.png \
 	  klayout -zz -r flow/havelock_dcs/picture.py
+
+# TIMING AT ONE CORNER
+# A sign-off mode's own constraints, one corner a session, on any stage.
+TOP_REPORT_SOURCE ?= 4_cts
+TOP_REPORT_MODE ?= func
+TOP_REPORT_CORNER ?= slow
+
+top-timing:
+	$(TOP_FLOW) run CORNERS=$(TOP_REPORT_CORNER) REPORT_SOURCE=$(TOP_REPORT_SOURCE) \
+	  REPORT_SDC=$(CURDIR)/constraints/havelock_dcs.$(TOP_REPORT_MODE).sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_$(TOP_REPORT_SOURCE)_$(TOP_REPORT_MODE)_$(TOP_REPORT_CORNER)
+
+# CLOCK TREE LATENCY AND SKEW
+top-clock-report:
+	$(TOP_FLOW) run CORNERS=$(TOP_REPORT_CORNER) REPORT_SOURCE=$(TOP_REPORT_SOURCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/havelock_dcs/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(TOP_REPORT_SOURCE)_$(TOP_REPORT_CORNER)

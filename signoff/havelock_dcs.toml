@@ -18,6 +18,29 @@ sdc = ["constraints/havelock_dcs.func.sdc"]
 name = "shift"
 sdc = ["constraints/havelock_dcs.shift.sdc"]
 
+# SCAN
+# The spine's chains are stitched after global placement, so the netlist
+# drives the six scan outputs that the RTL ties low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the spine's scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the divider flop or the AXI4-Lite registers to another clock branch"
+
+# RESETS
+# Both reset pins are asynchronous in func and reach only their two-stage
+# synchronizers. In shift they are tester inputs behind the bypass.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_axi_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through a two-stage synchronizer in each domain"
+
 # PORTS OUTSIDE THE LOCKED BUDGETS
 # The divider phase input and, in func, the scan ports have lane timing.
 # In shift every other port is driven and strobed like the scan ports.

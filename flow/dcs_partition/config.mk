@@ -62,7 +62,10 @@ export PDN_STRAP_PITCH = 5.4
 export PDN_M6_STRAP = 0.513 0.288 0.096
 
 # PLACEMENT
+# Repair aims 20% under the slew limit, because a few long queue nets came
+# out 1% over it once the routed partition was extracted.
 export PLACE_DENSITY = 0.60
+export SLEW_MARGIN = 20
 # Chains are stitched by location once the cells are placed, and the
 # constraint and supply checks follow.
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/global_place.tcl

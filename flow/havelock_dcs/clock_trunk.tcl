@@ -23,30 +23,55 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_y [expr {double([$pin_box yMin]) / $dbu}]
 set steps [expr {int(ceil(($pin_y - $root_y) / $::env(TRUNK_PITCH)))}]
 set net clk
-set trunk_nets {}
+set trunk {}
 for {set step 1} {$step <= $steps} {incr step} {
   set y [expr {$pin_y - ($pin_y - $root_y) * $step / $steps}]
   set name [expr {$step == $steps ? "clk_root" : "clk_trunk_$step"}]
-  set buffer [insert_buffer -buffer_cell $buffer_cell -net $net -location [list $root_x $y] \
-    -buffer_name $name -net_name $name]
-  [sta::sta_to_db_inst $buffer] setSourceType NETLIST
-  set net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
-  lappend trunk_nets $net
-  set net [$net getName]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -net $net \
+    -location [list $root_x $y] -buffer_name $name -net_name $name]]
+  $buffer setSourceType NETLIST
+  lappend trunk $buffer
+  set net [[[$buffer findITerm Y] getNet] getName]
 }
-set root_net [lindex $trunk_nets end]
+set root_net [[[lindex $trunk end] findITerm Y] getNet]
 
 # DIVIDER
-# The divider flop and the test-mode clock mux hang on the first trunk net,
-# so that axi_clk starts as early as the core tree allows. Its registers are
-# brought to the core's latency after the tree is built.
-set north_net [lindex $trunk_nets 0]
+# The divider flop, its lockup latch and the test-mode clock mux (the one
+# load that is no clock pin) hang on the first trunk net, so that axi_clk
+# starts as early as the core tree allows. Its registers are brought to the
+# core's latency after the tree is built.
+set north_net [[[lindex $trunk 0] findITerm Y] getNet]
+set mux_pin ""
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match *u_clock_divider* [$inst getName]] && [$iterm isInputSignal]} {
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+  set divider [string match *u_clock_divider* [$inst getName]]
+  if {[string match DLL* [[$inst getMaster] getName]]} {
+    set data [[$inst findITerm D] getNet]
+    foreach source [$data getITerms] {
+      if {[$source isOutputSignal] && [string match *u_clock_divider* [[$source getInst] getName]]} {
+        set divider 1
+      }
+    }
+  }
+  if {[[$iterm getMTerm] getName] ne "CLK"} {
+    set mux_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set divider 1
+  }
+  if {$divider} {
     $iterm disconnect
     $iterm connect $north_net
   }
+}
+
+# In shift the mux passes the clock straight to axi_clk. Delay cells in
+# front of it stand in for the divider flop, so that the AXI registers are
+# not ahead of the core ones in shift either.
+set mux_pin [get_pins [string map {\\ {}} $mux_pin]]
+for {set count 1} {$count <= 5} {incr count} {
+  set net [get_full_name [get_nets -of_objects $mux_pin]]
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -net $net -load_pins $mux_pin \
+    -buffer_name clk_test_delay_$count -net_name clk_test_delay_$count
 }
 
 # BRANCHES

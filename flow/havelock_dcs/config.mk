@@ -70,6 +70,10 @@ export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(SHARED_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
+# Vertical straps as offset, width, spacing and pitch. The pin rows keep
+# clear of the M5 straps, whose ends meet the M5 pins at the die edge.
+export TOP_M5_STRAPS = 0.3 0.12 0.072 5.4
+export TOP_M7_STRAPS = 2.0 0.544 0.224 10.24
 
 # PLACEMENT
 export MIN_ROUTING_LAYER = M2
@@ -96,5 +100,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
-# FINAL REPORT
+# FINAL REPORT AND GDS
+# The partition's routed GDS is merged into the top's. It holds the
+# register files only as empty cells, like the partition's own stream.
 export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/layer_rc.tcl
+export ADDITIONAL_GDS = $(PARTITION_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

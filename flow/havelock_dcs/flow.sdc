@@ -6,3 +6,7 @@ source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+# Sign-off holds scan_en constant in both modes, so the scan enable pins
+# never get a hold check there. Their hold is left out here too, so that
+# repair spends no buffers on them.
+set_false_path -hold -from [get_ports scan_en]

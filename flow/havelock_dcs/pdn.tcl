@@ -8,14 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+lassign $::env(TOP_M5_STRAPS) offset width spacing pitch
+add_pdn_stripe -grid top -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # MESH OVER THE WHOLE DIE
 # M7 crosses the partitions' M6 supply straps. M8 and M9 form the mesh that
 # the bumps feed, with a strap pair every 10 um so that every 16 um pad
 # covers a strap of its own rail.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.24 -offset 2.0
+lassign $::env(TOP_M7_STRAPS) offset width spacing pitch
+add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 

@@ -7,21 +7,55 @@ set centre [expr {$die_width / 2.0}]
 # layer carries a pin on every fourth M5 or third M7 track.
 set pin_pitch 0.096
 
+# An M5 pin stays this far from the M5 straps, which end next to it at the
+# die edge, for the end-of-line and spacing rules. The M7 pins routed clean
+# beside the M7 straps (run top-7).
+set ::strap_clearance 0.1
+
+# The x of each slot of a row from first_x, in steps of pin_pitch, skipping
+# the M5 slots that a strap is near. Neighbours alternate layers.
+proc pin_slots {count first_x pin_pitch} {
+  set clearance $::strap_clearance
+  lassign $::env(TOP_M5_STRAPS) offset width spacing pitch
+  set slots {}
+  set x $first_x
+  while {[llength $slots] < $count} {
+    set layer [lindex {M5 M7} [expr {[llength $slots] % 2}]]
+    set phase [expr {fmod($x - $offset + $clearance + $pitch, $pitch)}]
+    if {$layer eq "M5" && $phase < 2 * $width + $spacing + 2 * $clearance} {
+      set x [expr {$x + $pin_pitch}]
+      continue
+    }
+    lappend slots [list $layer $x]
+    set x [expr {$x + $pin_pitch}]
+  }
+  return $slots
+}
+
+# The first x that puts a row's middle (or its last pin) at anchor_x, found
+# again after each shift because the skipped slots move with the row.
+proc row_start {count pin_pitch anchor_x part} {
+  set first [expr {$anchor_x - ($part eq "middle" ? ($count - 1) / 2.0 : $count - 1) * $pin_pitch}]
+  for {set round 0} {$round < 4} {incr round} {
+    set slots [pin_slots $count $first $pin_pitch]
+    set last [lindex $slots end 1]
+    set point [expr {$part eq "middle" ? ([lindex $slots 0 1] + $last) / 2.0 : $last}]
+    set first [expr {$first + $anchor_x - $point}]
+  }
+  return $first
+}
+
 proc place_pin_row {names first_x y pin_pitch} {
-  set pin_layers {M5 M7}
   set track_offset {M5 0.012 M7 0.016}
   set track_pitch {M5 0.048 M7 0.064}
   set pin_width {M5 0.024 M7 0.032}
-  set index 0
-  foreach name $names {
-    set layer [lindex $pin_layers [expr {$index % 2}]]
+  foreach name $names slot [pin_slots [llength $names] $first_x $pin_pitch] {
+    lassign $slot layer x
     set offset [dict get $track_offset $layer]
     set pitch [dict get $track_pitch $layer]
-    set x [expr {$first_x + $index * $pin_pitch}]
     set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
       -pin_size [list [dict get $pin_width $layer] 0.192] -force_to_die_boundary
-    incr index
   }
 }
 
@@ -46,7 +80,7 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-place_pin_row $south [expr {$centre - ([llength $south] - 1) * $pin_pitch / 2.0}] 0 $pin_pitch
+place_pin_row $south [row_start [llength $south] $pin_pitch $centre middle] 0 $pin_pitch
 
 # NORTH EDGE
 # AXI4-Lite lies west of the clock pin, next to the divider and the slave,
@@ -61,7 +95,7 @@ set control {}
 foreach base {rst_n rst_axi_n test_mode scan_en scan_in scan_out} {
   lappend control {*}[bus_bits $base]
 }
-place_pin_row $axi [expr {$centre - [llength $axi] * $pin_pitch}] $die_height $pin_pitch
+place_pin_row $axi [row_start [llength $axi] $pin_pitch [expr {$centre - $pin_pitch}] last] $die_height $pin_pitch
 place_pin -pin_name clk -layer M7 -location [list [expr {0.016 + round(($centre - 0.016) / 0.064) * 0.064}] $die_height] \
   -pin_size {0.032 0.192} -force_to_die_boundary
 place_pin_row $control [expr {$centre + $pin_pitch}] $die_height $pin_pitch

@@ -81,6 +81,10 @@ foreach tap $taps {
   }] 0]
   set location [[$driver getInst] getLocation]
   set location [list [expr {double([lindex $location 0]) / 1000}] [expr {double([lindex $location 1]) / 1000}]]
+  # The divider's output buffer is kept from repair, which also keeps the
+  # resizer from inserting after it, so it is released for this step alone.
+  set keep [[$driver getInst] isDoNotTouch]
+  [$driver getInst] setDoNotTouch 0
   set net $tap
   set step 20.0
   set count 0
@@ -94,8 +98,23 @@ foreach tap $taps {
     set step [expr {max(5.0, $next - $mean)}]
     set mean $next
   }
+  [$driver getInst] setDoNotTouch $keep
   utl::info FLW 984 [format "Clock balance: %s, %d registers, mean arrival %.1f ps to %.1f ps with %d buffers, target %.1f ps." \
     $tap [llength $pins] $before $mean $count $target]
+}
+
+# RESET PINS IN SHIFT
+# In shift the synchronizers are bypassed and the reset pins are timed like
+# the tester's other inputs, so each first stage needs hold delay that the
+# functional constraints, with their false path, never ask for. Four delay
+# cells cover the 95 ps missed at the slow corner and 72 ps at the fast one.
+foreach domain {core axi} {
+  set pin [get_pins u_${domain}_reset_sync/stage1*/D]
+  for {set count 1} {$count <= 4} {incr count} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net $net \
+      -buffer_name ${domain}_reset_hold_$count -net_name ${domain}_reset_hold_$count
+  }
 }
 
 # PORT BUDGETS AND REPAIR

@@ -34,12 +34,18 @@ proc clock_tree {net} {
   }
 }
 
-# Each flop is listed as x, y, instance, clock net and clock tree.
+# Each flop is listed as x, y, instance, clock net and clock tree. The
+# divider flop hangs on the trunk, some 370 ps ahead of every other core
+# register, so it counts as a tree of its own and gets a lockup latch too.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set clock [[$inst findITerm CLK] getNet]
-    lappend flops [concat [$inst getLocation] [list $inst [$clock getName] [clock_tree $clock]]]
+    set tree [clock_tree $clock]
+    if {[string match *u_clock_divider* [$inst getName]]} {
+      set tree divider
+    }
+    lappend flops [concat [$inst getLocation] [list $inst [$clock getName] $tree]]
   }
 }
 if {[llength $flops] < 2 * $chains} {
@@ -47,14 +53,15 @@ if {[llength $flops] < 2 * $chains} {
 }
 
 # CHAIN ORDER
-# The AXI flops come first, then the core flops from north to south, so
-# that only one chain changes clock tree. Each chain runs south along the
+# The divider and AXI flops come first, then the core flops from north to
+# south, so that only the first chain changes clock tree. Each chain runs south along the
 # west half of its flops and back north along the east half, and within a
 # half the flops of one clock net stay together, because a hop between two
 # gated branches needs hold delay for their skew.
-set axi [lsort -integer -decreasing -index 1 [lsearch -all -inline -index 4 $flops axi]]
-set core [lsort -integer -decreasing -index 1 [lsearch -all -inline -index 4 $flops core]]
-set ordered [concat $axi $core]
+set ordered {}
+foreach tree {divider axi core} {
+  lappend ordered {*}[lsort -integer -decreasing -index 1 [lsearch -all -inline -index 4 $flops $tree]]
+}
 set total [llength $ordered]
 
 proc half_order {flops direction} {
@@ -80,7 +87,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set order {}
-  foreach tree {axi core} {
+  foreach tree {divider axi core} {
     set band [lsearch -all -inline -index 4 [lrange $ordered $first $last] $tree]
     if {![llength $band]} continue
     set middle [lindex [lsort -integer [lmap flop $band {lindex $flop 0}]] [expr {[llength $band] / 2}]]

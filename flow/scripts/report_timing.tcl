@@ -11,7 +11,9 @@ if {[string index $::env(REPORT_SOURCE) 0] >= 4} {
 }
 read_sdc $::env(REPORT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-if {[string index $::env(REPORT_SOURCE) 0] >= 5} {
+if {[file exists $::env(RESULTS_DIR)/$::env(REPORT_SOURCE).spef]} {
+  read_spef $::env(RESULTS_DIR)/$::env(REPORT_SOURCE).spef
+} elseif {[string index $::env(REPORT_SOURCE) 0] >= 5} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

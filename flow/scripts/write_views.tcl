@@ -5,7 +5,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
 # CONSTRAINTS
-# The views come from the functional constraints with an ideal clock port.
+# The views come from the functional constraints, without a driving cell on
+# the clock port.
 set ::partition_view 1
 if {[string index $::env(VIEW_SOURCE) 0] >= 4} {
   set ::clock_tree_built 1
