@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test bench mutants model early check-floorplan ci signoff clean
+.PHONY: all test bench mutants model early ci ci-function ci-flow signoff clean
 
 all: test
 
@@ -31,7 +31,11 @@ model:
 # Function checks at both levels, the partition flow through global
 # placement, the early constraint checks of both levels and the floorplan
 # check with its planted faults.
-ci: test partition-place partition-abstract top-place early floorplan-check checks-cases check-reset-xstate
+ci: ci-function ci-flow
+
+ci-function: test check-reset-xstate
+
+ci-flow: partition-place partition-abstract top-place early floorplan-check checks-cases
 
 early:
 	$(SIGNOFF) run signoff/dcs_partition.toml --early build/dcs_partition/results/3_place.odb -j $(JOBS)

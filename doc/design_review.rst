@@ -114,7 +114,7 @@ plan).
      - serious
      - A match on the oldest entry is not a hit while C2 holds a writing
        operation; the commit reads the SRAM instead.
-     - ``directed`` (reuse distances ``FWD_DEPTH`` - 1 to ``FWD_DEPTH``
+     - ``directed`` (reuse distances 0 to ``FWD_DEPTH``
        + 2, and ``model_01.vec`` with a counter write to A); pipeline
        model, which finds the fault with the rule removed
    * - S2

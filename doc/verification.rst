@@ -123,11 +123,12 @@ Runs
        horizon passes it on its transfer edge, for the same bucket and for
        another; a ring filled to 127 slots with order-sensitive operations,
        with ``POINTER`` held at the full slot of the horizon; an update 128
-       ahead of the last commit, in the slot that commit left. A sweep puts
-       one update in every bucket and one a ring later, 128 times with the
-       start moved by nine slots, so that every slot of every bucket serves
-       as the pointer's slot, and reads ``POINTER`` of the bucket whose
-       update sits at the horizon. Commits k, k
+       ahead of the last commit, in the slot that commit left, for every
+       slot of both buckets of a partition. A sweep puts one update in every
+       bucket and one a ring later, freed by a horizon three rings ahead,
+       128 times with the start moved by nine slots, reads every key as soon
+       as ``ord_committed`` passes it, and reads ``POINTER`` of the bucket
+       whose update sits at the horizon. Commits k, k
        with a counter write or read of j due between them, swept over 28
        offsets, gaps of 1 to 3 cycles and all buckets. 60 commits to one
        bank under reads to that bank in every cycle. Edge operands on eight
@@ -247,7 +248,7 @@ Results
 
 Run with ``signoff run signoff/havelock_dcs.toml --only lock,design,bench``
 and the same for ``signoff/dcs_partition.toml``: all twelve runs print
-``BENCH PASS`` at both levels, about 4.3 s of simulation in all.
+``BENCH PASS`` at both levels, 3.6 s of simulation in all at the top.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -282,6 +283,56 @@ cycles in ``directed``, one commit in about 5.2 cycles, within the four-cycle
 wait that the plan allows. Reads of the hot key ran at 0.800 a cycle, as the
 bank gap requires.
 
+Mutants
+-------
+
+``signoff run ... --only lock,design,bench,mutants`` at the top caught 26 of
+30 drawn mutants (bar 26) and 19 of 20 in control logic (bar 14). The
+survivors and why no test at the pins reaches them:
+
+.. list-table:: Top survivors
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - reason
+   * - ``dcs_ingress``: skid entries leave the horizon when a lane's skid
+       buffer holds two
+     - No run fills a skid buffer to two entries. Ready is registered, and
+       the credit turn gives each lane a credit at least every second cycle
+       in the heaviest bursts, so a head never waits long enough. A probe
+       of the ``directed`` run showed counts of 0 and 1 only.
+   * - ``dcs_bucket_queue`` in SE bucket 0: lane terms of the bucket
+       horizon
+     - Redundant below the spine: the horizon that reaches the partition
+       with an update already holds that update (plan, Ordering). Only a
+       bench of the partition alone could show it.
+   * - ``dcs_state_table`` in NW bucket 0: start of the clear address
+     - Changes only the order in which the clear visits the 128 addresses;
+       all are cleared in the same 128 cycles.
+   * - ``dcs_reorder_ring`` in NE bucket 0: the pointer's own slot as the
+       next ring's slot, for one slot
+     - Needs an update 128 ahead of the last commit in that slot of that
+       bucket. The slot reuse case covers every slot of both NW buckets,
+       and one slot of each other bucket.
+   * - ``dcs_read_return``: clock gate of the ``rdr_`` register always
+       enabled (control)
+     - ``rdr_data`` then changes while ``rdr_valid`` is low, which the
+       interface note does not forbid.
+
+At the partition level the mutants are placed in the partition module, so
+every copy carries them. The same command on ``signoff/dcs_partition.toml``
+caught 28 of 30 and every control mutant drawn. The two survivors:
+
+- ``dcs_reorder_ring``, bucket 0: slot 126 never found in the next ring's
+  search. It needs the pointer in slot 127 with a single update waiting in
+  slot 126 of the next ring, which the slot reuse case sets up but which
+  we have not yet seen reach that mutant.
+- ``dcs_forward_window``, bucket 0: a read no longer sees the result pushed
+  in its lookup cycle. It then returns the result one commit older, which
+  the read rule allows, because ``ord_committed`` of the read's cycle 0
+  cannot yet cover that commit.
+
 Not covered
 -----------
 
@@ -295,7 +346,7 @@ Not covered
 - A counter command cut off by an AXI reset is accepted whether or not it
   was carried out, because the pins do not show whether it had reached the
   core.
-- ``QUEUE_STALLS`` is not checked, since the bench has no exact model of
-  the queue.
+- ``QUEUE_STALLS`` is checked only for zero and nonzero, since the bench has
+  no exact model of the queue.
 - Gate-level runs, coverage and flat timing of the AXI ports have not been
   run from this bench yet.

@@ -52,6 +52,8 @@ partition-abstract: partition-cts
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
 	$(PARTITION_MAKE) run CORNERS=fast VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast
+	$(PARTITION_MAKE) run CORNERS=typical VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typical
 
 partition-clean:
 	rm -rf $(PARTITION_WORK)

@@ -100,6 +100,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
+# ROUTING
+# A run that still has violations after 20 iterations is not converging, and
+# its markers are read rather than waited on.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # FINAL REPORT AND GDS
 # The partition's routed GDS is merged into the top's. It holds the
 # register files only as empty cells, like the partition's own stream.

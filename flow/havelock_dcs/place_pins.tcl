@@ -13,7 +13,8 @@ set pin_pitch 0.096
 set ::strap_clearance 0.1
 
 # The x of each slot of a row from first_x, in steps of pin_pitch, skipping
-# the M5 slots that a strap is near. Neighbours alternate layers.
+# the M5 slots that a strap is near. The grid's offset is the first strap's
+# centre. Neighbours alternate layers.
 proc pin_slots {count first_x pin_pitch} {
   set clearance $::strap_clearance
   lassign $::env(TOP_M5_STRAPS) offset width spacing pitch
@@ -21,7 +22,7 @@ proc pin_slots {count first_x pin_pitch} {
   set x $first_x
   while {[llength $slots] < $count} {
     set layer [lindex {M5 M7} [expr {[llength $slots] % 2}]]
-    set phase [expr {fmod($x - $offset + $clearance + $pitch, $pitch)}]
+    set phase [expr {fmod($x - $offset + $width / 2.0 + $clearance + $pitch, $pitch)}]
     if {$layer eq "M5" && $phase < 2 * $width + $spacing + 2 * $clearance} {
       set x [expr {$x + $pin_pitch}]
       continue
