@@ -62,7 +62,8 @@ plan).
      - serious
      - Synchronizers of non-scan flops; every ``ready`` and ``valid``
        gated by the synchronized reset.
-     - ``reset_xfer``; four-state reset simulation (not yet run)
+     - ``reset_xfer``; four-state reset simulation (``make
+       check-reset-xstate``, in CI)
    * - R7
      - AXI counter writes break the read rule as first written.
      - minor
@@ -72,7 +73,8 @@ plan).
      - Leaving ``test_mode`` hands back scan-loaded state.
      - minor
      - Both resets held while ``test_mode`` falls.
-     - scan shift simulation (not yet built)
+     - scan shift simulation, which ends with a reset and a short
+       functional run (``make check-scan-shift``); ``test_mode`` run
    * - R9
      - Nothing ties the AXI master's clock phase to the divider.
      - minor
@@ -93,7 +95,7 @@ plan).
      - 6 um macro channels are too narrow for the nets and hold buffers.
      - minor
      - Channels of about 9 um; one tie net for each macro's write mask.
-     - partition global route (not yet run)
+     - partition global route (run P15: no overflow on M2 to M6)
    * - R13
      - The IR split of 0.7% and 2.3% is off.
      - minor
@@ -104,7 +106,7 @@ plan).
        too slow.
      - minor
      - Bucket horizon registered, with below-horizon flags per slot.
-     - partition placed timing
+     - partition placed timing (run P07: +67.7 ps at SS in ``func``)
    * - S1
      - With ``FWD_DEPTH`` = 16, counter A commits, then 16 other counters
        of the bucket, then A again. When A's second update is in C1, A's

@@ -141,7 +141,9 @@ Ports
      - read data channel
 
 Every output is driven from a register. Every ``ready`` and ``valid`` output
-is low while its domain is in reset.
+is low while its domain is in reset. Data outputs (``rdr_data``,
+``axi_rdata``) carry no meaning while their ``valid`` is low and may change
+then.
 
 Clocks
 ------
@@ -431,7 +433,11 @@ Resets
 Each reset pin passes through a two-stage synchronizer in its own domain.
 Assertion and release are both synchronous. A domain's reset takes effect at
 the second rising edge of its clock after the pin falls, and ends at the
-second rising edge after the pin rises.
+second rising edge after the pin rises. At power-up ``axi_clk`` has no
+defined phase until ``div_align`` is first sampled high, so the AXI reset
+takes effect at the second rising edge of ``axi_clk`` after that. With
+``div_align`` high at one of the first two edges of ``clk``, that is edge 6
+at the latest, and the AXI outputs are undefined before it.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -471,7 +477,9 @@ AXI reset alone:
 
 - The slave's ``ready`` and ``valid`` outputs fall when the reset takes
   effect, and an access in progress gets no response. A counter command
-  that had reached the core is still carried out.
+  whose write the slave took before the reset took effect may or may not
+  be carried out, so the counter then holds either its old value or the
+  written one. Nothing at the pins shows which.
 - The core keeps running. After release, the slave waits for the core side
   to finish any access of the old transfer before it takes a new one.
 

@@ -86,7 +86,9 @@ The commit pointer P of a bucket moves each cycle to one past the first full
 ring slot at or after P whose sequence number is below the bucket horizon,
 or to the bucket horizon when there is none. It never moves backwards. While
 the core is in reset or clearing its counters, P loads the bucket horizon in
-every cycle. A bucket's reported pointer is the sequence number of the
+every cycle. While the partition is in reset, the queue entries and the
+input register are left out of the bucket horizon, because the reset
+discards them, so the bucket horizon is exactly the received horizon. A bucket's reported pointer is the sequence number of the
 writing commit in C2, else of the commit in C1, else P. It is the oldest
 sequence number whose result is not yet in the forwarding window. The
 partition registers the minimum of its two buckets, the spine registers the

@@ -1,5 +1,8 @@
 include = "signoff/havelock_dcs.limits.toml"
 design = "design.json"
+# Four partitions' views and 120,000 cells of the flat netlist take the
+# tools longer than a block's default time-outs.
+patience = 3
 
 # The partition's typical view can be pointed elsewhere with -D.
 [vars]
@@ -31,6 +34,20 @@ reason = "the spine's scan chains are stitched by location after global placemen
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the divider flop or the AXI4-Lite registers to another clock branch"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the AXI4-Lite address is a byte address of 32-bit registers, and the slave decodes bits 15 to 2"
+
+# CLOCKS
+# The divider flop is clocked from the first trunk buffer, about 320 ps
+# ahead of the spine's mean, so that axi_clk reaches its registers at the
+# core's latency. It still meets the div_align input budget, which counts
+# from the mean, with the early capture edge.
+[[timing.offset]]
+name = ["u_clock_divider/phase*"]
+reason = "the divider flop is clocked early on purpose, so that the divided clock's registers are balanced to the core's"
 
 # RESETS
 # Both reset pins are asynchronous in func and reach only their two-stage

@@ -76,6 +76,9 @@ export TOP_M5_STRAPS = 0.3 0.12 0.072 5.4
 export TOP_M7_STRAPS = 2.0 0.544 0.224 10.24
 
 # PLACEMENT
+# Repair buffers nets to 80% of the slew limit. At the limit itself, the
+# routed scan enable tree came out up to 22 ps over it (run top-9).
+export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60

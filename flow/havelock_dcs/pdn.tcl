@@ -1,7 +1,12 @@
 # SUPPLIES
+# global_connect skips a cell kept from repair, so the divider's output
+# buffer is released while the supplies are tied.
+set divider_buffer [[ord::get_db_block] findInst {u_clock_divider\/u_axi_clk_buf}]
+$divider_buffer setDoNotTouch 0
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
+$divider_buffer setDoNotTouch 1
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND CHANNELS

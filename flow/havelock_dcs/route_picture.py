@@ -28,6 +28,7 @@ for layer, colour, pattern in styles:
 # PICTURE
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.environ["PICTURE_PNG"], int(os.environ.get("PICTURE_WIDTH", "520")),

@@ -107,12 +107,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # STITCH
   # Where the chain passes from one clock tree to the other, a lockup latch
   # on the launching flop's clock holds its bit for the half cycle of skew.
+  # The RTL leaves the spine's scan inputs open, so port buffering has
+  # passed them by. Each gets a buffer of its own at the pin.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_port_$chain"]
+    $scan_in connect $port_net
   }
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [[$buffer getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_$chain"]
+  [$buffer findITerm Y] connect $net
   set previous ""
   foreach flop $order {
     set inst [lindex $flop 2]
@@ -123,7 +132,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
       [$latch findITerm D] connect $net
-      set net [odb::dbNet_create $block "scan_lockup_${chain}_$latches"]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
       [$latch findITerm Q] connect $net
       incr latches
     }
