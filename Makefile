@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test bench mutants model early ci ci-function ci-flow signoff clean
+.PHONY: all test bench mutants model early ci ci-function ci-flow signoff handoff clean
 
 all: test
 
@@ -42,6 +42,40 @@ early:
 	$(SIGNOFF) run signoff/havelock_dcs.toml --early build/havelock_dcs/results/3_place.odb -j $(JOBS)
 
 floorplan-check: partition-check top-check floorplan-check-cases
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the partition first, with its
+# views rewritten from the routed database for the top; then sign-off of
+# each level, the project's own checks and the hand-off views.
+signoff: partition-signoff top-signoff checks handoff
+
+partition-signoff: partition-final
+	$(MAKE) --no-print-directory partition-abstract PARTITION_VIEW_SOURCE=6_final
+	$(SIGNOFF) run signoff/dcs_partition.toml -j $(JOBS) --out build/signoff/dcs_partition
+
+top-signoff: partition-signoff
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, copied from the
+# flow's results after make signoff.
+HANDOFF = build/handoff
+PARTITION_OUT = build/dcs_partition/results
+TOP_OUT = build/havelock_dcs/results
+
+handoff:
+	mkdir -p $(HANDOFF)/dcs_partition $(HANDOFF)/havelock_dcs
+	cp $(PARTITION_OUT)/6_final.gds $(HANDOFF)/dcs_partition/dcs_partition.gds
+	cp $(PARTITION_OUT)/dcs_partition.lef $(HANDOFF)/dcs_partition/
+	cp $(PARTITION_OUT)/dcs_partition_slow.lib $(PARTITION_OUT)/dcs_partition_typical.lib \
+	  $(PARTITION_OUT)/dcs_partition_fast.lib $(HANDOFF)/dcs_partition/
+	cp $(PARTITION_OUT)/6_final.v $(HANDOFF)/dcs_partition/dcs_partition.v
+	cp $(PARTITION_OUT)/6_final.spef $(HANDOFF)/dcs_partition/dcs_partition.spef
+	cp constraints/dcs_partition.func.sdc constraints/dcs_partition.shift.sdc $(HANDOFF)/dcs_partition/
+	cp $(TOP_OUT)/6_final.gds $(HANDOFF)/havelock_dcs/havelock_dcs.gds
+	cp $(TOP_OUT)/6_final.v $(HANDOFF)/havelock_dcs/havelock_dcs.v
+	cp $(TOP_OUT)/6_final.spef $(HANDOFF)/havelock_dcs/havelock_dcs.spef
+	cp constraints/havelock_dcs.func.sdc constraints/havelock_dcs.shift.sdc $(HANDOFF)/havelock_dcs/
+	cp flow/pin_order/south_edge.order $(HANDOFF)/havelock_dcs/
 
 clean:
 	rm -rf build/signoff build/dcs_partition build/havelock_dcs

@@ -163,7 +163,7 @@ find a result in the window when their SRAM read fell on its write edge:
 ``FWD_DEPTH`` must therefore be at least 2. A larger window serves
 throughput, not correctness: a commit that hits the window skips its state
 read and cannot be held up by reads to its bank. The architecture allows 8
-to 24, and the value is set by the cell count (see Sizes).
+to 24, and the value is set by the cell count (see Partition floorplan).
 
 Credits
 -------
@@ -218,3 +218,434 @@ The AXI domain reads the core's reset and ready state from core-domain flops.
 The clocks are related, so this is a synchronous path. Core-side accesses
 cross on a four-phase handshake, which leaves both sides consistent when
 either domain is reset alone.
+
+Partition floorplan
+-------------------
+
+Size and forwarding window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We set ``FWD_DEPTH`` from the first synthesis of ``dcs_partition`` (ORFS,
+hierarchical, clock gates kept as instantiated, LVT first with SLVT
+allowed, slow corner). The window is the only unit whose size moves, and
+each entry costs about 580 cells in the partition (75 flops and their
+compare and select logic, in both buckets).
+
+.. list-table:: Partition cell count against ``FWD_DEPTH``
+   :header-rows: 1
+
+   * - ``FWD_DEPTH``
+     - cells after synthesis
+     - cell area (um2, macros excluded)
+     - run
+   * - 16
+     - 32,245
+     - 4,079
+     - P01
+   * - 8
+     - 27,581
+     - 3,378
+     - P02
+   * - 8 (later RTL)
+     - 27,180
+     - 3,359
+     - P12
+
+The estimate of 24,000 cells would need a window of about two entries,
+below the architecture's range of 8 to 24. We take 8, the nearest value in
+range, and leave the count 15% over the estimate. Nothing is padded or cut.
+Eight entries still cover the minimum depth of 2 that the commit and read
+paths need, and the throughput does not depend on the depth.
+
+Outline
+~~~~~~~
+
+The outline is the standard-cell area of run P02 plus the six register
+files (8.36 x 33.6 um each, 1,685 um2 in all) over 0.54, at 1.3 tall to 1
+wide. That gives 9,376 um2. On the site grid (0.054 um) and an even number
+of rows (0.54 um for a pair) the core is 85.158 x 110.16 um, which holds
+exactly 54.0% at the P02 area. The die is one row taller at the north and
+south edges (85.158 x 110.70 um), because pdngen drops the vias of a rail
+that lies on the die edge (run P04). Scan flops, taps and the repair buffers
+come on top of the synthesized area, so the placed utilization is higher:
+56% after placement, 58% after the clock tree (run P12) and 60.3% when
+routed (cells, taps and macros over the core, run S3).
+
+Macros
+~~~~~~
+
+Bucket 0 holds the north half and bucket 1 the south half. Each bucket's
+ring and its two state banks stand side by side from the west end, flush
+with the core's north or south edge. The ring is at the west end and the
+banks are next to the commit logic. The north row is mirrored about the
+vertical axis (MY) and the south row is rotated (R180), so every macro has
+its pins on its east edge and the two rows are mirror images, with the read
+and write data pins towards the middle of the partition. Each row stands
+within 48 nm of its core edge, moved off it just enough for the macro's M4
+pins to sit on the M4 tracks (0.048 um pitch). With the rows exactly flush,
+the pins fell between tracks and the detailed router found no path to the
+write-mask pins (run P16).
+
+.. list-table:: Macro placement (lower-left corner, um)
+   :header-rows: 1
+
+   * - macro
+     - x
+     - y
+     - orientation
+   * - ``u_bucket0/u_ring``
+     - 0.000
+     - 76.800
+     - MY
+   * - ``u_bucket0/u_state/u_bank0``
+     - 17.388
+     - 76.800
+     - MY
+   * - ``u_bucket0/u_state/u_bank1``
+     - 34.776
+     - 76.800
+     - MY
+   * - ``u_bucket1/u_ring``
+     - 0.000
+     - 0.312
+     - R180
+   * - ``u_bucket1/u_state/u_bank0``
+     - 17.388
+     - 0.312
+     - R180
+   * - ``u_bucket1/u_state/u_bank1``
+     - 34.776
+     - 0.312
+     - R180
+
+The channels between neighbours are 9.03 um (9 um rounded up to the site
+grid). The M1 to M4 blockage of each macro leaves the channel's 250 M3 and
+188 M5 tracks for the 146 to 210 nets of an inner macro. Rows stop 1 um
+from each macro, so every channel keeps 7 um of rows for hold buffers at the
+macro pins. The logic fills the middle band (43 um tall, full width) and the
+42 um east of each macro row. Global route on M2 to M6 has no overflow on
+any layer, with M3 the fullest at 52% (run P15).
+
+Pins
+~~~~
+
+All signal pins are on the east edge, which faces the spine in the west
+copies and, mirrored, in the east copies. They sit on M4 and M6, neighbours
+alternating between the layers, each on the free track nearest to its even
+share of its span. M6 pins keep clear of the M6 supply straps. Interfaces are
+grouped in the order in which the spine's flow meets the partition: the
+lanes from the spine's foot at the south end, the register bus from its
+north end at the north end.
+
+.. list-table:: East edge pins, south to north
+   :header-rows: 1
+
+   * - span (fraction of the edge)
+     - ports
+     - pins
+   * - 0.02 to 0.48
+     - ``upd0_valid``, ``upd0_data``, ``upd1_valid``, ``upd1_data``,
+       ``hzn_value``, ``upd_credit``, ``rdq_valid``, ``rdq_data``,
+       ``rdr_valid``, ``rdr_data``, ``cmt_pointer``, ``cmt_ready``
+     - 248
+   * - 0.50
+     - ``clk`` (M4)
+     - 1
+   * - 0.52 to 0.98
+     - ``rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_err``, ``reg_rdata``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 96
+
+The north, south and west edges have no signal pins. The lane span is
+50.9 um, so lane pins are 0.205 um apart, 0.41 um on each layer (8.5 M4 or
+6.4 M6 tracks).
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the rows. M5 and M6 straps run at a pitch of 5.4 um
+(M5 0.12 um wide, M6 0.288 um wide, in VDD and VSS pairs), and the M6 straps
+are the partition's supply pins, on which the top's M7 straps land. The
+register files bring their supplies on M4, which the M5 straps cross over
+each macro.
+
+The static IR limit of 3% per rail is shared between the levels, since the
+drops add. The partition has 0.6% and the top 2.4%, as the architecture
+fixes. The partition's drop is measured by sign-off's ir check on the routed
+partition, fed at its M6 pins. The first full sign-off run of the routed
+partition (run S5) measured 1.85% on VDD and 1.29% on VSS, both worst in the
+channel between the first two macros of a row, so the partition's grid
+misses its share (see the run records).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the flow from the ``clk`` pin at mid-height of the east
+edge, with clock wires estimated on M5. Every clock gate and register file
+hangs on the first levels of the tree, and the tree builder delays the
+direct registers to match the gated branches. In the routed partition the
+mean clock arrival at the registers is 260 ps at SS and 162 ps at FF, with
+46 ps of skew and 20 ps between the port registers (run S3). The top
+balances its own registers to this insertion delay, which the partition's
+Liberty views carry.
+
+Clock gate enables lose about 160 ps against flop-to-flop paths, because the
+gates are clocked that much earlier than the registers behind them. The
+ring's gate enables were the partition's worst paths after the tree (run
+P12), so the pointer and C1 gates now take their enables from registers.
+
+Scan
+~~~~
+
+Every flop is swapped for its scan twin after the floorplan (3,412 flops in
+run P12). After global placement the flops are cut by height into 8 bands,
+one chain each, and each chain runs west along the lower half of its band
+and back east along the upper half, so it starts and ends near the pin edge.
+Within a half band the flops are taken by clock net first, because a hop
+between two gated branches needs hold delay for their skew. This cut the
+hold buffers after the tree from 3,947 to 1,075 (runs P11 and P12). The
+chains are balanced to within one flop (428 or 429 flops in run P18), well
+under the limit of 600. The scan flops give only QN, so every chain
+inverts at each stage. The ports ``scan_out`` are tied low in the RTL, and
+the stitch moves each onto a buffer after its chain's last flop.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port is registered next to its pin, so the budgets are set
+by the top's wires. They count from the mean clock arrival at the
+registers, like the top's own budgets.
+
+The longest distance from a partition pin to the spine register at its other
+end, in any of the four placements, is about 205 um:
+
+- A lane pin of a north partition (0.02 to 0.48 of its edge, 122.8 to
+  173.7 um up the die) and a spine register at the spine's foot: 174 um up
+  and up to 30 um across the spine.
+- A register bus pin of a south partition (0.52 to 0.98 of its edge, 57.6
+  to 108.5 um up the die) and ``dcs_regs`` at the spine's north end
+  (229.5 um): 172 um down and up to 30 um across.
+
+The east copies are mirror images and have the same distances.
+
+.. list-table:: Port budget, slow corner
+   :header-rows: 1
+
+   * - item
+     - ps
+     - basis
+   * - spine register clock to output
+     - 72
+     - ``SDFHx1`` (LVT) at SS, 2.7 fF, with the 5% derate (run P08)
+   * - 205 um of repeated wire
+     - 164
+     - ``BUFx4`` every 50 um, about 0.76 ps/um, with the 5% derate
+   * - skew between the spine and partition registers
+     - 30
+     - the port register skew that sign-off allows on ASAP7
+   * - top total
+     - 266
+     -
+   * - partition, pin to register or register to pin
+     - 190
+     - worst port path of run P08 (``scan_out`` through its stitch buffer)
+   * - uncertainty
+     - 35
+     -
+   * - spare
+     - 686
+     - 1,176.5 ps less the lines above
+
+We split the spare evenly and round, which gives 600 ps for every input and
+every output of the partition in ``func`` (minimum delay 0). The top then
+has 334 ps in hand at the longest distance, and the partition 352 ps. In
+``shift`` the scan ports have 2.0 ns at 10 ns, and the other ports keep
+their functional budgets, so that hold is checked at every pin. Drivers are
+``BUFx4_ASAP7_75t_L`` and loads 10 fF, as for the top's own ports.
+
+Top floorplan
+-------------
+
+The four partitions are placed from one abstract around a vertical spine
+that holds the top's own logic. ``u_part_sw`` and ``u_part_nw`` stand on
+the west edge in R0, and ``u_part_se`` and ``u_part_ne`` are their mirror
+images (MY) on the east edge, so every partition's ports face the spine. The
+south pair stands on the south edge. The die is derived from the partition
+outline (85.158 x 110.700 um in the abstract of run top-4):
+
+- width: two partitions and a spine of 30.024 um (556 sites), 200.340 um;
+- height: two partitions and a channel of at least 8 um, rounded up to
+  whole rows, 229.770 um.
+
+The north pair must sit on the common grid of the partition's M4 and M6 pin
+tracks (0.192 um), or its ports miss the top's tracks. We therefore take
+the first channel width from 8 um that puts it there (8.148 um), and the
+north pair ends 0.222 um below the die edge. The flow derives both sizes
+from the abstract, so a new partition outline needs no edit.
+
+The spine width is set by the pins and the wires that cross at its foot,
+not by cells. The south row of 255 pins is 24.5 um long, and the north row
+of 195 pins is 18.7 um. The spine's cells fill 15% of the area outside the
+partitions in run top-4, and a trial global route of that placement on M2 to
+M7 shows no overflow, at the foot of the spine or elsewhere.
+
+Channels
+~~~~~~~~
+
+The channel between each stacked pair is plain: it carries supply straps
+and nothing else. Its rows are cut back to the spine before tapcell, so no
+cell, tap or rail lands in it. We hold it to 10 um at most. The rows at the
+north and south die edges are removed as well, because pdngen drops the vias
+of a rail that lies on the die edge.
+
+Pins
+~~~~
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - content
+   * - south
+     - 255
+     - ``div_align``, the lane handshakes and the interleaved buses, in the
+       committed order
+   * - north
+     - 195
+     - AXI4-Lite (114) west of ``clk``; ``rst_n``, ``rst_axi_n``,
+       ``test_mode``, ``scan_en``, ``scan_in`` (38) and ``scan_out`` (38)
+       east of it
+   * - east, west
+     - 0
+     -
+
+Pins alternate between M5 and M7, 0.096 um apart, and each row is centred
+on the spine. The south edge order is written once, in
+``flow/pin_order/south_edge.order``, by ``flow/pin_order/make_pin_order.tcl``
+from the package widths. From west to east it holds ``div_align``, the
+handshakes (``upd0_valid``, ``upd0_ready``, ``upd1_valid``, ``upd1_ready``,
+``rdq_valid``, ``rdq_ready``, ``rdr_valid``), then for bit i from 0 to 71
+bit i of ``upd0_data``, ``upd1_data``, ``rdq_data``, ``rdr_data``,
+``ord_horizon`` and ``ord_committed``, each where the bus has that bit.
+``div_align`` has lane input timing, so it stands with the lanes. Its wire
+runs the height of the spine to the divider at the north end, within the
+706 ps left after its input delay. The pin placement script reads the file,
+and the floorplan check compares the placed south row with it pin by pin.
+
+Clock
+~~~~~
+
+``clk`` enters at the middle of the north edge and runs down a trunk in the
+spine to a root at the midpoint of the four partition clock pins
+(100.17, 114.78 um, 0.1 um below the die centre). Each partition's ``clk``
+pin stands at the middle of its spine-facing edge, so the four pins are
+59.4 um above or below the root and 15.0 um to its side. The top's own
+registers are balanced to the partitions' insertion delay once the routed
+partition views exist.
+
+Power
+~~~~~
+
+M8 and M9 carry the mesh: strap pairs 1.6 um wide every 10 um, so every
+16 um pad covers a strap of its own rail. M7 straps 0.544 um wide every
+10.24 um cross the whole die and land on each partition's M6 supply straps
+(M6 to M7 vias at a cut pitch of 0.078 um). The spine has M1 and M2 rails
+and M5 and M6 straps like the partition. The top is fed at bump sites, each
+rail's bumps 50 um apart, on the M9 straps under each pad. The static drop
+limit of 3% is shared as 0.6% inside the partition and 2.4% at the top,
+because the drops of the two levels add.
+
+Size
+~~~~
+
+The top's own logic is 6,582 cells after synthesis and 7,144 after
+placement, taps left out (run top-4), against an estimate of 16,000. SLVT
+cells are 7.7% of them. Placed at the slow corner in func, with ideal
+clocks, the top has 129 ps of setup slack (run top-4).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built in three parts. Our own script places the trunk and the
+branches before the tree builder runs, the builder grows the leaf trees, and
+a second script then brings the spine's registers to the partitions'
+latency.
+
+- Trunk: three buffers (``BUFx12f``), 38 um apart, run from the ``clk`` pin
+  down the spine's centre to the root at (100.17, 114.78) um, the midpoint
+  of the four partition clock pins.
+- Branches: one buffer 59.4 um above the root drives the north pair's clock
+  pins, and one 59.4 um below it drives the south pair's. The four wires from
+  these buffers are mirror images, 15.0 um long.
+- Taps: the spine's 31 core clock gates and its 192 plain flops each hang on
+  a tap buffer at the root. The tree builder balances neither group against
+  the other, so each tap gets its own delay after the tree is built.
+- Divider: the divider flop hangs on the first trunk net, so that
+  ``axi_clk`` starts about 45 ps after the pin. Its 134 registers then come
+  at the core's latency with one or two delay buffers, where a divider on the
+  register tree left them 0.8 to 1 ns late (run top-5-cts-b). The test-mode
+  clock mux has five delay buffers in front of it, which stand in for the
+  divider flop, so that the AXI registers are not ahead of the core in shift.
+
+The partitions' registers sit behind their clock pins by the clock tree path
+in the partition's slow view (202.5 ps minimum, 275.7 ps maximum, rise). We
+balance the spine to the middle of the two, 239 ps. After the tree, delay
+buffers are added behind each tap, one at a time, until the mean arrival of
+its registers is within half a buffer of the partition pins' mean arrival
+plus 239 ps.
+
+The divider flop runs about 360 ps ahead of every other core register on
+purpose. It is stitched first in chain 0, and a lockup latch on its own clock
+follows it, as between the AXI and core flops of the same chain.
+
+.. list-table:: Clock arrival at SS, func (run top-8, built tree, placement parasitics)
+   :header-rows: 1
+
+   * - sinks
+     - arrival (ps)
+   * - partition clock pins (four)
+     - 166 to 168
+   * - target for the spine (pins plus 239 ps)
+     - 407
+   * - plain flops behind their tap (mean)
+     - 404
+   * - flops behind core clock gates (mean)
+     - 405
+   * - AXI registers (mean)
+     - 396
+
+Sign-off of the routed top (run top-9, extracted parasitics) gives these
+clock figures. The mean arrival counts the spine's registers only, and the
+port skew is the largest distance of a port register from that mean.
+
+.. list-table:: Clock arrival and port skew after routing (run top-9)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival, core_clk registers (ps)
+     - 360
+     - 274
+     - 225
+   * - mean arrival, axi_clk registers (ps)
+     - 358
+     - 259
+     - 203
+   * - port skew, core_clk (ps, limit 59)
+     - 27
+     - 25
+     - 24
+   * - port skew, axi_clk (ps, limit 118)
+     - 9
+     - 6
+     - 4
+
+The divider flop is left out of the port skew by its listed offset. It
+stands 320 ps ahead of the mean at SS, which is the whole of the 361 ps
+spread that sign-off reports over all registers. Clock pin slew is still
+over the kit's 60 ps at TT on 19 of 1,930 pins (116 ps at worst, at the core
+reset synchronizer), which the next pass must fix.
