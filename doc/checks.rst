@@ -1,0 +1,201 @@
+Havelock-DCS project checks
+===========================
+
+Sign-off judges function, timing, layout and power at each level. A few
+targets of the block are outside what it measures, and short scripts in
+``scripts/`` cover them. Each runs on the database, netlist or report that a
+make variable names, prints one line per item and a last line with ``pass``
+or ``FAIL``, and exits non-zero on a miss. A script that cannot find its
+input, a report section or a figure fails in the same way. ``make checks``
+runs them all, and ``make checks-cases`` runs each on a bad input and
+expects it to fail with a given line.
+
+By default the database checks read ``6_final.odb`` of a level where the
+flow has written it, else ``3_place.odb``, and the simulations read
+``6_final.v``, else a netlist that the script writes from the placed
+database.
+
+Checks
+------
+
+.. list-table:: Project checks
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - target
+     - what it does
+     - limit
+   * - ``check-scan-shift``
+     - Traces every chain from ``scan_out[i]`` back to ``scan_in[i]`` in the
+       netlist, through buffers, inverters, lockup latches and (at the top)
+       the partition instances, and counts its flops and inversions. Each
+       SDFH flop inverts, because it has only QN. With ``scan_en`` and
+       ``test_mode`` high, Icarus shifts a random pattern through all chains
+       at once. Both resets are then asserted, ``scan_en`` and ``test_mode``
+       fall, the resets are released, and a short functional run follows:
+       lanes ready, ``ord_committed`` at the horizon, eight reads that return
+       0, and an add of 5 that commits and reads back.
+     - every bit arrives at ``scan_out[i]`` exactly the chain length after
+       it entered, inverted as traced; no scan-loaded state survives the
+       reset (R8)
+   * - ``check-reset-xstate``
+     - Four-state Icarus run of the RTL from unknown flops and memories.
+       Both resets are asserted at power-up and released at their minimum
+       lengths (16 and 8 cycles), with ``div_align`` sampled high at edge 2.
+       All lanes stay idle for 300 cycles, through the counter clear.
+     - every ready and valid output known and low inside the resets from
+       edge 6, where the AXI reset has taken effect; no ready, valid,
+       ``axi_*resp`` or ``ord_committed`` output X or Z in any cycle after
+       both resets end (R6, R8)
+   * - ``check-reset-xstate-netlist``
+     - The same run on the synthesized netlists of both levels with the kit
+       cell models.
+     - as above
+   * - ``check-slvt``
+     - Counts standard cells (taps, fillers and decaps aside) and SLVT cells
+       in the partition and in the top's own logic. The whole block is the
+       top's cells plus four times the partition's.
+     - at most 35% at each level and over the block
+   * - ``check-channels``
+     - Measures from the placed partition instances the plain channels
+       between stacked partitions and between a partition and the die edge.
+       The spine is reported but not judged, because it holds the top's
+       logic.
+     - at most 10 um
+   * - ``check-south-order``
+     - Reads the pins whose shapes touch the south die edge, west to east,
+       from the routed top database.
+     - exactly the order in ``flow/pin_order/south_edge.order``
+   * - ``check-read-latency``
+     - Reads the bench's ``read_latency_max`` from the top's sign-off
+       report (or a bench log).
+     - 8 cycles as planned, and never more than 10
+   * - ``check-ir-sum``
+     - Adds the static drop of each rail (``drop/VDD``, ``drop/VSS`` of the
+       ir check) of the partition's and the top's sign-off reports.
+     - at most 3% of the supply on each rail
+
+The floorplan check that CI runs already holds the placed top to the south
+pin order and to the channel between each stacked pair. The two scripts here
+repeat those measurements on the routed database, and the channel check also
+covers the gaps to the die edge. The latency bound of 10 cycles is also a
+goal of the top's sign-off configuration, so the script adds only the
+planned value. The cell models of the ASAP7 platform are copied into the run
+folder at run time, with their timing checks removed and one copy for each
+threshold voltage.
+
+Results
+-------
+
+We ran ``make -k checks`` at 04:10 UTC on the routed databases and final
+netlists of both levels (partition run P19, top run top-9). The read
+latency and the IR sum read the partition's whole sign-off run S5 and the
+top's sign-off run of top-9 after its database fixes, named on the command
+line, because ``make signoff`` has not yet written its own reports.
+
+.. list-table:: Results on the routed databases
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - check
+     - result
+     - status
+   * - scan shift, partition
+     - 8 chains, 529 shift cycles, no wrong bit; ready 130 cycles after
+       reset; reads 0; the add of 5 read back
+     - pass
+   * - scan shift, top
+     - 38 chains of 320 to 429 flops (15,628). The netlist declares
+       ``scan_lockup_0_0`` and ``scan_lockup_0_1`` as both a net and an
+       instance, so Icarus does not elaborate it
+     - fail (listed)
+   * - four-state, RTL
+     - ready and valid low from edge 6 in reset, no unknown control output
+       in the 314 cycles after release
+     - pass
+   * - four-state, netlists
+     - the top netlist does not elaborate, as above
+     - fail (listed)
+   * - SLVT share
+     - partition 15.89% of 28,332 cells, top's own 6.96% of 8,897, block
+       15.24% of 122,225
+     - pass
+   * - channels
+     - stacked channels 8.148 um, north pair 0.222 um below the die edge
+     - pass
+   * - south pin order
+     - 255 pins on the routed top, 0 positions differ
+     - pass
+   * - read latency
+     - 8 cycles (run S5)
+     - pass
+   * - IR drop sum
+     - VDD 1.847% + 0.696% = 2.543%, VSS 1.292% + 0.841% = 2.133% (runs S5
+       and top-9)
+     - pass; the partition alone misses its 0.6% share
+
+An earlier netlist run found ``axi_bresp`` and ``axi_rresp`` unknown after
+reset while the RTL run passed. The response register has no reset and is
+loaded through its clock gate, whose enable is unknown in reset. Icarus took
+the gated clock's change from 0 to X as a rising edge in the RTL run, and the
+kit's flop model kept X. The outputs are now gated by ``axi_bvalid`` and
+``axi_rvalid``. The RTL run alone is therefore not enough, and ``make
+checks`` runs both.
+
+Bad inputs
+----------
+
+.. list-table:: Bad inputs in ``tests/cases/checks``
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - case
+     - fault
+     - failure seen
+   * - ``scan_shift_gate_test_enable.tie``
+     - test enable of every clock gate tied low
+     - all 8 chains wrong
+   * - ``scan_shift_flop_enable.tie``
+     - ``SE`` of one flop in bucket 0's commit engine tied low
+     - 1 chain wrong (101 of 101 bits)
+   * - (no file)
+     - netlist that does not exist
+     - cannot read the netlist or database
+   * - ``reset_xstate_divider.sv``
+     - divider without ``div_align``, its flop stays unknown
+     - every AXI ready and valid output not low in reset, and unknown
+       after it
+   * - ``slvt_share_swap.tcl``
+     - every LVT cell of the partition swapped to its SLVT twin
+     - partition 100%, block 94%
+   * - ``channels_taller_die.tcl``
+     - die 4 um taller, north pair moved up
+     - stacked channels 12.148 um
+   * - ``channels_wider_die.tcl``
+     - die 12 um wider on the east
+     - 12 um between the east pair and the die edge
+   * - ``south_order_swap.tcl``
+     - ``upd0_data[5]`` and ``upd1_data[5]`` trade places
+     - positions 39 and 40 differ
+   * - ``latency_nine.json``
+     - ``bench_read_latency_max`` of 9
+     - 9 cycles, the plan gives 8
+   * - ``latency_missing.json``
+     - no latency figure
+     - gives no ``read_latency_max``
+   * - ``ir_partition.json`` with ``ir_top_over.json``
+     - VDD 0.52% and 2.55%
+     - VDD sum 3.07%
+   * - ``ir_partition.json`` with ``ir_top_missing.json``
+     - the top's ir check has no measured drop
+     - no measured ``drop/NET`` item
+
+All twelve fail as expected in ``make checks-cases`` (about 40 s).
+
+Open items
+----------
+
+- The top's scan shift and four-state netlist runs wait for a rebuild of
+  the top with the lockup latch nets named apart.
+- The read latency and IR sum will read ``make signoff``'s own reports once
+  it has run through.

@@ -1,0 +1,151 @@
+Havelock-DCS runs
+=================
+
+One row for each run that decided something, failed ones included. Runs
+P01 to P19 and S1 to S5 are the partition's (records in
+``dcs_partition.rst``), top-1 to top-9 the top's (``havelock_dcs.rst``), F1
+the flat timing across both levels (``flat_timing.rst``). WNS and TNS are
+setup at SS in ``func``; hold is the worst over the corners that the run
+judged. Placement figures use placement parasitics and ideal clocks, global
+route figures global-route parasitics, and sign-off figures extracted
+parasitics.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - P02
+     - partition synthesis, ``FWD_DEPTH`` = 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27,581 cells, 3,378 um2
+   * - P03, P04
+     - partition floorplan, failed (open scan inputs; rail on the die edge)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P07
+     - partition placement
+     - +67.7
+     - 0
+     - 
+     - 
+     - 
+     - 26,250 cells
+   * - P11
+     - partition clock tree, 3,947 hold buffers
+     - +1.2
+     - 0
+     - +7.2
+     - 
+     - 
+     - 30,746 cells
+   * - P12
+     - partition clock tree, chains ordered by clock net
+     - +2.1
+     - 0
+     - +9.3
+     - 
+     - 
+     - 27,869 cells
+   * - P15
+     - partition global route
+     - +2.0
+     - 0
+     - +2.9
+     - 0
+     - 
+     - 28,031 cells
+   * - P16
+     - partition detailed route, failed (macro pins off track)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P17, S1
+     - partition GDS, sign-off of 13 groups
+     - +29.4
+     - 0
+     - +9.2
+     - 0
+     - 
+     - 28,374 cells
+   * - P18, S2
+     - partition GDS, slew 1% over at 7 pins
+     - +64.7
+     - 0
+     - +8.2
+     - 0
+     - 
+     - 28,326 cells
+   * - P19, S3, S4
+     - partition GDS, sign-off incl. drc and lvs
+     - +78.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 28,332 cells, die 9,427 um2
+   * - S5
+     - partition, whole sign-off on P19 (ir, structure, gatesim missed)
+     - +78.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 9,427 um2
+   * - top-4
+     - top placement
+     - +129.0
+     - 0
+     - 
+     - 0 (trial)
+     - 
+     - 7,144 own cells, die 200.340 x 229.770 um
+   * - top-5-cts-b
+     - top clock tree, stock builder (divided clock 0.8 to 1 ns late)
+     - 
+     - 
+     - -445
+     - 
+     - 
+     - 
+   * - top-7
+     - top detailed route, stopped (M5 pins against strap ends)
+     - +38.9
+     - 0
+     - +14.7
+     - 0
+     - 
+     - 
+   * - top-8
+     - top global route, detailed route stopped with 3 violations
+     - +69.0
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 
+   * - top-9
+     - top GDS with the partition merged, sign-off
+     - +84.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - die 46,032 um2
