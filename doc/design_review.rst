@@ -100,7 +100,8 @@ plan).
      - The IR split of 0.7% and 2.3% is off.
      - minor
      - Split 0.6% and 2.4%; the top fed at bump sites 50 um apart.
-     - sign-off ir at each level (not yet run)
+     - sign-off ir at each level (run S6: partition 1.85%, over its
+       0.6% share and listed; top-9: 0.84%); ``check-ir-sum`` (2.54%)
    * - R14
      - The pointer search with a nine-way serial minimum in one cycle is
        too slow.

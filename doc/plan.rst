@@ -649,3 +649,28 @@ stands 320 ps ahead of the mean at SS, which is the whole of the 361 ps
 spread that sign-off reports over all registers. Clock pin slew is still
 over the kit's 60 ps at TT on 19 of 1,930 pins (116 ps at worst, at the core
 reset synchronizer), which the next pass must fix.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3ada7c9, the last commit that changed ``rtl/``
+or ``models/``. The first full pass of both levels (partition run P19, top
+run top-9) was built from it. From here an RTL change needs a reason from a
+report, a review or a failing test. One such change is already known: the
+partition lane carries the 8-bit update tag of each lane, which the
+partition never reads (sign-off structure check, run S6), so the lane is to
+lose those 16 pins at the next partition layout.
+
+.. list-table:: Outlines at the freeze
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - ``die_area_um2``
+   * - ``dcs_partition``
+     - 85.158 x 110.700
+     - 9,427
+   * - ``havelock_dcs``
+     - 200.340 x 229.770
+     - 46,032
+

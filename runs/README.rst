@@ -109,6 +109,15 @@ parasitics.
      - 0
      - 0
      - 9,427 um2
+   * - S6
+     - partition, whole sign-off on P19, recorded: SIGNOFF OPEN (ir and
+       structure listed)
+     - +78.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 9,427 um2
    * - top-4
      - top placement
      - +129.0

@@ -555,3 +555,17 @@ crossings, slack, electrical, power, coverage and mutants. Four failed:
      - 51.2 mW
    * - static drop VDD / VSS
      - 1.85% / 1.29% (limit 0.6%)
+
+
+S6: recorded sign-off run
+-------------------------
+
+``signoff run signoff/dcs_partition.toml -j 4 --record`` on the same
+database, with the bench change above and the two misses of S5 listed in
+``signoff/pending``:
+
+::
+
+    SIGNOFF OPEN dcs_partition (not signed off): 25 passed; open: structure, ir
+
+The run wrote the partition's figures to ``runs/signoff.csv``.

@@ -1,0 +1,345 @@
+Top runs
+========
+
+
+All runs on this machine with 4 threads, ORFS at /opt/orfs/flow, build in build/havelock_dcs.
+
+Table
+-----
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - stage reached
+     - top cells (own)
+     - WNS / TNS at SS, func
+     - overflow
+     - notes
+   * - top-synth-1 (23:43)
+     - ``make top-synth``
+     - synthesis
+     - 6,457
+     - n/a
+     - n/a
+     - partition black box, first RTL
+   * - standin-1..6 (23:45 to 00:20)
+     - ``make top-place TOP_BUILD=<scratch> PARTITION_RESULTS=<stand-in LEF>``
+     - placement (5 of 6)
+     - n/a
+     - not timed
+     - not run
+     - flow development only, on a stand-in partition LEF with no Liberty
+   * - top-1 (00:25 to 00:33)
+     - ``make top-synth top-place top-report``
+     - placement
+     - 6,633 synthesized, 7,163 placed (taps left out)
+     - +149.6 ps / 0.0 ps
+     - 0 (trial global route)
+     - partition abstract of about 00:23 (LEF, slow and fast Liberty)
+   * - top-2 (00:44 to 00:48)
+     - ``make top-place top-report``
+     - placement
+     - 6,633 synthesized, 7,294 placed (taps left out)
+     - +149.2 ps / 0.0 ps
+     - 0 (trial global route)
+     - partition abstract of 00:39, same top netlist
+   * - top-3 (00:50 to 00:54)
+     - ``make top-synth top-place top-report``
+     - placement
+     - 7,308 placed
+     - +162.8 ps / 0.0 ps
+     - 0
+     - ``scan_en`` gets a lane input budget in the flow SDC
+   * - top-4 (00:56 to 01:01)
+     - ``rm -rf build/havelock_dcs; make top-synth top-place top-report top-check top-picture``
+     - placement
+     - 6,582 synthesized, 7,144 placed
+     - +129.0 ps / 0.0 ps
+     - 0
+     - clean rebuild with the spine RTL of the 00:31 commit; current figures
+   * - top-5 (01:17 to 01:25)
+     - ``make top-synth top-place top-report top-check``
+     - placement
+     - 7,146 placed
+     - +129.3 ps / 0.0 ps (hold -9.0 ps, ideal clocks)
+     - 0 (trial)
+     - spine chains stitched (6 of 320 to 321 flops, 1 lockup latch); two failed starts, see records
+   * - top-5-cts-a (01:28)
+     - ``make top-cts``, own trunk by insert_buffer, stock tree below
+     - clock tree, no tree below the root
+     - n/a
+     - not timed
+     - n/a
+     - CTS-0105 skipped every net driven by an inserted buffer
+   * - top-5-cts-b (01:33)
+     - ``make top-cts``, stock tree, no trunk
+     - clock tree
+     - 9,264 with the tree and 47 hold buffers
+     - hold -445 ps after repair
+     - n/a
+     - AXI registers 0.8 to 1 ns after the core ones
+   * - top-6 (01:36 to 01:52)
+     - ``make top-cts``, own trunk, branches and taps, balance after the tree (five tries)
+     - clock tree
+     - 7,176 before repair
+     - func SS setup +71.8 ps, FF hold +0.3 ps; shift hold -94.8 ps (SS)
+     - n/a
+     - reset pins in shift, divider flop in the chain
+   * - top-7 (01:53 to 02:02)
+     - ``make top-place top-cts``
+     - clock tree
+     - 1,232 hold buffers
+     - func SS setup +54.9 ps / TNS 0, hold +17.6 ps SS, +14.7 ps FF; shift hold +19.9 ps SS, +15.0 ps FF
+     - n/a
+     - lockup latch after the divider flop, reset hold cells, test-mode clock delay
+   * - top-7 route (02:10 to 02:39)
+     - ``make top-grt top-route``
+     - stopped in detailed routing
+     - 1,232 + 161 hold buffers
+     - GRT: func SS setup +38.9 ps, FF hold +14.7 ps; shift hold +15.4 ps FF
+     - 0 (M3 34.4%, 17.6% in all)
+     - five M5 violations left from the 4th iteration on (pins against the ends of VDD straps), stopped at iteration 15
+   * - top-8 (02:40 to 02:49)
+     - ``make top-place top-cts top-grt``
+     - global route
+     - 7,176 placed before the tree
+     - GRT: func SS setup +69.0 ps, TNS 0, FF hold +15.0 ps; shift hold +15.0 ps FF, +41.7 ps SS
+     - 0 (17.6% in all)
+     - M5 pins kept 0.1 um from the M5 straps; detailed route stopped at iteration 12 with 3 violations (two M5 pins at the north edge, one M3 short to a VDD via), see records
+   * - top-9 (03:12 to 03:41)
+     - ``make top-place top-cts top-grt top-route``, then ORFS ``do-finish do-gds``
+     - GDS (partition GDS of 03:25 merged)
+     - 6,582 synthesized; 9,688 timed endpoints
+     - sign-off: setup +84.7 ps, hold +5.9 ps over func and shift at SS, TT and FF (slack 30 of 30)
+     - 0 (17.6%)
+     - 0 router violations after 20 iterations; sign-off results below
+   * - top-10 (04:14 to 04:22)
+     - ``make top-synth top-place top-cts top-grt TOP_BUILD=<scratch>``
+     - global route
+     - 1,924 scan flops, 2 lockup latches
+     - GRT: func SS setup +79.8 ps, TNS 0, hold +31.1 ps SS, +15.0 ps FF; no slew violation in func at SS
+     - 0 (17.6%)
+     - every flow fix of top-9 in a rebuild, on the partition views of 03:31: scan_in ports buffered, divider buffer on VDD and VSS, SLEW_MARGIN 20; not routed
+
+
+In more detail (partition abstract from build/dcs_partition/results). At placement, top-4 gave 6,582 own cells synthesized and 7,144 placed (45% of 16,000), 7.7% SLVT, setup WNS +129.0 ps slow and +289.5 ps fast, TNS 0, hold +11.5 ps slow and +0.2 ps fast, trial global route 0 overflow at 15.8% usage, floorplan check 0 failed, ``--early`` PARTIAL on both the netlist and 3_place.odb (with the scratch typical view). Its worst path is again ``u_core_reset_sync/stage2`` to ``upd0_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-1
+     - top-2
+   * - die
+     - 200.340 x 229.770 um (partition 85.158 x 110.700 um, spine 30.024 um, channel 8.148 um)
+     - same
+   * - own cells, synthesized
+     - 6,633 (996 um2; 1,928 flops)
+     - same netlist
+   * - own cells, placed (taps and end caps, 2,125, left out)
+     - 7,163 (45% of the 16,000 estimate)
+     - 7,294 (46%)
+   * - SLVT
+     - 7.7% of own cells
+     - 4.9%
+   * - utilization outside the partitions
+     - 15.0% of 8,324 um2
+     - 15.2%
+   * - setup WNS, slow / fast (ideal clocks, placement parasitics)
+     - +149.6 ps / +299.3 ps
+     - +149.2 ps / +309.1 ps
+   * - setup TNS
+     - 0.0 ps
+     - 0.0 ps
+   * - hold WNS, slow / fast (before the tree and hold repair, not judged here)
+     - +11.4 ps / -0.1 ps
+     - +11.1 ps / -0.2 ps
+   * - worst register-to-register path
+     - +252.8 ps, lane pin register to ``u_ingress/credit_count[6]``, 19 cells
+     - not re-read
+   * - trial global route M2 to M7
+     - 0 overflow, 15.9% usage (M3 33.6%, M5 21.6%), 125,873 um
+     - 0 overflow, 15.9% (M3 31.5%, M5 23.6%), 126,358 um
+   * - floorplan check (``make top-check``)
+     - 0 failed
+     - 0 failed
+   * - ``signoff run --early`` on 3_place.odb
+     - PARTIAL (lock, placement, constrained, exceptions, sdc pass)
+     - PARTIAL, same; both with a typical partition view written outside the build folder, see open items
+
+
+Records
+-------
+
+
+Scan swap took the reset synchronizers (standin-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``[INFO FLW-0923] Scan swap: 1925 flops replaced by scan flops.`` The synchronizer flops were swapped too. SCAN_SKIP named ``u_core_reset_sync/*``, but the database keeps the flattened name with an escaped divider (``u_core_reset_sync\/stage1$_DFF_P_``), so the pattern never matched. Fix: patterns ``u_core_reset_sync*stage*`` and ``u_axi_reset_sync*stage*``. After: 1,924 scan flops and 4 plain ones, which the floorplan check now holds.
+
+North pair off the die edge (standin-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``[INFO MPL-0035] Macro u_part_nw placed. Bounding box (0.000um, 120.384um) ...`` where 120.42 was asked. place_macro puts a block on the common grid of its M4 and M6 pin tracks (0.192 um), so the north pair moved 36 nm down and the channel shrank. Fix: the channel is the first width from 8 um that lands the north pair on that grid, and the die height is rounded up to whole rows. The north pair then sits less than a row below the die edge (0.222 um in top-1).
+
+Taps in the plain channels (standin-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``[ERROR DPL-0033] detailed placement checks failed.`` with ``TAP_TAPCELL_ROW_445_*`` listed. A placement blockage over each channel kept cells out, but tapcell still filled the channel rows, and the taps then sat in the blockage. Fix: the rows at the channels' height are cut back to the spine before tapcell, and the blockage is gone. After: no cell in either channel, and no row there.
+
+Rails on the die edge (standin-1 to standin-6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``[WARNING PDN-0195] Removing 774 via(s) between M1 and M2 at (101.4120 um, 0.0010 um) for VSS`` left the first row's VSS rail unconnected. Moving the core in by a row stopped macro placement (``[ERROR MPL-0034] Cannot place u_part_sw at (0, 0) ... outside of the core``), because the partitions stand on the die edges. Fix: the core stays the die, and the rows at the north and south edges are removed. After: the remaining PDN-0195 warnings are 7 vias each where an M5 strap meets the first rail under a south or north pin.
+
+Partition macros on their track grid (partition-check, 01:10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the partition's 3_place.odb of 01:08 the check failed 8 items, ``FAIL  macros: u_bucket0/u_ring/u_sram/u_macro is flush with neither the north nor the south edge`` and the like. The partition flow now puts each macro on its pins' track grid, so the rows stand 42 nm above the core's south edge and 30 nm below its north edge. The check demanded exact equality. Fix: flush means less than a row from the core edge, as for the north pair at the top. After: 0 failed at both levels, and all 14 planted faults still fail as expected.
+
+top-1 to top-4
+~~~~~~~~~~~~~~
+
+top-2 repeats top-1 on the partition abstract rewritten at 00:39. top-3 adds a budget on ``scan_en`` in the flow SDC, so that its fanout to 1,924 scan enables is built and timed in the flow (sign-off holds it by case analysis). top-4 is a clean rebuild after the spine RTL changed in the 00:31 commit (6,633 to 6,582 synthesized cells). The WNS moves between +129 and +163 ps from run to run with the same floorplan, always on the same path. The paths with least slack are the reset synchronizer at the north end to the ``ready`` outputs at the south pins (+149.6 ps in top-1, 126 ps of it on one 230 um wire), then the lane input check into the credit counters (+252.8 ps in top-1). Nothing needs an RTL change. The trial global route has no overflow at the foot of the spine, where the 255 south pins and the two south partitions' ports meet.
+
+Spine scan stitch (top-5)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``[ERROR FLW-0972] Scan stitch: clock net u_clock_divider\/divided comes from AO21x1_ASAP7_75t_L.`` The stitch finds each flop's clock tree by walking up from its clock pin, and the odb name of the divider buffer has an escaped divider, so the match on ``u_clock_divider/u_axi_clk_buf`` failed and the walk went on into the clock mux. Fix: compare the name without the escape.
+
+``[ERROR FLW-0951] Constraint check: check_setup found unconstrained or unclocked logic.`` with ``rst_axi_n``, ``rst_n`` and the two synchronizer first stages listed. The reset pins have a bounded delay and no input delay, as sign-off wants for asynchronous inputs, so the partition's constraint check (any line of check_setup fails) cannot serve the top. Fix: flow/havelock_dcs/check_constraints.tcl, which accepts exactly those four lines and stops on any other. After: 1,924 flops in 6 chains of 320 to 321, one lockup latch where chain 0 passes from axi_clk to core_clk, floorplan check 0 failed (new item: no hop between clock trees without a lockup latch; planted case top_lockup fails as expected).
+
+Clock trunk and the tree builder (top-5-cts-a, top-5-cts-b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With trunk buffers inserted from the clk pin to the root, TritonCTS built nothing below them:
+
+::
+
+    [WARNING CTS-0105] Net "clk_trunk_11599" already has clock buffer clk_root1603. Skipping...
+
+The stock tree (no trunk) hung the divider flop on its register tree at about 500 ps, so axi_clk started at 586 to 673 ps and reached the AXI registers at 1,290 to 1,497 ps against 372 to 535 ps for the core registers (SS). ``[WARNING CTS-0179] No paths found for pin u_axi_slave\/...`` shows that the builder could not see the divided clock's latency. Hold repair stopped at -445 ps (``u_axi_slave/strobe_q[2]``). The partition pins came at 194 to 205 ps from leaf buffers of a tree rooted at (100.2, 103.4) um, fed by an unbuffered 126 um wire from the pin.
+
+Fix (flow/havelock_dcs/clock_trunk.tcl, PRE_CTS_TCL): the trunk (three BUFx12f, 38 um apart) runs from the pin to a root at the midpoint of the four partition clock pins, (100.17, 114.78) um. One buffer above and one below the root drive the north and south pairs at their pins' height. The spine's clock gates and its plain flops get a tap each at the root. The divider flop, its lockup latch and the test-mode mux hang on the first trunk net. The inserted cells are marked as netlist cells, so the builder accepts their nets, and it is given the taps, axi_clk and every gated net (-clk_nets). After the tree, flow/havelock_dcs/post_cts.tcl adds BUFx2 cells behind each tap until the mean arrival of its registers meets the partitions' registers (pin arrival plus the middle of the view's min and max clock tree path, 239 ps at SS).
+
+Hold after the tree (top-6, top-7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Shift: ``rst_n`` to ``u_core_reset_sync/stage1`` missed hold by 94.8 ps (SS) and 71.8 ps (FF). In shift the synchronizers are bypassed and the reset pins are tester inputs, but the flow only sees the functional false path. Fix: four HB4xp67 cells ahead of each first stage.
+- Func: ``u_clock_divider/phase`` to the next flop's SI missed hold by 63.7 ps (FF). The divider flop runs 370 ps ahead of the core registers on purpose. Fix: it is stitched first in chain 0, followed by a lockup latch on its own clock.
+- Shift: ``axi_arready`` missed output hold by 3.5 ps (FF), because the test-mode mux bypasses the divider flop and the AXI registers ran 56 ps ahead of the core mean. Fix: five BUFx2 cells in front of the mux's clock input.
+- The flow no longer repairs hold at the SE pins from ``scan_en`` (flow SDC only): sign-off holds scan_en constant in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless noted)
+     - top-5-cts-b (stock)
+     - top-7
+   * - partition clk pins
+     - 194 to 205 ps
+     - 166.0 to 167.6 ps
+   * - spine registers, core
+     - 372 to 535 ps
+     - mean 401 to 402 ps per tap (target 408)
+   * - AXI registers
+     - 1,290 to 1,497 ps
+     - mean 402 ps
+   * - hold after repair (func, FF)
+     - -445 ps
+     - +14.7 ps
+   * - setup (func)
+     - not read
+     - +54.9 ps
+
+
+M5 pins against the strap ends (top-7 route)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing came down from 3,381 violations to 5 in four iterations and stayed there:
+
+::
+
+    violation type: Short
+        srcs: net:VDD net:rdr_data[35]
+        bbox = (103.1510, 0.2480) - (103.1530, 0.2490) on Layer M5
+    violation type: Metal Spacing
+        srcs: net:upd1_data[54] net:VDD
+
+The M5 straps run to the first rail at 0.25 um, and the router's access to an M5 pin at the die edge meets the strap's end. The floorplan check saw no pin on a strap, since the two do not overlap. We stopped the run at iteration 15. Fix: the pin rows skip M5 slots within 0.1 um of an M5 strap (strap geometry now in the configuration, read by the grid and the pin script alike). The south row grows from 24.5 to about 26.7 um and stays within the spine. After (top-8): the same global-route picture, see its route.
+
+Strap keep-out measured from the strap's centre (top-8 route)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two north-edge M5 pins (``axi_rdata[10]``, ``scan_in[22]``) again met VSS strap ends. The pin script took the grid's offset as the strap's edge, but pdngen places the first strap's centre there, so the keep-out sat 60 nm east of the straps. Fix: the band starts half a strap width earlier. The run was stopped at iteration 12, and ``DETAILED_ROUTE_END_ITERATION = 20`` now bounds a run that does not converge. top-9 routed with 0 violations.
+
+Sign-off of top-9
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/havelock_dcs.toml --only <all but drc and the function group> -j 4 -D partition_typical=<typical view written from the partition's 6_final.odb and 6_final.spef of 03:24> --out build/flow-top2/signoff/top9``, then ``--only structure,grid,ir,clocks,electrical`` (top9_fix) and ``--only drc`` (top9_drc). Before the second run we fixed these in the routed database (logical only, no wire moved) and in the flow:
+- ``ERROR power/ir: yosys ... Cannot add cell \scan_lockup_0_0 because a signal with the same name was already created``: the lockup latch and its output net shared a name. The nets were renamed to ``scan_lockup_0_*_q`` in 5_route, 6_1_fill and 6_final.odb; the stitch now names them so.
+- ``fail pins: 2 supply pins are on no net of their kind: u_clock_divider/u_axi_clk_buf/VDD, VSS``: global_connect skips a dont_touch cell. Connected in the database; pdn.tcl now releases the buffer around global_connect.
+- ``fail unread_input: axi_araddr[0], axi_araddr[1], axi_awaddr[0], axi_awaddr[1]``: byte address bits below the word, listed under [[allow]].
+- ``fail port_skew/func/SS/core_clk: 0.32025 ns ... u_clock_divider/phase$_DFF_P_/CLK at 0.03989, mean 0.3601``: the divider flop captures ``div_align`` and is clocked early on purpose; listed under [[timing.offset]]. div_align still meets its 470 ps budget (+131 ps at global route, top-7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - slack (func, shift; SS, TT, FF)
+     - pass
+     - setup +84.7 ps, hold +5.9 ps
+   * - routing, lvs, macros, placement, corners, parasitics, sdc, constrained, exceptions, crossings, equiv, rtl, size, power
+     - pass
+     - 4.05 mW, 123,740 um of wire
+   * - structure, grid (after the fixes)
+     - pass
+     - 
+   * - ir
+     - pass
+     - 0.84% (5.9 mV), limit 2.4%
+   * - clocks
+     - fail
+     - port skew 27 ps core, 9 ps AXI (pass); clock pin slew 116 ps at TT against 60 ps, 19 of 1,930 pins
+   * - electrical
+     - fail
+     - 16 SE pins at up to 342 ps against 320 ps; scan_in[0] without a port buffer
+   * - levels
+     - fail
+     - the partition has no passing run of its own on this GDS
+   * - record
+     - error
+     - no row in runs/signoff.csv
+   * - goals
+     - error
+     - bench figures not measured, since bench was not in --only
+   * - drc (top9_drc)
+     - pass
+     - deck on 97 of 483 windows; 56,206 markers in 18 rules that stock blocks break too, not judged
+   * - bench, coverage, mutants, gatesim
+     - not run
+     - 
+
+
+The clock pin slew misses come from two leaf nets of the plain-flop tap, ``clknet_4_6__leaf_clk_plain1545`` and ``clknet_4_7__leaf_clk_plain1545`` (9 and 11 sinks, BUFx24), which reach the reset synchronizer, ``u_regs`` and ``u_commit_track`` registers along the spine's north end: 117 ps at SS, 116 ps at TT. The scan enable misses are one BUFx10 net of 70 SE pins among the lane pin registers; a swap of it and its driver to SLVT moved the worst pin only from 342.3 to 339.6 ps at FF, so the net must be split.
+
+Checks of the flow seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Top constraint check (flow/havelock_dcs/check_constraints.tcl): on 3_place.odb of top-9 with a copy of the func SDC without the ``ord_horizon`` delays, ``[ERROR FLW-0976] Constraint check: 24 items: {There are 14 input ports missing set_input_delay. ord_horizon[0]} ...``, make exit 2 (scratch folder, not part of the project). The two reset pins are left out of the count as intended.
+- Floorplan check: all 15 planted cases fail as expected on the placed databases of top-9 and the partition, including the new top_lockup case (``FAIL  scan: 1 hops between clock trees without a lockup latch {u_axi_slave\/axi_rdata\[30\]$_DFF_P_ (axi_clk to clk)}``).
+
+Not run or not checked
+----------------------
+
+- bench, coverage, mutants and gatesim of the top were not run in this pass (time). goals therefore had no bench figures.
+- The stitch's scan_in port buffers and SLEW_MARGIN 20 are in the flow but no rebuild has used them yet. The two database fixes of top-9 (lockup net names, divider buffer supplies) are in the flow too and were not rebuilt either.
+- Flat timing across both levels was run afterwards as F1 (see ``flat_timing.rst``).
+- The partition flow wrote no typical view at that time, so top-9's sign-off used one written outside the build folder from the partition's 6_final.odb and 6_final.spef of 03:24 (``-D partition_typical=...``). ``make partition-abstract`` now writes it. Without it, sdc, constrained and exceptions stop with "error run: a macro's lib has no entry for TT, typical or typical".
+- top-9 was placed on the partition views of 02:40; the partition rewrote its LEF and views at 03:31 and its GDS at 03:25 (the GDS in top-9 is the 03:25 one). The top must be rebuilt from its floorplan on the partition's final views.
+

@@ -31,6 +31,8 @@ Closed:
 - Both levels placed at 850 MHz within 5% of the period, then routed with
   positive setup and hold slack at every corner and mode in sign-off.
 - `FWD_DEPTH` set to 8 from the cell count.
+- RTL frozen at commit 3ada7c9 (see the plan's RTL freeze section). The
+  partition is signed off as OPEN (run S6, two listed misses).
 
 Open:
 
@@ -45,7 +47,6 @@ Open:
 - Flat timing across both levels: FLAT_STATUS
 - The top's scan shift and four-state netlist simulations wait for the
   rebuild named above (listed).
-- RTL freeze: not declared yet.
 
 ## Targets
 
