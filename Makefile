@@ -26,6 +26,7 @@ model:
 -include flow/dcs_partition.mk
 -include flow/havelock_dcs.mk
 -include flow/checks.mk
+-include flow/flat.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels, the partition flow through global
@@ -47,7 +48,7 @@ floorplan-check: partition-check top-check floorplan-check-cases
 # Every level from a clean checkout to GDS, the partition first, with its
 # views rewritten from the routed database for the top; then sign-off of
 # each level, the project's own checks and the hand-off views.
-signoff: partition-signoff top-signoff checks handoff
+signoff: partition-signoff top-signoff checks flat-timing check-port-budgets handoff
 
 partition-signoff: partition-final
 	$(MAKE) --no-print-directory partition-abstract PARTITION_VIEW_SOURCE=6_final

@@ -79,7 +79,7 @@ plan).
      - Nothing ties the AXI master's clock phase to the divider.
      - minor
      - ``div_align`` input sets the phase (see S2).
-     - ``phase``; flat timing of the AXI ports (not yet run)
+     - ``phase``; flat timing of the AXI ports (run F1)
    * - R10
      - Two updates with one sequence number share a ring slot.
      - minor

@@ -650,6 +650,157 @@ spread that sign-off reports over all registers. Clock pin slew is still
 over the kit's 60 ps at TT on 19 of 1,930 pins (116 ps at worst, at the core
 reset synchronizer), which the next pass must fix.
 
+Flat timing
+-----------
+
+The block is timed flat once both levels are routed, with the top's SDC of
+each mode and no partition SDC, so the top's clocks run through the
+partition clock pins to every partition register. Each session holds one
+corner. The partition's port nets are joined to the top's nets at each pin
+before the SPEF files are read, because OpenSTA keeps one parasitic network
+for each driver and would otherwise drop the partition's side of every
+boundary wire. ``make flat-timing`` fails on a missing input, an unresolved
+cell, a driver with a load but no parasitics, an ideal clock, or a negative
+setup or hold slack.
+
+.. list-table:: Flat timing of top-9 with four copies of P19 (run F1), ps
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+   * - ``func``
+     - SS
+     - +79.8
+     - +37.7
+   * - ``func``
+     - FF
+     - +285.0
+     - +5.9
+   * - ``shift``
+     - SS
+     - +4,886.5
+     - +39.6
+   * - ``shift``
+     - FF
+     - +4,922.9
+     - +12.3
+
+TNS is 0 in every case. The worst setup path is inside the partitions (the
+queue head into the ring's write enable), the same in all four copies within
+1 ps. The worst hold path is in the spine at FF, as in the top's own
+sign-off. Figures that pass through the register file rest on its
+typical-only view with 10% derate and are estimates.
+
+Port budgets in the four placements
+-----------------------------------
+
+``make check-port-budgets`` measures each partition pin in the flat design
+against the partition's ``func`` budgets (600 ps in and out, minimum 0),
+counted from the mean clock arrival over the instance's registers. Input
+arrivals are read at the first cell inside the partition and output
+required times at the partition's own driver, so the partition's wire to
+its pin counts against the top.
+
+.. list-table:: Worst margin per placement at SS, run F1 (ps)
+   :header-rows: 1
+
+   * - placement
+     - mean clock
+     - input, max
+     - output, max
+     - input, min
+     - output, min
+     - scan pins, worst
+   * - ``u_part_nw`` (R0)
+     - 391.7
+     - +376.3
+     - +343.1
+     - -11.5
+     - +6.9
+     - -55.1 (``scan_out[0]``)
+   * - ``u_part_sw`` (R0)
+     - 390.6
+     - +351.5
+     - +203.8
+     - -4.0
+     - +7.9
+     - -151.5 (``scan_out[2]``)
+   * - ``u_part_ne`` (MY)
+     - 391.8
+     - +379.6
+     - +340.0
+     - -8.6
+     - +9.7
+     - -51.6 (``scan_out[0]``)
+   * - ``u_part_se`` (MY)
+     - 389.8
+     - +353.3
+     - +180.9
+     - +1.2
+     - +12.3
+     - -126.6 (``scan_out[0]``)
+
+.. list-table:: Worst margin per placement at FF, run F1 (ps)
+   :header-rows: 1
+
+   * - placement
+     - mean clock
+     - input, max
+     - output, max
+     - input, min
+     - output, min
+     - scan pins, worst
+   * - ``u_part_nw`` (R0)
+     - 249.7
+     - +471.5
+     - +422.9
+     - -22.2
+     - +2.4
+     - -36.1 (``scan_out[0]``)
+   * - ``u_part_sw`` (R0)
+     - 248.5
+     - +448.3
+     - +344.2
+     - -14.2
+     - +9.0
+     - -110.8 (``scan_out[2]``)
+   * - ``u_part_ne`` (MY)
+     - 249.8
+     - +471.7
+     - +425.3
+     - -21.2
+     - +4.5
+     - -31.7 (``scan_out[0]``)
+   * - ``u_part_se`` (MY)
+     - 247.6
+     - +447.1
+     - +325.5
+     - -8.3
+     - +10.2
+     - -95.3 (``scan_out[0]``)
+
+The budgets do not hold in all four placements, for two reasons:
+
+- The scan pins (``scan_in``, ``scan_out``) have no spine register at their
+  other end. They run straight to the top's scan ports, which carry the lane
+  budgets in ``func`` (470 ps in, 590 ps out), so the top's share and the
+  partition's 600 ps together exceed one cycle. The flat paths themselves
+  pass. Scan data does not move in ``func``, so the partition's ``func``
+  SDC should give these pins budgets that add up with the top's, or leave
+  them to ``shift``.
+- Lane inputs (``rdq_data``, ``upd1_data``, ``upd0_data``) arrive up to
+  11.5 ps (SS) and 22.2 ps (FF) before the partition's mean clock, against
+  a minimum of 0, because the spine registers are balanced about 30 ps
+  (SS) and 25 ps (FF) ahead of the partitions' mean. Flat hold still passes
+  (+37.7 ps at SS, +5.9 ps at FF), but the partition's own hold sign-off
+  with minimum 0 is optimistic by that much.
+
+The other pins keep at least 180 ps at SS (south partitions' register bus, whose
+long wire runs to ``dcs_regs`` at the spine's north end). The
+plan's estimate was 334 ps at the longest distance.
+
 RTL freeze
 ----------
 

@@ -158,3 +158,11 @@ parasitics.
      - 0
      - 0
      - die 46,032 um2
+   * - F1
+     - flat timing, four copies of P19 in top-9, SS and FF, func and shift
+     - +79.8
+     - 0
+     - +5.9
+     - 
+     - 
+     - 

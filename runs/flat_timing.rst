@@ -17,6 +17,7 @@ Commands
     make -f flow/flat.mk flat-timing FLAT_BUILD=build/flat/F1 \
       FLAT_TOP_NETLIST=build/flat/inputs/havelock_dcs.v FLAT_TOP_SPEF=build/flat/inputs/havelock_dcs.spef
     make -f flow/flat.mk check-port-budgets (same settings)
+    make -f flow/flat.mk flat-cases (same settings)
 
 The two inputs named on the command line are copies of top-9's
 ``6_final.v`` and ``6_final.spef`` in which the nets of the two lockup
@@ -111,6 +112,90 @@ arrival over all registers of the flat design is 387.4 ps at SS in
 ``func``. The top's port budgets count from it here, while the top's own
 sign-off counts from its spine registers alone (360 ps in top-9).
 
+Port budgets
+------------
+
+``check-port-budgets`` reads the same flat design in ``func`` and compares
+every partition pin with the partition's budgets (600 ps in and out,
+minimum 0), from the mean clock arrival over the instance's registers. It
+fails at SS::
+
+    budget u_part_sw SS mean clock 390.6 ps, 327 pins timed, input_max -24.8 ps (scan_in[0]), output_max -151.5 ps (scan_out[2]), input_min -4.0 ps (rdq_data[13]), output_min 7.9 ps (cmt_pointer[8])
+    FLAT FAIL: 205 pin budgets missed at SS (input 600 ps, output 600 ps)
+
+Of the 205 misses, 44 are scan pins against the 600 ps maximum. These
+pins run straight to the top's scan ports, with no spine register, and the
+top's ``func`` SDC gives those ports the lane budgets. The others are inputs
+against the minimum of 0 (151 lane data pins of ``rdq_data``, ``upd0_data``
+and ``upd1_data``, and 8 ``scan_in`` pins), arriving up to 11.5 ps before
+the partition's mean clock, because the spine registers sit about 30 ps
+ahead of it (360 ps against 391 ps at SS). Flat hold passes on the same
+paths. Without the scan pins, the worst maximum
+margins are +180.9 ps (``u_part_se/reg_ack``) out and +351.5 ps
+(``u_part_sw/reg_req``) in. The 16 upper lane data pins of each partition
+(``upd0_data[63:56]``, ``upd1_data[63:56]``) have no load inside and
+``scan_en`` is held constant, so they are listed and not timed.
+
+At FF the check fails on 484 margins: the same 32 ``scan_out`` pins (down to
+-110.8 ps at ``u_part_sw/scan_out[2]``), and 452 inputs against the minimum,
+down to -22.2 ps (``u_part_nw/rdq_data[1]``), with the spine 25 ps ahead of
+the partitions' mean (225 ps against 249 ps). ``scan_in`` meets its maximum
+at FF.
+
+.. list-table:: Worst port margins in run F1, ps (scan pins left out)
+   :header-rows: 1
+
+   * - placement
+     - SS, max in / out
+     - SS, min in / out
+     - FF, max in / out
+     - FF, min in / out
+   * - ``u_part_nw``
+     - +376.3 / +343.1
+     - -11.5 / +6.9
+     - +471.5 / +422.9
+     - -22.2 / +2.4
+   * - ``u_part_sw``
+     - +351.5 / +203.8
+     - -4.0 / +7.9
+     - +448.3 / +344.2
+     - -14.2 / +9.0
+   * - ``u_part_ne``
+     - +379.6 / +340.0
+     - -8.6 / +9.7
+     - +471.7 / +425.3
+     - -21.2 / +4.5
+   * - ``u_part_se``
+     - +353.3 / +180.9
+     - +1.2 / +12.3
+     - +447.1 / +325.5
+     - -8.3 / +10.2
+
+Bad inputs
+----------
+
+``make -f flow/flat.mk flat-cases`` runs each check on a bad input and
+expects it to fail with a given line:
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+
+   * - case
+     - input
+     - expected line
+   * - ``flat_partition_one_net``
+     - a partition SPEF that holds one net
+     - ``without parasitics``
+   * - ``flat_missing_spef``
+     - a partition SPEF that does not exist
+     - ``missing input``
+   * - ``port_budgets_tight``
+     - budgets of 300 ps in and out
+     - ``pin budgets missed``
+
+While the real budgets miss, the last case shows only that the check still
+fails. It becomes a real test once the scan and minimum budgets are fixed.
+
 Not run
 -------
 
@@ -120,3 +205,9 @@ Not run
   ``electrical.rpt`` in each session but not judged here.
 - The register file's figures rest on its typical-only view and are
   estimates.
+- The budget check takes the mean clock over every register of the
+  instance, as the partition SDC does, not over its port registers alone
+  (19.6 ps apart at most in the partition's own sign-off, run S3).
+- F1 used the SDC's uncertainty, which equals the locked limits. The script
+  now sets it from the limits file after the SDC (run F1b, ``func`` at SS
+  only, same result).

@@ -1,0 +1,82 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLAT_BUILD ?= $(CURDIR)/build/flat
+FLAT_TOP_NETLIST ?= build/havelock_dcs/results/6_final.v
+FLAT_TOP_SPEF ?= build/havelock_dcs/results/6_final.spef
+FLAT_PARTITION_NETLIST ?= build/dcs_partition/results/6_final.v
+FLAT_PARTITION_SPEF ?= build/dcs_partition/results/6_final.spef
+FLAT_INSTANCES = u_part_nw,u_part_sw,u_part_ne,u_part_se
+FLAT_STA = sta -no_init -no_splash -threads 2 -exit
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+
+.PHONY: flat-spef flat-timing check-port-budgets flat-cases
+
+# PARASITICS
+# The partition's port nets are joined to the top's nets at each pin, and
+# the rest of the partition SPEF is read once for each instance.
+FLAT_STITCHED_TOP = $(FLAT_BUILD)/spef/havelock_dcs.spef
+FLAT_STITCHED_PARTITION = $(FLAT_BUILD)/spef/dcs_partition.spef
+
+flat-spef:
+	mkdir -p $(FLAT_BUILD)/spef
+	python3 scripts/stitch_spef.py $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) $(FLAT_INSTANCES) \
+	  $(FLAT_STITCHED_TOP) $(FLAT_STITCHED_PARTITION)
+
+FLAT_LIMITS ?= signoff/havelock_dcs.limits.toml
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_LIMITS=$(FLAT_LIMITS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_STITCHED_TOP) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_STITCHED_PARTITION)
+
+# FLAT TIMING
+# One corner for each session. Every run is made before the target fails.
+flat-timing: flat-spef
+	@failed=""; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  reports=$(FLAT_BUILD)/timing/$${mode}_$${corner}; mkdir -p $$reports; \
+	  echo "flat timing $$mode $$corner"; \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
+	    FLAT_SDC=constraints/havelock_dcs.$$mode.sdc $(FLAT_STA) scripts/flat_timing.tcl > $$reports/sta.log 2>&1 \
+	    || failed="$$failed $$mode/$$corner"; \
+	  grep -E '^(flat |FLAT )' $$reports/sta.log; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+# PORT BUDGETS
+FLAT_BUDGET_INPUT ?= 600
+FLAT_BUDGET_OUTPUT ?= 600
+
+check-port-budgets: flat-spef
+	@failed=""; for corner in $(FLAT_CORNERS); do \
+	  reports=$(FLAT_BUILD)/budgets/$$corner; mkdir -p $$reports; \
+	  $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
+	    FLAT_SDC=constraints/havelock_dcs.func.sdc FLAT_BUDGET_INPUT=$(FLAT_BUDGET_INPUT) \
+	    FLAT_BUDGET_OUTPUT=$(FLAT_BUDGET_OUTPUT) $(FLAT_STA) scripts/check_port_budgets.tcl > $$reports/sta.log 2>&1 \
+	    || failed="$$failed $$corner"; \
+	  grep -E '^(budget |BUDGET |FLAT )' $$reports/sta.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "port budgets failed:$$failed"; exit 1; fi
+
+# BAD INPUTS
+# Each case must make its check fail with the given text. They read the
+# stitched top SPEF of flat-spef.
+FLAT_CASES = tests/cases/checks
+FLAT_CASE_LOGS = $(FLAT_BUILD)/cases
+
+define flat_expect_failure
+	@mkdir -p $(FLAT_CASE_LOGS)/$(1)
+	@if $(3) > $(FLAT_CASE_LOGS)/$(1).log 2>&1; then echo "$(1): passed a bad input"; exit 1; fi
+	@grep -qF -- '$(2)' $(FLAT_CASE_LOGS)/$(1).log || { echo "$(1): failed without '$(2)'"; tail -5 $(FLAT_CASE_LOGS)/$(1).log; exit 1; }
+	@echo "$(1): failed as expected: $$(grep -F -- '$(2)' $(FLAT_CASE_LOGS)/$(1).log | head -1)"
+endef
+
+flat-cases: flat-spef
+	$(call flat_expect_failure,flat_partition_one_net,without parasitics,$(FLAT_ENV) \
+	  FLAT_PARTITION_SPEF=$(FLAT_CASES)/flat_partition_one_net.spef FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_partition_one_net FLAT_SDC=constraints/havelock_dcs.func.sdc \
+	  $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call flat_expect_failure,flat_missing_spef,missing input,$(FLAT_ENV) \
+	  FLAT_PARTITION_SPEF=$(FLAT_CASES)/flat_partition_absent.spef FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_missing_spef FLAT_SDC=constraints/havelock_dcs.func.sdc \
+	  $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call flat_expect_failure,port_budgets_tight,pin budgets missed,env $(FLAT_ENV) \
+	  $$(cat $(FLAT_CASES)/port_budgets_tight.env) FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/port_budgets_tight FLAT_SDC=constraints/havelock_dcs.func.sdc \
+	  $(FLAT_STA) scripts/check_port_budgets.tcl)

@@ -19,9 +19,10 @@ a spine that holds the top's own logic (`havelock_dcs`).
 
 The design is not signed off. Both levels have been taken once through the
 whole flow to GDS and through sign-off, and every miss stands in
-`signoff/pending` with its figure. Figures below come from commit
-STATUS_COMMIT and the runs named in each row; the run records are in
-`runs/`.
+`signoff/pending` with its figure. Figures below come from the runs named
+in each row, all built from the frozen RTL of commit 3ada7c9. Flow fixes
+committed after those runs (see Open) have not been rebuilt yet. The run
+records are in `runs/`.
 
 Closed:
 
@@ -29,22 +30,26 @@ Closed:
   testbench. All twelve bench runs pass at both levels, mutants and
   coverage pass at both levels, and CI runs them.
 - Both levels placed at 850 MHz within 5% of the period, then routed with
-  positive setup and hold slack at every corner and mode in sign-off.
+  positive setup and hold slack at every corner and mode in sign-off, and
+  flat across both levels at SS and FF (run F1).
 - `FWD_DEPTH` set to 8 from the cell count.
 - RTL frozen at commit 3ada7c9 (see the plan's RTL freeze section). The
-  partition is signed off as OPEN (run S6, two listed misses).
+  partition's whole sign-off run gives SIGNOFF OPEN (run S6, two listed
+  misses).
 
 Open:
 
-- Partition static IR drop is over its share (listed), and the grid is
-  being reworked.
-- Top: clock pin slew and port register skew in the `clocks` check, slew at
+- Partition static IR drop is over its share (listed). A denser M5 strap
+  pitch is the candidate fix, not yet measured through sign-off.
+- Top: clock pin slew at TT in the `clocks` check, slew at
   16 scan enable pins, one unbuffered scan input (listed; flow fixes made,
   not yet rebuilt). The top was built on partition views older than the
   final partition run, so `levels` is open.
 - The partition lane carries 16 tag pins that the partition does not read
   (listed).
-- Flat timing across both levels: FLAT_STATUS
+- Partition port budgets: flat setup and hold pass, but the partition's
+  own 600 ps budgets miss on the scan pins and by up to 22 ps on the
+  minimum of the lane inputs (run F1, listed).
 - The top's scan shift and four-state netlist simulations wait for the
   rebuild named above (listed).
 
@@ -54,7 +59,8 @@ Open:
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | partition setup +78.0 ps; top setup +84.7 ps | S5; top-9 |
 | hold at FF (and all corners) | 0 ps | partition +6.6 ps; top +5.9 ps | S5; top-9 |
-| flat setup and hold, SS and FF | 0 ps | FLAT_FIGURE | FLAT_RUN |
+| flat setup and hold, SS and FF, func and shift | 0 ps | setup +79.8 ps, hold +5.9 ps (worst of the four) | F1 |
+| partition port budgets in all four placements | 600 ps in and out | miss: scan pins up to -151.5 ps, lane input minimum -22.2 ps at FF | F1 |
 | throughput, keys spread | 2 updates and 1 read a cycle | 2.000 and 1.000 | bench `workload` |
 | throughput, one hot key | 1 commit a cycle | 1.000 | bench `hotkey` |
 | read latency | 8 planned, 10 at most | 8 cycles, north and south pairs | bench `workload`, `check-read-latency` |
