@@ -67,9 +67,13 @@ define flat_expect_failure
 	@echo "$(1): failed as expected: $$(grep -F -- '$(2)' $(FLAT_CASE_LOGS)/$(1).log | head -1)"
 endef
 
+# The one-net case is cut from the partition's own SPEF at run time: the
+# header and the first net, so no extracted file is kept in the project.
 flat-cases: flat-spef
+	@mkdir -p $(FLAT_CASE_LOGS)
+	awk '{ print } /^\*END/ { exit }' $(FLAT_PARTITION_SPEF) > $(FLAT_CASE_LOGS)/flat_partition_one_net.spef
 	$(call flat_expect_failure,flat_partition_one_net,without parasitics,$(FLAT_ENV) \
-	  FLAT_PARTITION_SPEF=$(FLAT_CASES)/flat_partition_one_net.spef FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_PARTITION_SPEF=$(FLAT_CASE_LOGS)/flat_partition_one_net.spef FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_partition_one_net FLAT_SDC=constraints/havelock_dcs.func.sdc \
 	  $(FLAT_STA) scripts/flat_timing.tcl)
 	$(call flat_expect_failure,flat_missing_spef,missing input,$(FLAT_ENV) \
