@@ -569,3 +569,39 @@ database, with the bench change above and the two misses of S5 listed in
     SIGNOFF OPEN dcs_partition (not signed off): 25 passed; open: structure, ir
 
 The run wrote the partition's figures to ``runs/signoff.csv``.
+
+P20: denser M5 straps (not measured)
+------------------------------------
+
+The static drop of S5 and S6 comes from the M1 and M2 rails in the macro
+channels. The rails stop at the 1 um halo of each register file, so the M5
+strap that falls in the halo gets no via stack, and the rows of the 7 um
+channel between the first two macros are fed from one stack at x = 11.29 um.
+Two clock cells at the east end of the north channel row draw about 90 uA
+over 4.15 um of rail (about 116 ohm). OpenROAD's own analysis of P19 with
+sign-off's instance powers gives the same 12.9 mV, of which 10.8 mV lies
+along the rail.
+
+.. list-table:: Worst static drop of other grids on the P19 placement (own analysis)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - P19 as built (M5 at 5.4 um)
+     - 1.85%
+     - 1.29%
+   * - M5 at 2.7 um
+     - 0.79%
+     - 0.58%
+   * - M5 at 1.8 um
+     - 0.40%
+     - 0.36%
+
+P20 rebuilt the partition with M5 straps at 1.8 um and the M6 pins as
+before. Its floorplan supply check was clean and global route had no
+overflow (M5 usage 23.4% against 18.2%), but detailed routing converged more
+slowly than P19 and had not finished when the session ended, so sign-off
+never ran on it. The project keeps P19's grid until P20 or a lighter grid
+(M5 at 2.7 um with a strap pair inside each halo edge) is measured.
+
