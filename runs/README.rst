@@ -118,6 +118,14 @@ parasitics.
      - 0
      - 0
      - 9,427 um2
+   * - P20
+     - partition with M5 straps at 1.8 um, stopped in detailed routing (not measured)
+     - +9.5 (global route)
+     - 0
+     - 
+     - 0
+     - 
+     - 
    * - top-4
      - top placement
      - +129.0
