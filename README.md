@@ -39,8 +39,8 @@ Closed:
 
 Open:
 
-- Partition static IR drop is over its share (listed). A denser M5 strap
-  pitch is the candidate fix, not yet measured through sign-off.
+- Partition static IR drop is over its share (listed). M5 straps at 1.8 um
+  give 0.40% in our own analysis (run P20), not yet measured by sign-off.
 - Top: clock pin slew at TT in the `clocks` check, slew at
   16 scan enable pins, one unbuffered scan input (listed; flow fixes made,
   not yet rebuilt). The top was built on partition views older than the
@@ -50,8 +50,12 @@ Open:
 - Partition port budgets: flat setup and hold pass, but the partition's
   own 600 ps budgets miss on the scan pins and by up to 22 ps on the
   minimum of the lane inputs (run F1, listed).
-- The top's scan shift and four-state netlist simulations wait for the
-  rebuild named above (listed).
+- The top's scan shift, four-state netlist and `make flat-timing` runs
+  trip on a name shared by a lockup latch and its net in the top-9 netlist;
+  the flow names them apart since, and waits for the rebuild (listed).
+- The top has not had a whole sign-off run with its bench, coverage,
+  mutants and gate-level runs; those ran at the partition level (S6) on the
+  same top bench.
 
 ## Targets
 
@@ -71,8 +75,10 @@ Open:
 | SLVT share | at most 35% | partition 15.9%, top 7.0%, block 15.2% | `check-slvt` on P19, top-9 |
 | static IR drop per rail | 3% (0.6% partition, 2.4% top) | partition 1.85% VDD, 1.29% VSS (over its share); top 0.70%, 0.84%; sum 2.54%, 2.13% | S5; top-9; `check-ir-sum` |
 | south pin order | committed order | 255 pins, 0 out of place | `check-south-order` on top-9 |
-| mutants | sign-off bars | pass at both levels | CI |
+| mutants | sign-off bars | pass at both levels | CI, S6 |
 | coverage | 90% lines and branches | 99.8% lines, 99.0% branches (top) | CI |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 groups pass, ir and structure listed | S6 |
+| top sign-off | SIGNOFF PASS | slack, drc, lvs, ir and 16 more pass; clocks, electrical, levels open | top-9 |
 
 Figures through the register files rest on their typical-only view with a
 10% derate and are estimates.
