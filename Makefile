@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test bench mutants model early ci ci-function ci-flow signoff handoff clean
+.PHONY: all test bench mutants model early ci ci-function ci-flow signoff partition-views partition-signoff partition-signoff-run top-signoff-levels handoff clean
 
 all: test
 
@@ -46,15 +46,28 @@ floorplan-check: partition-check top-check floorplan-check-cases
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the partition first, with its
-# views rewritten from the routed database for the top; then sign-off of
-# each level, the project's own checks and the hand-off views.
-signoff: partition-signoff top-signoff checks flat-timing check-port-budgets handoff
+# views rewritten from the routed database for the top. The partition's
+# sign-off run and the top's layout then go side by side, and the top's run
+# follows both. The project's own checks and the hand-off views run even
+# where a level failed, and the target then fails at the end.
+signoff:
+	$(MAKE) --no-print-directory partition-views
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 top-signoff-levels || status=1; \
+	$(MAKE) --no-print-directory -k checks flat-timing check-port-budgets handoff || status=1; \
+	exit $$status
 
-partition-signoff: partition-final
+partition-views: partition-final
 	$(MAKE) --no-print-directory partition-abstract PARTITION_VIEW_SOURCE=6_final
-	$(SIGNOFF) run signoff/dcs_partition.toml -j $(JOBS) --out build/signoff/dcs_partition
 
-top-signoff: partition-signoff
+partition-signoff: partition-views
+	$(MAKE) --no-print-directory partition-signoff-run
+
+partition-signoff-run:
+	$(SIGNOFF) run signoff/dcs_partition.toml -j $(JOBS) --record --out build/signoff/dcs_partition
+
+top-signoff-levels: partition-signoff-run top-final
+	$(SIGNOFF) run signoff/havelock_dcs.toml -j $(JOBS) --record --out build/signoff/havelock_dcs
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, copied from the

@@ -32,18 +32,23 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set input_budget 600
 set output_budget 600
+# An input may change up to 40 ps before the mean clock arrival. The spine's
+# registers are balanced to the partition's mean insertion delay, and early
+# derating and the spine's own skew put their launch up to 22 ps ahead of it
+# at FF (run F1).
+set input_hold_budget -40
 
 # UPDATE LANES
 set update_inputs [get_ports {upd0_valid upd0_data[*] upd1_valid upd1_data[*] hzn_value[*]}]
 set_input_delay {*}$outside -max $input_budget $update_inputs
-set_input_delay {*}$outside -min 0 $update_inputs
+set_input_delay {*}$outside -min $input_hold_budget $update_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports {upd_credit[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {upd_credit[*]}]
 
 # READS
 set read_inputs [get_ports {rdq_valid rdq_data[*]}]
 set_input_delay {*}$outside -max $input_budget $read_inputs
-set_input_delay {*}$outside -min 0 $read_inputs
+set_input_delay {*}$outside -min $input_hold_budget $read_inputs
 set read_outputs [get_ports {rdr_valid rdr_data[*]}]
 set_output_delay {*}$outside -max $output_budget $read_outputs
 set_output_delay {*}$outside -min 0 $read_outputs
@@ -56,18 +61,18 @@ set_output_delay {*}$outside -min 0 $pointer_outputs
 # REGISTER BUS
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$outside -max $input_budget $register_inputs
-set_input_delay {*}$outside -min 0 $register_inputs
+set_input_delay {*}$outside -min $input_hold_budget $register_inputs
 set register_outputs [get_ports {reg_ack reg_err reg_rdata[*]}]
 set_output_delay {*}$outside -max $output_budget $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # RESET
 set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $input_hold_budget [get_ports rst_n]
 
 # SCAN
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $input_budget $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min $input_hold_budget $scan_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

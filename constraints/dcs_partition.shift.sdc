@@ -37,7 +37,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # every pin in this mode too.
 set functional_inputs [get_ports {rst_n upd0_valid upd0_data[*] upd1_valid upd1_data[*] hzn_value[*] rdq_valid rdq_data[*] reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$outside -max 600 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -min -40 $functional_inputs
 set functional_outputs [get_ports {upd_credit[*] rdr_valid rdr_data[*] cmt_pointer[*] cmt_ready reg_ack reg_err reg_rdata[*]}]
 set_output_delay {*}$outside -max 600 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

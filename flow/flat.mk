@@ -40,16 +40,30 @@ flat-timing: flat-spef
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
 # PORT BUDGETS
+# The partition's functional pins are held to its functional budgets in
+# func. The scan pins carry data only in shift, so they are held to the
+# shift budgets there, at the shift clock.
 FLAT_BUDGET_INPUT ?= 600
+FLAT_BUDGET_INPUT_MIN ?= -40
 FLAT_BUDGET_OUTPUT ?= 600
+FLAT_BUDGET_SCAN ?= 2000
+FLAT_BUDGET_SCAN_MIN ?= 0
 
 check-port-budgets: flat-spef
 	@failed=""; for corner in $(FLAT_CORNERS); do \
-	  reports=$(FLAT_BUILD)/budgets/$$corner; mkdir -p $$reports; \
+	  reports=$(FLAT_BUILD)/budgets/func_$$corner; mkdir -p $$reports; \
 	  $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
-	    FLAT_SDC=constraints/havelock_dcs.func.sdc FLAT_BUDGET_INPUT=$(FLAT_BUDGET_INPUT) \
+	    FLAT_SDC=constraints/havelock_dcs.func.sdc FLAT_BUDGET_PINS='*' FLAT_BUDGET_SKIP='scan_*' \
+	    FLAT_BUDGET_INPUT=$(FLAT_BUDGET_INPUT) FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_INPUT_MIN) \
 	    FLAT_BUDGET_OUTPUT=$(FLAT_BUDGET_OUTPUT) $(FLAT_STA) scripts/check_port_budgets.tcl > $$reports/sta.log 2>&1 \
-	    || failed="$$failed $$corner"; \
+	    || failed="$$failed func/$$corner"; \
+	  grep -E '^(budget |BUDGET |FLAT )' $$reports/sta.log; \
+	  reports=$(FLAT_BUILD)/budgets/shift_$$corner; mkdir -p $$reports; \
+	  $(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
+	    FLAT_SDC=constraints/havelock_dcs.shift.sdc FLAT_BUDGET_PINS='scan_in* scan_out*' FLAT_BUDGET_SKIP='' \
+	    FLAT_BUDGET_INPUT=$(FLAT_BUDGET_SCAN) FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_SCAN_MIN) \
+	    FLAT_BUDGET_OUTPUT=$(FLAT_BUDGET_SCAN) $(FLAT_STA) scripts/check_port_budgets.tcl > $$reports/sta.log 2>&1 \
+	    || failed="$$failed shift/$$corner"; \
 	  grep -E '^(budget |BUDGET |FLAT )' $$reports/sta.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "port budgets failed:$$failed"; exit 1; fi
@@ -81,6 +95,7 @@ flat-cases: flat-spef
 	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_missing_spef FLAT_SDC=constraints/havelock_dcs.func.sdc \
 	  $(FLAT_STA) scripts/flat_timing.tcl)
 	$(call flat_expect_failure,port_budgets_tight,pin budgets missed,env $(FLAT_ENV) \
+	  FLAT_BUDGET_PINS='*' FLAT_BUDGET_SKIP='scan_*' FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_INPUT_MIN) \
 	  $$(cat $(FLAT_CASES)/port_budgets_tight.env) FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/port_budgets_tight FLAT_SDC=constraints/havelock_dcs.func.sdc \
 	  $(FLAT_STA) scripts/check_port_budgets.tcl)

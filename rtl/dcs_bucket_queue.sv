@@ -60,10 +60,10 @@ module dcs_bucket_queue
   logic [SEQ_W-1:0]   in0_seq;
   logic [SEQ_W-1:0]   in1_seq;
 
-  // The tag and the bucket bit end at the bucket select.
-  logic [2*TAG_W+1:0] unused_fields;
+  // The bucket bit ends at the bucket select.
+  logic [1:0] unused_fields;
 
-  assign unused_fields = {in1_data[PUPD_TAG_LSB +: TAG_W], in1_data[PUPD_PKEY_LSB], in0_data[PUPD_TAG_LSB +: TAG_W], in0_data[PUPD_PKEY_LSB]};
+  assign unused_fields = {in1_data[PUPD_PKEY_LSB], in0_data[PUPD_PKEY_LSB]};
 
   assign in0_seq = in0_data[PUPD_SEQ_LSB +: SEQ_W];
   assign in1_seq = in1_data[PUPD_SEQ_LSB +: SEQ_W];

@@ -251,7 +251,7 @@ module dcs_ingress
 
       logic [PUPD_W-1:0] steered;
 
-      // key[1:0] is dropped here, and the partition format keeps the fields up to PUPD_W
+      // key[1:0] and the thread tag are dropped here, because a commit returns nothing to the thread
       always_ff @(posedge steer_clk) begin
         steered <= {head_data[lane][PUPD_W+1:KEY_LSB+2], head_data[lane][SEQ_W-1:0]};
       end

@@ -10,7 +10,7 @@ module dcs_partition
 
   // UPDATES
   input  logic                        upd0_valid,
-  input  logic [PUPD_W-1:0]           upd0_data,      // {tag, operand, op, key[10:2], seq}
+  input  logic [PUPD_W-1:0]           upd0_data,      // {operand, op, key[10:2], seq}
   input  logic                        upd1_valid,
   input  logic [PUPD_W-1:0]           upd1_data,
   output logic [1:0]                  upd_credit,     // one pulse per freed queue entry, by bucket

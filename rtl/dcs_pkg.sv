@@ -26,9 +26,9 @@ package dcs_pkg;
   localparam int RDQ_W = TAG_W + KEY_W;                              // 19
   localparam int RDR_W = TAG_W + VALUE_W;                            // 72
 
-  // PARTITION LANE FIELDS (key[1:0] removed by steering)
+  // PARTITION LANE FIELDS (key[1:0] and the thread tag removed by steering)
   localparam int PKEY_W = KEY_W - 2;                                 // bucket and index
-  localparam int PUPD_W = TAG_W + OPERAND_W + OP_W + PKEY_W + SEQ_W; // 64
+  localparam int PUPD_W = OPERAND_W + OP_W + PKEY_W + SEQ_W;         // 56
   localparam int PRDQ_W = TAG_W + PKEY_W;                            // 17
 
   // REGISTER BUS
@@ -67,7 +67,6 @@ package dcs_pkg;
   localparam int PUPD_PKEY_LSB = PUPD_SEQ_LSB + SEQ_W;              // 12
   localparam int PUPD_OP_LSB = PUPD_PKEY_LSB + PKEY_W;              // 21
   localparam int PUPD_OPERAND_LSB = PUPD_OP_LSB + OP_W;             // 24
-  localparam int PUPD_TAG_LSB = PUPD_OPERAND_LSB + OPERAND_W;       // 56
 
   // PARTITION READ FIELDS
   localparam int PRDQ_PKEY_LSB = 0;

@@ -2,7 +2,10 @@ set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
 set input_budget $::env(FLAT_BUDGET_INPUT)
+set input_hold_budget $::env(FLAT_BUDGET_INPUT_MIN)
 set output_budget $::env(FLAT_BUDGET_OUTPUT)
+set pin_patterns $::env(FLAT_BUDGET_PINS)
+set skip_patterns $::env(FLAT_BUDGET_SKIP)
 set period [get_property [get_clocks core_clk] period]
 
 proc pin_time {pin property} {
@@ -20,6 +23,7 @@ proc pin_time {pin property} {
 set register_pins [all_registers -clock_pins]
 set reports_channel [open $reports/budgets.rpt w]
 set misses 0
+set total_counted 0
 
 foreach partition $partitions {
   set latencies {}
@@ -44,6 +48,11 @@ foreach partition $partitions {
   foreach pin [get_pins $partition/*] {
     set name [get_full_name $pin]
     if {$name eq "$partition/clk"} continue
+    set port [file tail $name]
+    set selected 0
+    foreach pattern $pin_patterns { if {[string match $pattern $port]} { set selected 1 } }
+    foreach pattern $skip_patterns { if {[string match $pattern $port]} { set selected 0 } }
+    if {!$selected} continue
     set inner [get_nets -quiet $name]
     set direction [get_property $pin direction]
     set leaves {}
@@ -60,7 +69,7 @@ foreach partition $partitions {
         set early [pin_time $leaf arrival_min]
         if {![llength $late] || ![llength $early]} continue
         lappend margins input_max [expr {$input_budget - ([tcl::mathfunc::max {*}$late] - $mean)}]
-        lappend margins input_min [expr {[tcl::mathfunc::min {*}$early] - $mean}]
+        lappend margins input_min [expr {[tcl::mathfunc::min {*}$early] - $mean - $input_hold_budget}]
       } else {
         set required_late {}
         foreach edge {rise fall} {
@@ -95,7 +104,7 @@ foreach partition $partitions {
     }
   }
 
-  set line [format "budget %s %s mean clock %.1f ps, %d pins timed" $partition $corner $mean $counted]
+  set line [format "budget %s %s %s mean clock %.1f ps, %d pins timed" $partition $mode $corner $mean $counted]
   foreach kind {input_max output_max input_min output_min} {
     lassign [dict get $worst $kind] margin name
     append line [format ", %s %.1f ps (%s)" $kind $margin [file tail $name]]
@@ -108,8 +117,11 @@ foreach partition $partitions {
     puts $reports_channel "pins $label: [join $pins]"
   }
   incr misses [llength $untimed]
+  incr total_counted $counted
 }
 close $reports_channel
 
-if {$misses} { fail "$misses pin budgets missed at $corner (input $input_budget ps, output $output_budget ps)" }
-puts "BUDGET PASS: $corner, input $input_budget ps, output $output_budget ps"
+set budgets "input $input_hold_budget to $input_budget ps, output 0 to $output_budget ps"
+if {!$total_counted} { fail "no pin timed in $mode at $corner" }
+if {$misses} { fail "$misses pin budgets missed in $mode at $corner ($budgets)" }
+puts "BUDGET PASS: $mode $corner, $budgets"

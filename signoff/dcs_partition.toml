@@ -37,7 +37,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.600]
+input_ns = [-0.040, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10

@@ -61,6 +61,7 @@ export PDN_TCL = $(SHARED_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(SHARED_SCRIPTS)/check_supply.tcl
 export PDN_PIN_LAYER = M6
 export PDN_STRAP_PITCH = 5.4
+export PDN_M5_PITCH = 1.8
 export PDN_M6_STRAP = 0.513 0.288 0.096
 
 # PLACEMENT
