@@ -71,8 +71,10 @@ set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
 set_input_delay {*}$outside -min $input_hold_budget [get_ports rst_n]
 
 # SCAN
+# The scan ports come from the top's test ports, not from spine registers,
+# and the tester holds scan_en through capture, so their minimum stays 0.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $input_budget $scan_inputs
-set_input_delay {*}$outside -min $input_hold_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -347,7 +347,7 @@ north end at the north end.
      - ``upd0_valid``, ``upd0_data``, ``upd1_valid``, ``upd1_data``,
        ``hzn_value``, ``upd_credit``, ``rdq_valid``, ``rdq_data``,
        ``rdr_valid``, ``rdr_data``, ``cmt_pointer``, ``cmt_ready``
-     - 248
+     - 232
    * - 0.50
      - ``clk`` (M4)
      - 1
@@ -358,25 +358,30 @@ north end at the north end.
      - 96
 
 The north, south and west edges have no signal pins. The lane span is
-50.9 um, so lane pins are 0.205 um apart, 0.41 um on each layer (8.5 M4 or
-6.4 M6 tracks).
+50.9 um, so lane pins are 0.219 um apart, 0.44 um on each layer (9.1 M4 or
+6.9 M6 tracks). The update lanes carry 56 bits each (operand, opcode,
+``key[10:2]`` and sequence number). The thread tag of an update stays in the
+spine, since a commit returns nothing to the thread.
 
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails follow the rows. M5 and M6 straps run at a pitch of 5.4 um
-(M5 0.12 um wide, M6 0.288 um wide, in VDD and VSS pairs), and the M6 straps
-are the partition's supply pins, on which the top's M7 straps land. The
-register files bring their supplies on M4, which the M5 straps cross over
-each macro.
+M1 and M2 rails follow the rows. M5 straps run at a pitch of 1.8 um and M6
+straps at 5.4 um (M5 0.12 um wide, M6 0.288 um wide, in VDD and VSS pairs),
+and the M6 straps are the partition's supply pins, on which the top's M7
+straps land. The register files bring their supplies on M4, which the M5
+straps cross over each macro.
 
 The static IR limit of 3% per rail is shared between the levels, since the
 drops add. The partition has 0.6% and the top 2.4%, as the architecture
 fixes. The partition's drop is measured by sign-off's ir check on the routed
 partition, fed at its M6 pins. The first full sign-off run of the routed
-partition (run S5) measured 1.85% on VDD and 1.29% on VSS, both worst in the
-channel between the first two macros of a row, so the partition's grid
-misses its share (see the run records).
+partition (run S5) measured 1.85% on VDD and 1.29% on VSS with M5 at 5.4 um,
+both worst in the channel between the first two macros of a row. The rails
+stop at the macro halos, so a channel row was fed only from the one M5 strap
+that missed the halos. At 1.8 um every channel row has several via stacks,
+and OpenROAD's own analysis of the same placement gave 0.40% and 0.36%
+(run P20).
 
 Clock tree
 ~~~~~~~~~~
@@ -458,11 +463,22 @@ The east copies are mirror images and have the same distances.
      - 1,176.5 ps less the lines above
 
 We split the spare evenly and round, which gives 600 ps for every input and
-every output of the partition in ``func`` (minimum delay 0). The top then
-has 334 ps in hand at the longest distance, and the partition 352 ps. In
-``shift`` the scan ports have 2.0 ns at 10 ns, and the other ports keep
-their functional budgets, so that hold is checked at every pin. Drivers are
-``BUFx4_ASAP7_75t_L`` and loads 10 fF, as for the top's own ports.
+every output of the partition in ``func``. The top then has 334 ps in hand
+at the longest distance, and the partition 352 ps.
+
+The minimum delay is 0 for outputs and -40 ps for inputs. The spine's
+registers are balanced to the partitions' mean insertion delay, but the
+early derate on that latency and the spine's own skew let them launch up to
+30 ps (SS) and 25 ps (FF) ahead of it (run F1). An input may therefore
+change 40 ps before the partition's mean clock arrival, and the partition's
+hold repair pads its input paths for that.
+
+The scan ports carry data only in ``shift``, where they have 2.0 ns at
+10 ns. Their ``func`` budgets serve the partition's own timing only, since
+``scan_en`` holds the scan inputs off every path and ``scan_out`` feeds no
+register. In ``shift`` the other ports keep their functional budgets, so
+that hold is checked at every pin. Drivers are ``BUFx4_ASAP7_75t_L`` and
+loads 10 fF, as for the top's own ports.
 
 Top floorplan
 -------------
@@ -807,10 +823,19 @@ RTL freeze
 The RTL is frozen at commit 3ada7c9, the last commit that changed ``rtl/``
 or ``models/``. The first full pass of both levels (partition run P19, top
 run top-9) was built from it. From here an RTL change needs a reason from a
-report, a review or a failing test. One such change is already known: the
-partition lane carries the 8-bit update tag of each lane, which the
-partition never reads (sign-off structure check, run S6), so the lane is to
-lose those 16 pins at the next partition layout.
+report, a review or a failing test.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 0edf3aa
+     - the partition update lanes lose the 8-bit thread tag (16 pins,
+       ``PUPD_W`` 64 to 56)
+     - the partition never read them (sign-off structure check, unread
+       inputs, run S6)
 
 .. list-table:: Outlines at the freeze
    :header-rows: 1

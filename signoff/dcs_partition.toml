@@ -34,6 +34,16 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The scan ports come from the top's test ports, not from spine registers,
+# so they keep a minimum of 0 in func.
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
