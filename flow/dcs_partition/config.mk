@@ -81,3 +81,6 @@ export MAX_ROUTING_LAYER = M6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SHARED_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/global_route.tcl
