@@ -61,7 +61,12 @@ export PDN_TCL = $(SHARED_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(SHARED_SCRIPTS)/check_supply.tcl
 export PDN_PIN_LAYER = M6
 export PDN_STRAP_PITCH = 5.4
-export PDN_M5_PITCH = 1.8
+# M5 straps at half the M6 pitch, offset so that each macro channel (rows
+# from 9.36 to 16.39 um and from 26.75 to 33.78 um) gets three via stacks
+# within 1.5 um of its ends. At the stock offset one stack fell in a halo,
+# and a channel row was fed from one side only (run P20).
+export PDN_M5_PITCH = 2.7
+export PDN_M5_OFFSET = 2.55
 export PDN_M6_STRAP = 0.513 0.288 0.096
 
 # PLACEMENT

@@ -9,15 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 follow the rows. The M6 straps are the supply pins that
 # the level above lands on, and the pin script keeps signal pins off their
 # positions.
-# The M5 straps are three times as dense as the M6 pins. The M1 rails drop
-# about 28 ohm/um, and in the macro channels a rail is fed only from the
-# straps that miss the halos (run P20).
+# The M5 straps are denser than the M6 pins and placed by the macro
+# channels, because the M1 rails drop about 28 ohm/um and a channel row is
+# fed only from the straps that miss the halos.
 set strap_pitch $::env(PDN_STRAP_PITCH)
 lassign $::env(PDN_M6_STRAP) m6_offset m6_width m6_spacing
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
