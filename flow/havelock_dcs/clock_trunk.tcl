@@ -119,9 +119,6 @@ foreach inst [$block getInsts] {
     lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-# Leaf clusters of at most 20 um and 10 sinks, because the stock 50 um let
-# one leaf buffer drive 11 registers strung along the spine's north end at
-# 116 ps of slew (run top-9).
-set ::env(CTS_ARGS) "-sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 10 -repair_clock_nets -clk_nets {[join $leaf_nets { }]}"
+set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {[join $leaf_nets { }]}"
 utl::info FLW 981 [format "Clock trunk: %d buffers to the root at (%.2f, %.2f) um, %d gates and %d plain sinks on their taps, %d leaf nets." \
   $steps $root_x $root_y [llength $gated] [llength $plain] [llength $leaf_nets]]

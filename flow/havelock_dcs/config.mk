@@ -99,6 +99,7 @@ export PRE_CTS_TCL = $(TOP_HOOKS)/clock_trunk.tcl
 export TRUNK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
 export TRUNK_PITCH = 40
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

@@ -29,6 +29,51 @@ foreach name {u_part_nw u_part_sw u_part_ne u_part_se} {
 }
 set target [expr {$pin_sum / 4 + $insertion}]
 
+# LONG LEAF NETS
+# The tree builder can leave a leaf buffer at its branch point, far from a
+# thin group of sinks. On the plain flops' tap one buffer at the die centre
+# drove 10 registers 70 to 116 um away at the spine's north end, with 133 ps
+# of clock slew at SS. Each leaf net that reaches further than 40 um gets a
+# buffer at the centre of its sinks.
+set leaf_cell $::env(CLOCK_LEAF_CELL)
+set leaf_reach 40.0
+set far_nets {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![llength $sinks]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set reach 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {$reach / 1000.0 > $leaf_reach} {
+    lappend far_nets [list [$net getName] [expr {$sum_x / [llength $sinks] / 1000.0}] [expr {$sum_y / [llength $sinks] / 1000.0}] [expr {$reach / 1000.0}]]
+  }
+}
+foreach far $far_nets {
+  lassign $far name x y reach
+  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+  insert_buffer -buffer_cell $leaf_cell -net $name -load_pins $loads -location [list $x $y] \
+    -buffer_name ${name}_reach -net_name ${name}_reach
+  utl::info FLW 985 [format "Clock leaf %s: %d sinks up to %.1f um away, buffer at (%.2f, %.2f) um." \
+    $name [llength $loads] $reach $x $y]
+}
+estimate_parasitics -placement
+
 # SPINE GROUPS
 # Every spine register belongs to the first tap above it: the plain flops'
 # tap, the clock gates' tap or the divided clock.
