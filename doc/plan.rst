@@ -597,10 +597,15 @@ latency.
   these buffers are mirror images, 15.0 um long.
 - Taps: the spine's 31 core clock gates and its 192 plain flops each hang on
   a tap buffer at the root. The tree builder balances neither group against
-  the other, so each tap gets its own delay after the tree is built. Leaf
-  clusters hold at most 10 sinks within 20 um. With the builder's 50 um, one
-  leaf buffer drove 11 registers strung along the spine's north end at
-  116 ps of clock slew (run top-9).
+  the other, so each tap gets its own delay after the tree is built.
+- Leaves: the tree builder can leave a leaf buffer at its branch point, far
+  from a thin group of sinks. In run top-9 one buffer at the die centre drove
+  10 registers at the spine's north end with 116 ps of clock slew at TT. Each
+  leaf net that reaches further than 40 um now gets a buffer
+  (``BUFx12f``) at the centre of its sinks before the taps are balanced.
+  On the built tree of the rebuilt top this took 10 nets and brought the
+  worst register clock pin slew at SS from 133 to 33 ps (placement
+  parasitics).
 - Divider: the divider flop hangs on the first trunk net, so that
   ``axi_clk`` starts about 45 ps after the pin. Its 134 registers then come
   at the core's latency with one or two delay buffers, where a divider on the
