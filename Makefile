@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test bench mutants model early ci ci-function ci-flow signoff partition-views partition-signoff partition-signoff-run top-signoff-levels handoff clean
+.PHONY: all test bench mutants model early ci ci-function ci-flow signoff partition-views partition-signoff partition-signoff-run top-signoff-run handoff clean
 
 all: test
 
@@ -48,12 +48,13 @@ floorplan-check: partition-check top-check floorplan-check-cases
 # Every level from a clean checkout to GDS, the partition first, with its
 # views rewritten from the routed database for the top. The partition's
 # sign-off run and the top's layout then go side by side, and the top's run
-# follows both. The project's own checks and the hand-off views run even
-# where a level failed, and the target then fails at the end.
+# follows both. Each step runs even where an earlier one failed, and the
+# target then fails at the end.
 signoff:
 	$(MAKE) --no-print-directory partition-views
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 top-signoff-levels || status=1; \
+	$(MAKE) --no-print-directory -k -j2 partition-signoff-run top-final || status=1; \
+	$(MAKE) --no-print-directory top-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks flat-timing check-port-budgets handoff || status=1; \
 	exit $$status
 
@@ -66,7 +67,7 @@ partition-signoff: partition-views
 partition-signoff-run:
 	$(SIGNOFF) run signoff/dcs_partition.toml -j $(JOBS) --record --out build/signoff/dcs_partition
 
-top-signoff-levels: partition-signoff-run top-final
+top-signoff-run:
 	$(SIGNOFF) run signoff/havelock_dcs.toml -j $(JOBS) --record --out build/signoff/havelock_dcs
 
 # HAND-OFF VIEWS

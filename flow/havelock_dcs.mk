@@ -46,7 +46,7 @@ top-final:
 # The partition must have passed its own run first, on the GDS and views
 # that the top was built with.
 top-signoff: top-final
-	$(SIGNOFF) run signoff/havelock_dcs.toml -j $(JOBS) --out build/signoff/havelock_dcs
+	$(MAKE) --no-print-directory top-signoff-run
 
 # FLOORPLAN CHECK
 # The settings come from each level's own configuration, written out by the

@@ -47,6 +47,11 @@ def write_kit_models(run_folder):
                 if set(names) <= delayed:
                     copies = "".join(f" assign {word} = {word[8:]};" for word in names)
                     body = body.replace(declaration, declaration + copies, 1)
+            # Flops and latches get 10 ps from clock to output. Clock buffers
+            # have no delay here, so without it a flop deep in a tree samples
+            # the new output of a flop nearer the root in the same edge.
+            if re.search(r"\baltos_(dff|latch)\b", body):
+                body = re.sub(r"^(\s*)buf \((Q|QN), ", r"\1buf #0.01 (\2, ", body, flags=re.M)
             for threshold in THRESHOLDS:
                 cell = re.sub(r"_R$", "_" + threshold, name)
                 if cell in seen:
