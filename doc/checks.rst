@@ -82,7 +82,10 @@ covers the gaps to the die edge. The latency bound of 10 cycles is also a
 goal of the top's sign-off configuration, so the script adds only the
 planned value. The cell models of the ASAP7 platform are copied into the run
 folder at run time, with their timing checks removed and one copy for each
-threshold voltage.
+threshold voltage. Flops and latches get 10 ps from clock to output there.
+The clock buffers have no delay in these models, so without it a flop deep
+in the top's tree sampled the new output of a partition flop nearer the
+root in the same edge, and reads after the scan shift returned zeros.
 
 Results
 -------

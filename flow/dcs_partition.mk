@@ -9,7 +9,9 @@ PARTITION_RESULTS = $(PARTITION_WORK)/results
 # make's command line.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-PARTITION_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's makefile runs one stage at a time, since its stages share
+# files, so it gets no job slots from a parallel make above it.
+PARTITION_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/dcs_partition/config.mk \
   WORK_HOME=$(PARTITION_WORK) \

@@ -5,7 +5,8 @@ PARTITION_PLACED ?= $(CURDIR)/build/dcs_partition/results/3_place.odb
 
 # DFFHQx4 has no scan twin, so it stays out of synthesis. The platform
 # overwrites DONT_USE_CELLS from a design configuration, hence the command line.
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's makefile runs one stage at a time, since its stages share files.
+TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/havelock_dcs/config.mk \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
