@@ -27,9 +27,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # SCAN
-set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
+# The scan pins run to the top's scan ports, which take 2.0 ns outside the
+# block, and the spine gives up to 2.0 ns more to the wire, so each side
+# has 4.0 ns.
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS

@@ -366,7 +366,7 @@ spine, since a commit returns nothing to the thread.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails follow the rows. M5 straps run at a pitch of 1.8 um and M6
+M1 and M2 rails follow the rows. M5 straps run at a pitch of 2.7 um and M6
 straps at 5.4 um (M5 0.12 um wide, M6 0.288 um wide, in VDD and VSS pairs),
 and the M6 straps are the partition's supply pins, on which the top's M7
 straps land. The register files bring their supplies on M4, which the M5
@@ -379,9 +379,14 @@ partition, fed at its M6 pins. The first full sign-off run of the routed
 partition (run S5) measured 1.85% on VDD and 1.29% on VSS with M5 at 5.4 um,
 both worst in the channel between the first two macros of a row. The rails
 stop at the macro halos, so a channel row was fed only from the one M5 strap
-that missed the halos. At 1.8 um every channel row has several via stacks,
-and OpenROAD's own analysis of the same placement gave 0.40% and 0.36%
-(run P20).
+that missed the halos. The M5 straps are therefore offset by 2.55 um, which
+puts three via stacks into each macro channel (at 10.65, 13.35 and 16.05 um,
+and at 26.85, 29.55 and 32.25 um), each within 1.5 um of a row end. Straps at
+1.8 um drop about as little but take a third of M5's tracks, and M5 is the
+only vertical layer over the register files, so global routing overflowed
+above the south macro row (run P22). The rebuilt partition drops 0.42% on
+VDD and 0.41% on VSS (run S7), worst at the ring register file's supply
+pins.
 
 Clock tree
 ~~~~~~~~~~

@@ -22,7 +22,7 @@ PARTITION_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-final partition-abstract partition-timing partition-picture partition-clean
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-final partition-abstract partition-timing partition-picture partition-route-picture partition-clean
 
 partition-synth:
 	$(PARTITION_MAKE) synth
@@ -86,3 +86,8 @@ partition-picture:
 	  | openroad -exit -no_init -no_splash
 	PICTURE_DEF=$(PARTITION_WORK)/$(PARTITION_PICTURE_SOURCE).def PICTURE_LEFS='$(PARTITION_LEFS)' \
 	  PICTURE_PNG=runs/dcs_partition_place.png klayout -b -r flow/scripts/layout_picture.py
+
+# The routed partition from its GDS, with the top's layer colours.
+partition-route-picture:
+	PICTURE_GDS=$(PARTITION_RESULTS)/6_final.gds PICTURE_PNG=runs/dcs_partition_route.png \
+	  PICTURE_WIDTH=400 PICTURE_HEIGHT=520 klayout -zz -r flow/havelock_dcs/route_picture.py

@@ -46,7 +46,7 @@ flat-timing: flat-spef
 FLAT_BUDGET_INPUT ?= 600
 FLAT_BUDGET_INPUT_MIN ?= -40
 FLAT_BUDGET_OUTPUT ?= 600
-FLAT_BUDGET_SCAN ?= 2000
+FLAT_BUDGET_SCAN ?= 4000
 FLAT_BUDGET_SCAN_MIN ?= 0
 
 check-port-budgets: flat-spef

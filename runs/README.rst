@@ -126,6 +126,30 @@ parasitics.
      - 0
      - 
      - 
+   * - P21
+     - partition in ``make signoff`` (M1), stopped after the clock tree (scan enable hold)
+     - 
+     - 
+     - -68.7 (flow)
+     - 
+     - 
+     - 
+   * - P22
+     - partition, M5 at 1.8 um, failed global route
+     - 
+     - 
+     - +15.0 (flow)
+     - 22
+     - 
+     - 
+   * - P23, S7
+     - partition GDS, M5 at 2.7 um by the channels, sign-off PASS
+     - +38.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 28,524 cells, 3,923 um2
    * - top-4
      - top placement
      - +129.0

@@ -605,3 +605,152 @@ slowly than P19 and had not finished when the session ended, so sign-off
 never ran on it. The project keeps P19's grid until P20 or a lighter grid
 (M5 at 2.7 um with a strap pair inside each halo edge) is measured.
 
+
+
+P21 to P23: lane without the tag, input hold budget, channel-aligned grid
+-------------------------------------------------------------------------
+
+These runs are the partition stage of ``make signoff`` (run M1, in a clean
+clone). The RTL lost the 16 tag pins (commit 0edf3aa, reason from S6), the
+input minimum delay became -40 ps (see the plan's port budgets), and the M5
+straps went to 1.8 um as measured in P20.
+
+P21 stopped at the clock tree. With ``scan_en`` free in the flow, its new
+minimum of -40 ps reached every scan enable pin, and hold repair could not
+pad a 3,426-pin net:
+
+::
+
+    [INFO RSZ-0046] Found 1309 endpoints with hold violations.
+        final |     632 |       0 |            0 |    +2.3% | -68.722 | -2760.477 | u_ingress/pin_reg_rdata[24]$_DFF_P_/SE
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The -40 ps allows for spine registers that launch ahead of the partition's
+mean clock. ``scan_en`` and ``scan_in`` come from the top's test ports, so
+they keep a minimum of 0 (commit 1aab9d5).
+
+P22 repaired hold to the 15 ps margin with 1,218 buffers and then failed
+global route:
+
+::
+
+    M3              241173        136964           56.79%             0 /  1 /  3
+    M5              185082         44414           24.00%             0 /  1 / 19
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All 22 gcells lie in one band at y = 32.5 to 33.6 um, inside the top of the
+south macro row (the register files end at 33.9 um). The register files
+block M1 to M4, so M5 is the only vertical layer over them, and the nets to
+the pins at their top end pass there. At 1.8 um the M5 straps take a third
+of M5's tracks. Keeping 15% instead of 25% of M5 in the global router's
+adjustment (the straps are already out of its capacity) left 20 gcells
+over, so the grid had to change.
+
+We measured other M5 grids with OpenROAD's own static analysis on the P19
+placement and sign-off's instance powers, which gives sign-off's 1.85% and
+1.29% for the grid as built.
+
+.. list-table:: Static drop of M5 grids on the P19 placement (own analysis)
+   :header-rows: 1
+
+   * - M5 pitch and offset (um)
+     - VDD
+     - VSS
+   * - 5.4, 0.3 (P19)
+     - 1.85%
+     - 1.29%
+   * - 5.4, 5.2 (two stacks in each channel)
+     - 0.60%
+     - 0.59%
+   * - 2.7, 0.3
+     - 0.79%
+     - 0.58%
+   * - 2.7, 2.55 (three stacks in each channel)
+     - 0.33%
+     - 0.25%
+   * - 1.8, 0.3 (P20)
+     - 0.40%
+     - 0.36%
+
+With an offset of 2.55 um the straps at 2.7 um put three via stacks into
+each macro channel (at 10.65, 13.35 and 16.05 um, and at 26.85, 29.55 and
+32.25 um), within 1.5 um of the ends of its rows. That grid has two thirds
+of P20's M5 straps and a lower drop. P23 used it:
+
+.. list-table:: P23 by stage
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - clock tree, hold repair
+     - 905 endpoints, 1,157 buffers, hold +15.0 ps (margin)
+   * - global route
+     - overflow 0 (M3 51.4%, M5 19.3%), setup +9.1 ps, 124 more hold
+       buffers
+   * - detailed route
+     - 12,320 violations after the first pass, 0 at the end, 28.5 minutes
+       with 8 threads
+   * - final report (flow)
+     - setup +33.8 ps, hold +6.1 ps, 30,736 instances
+
+
+S7: partition sign-off in make signoff
+--------------------------------------
+
+``signoff run signoff/dcs_partition.toml -j 8 --record`` from ``make
+signoff`` on P23:
+
+::
+
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 0.42029 % (at most 0.6), 2.94 mV at u_bucket0/u_ring/u_sram/u_macro (4.18, 93.744)
+            drop/VSS: 0.413 % (at most 0.6), 2.89 mV at u_bucket0/u_ring/u_sram/u_macro (4.18, 93.36)
+    SIGNOFF PASS dcs_partition: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off. The worst setup path at SS now runs from the
+ring's base sequence register into the ring register file's read address
+(+38.8 ps). The input paths carry the hold padding for the -40 ps budget,
+and the worst hold path at FF is a scan hop into the window (+10.2 ps).
+
+.. list-table:: S6 and S7
+   :header-rows: 1
+
+   * - figure
+     - S6 (P19)
+     - S7 (P23)
+   * - verdict
+     - OPEN (ir, structure)
+     - PASS
+   * - setup slack, func SS
+     - +78.0 ps
+     - +38.8 ps
+   * - hold slack, worst corner
+     - +6.6 ps
+     - +10.2 ps (FF)
+   * - cells after synthesis
+     - 27,704
+     - 27,703
+   * - placed cells
+     - 28,332
+     - 28,524
+   * - cell area
+     - 3,904 um2
+     - 3,923 um2
+   * - utilization
+     - 60.3%
+     - 60.5%
+   * - power (workload activity)
+     - 51.2 mW
+     - 51.4 mW
+   * - static drop VDD / VSS
+     - 1.85% / 1.29%
+     - 0.42% / 0.41% (limit 0.6%)
+   * - clock latency SS, skew, port skew
+     - 260, 46, 20 ps
+     - 260, 61, 20 ps
+   * - coverage lines / branches
+     - 
+     - 99.6% / 98.0%
+   * - stock DRC markers (not judged)
+     - 10,987 on 36 of 108 windows
+     - 18,389

@@ -31,6 +31,9 @@ foreach partition $partitions {
     if {![string match $partition/* [get_full_name $clock_pin]]} continue
     set early [get_property $clock_pin arrival_min_rise]
     set late [get_property $clock_pin arrival_max_rise]
+    # A register that the mode's clock does not reach has no arrival.
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    if {abs($early) > 1e6 || abs($late) > 1e6} continue
     lappend latencies [expr {($early + $late) / 2.0}]
   }
   if {![llength $latencies]} { fail "no registers in $partition" }

@@ -13,6 +13,60 @@ synth = "build/havelock_dcs/results/1_2_yosys.v"
 odb = "build/havelock_dcs/results/6_final.odb"
 gds = "build/havelock_dcs/results/6_final.gds"
 
+# SUPPLY
+# The top is fed at the chip's bump sites, not at the grid's pins on the die
+# edge. Written by scripts/bump_sources.py.
+[power]
+sources.VDD = [
+  ["M9", 17.5, 17.0], ["M9", 17.5, 25.0], ["M9", 17.5, 33.0], ["M9", 27.5, 17.0], ["M9", 27.5, 25.0], ["M9", 27.5, 33.0],  # bump (25, 25)
+  ["M9", 67.5, 17.0], ["M9", 67.5, 25.0], ["M9", 67.5, 33.0], ["M9", 77.5, 17.0], ["M9", 77.5, 25.0], ["M9", 77.5, 33.0],  # bump (75, 25)
+  ["M9", 117.5, 17.0], ["M9", 117.5, 25.0], ["M9", 117.5, 33.0], ["M9", 127.5, 17.0], ["M9", 127.5, 25.0], ["M9", 127.5, 33.0],  # bump (125, 25)
+  ["M9", 167.5, 17.0], ["M9", 167.5, 25.0], ["M9", 167.5, 33.0], ["M9", 177.5, 17.0], ["M9", 177.5, 25.0], ["M9", 177.5, 33.0],  # bump (175, 25)
+  ["M9", 17.5, 67.0], ["M9", 17.5, 75.0], ["M9", 17.5, 83.0], ["M9", 27.5, 67.0], ["M9", 27.5, 75.0], ["M9", 27.5, 83.0],  # bump (25, 75)
+  ["M9", 67.5, 67.0], ["M9", 67.5, 75.0], ["M9", 67.5, 83.0], ["M9", 77.5, 67.0], ["M9", 77.5, 75.0], ["M9", 77.5, 83.0],  # bump (75, 75)
+  ["M9", 117.5, 67.0], ["M9", 117.5, 75.0], ["M9", 117.5, 83.0], ["M9", 127.5, 67.0], ["M9", 127.5, 75.0], ["M9", 127.5, 83.0],  # bump (125, 75)
+  ["M9", 167.5, 67.0], ["M9", 167.5, 75.0], ["M9", 167.5, 83.0], ["M9", 177.5, 67.0], ["M9", 177.5, 75.0], ["M9", 177.5, 83.0],  # bump (175, 75)
+  ["M9", 17.5, 117.0], ["M9", 17.5, 125.0], ["M9", 17.5, 133.0], ["M9", 27.5, 117.0], ["M9", 27.5, 125.0], ["M9", 27.5, 133.0],  # bump (25, 125)
+  ["M9", 67.5, 117.0], ["M9", 67.5, 125.0], ["M9", 67.5, 133.0], ["M9", 77.5, 117.0], ["M9", 77.5, 125.0], ["M9", 77.5, 133.0],  # bump (75, 125)
+  ["M9", 117.5, 117.0], ["M9", 117.5, 125.0], ["M9", 117.5, 133.0], ["M9", 127.5, 117.0], ["M9", 127.5, 125.0], ["M9", 127.5, 133.0],  # bump (125, 125)
+  ["M9", 167.5, 117.0], ["M9", 167.5, 125.0], ["M9", 167.5, 133.0], ["M9", 177.5, 117.0], ["M9", 177.5, 125.0], ["M9", 177.5, 133.0],  # bump (175, 125)
+  ["M9", 17.5, 167.0], ["M9", 17.5, 175.0], ["M9", 17.5, 183.0], ["M9", 27.5, 167.0], ["M9", 27.5, 175.0], ["M9", 27.5, 183.0],  # bump (25, 175)
+  ["M9", 67.5, 167.0], ["M9", 67.5, 175.0], ["M9", 67.5, 183.0], ["M9", 77.5, 167.0], ["M9", 77.5, 175.0], ["M9", 77.5, 183.0],  # bump (75, 175)
+  ["M9", 117.5, 167.0], ["M9", 117.5, 175.0], ["M9", 117.5, 183.0], ["M9", 127.5, 167.0], ["M9", 127.5, 175.0], ["M9", 127.5, 183.0],  # bump (125, 175)
+  ["M9", 167.5, 167.0], ["M9", 167.5, 175.0], ["M9", 167.5, 183.0], ["M9", 177.5, 167.0], ["M9", 177.5, 175.0], ["M9", 177.5, 183.0],  # bump (175, 175)
+  ["M9", 17.5, 217.0], ["M9", 17.5, 225.0], ["M9", 17.5, 228.3], ["M9", 27.5, 217.0], ["M9", 27.5, 225.0], ["M9", 27.5, 228.3],  # bump (25, 225)
+  ["M9", 67.5, 217.0], ["M9", 67.5, 225.0], ["M9", 67.5, 228.3], ["M9", 77.5, 217.0], ["M9", 77.5, 225.0], ["M9", 77.5, 228.3],  # bump (75, 225)
+  ["M9", 117.5, 217.0], ["M9", 117.5, 225.0], ["M9", 117.5, 228.3], ["M9", 127.5, 217.0], ["M9", 127.5, 225.0], ["M9", 127.5, 228.3],  # bump (125, 225)
+  ["M9", 167.5, 217.0], ["M9", 167.5, 225.0], ["M9", 167.5, 228.3], ["M9", 177.5, 217.0], ["M9", 177.5, 225.0], ["M9", 177.5, 228.3],  # bump (175, 225)
+]
+sources.VSS = [
+  ["M9", 2.5, 1.7], ["M9", 2.5, 8.0],  # bump (0, 0)
+  ["M9", 42.5, 1.7], ["M9", 42.5, 8.0], ["M9", 52.5, 1.7], ["M9", 52.5, 8.0],  # bump (50, 0)
+  ["M9", 92.5, 1.7], ["M9", 92.5, 8.0], ["M9", 102.5, 1.7], ["M9", 102.5, 8.0],  # bump (100, 0)
+  ["M9", 142.5, 1.7], ["M9", 142.5, 8.0], ["M9", 152.5, 1.7], ["M9", 152.5, 8.0],  # bump (150, 0)
+  ["M9", 192.5, 1.7], ["M9", 192.5, 8.0],  # bump (200, 0)
+  ["M9", 2.5, 42.0], ["M9", 2.5, 50.0], ["M9", 2.5, 58.0],  # bump (0, 50)
+  ["M9", 42.5, 42.0], ["M9", 42.5, 50.0], ["M9", 42.5, 58.0], ["M9", 52.5, 42.0], ["M9", 52.5, 50.0], ["M9", 52.5, 58.0],  # bump (50, 50)
+  ["M9", 92.5, 42.0], ["M9", 92.5, 50.0], ["M9", 92.5, 58.0], ["M9", 102.5, 42.0], ["M9", 102.5, 50.0], ["M9", 102.5, 58.0],  # bump (100, 50)
+  ["M9", 142.5, 42.0], ["M9", 142.5, 50.0], ["M9", 142.5, 58.0], ["M9", 152.5, 42.0], ["M9", 152.5, 50.0], ["M9", 152.5, 58.0],  # bump (150, 50)
+  ["M9", 192.5, 42.0], ["M9", 192.5, 50.0], ["M9", 192.5, 58.0],  # bump (200, 50)
+  ["M9", 2.5, 92.0], ["M9", 2.5, 100.0], ["M9", 2.5, 108.0],  # bump (0, 100)
+  ["M9", 42.5, 92.0], ["M9", 42.5, 100.0], ["M9", 42.5, 108.0], ["M9", 52.5, 92.0], ["M9", 52.5, 100.0], ["M9", 52.5, 108.0],  # bump (50, 100)
+  ["M9", 92.5, 92.0], ["M9", 92.5, 100.0], ["M9", 92.5, 108.0], ["M9", 102.5, 92.0], ["M9", 102.5, 100.0], ["M9", 102.5, 108.0],  # bump (100, 100)
+  ["M9", 142.5, 92.0], ["M9", 142.5, 100.0], ["M9", 142.5, 108.0], ["M9", 152.5, 92.0], ["M9", 152.5, 100.0], ["M9", 152.5, 108.0],  # bump (150, 100)
+  ["M9", 192.5, 92.0], ["M9", 192.5, 100.0], ["M9", 192.5, 108.0],  # bump (200, 100)
+  ["M9", 2.5, 142.0], ["M9", 2.5, 150.0], ["M9", 2.5, 158.0],  # bump (0, 150)
+  ["M9", 42.5, 142.0], ["M9", 42.5, 150.0], ["M9", 42.5, 158.0], ["M9", 52.5, 142.0], ["M9", 52.5, 150.0], ["M9", 52.5, 158.0],  # bump (50, 150)
+  ["M9", 92.5, 142.0], ["M9", 92.5, 150.0], ["M9", 92.5, 158.0], ["M9", 102.5, 142.0], ["M9", 102.5, 150.0], ["M9", 102.5, 158.0],  # bump (100, 150)
+  ["M9", 142.5, 142.0], ["M9", 142.5, 150.0], ["M9", 142.5, 158.0], ["M9", 152.5, 142.0], ["M9", 152.5, 150.0], ["M9", 152.5, 158.0],  # bump (150, 150)
+  ["M9", 192.5, 142.0], ["M9", 192.5, 150.0], ["M9", 192.5, 158.0],  # bump (200, 150)
+  ["M9", 2.5, 192.0], ["M9", 2.5, 200.0], ["M9", 2.5, 208.0],  # bump (0, 200)
+  ["M9", 42.5, 192.0], ["M9", 42.5, 200.0], ["M9", 42.5, 208.0], ["M9", 52.5, 192.0], ["M9", 52.5, 200.0], ["M9", 52.5, 208.0],  # bump (50, 200)
+  ["M9", 92.5, 192.0], ["M9", 92.5, 200.0], ["M9", 92.5, 208.0], ["M9", 102.5, 192.0], ["M9", 102.5, 200.0], ["M9", 102.5, 208.0],  # bump (100, 200)
+  ["M9", 142.5, 192.0], ["M9", 142.5, 200.0], ["M9", 142.5, 208.0], ["M9", 152.5, 192.0], ["M9", 152.5, 200.0], ["M9", 152.5, 208.0],  # bump (150, 200)
+  ["M9", 192.5, 192.0], ["M9", 192.5, 200.0], ["M9", 192.5, 208.0],  # bump (200, 200)
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/havelock_dcs.func.sdc"]

@@ -33,10 +33,13 @@ set target [expr {$pin_sum / 4 + $insertion}]
 # The tree builder can leave a leaf buffer at its branch point, far from a
 # thin group of sinks. On the plain flops' tap one buffer at the die centre
 # drove 10 registers 70 to 116 um away at the spine's north end, with 133 ps
-# of clock slew at SS. Each leaf net that reaches further than 40 um gets a
-# buffer at the centre of its sinks.
+# of clock slew at SS. The sinks of each leaf net that reaches further than
+# 40 um are split, up the spine, into groups no taller than 30 um, and each
+# group gets a buffer at its centre. A single buffer at the centre of all
+# the sinks still left the reset synchronizer 95 um from it (run top-10).
 set leaf_cell $::env(CLOCK_LEAF_CELL)
-set leaf_reach 40.0
+set leaf_reach 40000
+set group_height 30000
 set far_nets {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
@@ -46,31 +49,57 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y [$iterm getInst]]
     }
   }
   if {$driver eq "NULL" || ![llength $sinks]} continue
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set reach 0
-  set sum_x 0.0
-  set sum_y 0.0
   foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] x y
+    lassign $sink x y
     set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
   }
-  if {$reach / 1000.0 > $leaf_reach} {
-    lappend far_nets [list [$net getName] [expr {$sum_x / [llength $sinks] / 1000.0}] [expr {$sum_y / [llength $sinks] / 1000.0}] [expr {$reach / 1000.0}]]
+  if {$reach > $leaf_reach} {
+    lappend far_nets [list [$net getName] [lsort -integer -index 1 $sinks] $reach]
   }
 }
+
 foreach far $far_nets {
-  lassign $far name x y reach
-  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
-  insert_buffer -buffer_cell $leaf_cell -net $name -load_pins $loads -location [list $x $y] \
-    -buffer_name ${name}_reach -net_name ${name}_reach
-  utl::info FLW 985 [format "Clock leaf %s: %d sinks up to %.1f um away, buffer at (%.2f, %.2f) um." \
-    $name [llength $loads] $reach $x $y]
+  lassign $far name sinks reach
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] && [lindex $sink 1] - [lindex $group 0 1] > $group_height} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  set index 0
+  foreach group $groups {
+    incr index
+    set sum_x 0.0
+    set sum_y 0.0
+    set members {}
+    foreach sink $group {
+      lassign $sink x y inst
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend members [$inst getName]
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      if {[[[sta::sta_to_db_pin $pin] getInst] getName] in $members} { lappend loads $pin }
+    }
+    set x [expr {$sum_x / [llength $group] / 1000.0}]
+    set y [expr {$sum_y / [llength $group] / 1000.0}]
+    insert_buffer -buffer_cell $leaf_cell -net $name -load_pins $loads -location [list $x $y] \
+      -buffer_name ${name}_reach_$index -net_name ${name}_reach_$index
+    utl::info FLW 985 [format "Clock leaf %s: %d of its sinks, up to %.1f um from its driver, on a buffer at (%.2f, %.2f) um." \
+      $name [llength $group] [expr {$reach / 1000.0}] $x $y]
+  }
 }
 estimate_parasitics -placement
 
