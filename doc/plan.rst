@@ -574,9 +574,19 @@ M8 and M9 carry the mesh: strap pairs 1.6 um wide every 10 um, so every
 10.24 um cross the whole die and land on each partition's M6 supply straps
 (M6 to M7 vias at a cut pitch of 0.078 um). The spine has M1 and M2 rails
 and M5 and M6 straps like the partition. The top is fed at bump sites, each
-rail's bumps 50 um apart, on the M9 straps under each pad. The static drop
-limit of 3% is shared as 0.6% inside the partition and 2.4% at the top,
-because the drops of the two levels add.
+rail's bumps 50 um apart, on the M9 straps under each pad. We take VDD bumps
+at (25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um in the block's
+frame, each with a 16 um pad that feeds the M9 straps of its rail that it
+covers. Sign-off is given these feed points (three on each strap under a
+pad), because the grid's own pins lie only at the die's west and east
+edges. The static drop limit of 3% is shared as 0.6% inside the partition
+and 2.4% at the top, because the drops of the two levels add.
+
+Sign-off counts each partition with the power of its own whole run
+(51.35 mW, run S7), which is mostly the register files: their Liberty power
+plus the 3 mW of each that the limits add. The block then draws 209 mW,
+about 4.5 W/mm2. Fed at the die-edge pins, the top dropped 3.48% (run
+top-10); fed at the bump sites, 1.24% on VDD and 1.85% on VSS.
 
 Size
 ~~~~
@@ -605,12 +615,12 @@ latency.
   the other, so each tap gets its own delay after the tree is built.
 - Leaves: the tree builder can leave a leaf buffer at its branch point, far
   from a thin group of sinks. In run top-9 one buffer at the die centre drove
-  10 registers at the spine's north end with 116 ps of clock slew at TT. Each
-  leaf net that reaches further than 40 um now gets a buffer
-  (``BUFx12f``) at the centre of its sinks before the taps are balanced.
-  On the built tree of the rebuilt top this took 10 nets and brought the
-  worst register clock pin slew at SS from 133 to 33 ps (placement
-  parasitics).
+  10 registers at the spine's north end with 116 ps of clock slew at TT.
+  The sinks of each leaf net that reaches further than 40 um are split up
+  the spine into groups no taller than 30 um, and each group gets a buffer
+  (``BUFx12f``) at its centre before the taps are balanced. One buffer at
+  the centre of all of a net's sinks was not enough, since the sinks of one
+  net lay between 130 and 227 um (124 ps at TT, run top-10).
 - Divider: the divider flop hangs on the first trunk net, so that
   ``axi_clk`` starts about 45 ps after the pin. Its 134 registers then come
   at the core's latency with one or two delay buffers, where a divider on the

@@ -343,3 +343,83 @@ Not run or not checked
 - The partition flow wrote no typical view at that time, so top-9's sign-off used one written outside the build folder from the partition's 6_final.odb and 6_final.spef of 03:24 (``-D partition_typical=...``). ``make partition-abstract`` now writes it. Without it, sdc, constrained and exceptions stop with "error run: a macro's lib has no entry for TT, typical or typical".
 - top-9 was placed on the partition views of 02:40; the partition rewrote its LEF and views at 03:31 and its GDS at 03:25 (the GDS in top-9 is the 03:25 one). The top must be rebuilt from its floorplan on the partition's final views.
 
+
+
+top-10: rebuilt on the signed-off partition (make signoff, run M1)
+------------------------------------------------------------------
+
+``make signoff`` built the top from synthesis on the views and GDS of
+partition run P23, after the partition's own run S7 gave SIGNOFF PASS. The
+stitch's port buffers, the lockup net names, ``SLEW_MARGIN`` 20 and the
+divider buffer's supplies from after top-9 are all in it. New in the clock
+tree: every leaf net that reaches more than 40 um from its driver gets a
+buffer at the centre of its sinks (10 nets). Detailed routing ended with 0
+violations.
+
+::
+
+    FAIL  clocks       11 of 13 items passed
+            fail slew/func/TT: 124.32 ps (at most 60), u_core_reset_sync/stage1$_DFF_P_/CLK; 2 of 1834 pins over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.4813 % (at most 2.4), 24.4 mV at clkbuf_3_4__f_u_ingress/g_lane_pin[0].data_clk (100.98, 4.59)
+            fail drop/VSS: 3.3587 % (at most 2.4), 23.5 mV at u_part_ne (140.613, 174.366)
+    FAIL  levels       1 of 2 items passed
+            fail pending/*: nothing fails under the pending row havelock_dcs:levels: remove the row
+    SIGNOFF FAIL havelock_dcs (not signed off): 25 passed; failed: ir, clocks, levels
+
+25 groups passed, bench, coverage, mutants and gatesim of the top among
+them, and electrical, which had failed in top-9.
+
+- ``levels`` now finds the partition's passing run. The pending row was
+  stale.
+- The static drop grew from 0.84% to 3.48% because sign-off now counts each
+  partition with the 51.35 mW of its own run (209 mW in all, against
+  4.05 mW in top-9, where the partition had no passing run). The supplies
+  were fed only at the grid's pins, the ends of the M8 straps on the west
+  and east die edges, so the current crossed half the die on M8. The plan
+  feeds the top at bump sites, each rail's bumps 50 um apart, which the
+  sign-off configuration never stated. ``scripts/bump_sources.py`` now
+  writes them as ``[power] sources``: three points on each strap of the
+  rail under a 16 um pad, VDD bumps from (25, 25) um and VSS bumps from
+  (0, 0) um, both every 50 um. ``signoff run --only ir`` on the same
+  database then gave VDD 1.24% at ``u_part_sw`` and VSS 1.85% at
+  ``u_part_ne``.
+- The reset synchronizer at the north end of the spine still hung on a
+  leaf buffer 95 um away: its net's sinks lay at 130 to 227 um, so the
+  buffer at their centre sat at 132.7 um. The leaf step now splits such a
+  net's sinks up the spine into groups no taller than 30 um and gives each
+  group its own buffer (top-11).
+
+.. list-table:: top-9 and top-10
+   :header-rows: 1
+
+   * - figure
+     - top-9
+     - top-10
+   * - verdict
+     - not a whole run
+     - FAIL (ir, clocks, levels)
+   * - setup slack, func SS
+     - +84.7 ps
+     - +94.7 ps (reset synchronizer to ``upd1_ready``)
+   * - hold slack, worst
+     - +5.9 ps
+     - +11.2 ps (FF)
+   * - clock pin slew at TT
+     - 116 ps, 19 pins over 60 ps
+     - 124 ps, 2 pins over
+   * - electrical
+     - 16 SE pins over, one input without buffer
+     - pass
+   * - power (workload, partitions at their own runs)
+     - 4.05 mW
+     - 209.3 mW
+   * - static drop VDD / VSS
+     - 0.70% / 0.84% (die-edge pins)
+     - 3.48% / 3.36% (die-edge pins); 1.24% / 1.85% (bump sites)
+   * - cells after synthesis / placed
+     - 6,582 / 8,897
+     - 6,553 / 8,570
+   * - coverage lines / branches
+     - 
+     - 99.8% / 99.0%
