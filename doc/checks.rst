@@ -90,13 +90,12 @@ root in the same edge, and reads after the scan shift returned zeros.
 Results
 -------
 
-We ran ``make -k checks`` at 04:10 UTC on the routed databases and final
-netlists of both levels (partition run P19, top run top-9). The read
-latency and the IR sum read the partition's whole sign-off run S5 and the
-top's sign-off run of top-9 after its database fixes, named on the command
-line, because ``make signoff`` has not yet written its own reports.
+``make signoff`` (run M1, last step at commit f35b312) ran ``make -k
+checks`` on its own outputs: the routed databases and final netlists of
+partition run P23 and top run top-11, and the sign-off reports S7 and
+top-11.
 
-.. list-table:: Results on the routed databases
+.. list-table:: Results of run M1
    :header-rows: 1
    :widths: 26 50 24
 
@@ -104,24 +103,23 @@ line, because ``make signoff`` has not yet written its own reports.
      - result
      - status
    * - scan shift, partition
-     - 8 chains, 529 shift cycles, no wrong bit; ready 130 cycles after
-       reset; reads 0; the add of 5 read back
+     - 8 chains of 428 to 429 flops, 529 shift cycles, no wrong bit; ready
+       after reset; reads 0; the add of 5 read back
      - pass
    * - scan shift, top
-     - 38 chains of 320 to 429 flops (15,628). The netlist declares
-       ``scan_lockup_0_0`` and ``scan_lockup_0_1`` as both a net and an
-       instance, so Icarus does not elaborate it
-     - fail (listed)
+     - 38 chains of 304 to 429 flops (15,532), no wrong bit; reads after
+       the reset 0; the add of 5 read back
+     - pass
    * - four-state, RTL
      - ready and valid low from edge 6 in reset, no unknown control output
        in the 314 cycles after release
      - pass
    * - four-state, netlists
-     - the top netlist does not elaborate, as above
-     - fail (listed)
+     - the same, on the final netlists of both levels
+     - pass
    * - SLVT share
-     - partition 15.89% of 28,332 cells, top's own 6.96% of 8,897, block
-       15.24% of 122,225
+     - partition 15.80% of 28,524 cells, top's own 4.90% of 8,599, block
+       15.04% of 122,695
      - pass
    * - channels
      - stacked channels 8.148 um, north pair 0.222 um below the die edge
@@ -130,12 +128,12 @@ line, because ``make signoff`` has not yet written its own reports.
      - 255 pins on the routed top, 0 positions differ
      - pass
    * - read latency
-     - 8 cycles (run S5)
+     - 8 cycles (top-11's bench)
      - pass
    * - IR drop sum
-     - VDD 1.847% + 0.696% = 2.543%, VSS 1.292% + 0.841% = 2.133% (runs S5
-       and top-9)
-     - pass; the partition alone misses its 0.6% share
+     - VDD 0.420% + 1.242% = 1.662%, VSS 0.413% + 1.845% = 2.258% (S7,
+       top-11)
+     - pass
 
 An earlier netlist run found ``axi_bresp`` and ``axi_rresp`` unknown after
 reset while the RTL run passed. The response register has no reset and is
@@ -198,7 +196,9 @@ All twelve fail as expected in ``make checks-cases`` (about 40 s).
 Open items
 ----------
 
-- The top's scan shift and four-state netlist runs wait for a rebuild of
-  the top with the lockup latch nets named apart.
-- The read latency and IR sum will read ``make signoff``'s own reports once
-  it has run through.
+- The flat session does not join the partition netlist's ``assign``
+  statements, so the top scan outputs behind the partitions' ``scan_out[6]``
+  and ``scan_out[7]`` have no timed path there, and neither
+  ``flat-timing`` nor ``check-port-budgets`` can judge them. The budget check
+  lists them as not timed and fails; the flat timing check does not notice
+  an endpoint without a path.

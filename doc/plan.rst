@@ -478,7 +478,9 @@ early derate on that latency and the spine's own skew let them launch up to
 change 40 ps before the partition's mean clock arrival, and the partition's
 hold repair pads its input paths for that.
 
-The scan ports carry data only in ``shift``, where they have 2.0 ns at
+The scan ports carry data only in ``shift``. There they run to the top's
+scan ports, which take 2.0 ns outside the block, and the spine gives the
+wire up to 2.0 ns more, so the partition's scan pins have 4.0 ns each way at
 10 ns. Their ``func`` budgets serve the partition's own timing only, since
 ``scan_en`` holds the scan inputs off every path and ``scan_out`` feeds no
 register. In ``shift`` the other ports keep their functional budgets, so
@@ -655,39 +657,14 @@ follows it, as between the AXI and core flops of the same chain.
    * - AXI registers (mean)
      - 396
 
-Sign-off of the routed top (run top-9, extracted parasitics) gives these
-clock figures. The mean arrival counts the spine's registers only, and the
-port skew is the largest distance of a port register from that mean.
-
-.. list-table:: Clock arrival and port skew after routing (run top-9)
-   :header-rows: 1
-
-   * - figure
-     - SS
-     - TT
-     - FF
-   * - mean arrival, core_clk registers (ps)
-     - 360
-     - 274
-     - 225
-   * - mean arrival, axi_clk registers (ps)
-     - 358
-     - 259
-     - 203
-   * - port skew, core_clk (ps, limit 59)
-     - 27
-     - 25
-     - 24
-   * - port skew, axi_clk (ps, limit 118)
-     - 9
-     - 6
-     - 4
-
-The divider flop is left out of the port skew by its listed offset. It
-stands 320 ps ahead of the mean at SS, which is the whole of the 361 ps
-spread that sign-off reports over all registers. Clock pin slew is still
-over the kit's 60 ps at TT on 19 of 1,930 pins (116 ps at worst, at the core
-reset synchronizer), which the next pass must fix.
+Sign-off of the routed top (run top-11, extracted parasitics) gives a mean
+arrival of 354 ps over the spine's core registers at SS (268 ps at TT), a
+port skew of 35 ps for ``core_clk`` (limit 59 ps) and 9 ps for ``axi_clk``
+(limit 118 ps), and a worst clock pin slew of 32.9 ps at TT against the
+kit's 60 ps. The mean counts the spine's registers only, and the port skew
+is the largest distance of a port register from that mean. The divider flop
+is left out of the port skew by its listed offset, since it stands about
+320 ps ahead of the mean at SS on purpose.
 
 Flat timing
 -----------
@@ -702,7 +679,7 @@ boundary wire. ``make flat-timing`` fails on a missing input, an unresolved
 cell, a driver with a load but no parasitics, an ideal clock, or a negative
 setup or hold slack.
 
-.. list-table:: Flat timing of top-9 with four copies of P19 (run F1), ps
+.. list-table:: Flat timing of top-11 with four copies of P23 (run F3), ps
    :header-rows: 1
 
    * - mode
@@ -711,134 +688,66 @@ setup or hold slack.
      - hold WNS
    * - ``func``
      - SS
-     - +79.8
-     - +37.7
+     - +38.8
+     - +35.9
    * - ``func``
      - FF
-     - +285.0
-     - +5.9
+     - +277.7
+     - +10.2
    * - ``shift``
      - SS
-     - +4,886.5
-     - +39.6
+     - +4,881.6
+     - +37.4
    * - ``shift``
      - FF
-     - +4,922.9
-     - +12.3
+     - +4,920.1
+     - +6.0
 
 TNS is 0 in every case. The worst setup path is inside the partitions (the
-queue head into the ring's write enable), the same in all four copies within
-1 ps. The worst hold path is in the spine at FF, as in the top's own
-sign-off. Figures that pass through the register file rest on its
-typical-only view with 10% derate and are estimates.
+ring's base sequence into its register file's read address), the same as in
+the partition's own sign-off. Figures that pass through the register file
+rest on its typical-only view with 10% derate and are estimates. The eight
+top scan outputs behind the partitions' ``scan_out[6]`` and ``scan_out[7]``
+have no timed path in the flat session (see the open items).
 
 Port budgets in the four placements
 -----------------------------------
 
 ``make check-port-budgets`` measures each partition pin in the flat design
-against the partition's ``func`` budgets (600 ps in and out, minimum 0),
-counted from the mean clock arrival over the instance's registers. Input
-arrivals are read at the first cell inside the partition and output
-required times at the partition's own driver, so the partition's wire to
-its pin counts against the top.
+against the partition's budgets, counted from the mean clock arrival over
+the instance's registers: the functional pins in ``func`` (600 ps in and
+out, minimum -40 ps in and 0 out), the scan pins in ``shift`` (4.0 ns,
+minimum 0). Input arrivals are read at the first cell inside the partition
+and output required times at the partition's own driver, so the
+partition's wire to its pin counts against the top.
 
-.. list-table:: Worst margin per placement at SS, run F1 (ps)
+.. list-table:: Worst functional margin over the four placements, run F3 (ps)
    :header-rows: 1
 
-   * - placement
-     - mean clock
+   * - corner
      - input, max
      - output, max
      - input, min
      - output, min
-     - scan pins, worst
-   * - ``u_part_nw`` (R0)
-     - 391.7
-     - +376.3
-     - +343.1
-     - -11.5
-     - +6.9
-     - -55.1 (``scan_out[0]``)
-   * - ``u_part_sw`` (R0)
-     - 390.6
-     - +351.5
-     - +203.8
-     - -4.0
-     - +7.9
-     - -151.5 (``scan_out[2]``)
-   * - ``u_part_ne`` (MY)
-     - 391.8
-     - +379.6
-     - +340.0
-     - -8.6
-     - +9.7
-     - -51.6 (``scan_out[0]``)
-   * - ``u_part_se`` (MY)
-     - 389.8
-     - +353.3
-     - +180.9
-     - +1.2
-     - +12.3
-     - -126.6 (``scan_out[0]``)
+   * - SS
+     - +339.8
+     - +215.5
+     - +29.3
+     - +10.9
+   * - FF
+     - +428.0
+     - +352.3
+     - +19.0
+     - +10.6
 
-.. list-table:: Worst margin per placement at FF, run F1 (ps)
-   :header-rows: 1
-
-   * - placement
-     - mean clock
-     - input, max
-     - output, max
-     - input, min
-     - output, min
-     - scan pins, worst
-   * - ``u_part_nw`` (R0)
-     - 249.7
-     - +471.5
-     - +422.9
-     - -22.2
-     - +2.4
-     - -36.1 (``scan_out[0]``)
-   * - ``u_part_sw`` (R0)
-     - 248.5
-     - +448.3
-     - +344.2
-     - -14.2
-     - +9.0
-     - -110.8 (``scan_out[2]``)
-   * - ``u_part_ne`` (MY)
-     - 249.8
-     - +471.7
-     - +425.3
-     - -21.2
-     - +4.5
-     - -31.7 (``scan_out[0]``)
-   * - ``u_part_se`` (MY)
-     - 247.6
-     - +447.1
-     - +325.5
-     - -8.3
-     - +10.2
-     - -95.3 (``scan_out[0]``)
-
-The budgets do not hold in all four placements, for two reasons:
-
-- The scan pins (``scan_in``, ``scan_out``) have no spine register at their
-  other end. They run straight to the top's scan ports, which carry the lane
-  budgets in ``func`` (470 ps in, 590 ps out), so the top's share and the
-  partition's 600 ps together exceed one cycle. The flat paths themselves
-  pass. Scan data does not move in ``func``, so the partition's ``func``
-  SDC should give these pins budgets that add up with the top's, or leave
-  them to ``shift``.
-- Lane inputs (``rdq_data``, ``upd1_data``, ``upd0_data``) arrive up to
-  11.5 ps (SS) and 22.2 ps (FF) before the partition's mean clock, against
-  a minimum of 0, because the spine registers are balanced about 30 ps
-  (SS) and 25 ps (FF) ahead of the partitions' mean. Flat hold still passes
-  (+37.7 ps at SS, +5.9 ps at FF), but the partition's own hold sign-off
-  with minimum 0 is optimistic by that much.
-
-The other pins keep at least 180 ps at SS (south partitions' register bus, whose
-long wire runs to ``dcs_regs`` at the spine's north end). The
-plan's estimate was 334 ps at the longest distance.
+One set of functional budgets therefore holds in all four placements. The
+longest output margin is the south partitions' register bus, whose wire
+runs to ``dcs_regs`` at the spine's north end, as the estimate above
+expected. In ``shift`` the scan pins keep over 1.8 ns of their 4.0 ns, but
+the north partitions' ``scan_in`` pins arrive up to 8.6 ps before the
+partition's mean clock (minimum 0), and ``scan_out[6]`` and ``scan_out[7]``
+are not timed in the flat design (see the run records). Both stand as open
+items. Flat hold passes on these paths (+6.0 ps at FF in ``shift``).
 
 RTL freeze
 ----------

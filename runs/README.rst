@@ -2,9 +2,10 @@ Havelock-DCS runs
 =================
 
 One row for each run that decided something, failed ones included. Runs
-P01 to P19 and S1 to S5 are the partition's (records in
-``dcs_partition.rst``), top-1 to top-9 the top's (``havelock_dcs.rst``), F1
-the flat timing across both levels (``flat_timing.rst``). WNS and TNS are
+P01 to P23 and S1 to S7 are the partition's (records in
+``dcs_partition.rst``), top-1 to top-11 the top's (``havelock_dcs.rst``), F1
+to F3 the flat timing across both levels (``flat_timing.rst``). M1 is the
+first ``make signoff`` run, described below. WNS and TNS are
 setup at SS in ``func``; hold is the worst over the corners that the run
 judged. Placement figures use placement parasitics and ideal clocks, global
 route figures global-route parasitics, and sign-off figures extracted
@@ -198,3 +199,82 @@ parasitics.
      - 
      - 
      - 
+   * - top-10
+     - top GDS on P23, sign-off FAIL (ir, clocks, stale levels row)
+     - +94.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 8,570 own cells, die 46,032 um2
+   * - F2
+     - flat timing, four copies of P23 in top-10
+     - +38.8
+     - 0
+     - +7.1
+     - 
+     - 
+     - 
+   * - top-11
+     - top GDS on P23, sign-off PASS
+     - +63.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,599 own cells, die 46,032 um2
+   * - F3
+     - flat timing, four copies of P23 in top-11; functional port budgets pass
+     - +38.8
+     - 0
+     - +6.0
+     - 
+     - 
+     - 
+
+
+M1: make signoff
+----------------
+
+``make signoff JOBS=8 NUM_CORES=8`` ran in a clean clone of the project with
+its own build folder from 05:36 to 09:25 UTC on 2026-12-25. It was stopped,
+fixed and started again in the same folder several times. Each fix was
+committed and pulled into the clone, and each restart redid every stage
+whose inputs had changed:
+
+.. list-table:: Steps of M1
+   :header-rows: 1
+
+   * - commit
+     - what ran
+     - outcome
+   * - 0edf3aa
+     - partition from synthesis (P21)
+     - stopped at the clock tree: -40 ps minimum on ``scan_en``
+   * - 1aab9d5, 58d0b89
+     - partition again (P22), then global route with 15% M5 adjustment
+     - global route overflow (22, then 20 gcells)
+   * - da1f4c0 to 6530a6d
+     - clean clone, partition to GDS and views (P23)
+     - routed with 0 violations; the sub-make for the two levels named a
+       target that the pulled Makefile had renamed, so the run went on
+       without them
+   * - 6530a6d, d7d13fd
+     - partition sign-off (S7, PASS) beside the top flow; the flow's own
+       makefile broke under two jobs
+     - top stopped at its floorplan, fixed by ``-j1``
+   * - d7d13fd
+     - views, S7 again, top from synthesis (top-10), top sign-off, own
+       checks, flat timing (F2), budgets, hand-off
+     - top FAIL (ir, clocks, levels); checks pass but IR sum; budgets fail
+       in ``shift``
+   * - f35b312
+     - views, S7 again (PASS), top from synthesis (top-11), top
+       sign-off, own checks, flat timing (F3), budgets, hand-off
+     - both levels SIGNOFF PASS; own checks pass; budgets fail in
+       ``shift`` (listed)
+
+The partition's layout came from one uninterrupted pass (P23) and was not
+rebuilt by the later steps, since none of its inputs changed. The last step
+is the one whose figures the README gives. ``make signoff`` exits non-zero
+because ``check-port-budgets`` fails on the listed ``shift`` misses.

@@ -211,3 +211,100 @@ Not run
 - F1 used the SDC's uncertainty, which equals the locked limits. The script
   now sets it from the limits file after the SDC (run F1b, ``func`` at SS
   only, same result).
+
+
+F2 and F3: the make signoff run
+-------------------------------
+
+``make signoff`` (run M1) runs ``flat-timing`` and ``check-port-budgets`` on
+its own outputs, with no copied inputs: F2 on top-10 and F3 on top-11, both
+with the four copies of partition P23. The budgets are those of the plan:
+600 ps in and out in ``func``, minimum -40 ps on inputs and 0 on outputs,
+and 4.0 ns for the scan pins in ``shift``.
+
+.. list-table:: Flat timing, runs F2 and F3 (ps, TNS 0 everywhere)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - F2 setup
+     - F2 hold
+     - F3 setup
+     - F3 hold
+   * - ``func``
+     - SS
+     - +38.8
+     - +35.9
+     - +38.8
+     - +35.9
+   * - ``func``
+     - FF
+     - +307.5
+     - +10.2
+     - +277.7
+     - +10.2
+   * - ``shift``
+     - SS
+     - +4,881.1
+     - +37.9
+     - +4,881.6
+     - +37.4
+   * - ``shift``
+     - FF
+     - +4,919.9
+     - +7.1
+     - +4,920.1
+     - +6.0
+
+The worst setup path at SS lies inside the partitions (ring base sequence
+into the ring register file's read address, as in S7). In F2 the budget
+check stopped in ``shift`` on registers that the mode's clock does not
+reach, whose arrival is infinite; it now leaves them out of the mean.
+
+Port budgets in F3, worst margin over the four placements (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input max
+     - output max
+     - input min
+     - output min
+     - result
+   * - ``func`` SS
+     - +339.8 (``u_part_se/reg_addr[3]``)
+     - +215.5 (``u_part_nw/reg_ack``)
+     - +29.3 (``u_part_ne/rdq_data[7]``)
+     - +10.9 (``u_part_sw/cmt_pointer[6]``)
+     - pass, 311 pins each
+   * - ``func`` FF
+     - +428.0 (``u_part_se/reg_addr[3]``)
+     - +352.3 (``u_part_nw/reg_ack``)
+     - +19.0 (``u_part_ne/rdq_data[11]``)
+     - +10.6 (``u_part_sw/cmt_pointer[8]``)
+     - pass
+   * - ``shift`` SS, scan pins
+     - +1,844.9
+     - +1,816.7
+     - -8.6 (``u_part_ne/scan_in[7]``)
+     - +83.1
+     - fail, 18 misses
+   * - ``shift`` FF, scan pins
+     - +1,888.0
+     - +1,855.6
+     - -7.9 (``u_part_ne/scan_in[7]``)
+     - +49.3
+     - fail, 18 misses
+
+Every functional pin meets its budget in all four placements at both
+corners. In ``shift`` the north partitions' ``scan_in`` pins arrive up to
+8.6 ps before the partition's mean clock. They come from the top's scan
+ports, whose minimum of 0 counts from the spine's mean clock, and the spine
+runs ahead of the partitions' registers. The other misses are
+``scan_out[6]`` and ``scan_out[7]`` of each instance, which have no timed
+path: the partition netlist drives these two ports through ``assign``
+statements (the stitch's nets keep their own names), and the flat session
+does not join them, so the eight top scan outputs behind them are not timed
+in F2 and F3 either, and ``flat-timing`` does not fail on it. Both are listed
+in ``signoff/pending``. Each level's own sign-off times those ports.

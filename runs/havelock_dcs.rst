@@ -423,3 +423,63 @@ them, and electrical, which had failed in top-9.
    * - coverage lines / branches
      - 
      - 99.8% / 99.0%
+
+
+top-11: sign-off PASS
+---------------------
+
+The same ``make signoff`` run (M1) rebuilt the top with the leaf groups,
+fed the grid at the bump sites in sign-off, and dropped the stale
+``levels`` row. The leaf step split 9 nets into 20 groups. The partition's
+run (S7, repeated with the 4.0 ns scan budgets of ``shift``) passed again
+first. Detailed routing ended with 0 violations.
+
+::
+
+    PASS  clocks       13 of 13 items passed
+            slew/func/TT: 32.906 ps (at most 60), u_horizon/horizon_sampled[7]$_DFF_P_/CLK; 0 of 1834 pins over
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 1.242 % (at most 2.4), 8.69 mV at u_part_sw (60.071, 55.331)
+            drop/VSS: 1.8451 % (at most 2.4), 12.9 mV at u_part_ne (140.613, 174.366)
+    SIGNOFF PASS havelock_dcs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: top-10 and top-11
+   :header-rows: 1
+
+   * - figure
+     - top-10
+     - top-11
+   * - verdict
+     - FAIL (ir, clocks, levels)
+     - PASS
+   * - setup slack, func SS
+     - +94.7 ps
+     - +63.7 ps (reset synchronizer to ``upd1_ready``)
+   * - hold slack, worst
+     - +11.2 ps (FF)
+     - +10.9 ps (FF, shift)
+   * - clock pin slew at TT
+     - 124.3 ps
+     - 32.9 ps
+   * - clock latency SS, port skew core / AXI
+     - 360 ps, 27 / 10 ps
+     - 354 ps, 35 / 9 ps
+   * - static drop VDD / VSS
+     - 3.48% / 3.36% (die-edge pins)
+     - 1.24% / 1.85% (bump sites), limit 2.4%
+   * - power (workload)
+     - 209.3 mW
+     - 209.3 mW
+   * - placed cells (own), cell area
+     - 8,570, 1,398 um2
+     - 8,599, 1,403 um2
+   * - coverage lines / branches, mutants
+     - 99.8% / 99.0%, pass
+     - 99.8% / 99.0%, pass
+   * - stock DRC markers (not judged)
+     - 
+     - 65,912
+
+The setup slack fell by 31 ps on the reset synchronizer's output path to
+``upd1_ready`` at the south pins, which now starts from a flop behind its own
+leaf buffer. It still has 64 ps in hand.

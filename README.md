@@ -13,75 +13,73 @@ The design is built in ASAP7 at 850 MHz: four instances of one hardened
 partition (`dcs_partition`, two buckets and six register files each) around
 a spine that holds the top's own logic (`havelock_dcs`).
 
-![Routed top, run top-9](runs/havelock_dcs_route.png)
+![Routed top, run top-11](runs/havelock_dcs_route.png)
 
 ## Status
 
-The design is not signed off. Both levels have been taken once through the
-whole flow to GDS and through sign-off, and every miss stands in
-`signoff/pending` with its figure. Figures below come from the runs named
-in each row, all built from the frozen RTL of commit 3ada7c9. Flow fixes
-committed after those runs (see Open) have not been rebuilt yet. The run
-records are in `runs/`.
+Both levels give SIGNOFF PASS in one `make signoff` run (M1), built from a
+clean clone to GDS: the partition in run S7 and the top in run top-11, with
+the partition's GDS merged into the top's. The project's own checks pass on
+the same outputs, and flat timing across both levels passes in both modes at
+SS and FF (run F3). The block is not yet signed off as a whole, because two
+of the project's own items stay open (below), so `make signoff` still exits
+non-zero. Figures below come from the last step of M1 at commit f35b312,
+unless a row names another run. The run records are in `runs/`.
 
 Closed:
 
 - Specification, review table, protocol models, reference model, RTL and
-  testbench. All twelve bench runs pass at both levels, mutants and
-  coverage pass at both levels, and CI runs them.
-- Both levels placed at 850 MHz within 5% of the period, then routed with
-  positive setup and hold slack at every corner and mode in sign-off, and
-  flat across both levels at SS and FF (run F1).
-- `FWD_DEPTH` set to 8 from the cell count.
-- RTL frozen at commit 3ada7c9 (see the plan's RTL freeze section). The
-  partition's whole sign-off run gives SIGNOFF OPEN (run S6, two listed
-  misses).
+  testbench. All twelve bench runs, mutants, coverage and gate-level runs
+  pass at both levels, and CI runs the RTL ones.
+- `dcs_partition`: SIGNOFF PASS, 26 groups (S7). The static drop fits its
+  0.6% share after the M5 straps were set by the macro channels (P23).
+- `havelock_dcs`: SIGNOFF PASS, 28 groups (top-11), fed at the bump sites;
+  clock pin slew fixed by leaf buffers near their sinks.
+- Flat timing at SS and FF in `func` and `shift`; functional port budgets
+  in all four placements; SLVT share, channels, south pin order, read
+  latency, IR sum, scan shift and four-state runs at both levels.
+- RTL frozen at commit 3ada7c9; one change since, with its reason from a
+  report (the unread tag pins, commit 0edf3aa). See the plan's RTL freeze
+  section.
 
-Open:
+Open (each in `signoff/pending`):
 
-- Partition static IR drop is over its share (listed). M5 straps at 1.8 um
-  give 0.40% in our own analysis (run P20), not yet measured by sign-off.
-- Top: clock pin slew at TT in the `clocks` check, slew at
-  16 scan enable pins, one unbuffered scan input (listed; flow fixes made,
-  not yet rebuilt). The top was built on partition views older than the
-  final partition run, so `levels` is open.
-- The partition lane carries 16 tag pins that the partition does not read
-  (listed).
-- Partition port budgets: flat setup and hold pass, but the partition's
-  own 600 ps budgets miss on the scan pins and by up to 22 ps on the
-  minimum of the lane inputs (run F1, listed).
-- The top's scan shift, four-state netlist and `make flat-timing` runs
-  trip on a name shared by a lockup latch and its net in the top-9 netlist;
-  the flow names them apart since, and waits for the rebuild (listed).
-- The top has not had a whole sign-off run with its bench, coverage,
-  mutants and gate-level runs; those ran at the partition level (S6) on the
-  same top bench.
+- Port budgets in `shift`: the north partitions' `scan_in` pins arrive up
+  to 8.6 ps before the partition's mean clock against a minimum of 0 (flat
+  hold passes, +6.0 ps at FF).
+- Flat timing does not time the eight top scan outputs behind the
+  partitions' `scan_out[6]` and `scan_out[7]`, which the partition netlist
+  drives through `assign` statements that the flat session does not join;
+  each level's own sign-off times these ports, and the port budget check
+  lists them.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | partition setup +78.0 ps; top setup +84.7 ps | S5; top-9 |
-| hold at FF (and all corners) | 0 ps | partition +6.6 ps; top +5.9 ps | S5; top-9 |
-| flat setup and hold, SS and FF, func and shift | 0 ps | setup +79.8 ps, hold +5.9 ps (worst of the four) | F1 |
-| partition port budgets in all four placements | 600 ps in and out | miss: scan pins up to -151.5 ps, lane input minimum -22.2 ps at FF | F1 |
-| throughput, keys spread | 2 updates and 1 read a cycle | 2.000 and 1.000 | bench `workload` |
-| throughput, one hot key | 1 commit a cycle | 1.000 | bench `hotkey` |
-| read latency | 8 planned, 10 at most | 8 cycles, north and south pairs | bench `workload`, `check-read-latency` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | partition setup +38.8 ps; top setup +63.7 ps | S7; top-11 |
+| hold at FF (and all corners) | 0 ps | partition +10.2 ps; top +10.9 ps | S7; top-11 |
+| flat setup and hold, SS and FF, func and shift | 0 ps | setup +38.8 ps, hold +6.0 ps (worst of the four); 8 scan outputs untimed (open) | F3 |
+| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns (scan, shift) | functional pins pass at SS and FF (worst +10.6 ps); shift `scan_in` minimum -8.6 ps (open) | F3 |
+| throughput, keys spread | 2 updates and 1 read a cycle | 2.000 and 1.000 | bench `workload`, top-11 |
+| throughput, one hot key | 1 commit a cycle | 1.000 | bench `hotkey`, top-11 |
+| read latency | 8 planned, 10 at most | 8 cycles, north and south pairs | top-11, `check-read-latency` |
 | partition outline | 1.3:1, 54% start | 85.158 x 110.70 um (1.30:1), 54.0% of the synthesized area | P02, P05 |
-| partition cells | about 24,000 | 27,704 at `FWD_DEPTH` = 8 (15% over, the smallest window allowed) | P02, S5 |
-| top's own cells | about 16,000 | 6,582 after synthesis | top-4 |
-| plain channels | at most 10 um | 8.148 um | `check-channels` on top-9 |
-| SLVT share | at most 35% | partition 15.9%, top 7.0%, block 15.2% | `check-slvt` on P19, top-9 |
-| static IR drop per rail | 3% (0.6% partition, 2.4% top) | partition 1.85% VDD, 1.29% VSS (over its share); top 0.70%, 0.84%; sum 2.54%, 2.13% | S5; top-9; `check-ir-sum` |
-| south pin order | committed order | 255 pins, 0 out of place | `check-south-order` on top-9 |
-| mutants | sign-off bars | pass at both levels | CI, S6 |
-| coverage | 90% lines and branches | 99.8% lines, 99.0% branches (top) | CI |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 groups pass, ir and structure listed | S6 |
-| top sign-off | SIGNOFF PASS | slack, drc, lvs, ir and 16 more pass; clocks, electrical, levels open | top-9 |
+| partition cells | about 24,000 | 27,703 at `FWD_DEPTH` = 8 (15% over, the smallest window allowed) | S7 |
+| top's own cells | about 16,000 | 6,553 after synthesis | top-11 |
+| plain channels | at most 10 um | 8.148 um | `check-channels`, M1 |
+| SLVT share | at most 35% | partition 15.8%, top 4.9%, block 15.0% | `check-slvt`, M1 |
+| static IR drop per rail | 3% (0.6% partition, 2.4% top) | partition 0.42% VDD, 0.41% VSS; top 1.24%, 1.85%; sum 1.66%, 2.26% | S7; top-11; `check-ir-sum` |
+| clock pin slew at TT | 60 ps | partition 26.7 ps; top 32.9 ps | S7; top-11 |
+| south pin order | committed order | 255 pins, 0 out of place | `check-south-order`, M1 |
+| scan | chains at most 600 flops, within 10% | partition 8 chains of 428 to 429; spine 6 chains of 304 to 305; all 38 chains of the block shifted clean | `check-scan-shift`, M1 |
+| mutants, coverage | sign-off bars; 90% lines and branches | pass at both levels; 99.8% lines, 99.0% branches (top) | S7; top-11; CI |
+| partition sign-off | SIGNOFF PASS | PASS | S7 |
+| top sign-off | SIGNOFF PASS | PASS | top-11 |
 
 Figures through the register files rest on their typical-only view with a
-10% derate and are estimates.
+10% derate and are estimates. Power (209 mW for the block on the workload)
+counts each register file with its Liberty power plus 3 mW.
 
 ## Documents
 
