@@ -196,9 +196,6 @@ All twelve fail as expected in ``make checks-cases`` (about 40 s).
 Open items
 ----------
 
-- The flat session does not join the partition netlist's ``assign``
-  statements, so the top scan outputs behind the partitions' ``scan_out[6]``
-  and ``scan_out[7]`` have no timed path there, and neither
-  ``flat-timing`` nor ``check-port-budgets`` can judge them. The budget check
-  lists them as not timed and fails; the flat timing check does not notice
-  an endpoint without a path.
+- ``check-port-budgets`` fails on one pin in ``shift`` at FF:
+  ``u_part_ne/scan_in[7]`` arrives 0.2 ps before the partition's mean
+  clock against a minimum of 0 (run F4). Flat hold passes on that path.

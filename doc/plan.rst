@@ -679,7 +679,7 @@ boundary wire. ``make flat-timing`` fails on a missing input, an unresolved
 cell, a driver with a load but no parasitics, an ideal clock, or a negative
 setup or hold slack.
 
-.. list-table:: Flat timing of top-11 with four copies of P23 (run F3), ps
+.. list-table:: Flat timing of top-11 with four copies of P23 (run F4), ps
    :header-rows: 1
 
    * - mode
@@ -696,19 +696,20 @@ setup or hold slack.
      - +10.2
    * - ``shift``
      - SS
-     - +4,881.6
-     - +37.4
+     - +4,607.1
+     - +35.9
    * - ``shift``
      - FF
-     - +4,920.1
-     - +6.0
+     - +4,800.3
+     - +3.0
 
 TNS is 0 in every case. The worst setup path is inside the partitions (the
 ring's base sequence into its register file's read address), the same as in
 the partition's own sign-off. Figures that pass through the register file
-rest on its typical-only view with 10% derate and are estimates. The eight
-top scan outputs behind the partitions' ``scan_out[6]`` and ``scan_out[7]``
-have no timed path in the flat session (see the open items).
+rest on its typical-only view with 10% derate and are estimates. In
+``shift`` the scan flops' SE pins are held at 1 rather than ``scan_en``,
+because a clock gate whose test enable is held at 1 passes no clock edge in
+OpenSTA, and the registers behind it would go untimed.
 
 Port budgets in the four placements
 -----------------------------------
@@ -721,7 +722,7 @@ minimum 0). Input arrivals are read at the first cell inside the partition
 and output required times at the partition's own driver, so the
 partition's wire to its pin counts against the top.
 
-.. list-table:: Worst functional margin over the four placements, run F3 (ps)
+.. list-table:: Worst functional margin over the four placements, run F4 (ps)
    :header-rows: 1
 
    * - corner
@@ -743,11 +744,10 @@ partition's wire to its pin counts against the top.
 One set of functional budgets therefore holds in all four placements. The
 longest output margin is the south partitions' register bus, whose wire
 runs to ``dcs_regs`` at the spine's north end, as the estimate above
-expected. In ``shift`` the scan pins keep over 1.8 ns of their 4.0 ns, but
-the north partitions' ``scan_in`` pins arrive up to 8.6 ps before the
-partition's mean clock (minimum 0), and ``scan_out[6]`` and ``scan_out[7]``
-are not timed in the flat design (see the run records). Both stand as open
-items. Flat hold passes on these paths (+6.0 ps at FF in ``shift``).
+expected. In ``shift`` the scan pins keep over 1.8 ns of their 4.0 ns. One
+scan input misses its minimum by 0.2 ps at FF (``u_part_ne/scan_in[7]``,
+which comes from the top's ``scan_in`` port near the north edge); flat hold
+passes on that path. It stands as an open item.
 
 RTL freeze
 ----------

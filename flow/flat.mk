@@ -94,6 +94,9 @@ flat-cases: flat-spef
 	  FLAT_PARTITION_SPEF=$(FLAT_CASES)/flat_partition_absent.spef FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_missing_spef FLAT_SDC=constraints/havelock_dcs.func.sdc \
 	  $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call flat_expect_failure,flat_untimed_output,output ports without a timed path,$(FLAT_ENV) \
+	  FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_untimed_output \
+	  FLAT_SDC=$(FLAT_CASES)/flat_untimed_output.sdc $(FLAT_STA) scripts/flat_timing.tcl)
 	$(call flat_expect_failure,port_budgets_tight,pin budgets missed,env $(FLAT_ENV) \
 	  FLAT_BUDGET_PINS='*' FLAT_BUDGET_SKIP='scan_*' FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_INPUT_MIN) \
 	  $$(cat $(FLAT_CASES)/port_budgets_tight.env) FLAT_MODE=func FLAT_CORNER=SS \

@@ -4,7 +4,7 @@ Havelock-DCS runs
 One row for each run that decided something, failed ones included. Runs
 P01 to P23 and S1 to S7 are the partition's (records in
 ``dcs_partition.rst``), top-1 to top-11 the top's (``havelock_dcs.rst``), F1
-to F3 the flat timing across both levels (``flat_timing.rst``). M1 is the
+to F4 the flat timing across both levels (``flat_timing.rst``). M1 is the
 first ``make signoff`` run, described below. WNS and TNS are
 setup at SS in ``func``; hold is the worst over the corners that the run
 judged. Placement figures use placement parasitics and ideal clocks, global
@@ -231,6 +231,14 @@ parasitics.
      - 
      - 
      - 
+   * - F4
+     - flat timing and budgets on top-11 and P23, clock gates open in shift; one scan pin misses its budget by 0.2 ps
+     - +38.8
+     - 0
+     - +3.0
+     - 
+     - 
+     - 
 
 
 M1: make signoff
@@ -277,4 +285,7 @@ whose inputs had changed:
 The partition's layout came from one uninterrupted pass (P23) and was not
 rebuilt by the later steps, since none of its inputs changed. The last step
 is the one whose figures the README gives. ``make signoff`` exits non-zero
-because ``check-port-budgets`` fails on the listed ``shift`` misses.
+because ``check-port-budgets`` fails in ``shift``. Those misses came mostly
+from a fault of the flat session, which left every register behind a clock
+gate untimed in ``shift``; run F4 repeated the flat timing and the budget
+check on the same outputs once it was corrected.

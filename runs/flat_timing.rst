@@ -189,12 +189,14 @@ expects it to fail with a given line:
    * - ``flat_missing_spef``
      - a partition SPEF that does not exist
      - ``missing input``
+   * - ``flat_untimed_output``
+     - the ``func`` SDC with ``rdr_data[0]`` cut from timing
+     - ``output ports without a timed path``
    * - ``port_budgets_tight``
      - budgets of 300 ps in and out
      - ``pin budgets missed``
 
-While the real budgets miss, the last case shows only that the check still
-fails. It becomes a real test once the scan and minimum budgets are fixed.
+All four fail as expected on the outputs of top-11 and P23 (run F4).
 
 Not run
 -------
@@ -298,13 +300,59 @@ Port budgets in F3, worst margin over the four placements (ps):
      - fail, 18 misses
 
 Every functional pin meets its budget in all four placements at both
-corners. In ``shift`` the north partitions' ``scan_in`` pins arrive up to
-8.6 ps before the partition's mean clock. They come from the top's scan
-ports, whose minimum of 0 counts from the spine's mean clock, and the spine
-runs ahead of the partitions' registers. The other misses are
-``scan_out[6]`` and ``scan_out[7]`` of each instance, which have no timed
-path: the partition netlist drives these two ports through ``assign``
-statements (the stitch's nets keep their own names), and the flat session
-does not join them, so the eight top scan outputs behind them are not timed
-in F2 and F3 either, and ``flat-timing`` does not fail on it. Both are listed
-in ``signoff/pending``. Each level's own sign-off times those ports.
+corners. The ``shift`` misses turned out to be a fault of the flat session,
+corrected in F4 below.
+
+
+F4: clock gates open in shift
+-----------------------------
+
+``scan_out[6]`` and ``scan_out[7]`` of each partition had no arrival in
+``shift`` because the registers at the end of those chains sit behind clock
+gates. The top's ``shift`` SDC holds ``scan_en`` at 1, which reaches the
+gates' test enable, and a clock gate whose enable is held at 1 passes no
+clock edge in OpenSTA. Every register behind a gate was therefore untimed in
+the ``shift`` sessions of F1 to F3 (sign-off's own runs time them), and the
+budget check's mean clock left them out. The flat session now holds the
+scan flops' SE pins at 1 in ``shift`` instead of the port, so the gates stay
+open, and it fails when an output port has no timed path (seen on a case
+that cuts ``rdr_data[0]`` from timing). F4 reran ``flat-timing`` and
+``check-port-budgets`` on the outputs of top-11 and P23:
+
+.. list-table:: Flat timing, run F4 (ps, TNS 0 everywhere)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - ``func``
+     - SS
+     - +38.8
+     - +35.9
+   * - ``func``
+     - FF
+     - +277.7
+     - +10.2
+   * - ``shift``
+     - SS
+     - +4,607.1
+     - +35.9
+   * - ``shift``
+     - FF
+     - +4,800.3
+     - +3.0
+
+The ``shift`` setup figure at SS now equals top-11's own sign-off
+(+4,607 ps). All 16 scan pins of each instance are timed. The budgets hold
+in ``func`` at both corners and in ``shift`` at SS; at FF one pin misses:
+
+::
+
+    budget u_part_ne shift FF mean clock 247.2 ps, 16 pins timed, input_max 1952.8 ps (scan_in[0]), output_max 1950.4 ps (scan_out[1]), input_min -0.2 ps (scan_in[7]), output_min 35.7 ps (scan_out[7])
+    FLAT FAIL: 1 pin budgets missed in shift at FF (input 0 to 4000 ps, output 0 to 4000 ps)
+
+``u_part_ne/scan_in[7]`` comes from the top's ``scan_in`` port near the
+north edge and arrives 0.2 ps before the partition's mean clock, against a
+minimum of 0. The flat hold on that path passes. The miss is listed in
+``signoff/pending``.

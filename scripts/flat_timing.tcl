@@ -58,6 +58,22 @@ foreach partition $partitions { read_spef -path $partition $partition_spef }
 # through their clock pins, and the partition SDC would clock them again.
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# SCAN ENABLE IN SHIFT
+# A clock gate whose test enable is held at 1 passes no clock edge in
+# OpenSTA, which left every register behind a gate untimed in shift. The
+# constant goes on the scan flops' SE pins instead of the port, so the
+# gates stay open and their registers are timed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ SDF*"] {
+    lappend scan_enables [get_pins [get_full_name $cell]/SE]
+  }
+  if {![llength $scan_enables]} { fail "no scan flops found for the shift case analysis" }
+  set_case_analysis 1 $scan_enables
+  puts "flat $mode: scan enable held at [llength $scan_enables] scan flop pins, clock gates left free"
+}
 # The uncertainty is taken from the locked limits, the largest entry for
 # each check, so that a looser SDC cannot pass here.
 set channel [open $limits]
@@ -153,6 +169,21 @@ puts $summary
 set channel [open $reports/summary.txt w]
 puts $channel $summary
 close $channel
+
+# UNTIMED OUTPUTS
+# An output port that no path reaches has no slack, and would pass unseen.
+set untimed {}
+foreach port [all_outputs] {
+  set slack [get_property $port slack_max]
+  if {[string is double -strict $slack] && abs($slack) < 1e6} continue
+  set constant 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_name $port]]] {
+    if {[get_property $pin direction] eq "output" && [sta::pin_sim_logic_value $pin] in {0 1}} { set constant 1 }
+  }
+  if {$constant} continue
+  lappend untimed [get_name $port]
+}
+if {[llength $untimed]} { fail "[llength $untimed] output ports without a timed path in $mode at $corner: $untimed" }
 
 if {$setup_wns < 0} { fail "setup slack $setup_wns ps in $mode at $corner" }
 if {$hold_wns < 0} { fail "hold slack $hold_wns ps in $mode at $corner" }

@@ -21,10 +21,12 @@ Both levels give SIGNOFF PASS in one `make signoff` run (M1), built from a
 clean clone to GDS: the partition in run S7 and the top in run top-11, with
 the partition's GDS merged into the top's. The project's own checks pass on
 the same outputs, and flat timing across both levels passes in both modes at
-SS and FF (run F3). The block is not yet signed off as a whole, because two
-of the project's own items stay open (below), so `make signoff` still exits
-non-zero. Figures below come from the last step of M1 at commit f35b312,
-unless a row names another run. The run records are in `runs/`.
+SS and FF (run F4). The block is not yet signed off as a whole, because one
+item of the project's own port budget check stays open (below), so `make
+signoff` still exits non-zero. Figures below come from the last step of M1
+at commit f35b312, and the flat and budget figures from run F4, which
+reran those checks on the same outputs after a fault of the flat session in
+`shift` was corrected, unless a row names another run. The run records are in `runs/`.
 
 Closed:
 
@@ -35,23 +37,19 @@ Closed:
   0.6% share after the M5 straps were set by the macro channels (P23).
 - `havelock_dcs`: SIGNOFF PASS, 28 groups (top-11), fed at the bump sites;
   clock pin slew fixed by leaf buffers near their sinks.
-- Flat timing at SS and FF in `func` and `shift`; functional port budgets
-  in all four placements; SLVT share, channels, south pin order, read
-  latency, IR sum, scan shift and four-state runs at both levels.
+- Flat timing at SS and FF in `func` and `shift`; the functional port
+  budgets in all four placements, and the scan budgets on all but one pin;
+  SLVT share, channels, south pin order, read latency, IR sum, scan shift
+  and four-state runs at both levels.
 - RTL frozen at commit 3ada7c9; one change since, with its reason from a
   report (the unread tag pins, commit 0edf3aa). See the plan's RTL freeze
   section.
 
-Open (each in `signoff/pending`):
+Open (in `signoff/pending`):
 
-- Port budgets in `shift`: the north partitions' `scan_in` pins arrive up
-  to 8.6 ps before the partition's mean clock against a minimum of 0 (flat
-  hold passes, +6.0 ps at FF).
-- Flat timing does not time the eight top scan outputs behind the
-  partitions' `scan_out[6]` and `scan_out[7]`, which the partition netlist
-  drives through `assign` statements that the flat session does not join;
-  each level's own sign-off times these ports, and the port budget check
-  lists them.
+- Port budgets in `shift`: `u_part_ne/scan_in[7]` arrives 0.2 ps before
+  the partition's mean clock at FF against a minimum of 0 (run F4). Flat
+  hold passes on that path.
 
 ## Targets
 
@@ -59,8 +57,8 @@ Open (each in `signoff/pending`):
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | partition setup +38.8 ps; top setup +63.7 ps | S7; top-11 |
 | hold at FF (and all corners) | 0 ps | partition +10.2 ps; top +10.9 ps | S7; top-11 |
-| flat setup and hold, SS and FF, func and shift | 0 ps | setup +38.8 ps, hold +6.0 ps (worst of the four); 8 scan outputs untimed (open) | F3 |
-| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns (scan, shift) | functional pins pass at SS and FF (worst +10.6 ps); shift `scan_in` minimum -8.6 ps (open) | F3 |
+| flat setup and hold, SS and FF, func and shift | 0 ps | setup +38.8 ps, hold +3.0 ps (worst of the four) | F4 |
+| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns (scan, shift) | functional pins pass at SS and FF (worst +10.6 ps); one scan input -0.2 ps at FF in shift (open) | F4 |
 | throughput, keys spread | 2 updates and 1 read a cycle | 2.000 and 1.000 | bench `workload`, top-11 |
 | throughput, one hot key | 1 commit a cycle | 1.000 | bench `hotkey`, top-11 |
 | read latency | 8 planned, 10 at most | 8 cycles, north and south pairs | top-11, `check-read-latency` |
