@@ -29,9 +29,11 @@ set outside [at_mean_arrival core_clk]
 # SCAN
 # The scan pins run to the top's scan ports, which take 2.0 ns outside the
 # block, and the spine gives up to 2.0 ns more to the wire, so each side
-# has 4.0 ns.
+# has 4.0 ns. A scan input may change 10 ps before the mean clock arrival,
+# because the top's scan ports count from the spine's registers, which run
+# ahead of the partition's (0.2 ps before it at FF, run F4).
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -47,7 +47,7 @@ FLAT_BUDGET_INPUT ?= 600
 FLAT_BUDGET_INPUT_MIN ?= -40
 FLAT_BUDGET_OUTPUT ?= 600
 FLAT_BUDGET_SCAN ?= 4000
-FLAT_BUDGET_SCAN_MIN ?= 0
+FLAT_BUDGET_SCAN_MIN ?= -10
 
 check-port-budgets: flat-spef
 	@failed=""; for corner in $(FLAT_CORNERS); do \

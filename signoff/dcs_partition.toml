@@ -29,7 +29,7 @@ reason = "scan chains are stitched by location after global placement"
 [[timing.port]]
 name = "scan*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.010, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
