@@ -196,6 +196,5 @@ All twelve fail as expected in ``make checks-cases`` (about 40 s).
 Open items
 ----------
 
-- ``check-port-budgets`` fails on one pin in ``shift`` at FF:
-  ``u_part_ne/scan_in[7]`` arrives 0.2 ps before the partition's mean
-  clock against a minimum of 0 (run F4). Flat hold passes on that path.
+None. The flat timing and port budget checks (run F5) pass on the same
+outputs.

@@ -2,9 +2,9 @@ Havelock-DCS runs
 =================
 
 One row for each run that decided something, failed ones included. Runs
-P01 to P23 and S1 to S7 are the partition's (records in
+P01 to P23 and S1 to S8 are the partition's (records in
 ``dcs_partition.rst``), top-1 to top-11 the top's (``havelock_dcs.rst``), F1
-to F4 the flat timing across both levels (``flat_timing.rst``). M1 is the
+to F5 the flat timing across both levels (``flat_timing.rst``). M1 is the
 first ``make signoff`` run, described below. WNS and TNS are
 setup at SS in ``func``; hold is the worst over the corners that the run
 judged. Placement figures use placement parasitics and ideal clocks, global
@@ -239,6 +239,14 @@ parasitics.
      - 
      - 
      - 
+   * - S8, F5
+     - partition sign-off PASS with a -10 ps scan input minimum; flat timing and every port budget pass
+     - +38.8
+     - 0
+     - +3.0
+     - 
+     - 
+     - 
 
 
 M1: make signoff
@@ -288,4 +296,9 @@ is the one whose figures the README gives. ``make signoff`` exits non-zero
 because ``check-port-budgets`` fails in ``shift``. Those misses came mostly
 from a fault of the flat session, which left every register behind a clock
 gate untimed in ``shift``; run F4 repeated the flat timing and the budget
-check on the same outputs once it was corrected.
+check on the same outputs once it was corrected, and after the partition's
+scan input minimum changed, S8 and F5 repeated the partition's sign-off and
+the flat checks (``make partition-signoff-run``, ``flat-timing``,
+``check-port-budgets``, ``flat-cases``) on the same layouts. Every sign-off
+level and every project check passes on those outputs. A fresh
+``make signoff`` from a clean clone at the final commit has not been run.

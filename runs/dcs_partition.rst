@@ -754,3 +754,21 @@ and the worst hold path at FF is a scan hop into the window (+10.2 ps).
    * - stock DRC markers (not judged)
      - 10,987 on 36 of 108 windows
      - 18,389
+
+
+S8: scan input minimum
+----------------------
+
+The flat budget check (run F4) found ``u_part_ne/scan_in[7]`` 0.2 ps
+before the partition's mean clock in ``shift`` at FF. The partition's
+``shift`` SDC and its port entry now allow its scan inputs to change 10 ps
+before the mean clock. A trial at -40 ps, like the lanes in ``func``, missed
+hold on ``scan_in[3]`` by 21.8 ps at FF without a new layout, so the minimum
+is -10 ps. ``make partition-signoff-run`` on P23 with that change:
+
+::
+
+    hold/shift/FF: 0.008224 ns (at least 0), scan_in[3] to u_ingress/pin_rdr_data[64]$_DFF_P_/SI
+    SIGNOFF PASS dcs_partition: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Only the recorded hold slack moved (+10.2 to +8.2 ps).

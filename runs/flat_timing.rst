@@ -354,5 +354,29 @@ in ``func`` at both corners and in ``shift`` at SS; at FF one pin misses:
 
 ``u_part_ne/scan_in[7]`` comes from the top's ``scan_in`` port near the
 north edge and arrives 0.2 ps before the partition's mean clock, against a
-minimum of 0. The flat hold on that path passes. The miss is listed in
-``signoff/pending``.
+minimum of 0. The top's scan ports count from the spine's registers, which
+run ahead of the partition's, as for the lanes in ``func``.
+
+
+F5: scan input minimum of -10 ps
+--------------------------------
+
+The partition's scan inputs may now change 10 ps before its mean clock in
+``shift`` (commit 99f07d8). The partition's own sign-off S8 passed with it
+(hold at FF +8.2 ps, ``scan_in[3]`` into the first flop of its chain).
+``flat-timing``, ``check-port-budgets`` and ``flat-cases`` then ran on the
+same outputs of top-11 and P23:
+
+::
+
+    FLAT PASS: func SS        setup WNS 38.8    hold WNS 35.9 ps
+    FLAT PASS: func FF        setup WNS 277.7   hold WNS 10.2 ps
+    FLAT PASS: shift SS       setup WNS 4607.1  hold WNS 35.9 ps
+    FLAT PASS: shift FF       setup WNS 4800.3  hold WNS 3.0 ps
+    BUDGET PASS: func SS, input -40 to 600 ps, output 0 to 600 ps
+    BUDGET PASS: shift SS, input -10 to 4000 ps, output 0 to 4000 ps
+    BUDGET PASS: func FF, input -40 to 600 ps, output 0 to 600 ps
+    BUDGET PASS: shift FF, input -10 to 4000 ps, output 0 to 4000 ps
+
+The smallest scan input margin is now +9.8 ps (``u_part_ne/scan_in[7]``,
+FF).

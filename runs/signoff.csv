@@ -9,7 +9,7 @@ dcs_partition,core_area_um2,9381.01
 dcs_partition,die_area_um2,9426.99
 dcs_partition,excepted_endpoints,0
 dcs_partition,exceptions,2
-dcs_partition,hold_slack_ns,0.010176
+dcs_partition,hold_slack_ns,0.008224
 dcs_partition,period_ns,1.1765
 dcs_partition,power_mw,51.3527
 dcs_partition,setup_slack_ns,0.038786

@@ -17,16 +17,18 @@ a spine that holds the top's own logic (`havelock_dcs`).
 
 ## Status
 
-Both levels give SIGNOFF PASS in one `make signoff` run (M1), built from a
-clean clone to GDS: the partition in run S7 and the top in run top-11, with
-the partition's GDS merged into the top's. The project's own checks pass on
-the same outputs, and flat timing across both levels passes in both modes at
-SS and FF (run F4). The block is not yet signed off as a whole, because one
-item of the project's own port budget check stays open (below), so `make
-signoff` still exits non-zero. Figures below come from the last step of M1
-at commit f35b312, and the flat and budget figures from run F4, which
-reran those checks on the same outputs after a fault of the flat session in
-`shift` was corrected, unless a row names another run. The run records are in `runs/`.
+Both levels give SIGNOFF PASS on the outputs of one `make signoff` run
+(M1), built from a clean clone to GDS: the partition in runs S7 and S8 and
+the top in run top-11, with the partition's GDS merged into the top's. The
+project's own checks pass on the same outputs, flat timing across both
+levels passes in both modes at SS and FF, and one set of partition port
+budgets holds in all four placements (run F5). No item is pending.
+M1 was stopped, fixed and resumed several times, and its last steps (S8,
+F5) were rerun one target at a time after the partition's scan input
+minimum changed, so an uninterrupted `make signoff` from a clean clone at
+the final commit has not been run yet. Figures below come from M1 at commit
+f35b312 and from S8 and F5 at commit 99f07d8. The run records are in
+`runs/`.
 
 Closed:
 
@@ -37,28 +39,26 @@ Closed:
   0.6% share after the M5 straps were set by the macro channels (P23).
 - `havelock_dcs`: SIGNOFF PASS, 28 groups (top-11), fed at the bump sites;
   clock pin slew fixed by leaf buffers near their sinks.
-- Flat timing at SS and FF in `func` and `shift`; the functional port
-  budgets in all four placements, and the scan budgets on all but one pin;
+- Flat timing at SS and FF in `func` and `shift`; the port budgets in all
+  four placements;
   SLVT share, channels, south pin order, read latency, IR sum, scan shift
   and four-state runs at both levels.
 - RTL frozen at commit 3ada7c9; one change since, with its reason from a
   report (the unread tag pins, commit 0edf3aa). See the plan's RTL freeze
   section.
 
-Open (in `signoff/pending`):
+Open:
 
-- Port budgets in `shift`: `u_part_ne/scan_in[7]` arrives 0.2 ps before
-  the partition's mean clock at FF against a minimum of 0 (run F4). Flat
-  hold passes on that path.
+- An uninterrupted `make signoff` from a clean clone at the final commit.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | partition setup +38.8 ps; top setup +63.7 ps | S7; top-11 |
-| hold at FF (and all corners) | 0 ps | partition +10.2 ps; top +10.9 ps | S7; top-11 |
-| flat setup and hold, SS and FF, func and shift | 0 ps | setup +38.8 ps, hold +3.0 ps (worst of the four) | F4 |
-| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns (scan, shift) | functional pins pass at SS and FF (worst +10.6 ps); one scan input -0.2 ps at FF in shift (open) | F4 |
+| hold at FF (and all corners) | 0 ps | partition +8.2 ps; top +10.9 ps | S8; top-11 |
+| flat setup and hold, SS and FF, func and shift | 0 ps | setup +38.8 ps, hold +3.0 ps (worst of the four) | F5 |
+| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns, scan input minimum -10 ps (shift) | every pin passes at SS and FF (worst +9.8 ps) | F5 |
 | throughput, keys spread | 2 updates and 1 read a cycle | 2.000 and 1.000 | bench `workload`, top-11 |
 | throughput, one hot key | 1 commit a cycle | 1.000 | bench `hotkey`, top-11 |
 | read latency | 8 planned, 10 at most | 8 cycles, north and south pairs | top-11, `check-read-latency` |
@@ -72,7 +72,7 @@ Open (in `signoff/pending`):
 | south pin order | committed order | 255 pins, 0 out of place | `check-south-order`, M1 |
 | scan | chains at most 600 flops, within 10% | partition 8 chains of 428 to 429; spine 6 chains of 304 to 305; all 38 chains of the block shifted clean | `check-scan-shift`, M1 |
 | mutants, coverage | sign-off bars; 90% lines and branches | pass at both levels; 99.8% lines, 99.0% branches (top) | S7; top-11; CI |
-| partition sign-off | SIGNOFF PASS | PASS | S7 |
+| partition sign-off | SIGNOFF PASS | PASS | S7, S8 |
 | top sign-off | SIGNOFF PASS | PASS | top-11 |
 
 Figures through the register files rest on their typical-only view with a
