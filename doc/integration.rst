@@ -89,6 +89,11 @@ Power
 -----
 
 The top's mesh is on M8 and M9 and is fed at bump sites, each rail's bumps
-50 um apart, on the M9 straps under each 16 um pad. The static drop limit of
+50 um apart, on the M9 straps under each 16 um pad. The sign-off
+configuration assumes VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at
+(50i, 50j) um in the block's frame; the chip's bump map must match that, or
+the drop must be measured again on the real map. The static drop limit of
 3% per rail is shared as 0.6% inside the partition and 2.4% at the top.
-Each register file is counted at 3 mW.
+Each register file is counted with its Liberty power and 3 mW more, which
+gives 209 mW for the block on the workload (run top-11). The measured drops
+are 0.42% (partition, run S8) and 1.85% (top, run top-11) at worst.
