@@ -27,6 +27,7 @@ model:
 -include flow/havelock_dcs.mk
 -include flow/checks.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels, the partition flow through global
@@ -48,14 +49,23 @@ floorplan-check: partition-check top-check floorplan-check-cases
 # Every level from a clean checkout to GDS, the partition first, with its
 # views rewritten from the routed database for the top. The partition's
 # sign-off run and the top's layout then go side by side, and the top's run
-# follows both. Each step runs even where an earlier one failed, and the
-# target then fails at the end.
+# follows both. The project's own checks, flat timing, the port budgets,
+# the top's views and the hand-off set come last. Each step runs even where
+# an earlier one failed, and the target then fails at the end.
+# RELEASE=1 runs sign-off with the release bars, so that nothing may be
+# open; RUN names the run in the records and the hand-off manifest.
+RELEASE ?=
+RUN ?= local
+SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
+HANDOFF_RUN = $(RUN)
+
 signoff:
 	$(MAKE) --no-print-directory partition-views
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 partition-signoff-run top-final || status=1; \
 	$(MAKE) --no-print-directory top-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks flat-timing check-port-budgets handoff || status=1; \
+	$(MAKE) --no-print-directory -k checks flat-timing check-port-budgets top-views check-views handoff-cases \
+	  handoff || status=1; \
 	exit $$status
 
 partition-views: partition-final
@@ -65,32 +75,10 @@ partition-signoff: partition-views
 	$(MAKE) --no-print-directory partition-signoff-run
 
 partition-signoff-run:
-	$(SIGNOFF) run signoff/dcs_partition.toml -j $(JOBS) --record --out build/signoff/dcs_partition
+	$(SIGNOFF) run signoff/dcs_partition.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcs_partition
 
 top-signoff-run:
-	$(SIGNOFF) run signoff/havelock_dcs.toml -j $(JOBS) --record --out build/signoff/havelock_dcs
-
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, copied from the
-# flow's results after make signoff.
-HANDOFF = build/handoff
-PARTITION_OUT = build/dcs_partition/results
-TOP_OUT = build/havelock_dcs/results
-
-handoff:
-	mkdir -p $(HANDOFF)/dcs_partition $(HANDOFF)/havelock_dcs
-	cp $(PARTITION_OUT)/6_final.gds $(HANDOFF)/dcs_partition/dcs_partition.gds
-	cp $(PARTITION_OUT)/dcs_partition.lef $(HANDOFF)/dcs_partition/
-	cp $(PARTITION_OUT)/dcs_partition_slow.lib $(PARTITION_OUT)/dcs_partition_typical.lib \
-	  $(PARTITION_OUT)/dcs_partition_fast.lib $(HANDOFF)/dcs_partition/
-	cp $(PARTITION_OUT)/6_final.v $(HANDOFF)/dcs_partition/dcs_partition.v
-	cp $(PARTITION_OUT)/6_final.spef $(HANDOFF)/dcs_partition/dcs_partition.spef
-	cp constraints/dcs_partition.func.sdc constraints/dcs_partition.shift.sdc $(HANDOFF)/dcs_partition/
-	cp $(TOP_OUT)/6_final.gds $(HANDOFF)/havelock_dcs/havelock_dcs.gds
-	cp $(TOP_OUT)/6_final.v $(HANDOFF)/havelock_dcs/havelock_dcs.v
-	cp $(TOP_OUT)/6_final.spef $(HANDOFF)/havelock_dcs/havelock_dcs.spef
-	cp constraints/havelock_dcs.func.sdc constraints/havelock_dcs.shift.sdc $(HANDOFF)/havelock_dcs/
-	cp flow/pin_order/south_edge.order $(HANDOFF)/havelock_dcs/
+	$(SIGNOFF) run signoff/havelock_dcs.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/havelock_dcs
 
 clean:
 	rm -rf build/signoff build/dcs_partition build/havelock_dcs

@@ -17,7 +17,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 # The partition's timing views are written with an ideal clock port, because
 # write_timing_model would add the clock driver to every arc.
-if {![info exists ::partition_view]} {
+if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 }
 set_load 10 [all_outputs]

@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
+.PHONY: top-views top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
 
 top-pin-order:
 	tclsh flow/pin_order/make_pin_order.tcl rtl/dcs_pkg.sv flow/pin_order/south_edge.order
@@ -42,6 +42,23 @@ top-route:
 # The partition's routed GDS is merged into the top's.
 top-final:
 	$(TOP_FLOW) finish
+
+# VIEWS FOR THE CHIP
+# The routed block's abstract and timing views, each corner in an openroad
+# session of its own, because with several corners loaded every view gets
+# the slow clock-to-output. The chip grid lands on the M8 and M9 straps,
+# which the LEF gives as supply pins. The AXI4-Lite clock is divided inside
+# the block, so its arcs are moved to the clock port.
+TOP_VIEW_DIVIDED_CLOCK = axi_clk u_clock_divider/u_axi_clk_buf Y clk
+
+top-views:
+	$(TOP_FLOW) run CORNERS=slow VIEW_SOURCE=6_final VIEW_SUPPLY_LAYERS='M8 M9' \
+	  VIEW_DIVIDED_CLOCK='$(TOP_VIEW_DIVIDED_CLOCK)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(TOP_FLOW) run CORNERS=fast VIEW_SOURCE=6_final VIEW_DIVIDED_CLOCK='$(TOP_VIEW_DIVIDED_CLOCK)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast
+	$(TOP_FLOW) run CORNERS=typical VIEW_SOURCE=6_final VIEW_DIVIDED_CLOCK='$(TOP_VIEW_DIVIDED_CLOCK)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typical
 
 # SIGN-OFF
 # The partition must have passed its own run first, on the GDS and views

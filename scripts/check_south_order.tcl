@@ -16,7 +16,8 @@ if {[catch {
   set order {}
   set handle [open $::env(ORDER_FILE)]
   foreach line [split [read $handle] "\n"] {
-    if {[string trim $line] ne ""} {
+    # The first line names the file's generator.
+    if {[string trim $line] ne "" && [string index [string trim $line] 0] ne "#"} {
       lappend order [string trim $line]
     }
   }

@@ -21,6 +21,9 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(PARTITION_SLOW_LIB))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(PARTITION_FAST_LIB))
+# The typical corner serves only the block's own typical timing view.
+PARTITION_TYPICAL_LIB = $(PARTITION_RESULTS)/dcs_partition_typical.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(wildcard $(PARTITION_TYPICAL_LIB))
 export LAYER_PARASITICS_FILE = $(SHARED_SCRIPTS)/set_rc.tcl
 
 # SYNTHESIS

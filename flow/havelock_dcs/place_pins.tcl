@@ -76,7 +76,8 @@ proc bus_bits {base} {
 set south {}
 set handle [open $::env(PIN_ORDER_FILE)]
 foreach line [split [read $handle] "\n"] {
-  if {$line ne ""} {
+  # The first line names the file's generator.
+  if {$line ne "" && [string index $line 0] ne "#"} {
     lappend south $line
   }
 }
