@@ -1,50 +1,151 @@
 Havelock-DCS integration notes
 ==============================
 
-These notes are for the chip team that places ``havelock_dcs`` in a
-stateful match-action stage. Port behaviour is in the interface note, and
-the floorplan, clocking and budgets are in the plan.
+``havelock_dcs`` is a hard macro of 200.340 x 229.770 um that serializes the
+counter and state updates of one stateful match-action stage. The chip
+carries sixteen copies, one for each stage. These notes are for the chip
+team that places them. What the ports do is in the interface note, and the
+floorplan, clocking and budgets are derived in the plan.
 
 Views
 -----
 
-``make signoff`` rebuilds both levels from the checkout and runs sign-off,
-and ``make handoff`` then gathers the views under ``build/handoff``:
+``make signoff`` rebuilds both levels from the checkout, runs sign-off and
+the project's checks, and ends with ``make handoff``, which gathers the set
+below under ``build/handoff`` with a manifest (``MANIFEST.tsv``) that names
+each file, its level, the run and the commit that made it, and its SHA-256.
+The target fails when a file is missing or a port budget is not met.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - view
-     - ``dcs_partition``
      - ``havelock_dcs``
+     - ``dcs_partition``
    * - GDS
-     - routed partition
      - routed top with the four partitions merged
+     - routed partition
    * - LEF
-     - abstract, pins on the east edge (M4, M6), M6 supply pins
-     - not written; the top is the chip's block
+     - outline, signal pins on the north and south edges (M5 and M7), M1
+       to M7 obstructed over the block, VDD and VSS as the M8 and M9 straps
+     - outline, pins on the east edge as drawn (M4 and M6), M1 to M6
+       obstructed, VDD and VSS on the M6 straps and the rail ends
    * - Liberty
-     - slow, typical and fast, each written in a session of its own
-     - not written
-   * - netlist, SPEF
-     - final netlist and extracted parasitics
-     - final netlist and extracted parasitics
+     - slow (SS, 0.63 V, 100 C), typical and fast, one corner a session
+     - slow, typical and fast, one corner a session
+   * - netlist
+     - final netlist, the partitions as instances
+     - final netlist
+   * - SPEF
+     - the top's own nets
+     - the partition's nets
    * - SDC
      - ``func`` and ``shift``
-     - ``func`` and ``shift``
-   * - pin order
-     -
-     - ``south_edge.order``, the south edge from west to east
+     - ``func`` and ``shift``, which are also its port budgets
 
-The register files inside the partition have a typical view only, so every
-timing figure through them is an estimate with a 10% derate each way.
+For the block as a whole the set holds ``south_edge.order``, the partition
+port budgets as measured in the four placements (``port_budgets.txt``), the
+flat timing summary with the worst setup and hold paths of each mode and
+corner, and the lines of the view check below.
+
+The views are written from the routed database with the functional SDC and
+no driving cell on ``clk``, because the model writer would add that cell's
+delay to every arc. Each corner is written in a session of its own, since
+with several corners loaded the fast view gets the slow clock-to-output
+delays and hides hold misses.
+
+Every arc counts from the ``clk`` pin, so the block's own clock insertion
+delay is inside it: a setup or hold arc is the data path less the capture
+clock's latency, and a clock-to-output arc is the launch clock's latency
+plus the path. The chip's tree must therefore deliver the clock at the
+``clk`` pin and add no latency model of its own for the block. The
+``clk`` pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``
+(26 and 130 ps at slow in the top's view). A register inside a partition
+is clocked about 390 ps after the ``clk`` pin at SS, since the partitions'
+trees lie behind the top's.
+
+``axi_clk`` is divided inside the block and has no pin of its own, and the
+model writer drops every arc of a clock without a pin. For the top's views
+the divider's output is cut in the writing session and driven from a
+temporary pin with a clock of its own; its latency up to the cut, measured
+before the cut at a register that ``axi_clk`` captures, becomes that
+clock's source latency (153 ps early and 182 ps late at slow), and the arcs
+are then moved to ``clk``. The AXI4-Lite arcs are therefore relative to
+those rising edges of ``clk`` at which ``axi_clk`` rises. At the chip, paths
+between the AXI4-Lite master and these pins need a multicycle of two
+``clk`` cycles for setup and one for hold, the relation that the top's
+generated clock gives. The pessimism that the common part of the
+two clock paths would remove is kept.
+
+Pins without an arc in the top's views are ``scan_en`` and ``test_mode``,
+which the functional mode holds constant, and the two low address bits of
+``axi_araddr`` and ``axi_awaddr``, which the slave does not read. In the
+partition's views only ``scan_en`` has none.
+
+The register files inside each partition have a typical view only, which
+serves every corner with a 10% derate each way. Every arc that passes
+through one, and every timing figure through them, is an estimate.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads each level's LEF and each Liberty corner in
+OpenROAD around one instance of the block, in a wrapper with a port for
+each signal pin, and fails on a view that the chip could not use: a wrong
+outline, a signal pin off its edges, a supply pin off its layers, an
+unobstructed routing layer, a pin that the LEF and the Liberty do not
+share, or a signal pin without an arc that is not listed as such. It then
+times the instance with the clock on the wrapper's ``clk`` and every other
+port at zero delay, which only shows that paths are found in both
+directions. Three bad inputs, cut from the top's own views at run time
+(a LEF without one pin, a Liberty without one pin's arcs, supply pins
+without their M9 shapes), must make it fail. Its results are in the run
+records.
+
+Placing the copies
+------------------
+
+``havelock_dcs`` was built, timed and checked in R0. R0 and MY (mirrored
+about the vertical axis) keep the thread array and the ordering unit on the
+south edge and the AXI4-Lite master on the north edge. Only R0 presents the
+committed pin order from west to east; an MY copy presents it from east to
+west and suits a stage whose thread array is mirrored as well. R180 and MX
+turn the south edge to the north and are not foreseen. The IR figures were
+measured in R0 on the bump map given under Power, so a copy in any other
+orientation or offset on the chip's map needs its drop measured again.
+
+.. list-table:: Edges
+   :header-rows: 1
+
+   * - edge
+     - faces
+     - pins
+   * - south
+     - the thread array and the ordering unit
+     - ``div_align``, the lane handshakes, then the update, read and
+       ordering buses interleaved bit by bit (255 pins)
+   * - north
+     - the AXI4-Lite master, the clock and reset sources, the test
+       controller
+     - AXI4-Lite (114 pins) west of ``clk``, then ``rst_n``, ``rst_axi_n``,
+       ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` (195 pins)
+   * - east, west
+     - neighbouring stages
+     - none
+
+The south edge holds exactly the order of ``south_edge.order``, from west
+to east. The thread array and the ordering unit connect in that order
+without crossing, and none of those pins may be reordered or moved. The
+pins alternate between M5 and M7, 0.096 um apart, centred on the spine
+(24.5 um long on the south edge, 18.7 um on the north).
 
 Clocks
 ------
 
-``clk`` enters at the middle of the north edge. ``axi_clk`` is made inside
-the block by dividing ``clk`` by two, and the AXI4-Lite master outside must
-run on exactly its edges:
+``clk`` is the core clock at 850 MHz (1,176.5 ps), with 35 ps of setup and
+8 ps of hold uncertainty. ``axi_clk`` is made inside the block by dividing
+``clk`` by two, and the AXI4-Lite master outside must run on exactly its
+edges:
 
 - Clock the master from the same ``clk`` net, on every second rising edge.
 - Drive ``div_align`` high for one cycle on a rising edge of ``clk`` at
@@ -54,46 +155,131 @@ run on exactly its edges:
 - Never drive ``div_align`` high on two consecutive edges of ``clk``, and
   never move the phase while ``rst_axi_n`` is released.
 
-``div_align`` has the timing of an update lane input and sits on the south
-edge, at the west end of the lane pins. The AXI4-Lite ports are timed
-against ``axi_clk`` with 940 ps in and out.
-
-Under ``test_mode`` the divider and both reset synchronizers are bypassed,
-and ``axi_clk`` is ``clk``. Hold both resets while ``test_mode`` falls.
+``div_align`` has the timing of an update lane input. There are no
+asynchronous clock domains inside the block.
 
 Resets
 ------
 
-Assert ``rst_n`` for at least 16 cycles of ``clk`` and ``rst_axi_n`` for at
-least 8, both together at power-up. Assertion and release are both
-synchronized inside, so a reset pin may change at any time. The lanes
-become ready within 150 cycles of ``rst_n`` rising, after the counter clear.
-While the core is reset, ``ord_committed`` follows ``ord_horizon`` 8 cycles
-late, so a running ordering unit sees no jump.
+Both resets are active low, asserted asynchronously at the pin and released
+through a two-stage synchronizer in their own domain, so a reset pin may
+change at any time.
 
-Pins and wiring
----------------
+.. list-table:: Resets
+   :header-rows: 1
 
-- South edge: ``div_align``, the lane handshakes, then the lane, read and
-  ordering buses interleaved bit by bit, in the order of
-  ``south_edge.order``. The thread array and the ordering unit connect in
-  that order without crossing.
-- North edge: AXI4-Lite, ``clk``, both resets, ``test_mode`` and the scan
-  ports (38 chains, 6 in the spine and 8 in each partition).
-- Budgets at the ports, counted from the mean clock arrival at the port
-  registers: 470 ps in on the lanes, 590 ps out on read data and the lane
-  ``ready`` outputs, 640 ps both ways to the ordering unit, 940 ps both ways
-  on AXI4-Lite, 2.0 ns on the scan ports in shift at 10 ns.
+   * - reset
+     - minimum length
+     - note
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+     - the lanes are ready within 150 cycles of its release, after the
+       counter clear
+   * - ``rst_axi_n``
+     - 8 cycles of ``clk``
+     - 4 cycles of ``axi_clk``
+
+Assert both together at power-up. While the core is reset,
+``ord_committed`` follows ``ord_horizon`` 8 cycles late, so a running
+ordering unit sees no jump. The pins have a bounded delay of one core cycle
+to their synchronizer and no hold check.
+
+Port budgets
+------------
+
+The top's port budgets count from the mean clock arrival at the port
+registers, as in its SDC. Drivers are ``BUFx4_ASAP7_75t_L`` and loads
+10 fF.
+
+.. list-table:: Port budgets of ``havelock_dcs``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block, in and out
+     - minimum
+   * - ``upd*``, ``rdq*`` inputs, ``div_align``
+     - ``core_clk``
+     - 470 ps
+     - 0
+   * - ``rdr*`` and the lane ``ready`` outputs
+     - ``core_clk``
+     - 590 ps
+     - 0
+   * - ``ord_horizon``, ``ord_committed``
+     - ``core_clk``
+     - 640 ps
+     - 0
+   * - ``axi*``
+     - ``axi_clk``
+     - 940 ps
+     - 0
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - ``core_clk`` at 10 ns
+     - 2.0 ns
+     - 0
+
+The partition's own budgets (600 ps in and out in ``func``, with -40 ps
+minimum on the inputs; 4.0 ns on the scan pins in ``shift``, with -10 ps
+minimum on the scan inputs) were measured in all four placements in the
+flat design and hold in each. They concern the chip team only if a
+partition is reused on its own.
+
+Scan and test mode
+------------------
+
+Every flop but the reset synchronizers is on a scan chain. The block has
+38 chains: ``scan_in[5:0]`` and ``scan_out[5:0]`` are the spine's six
+chains, and each partition's eight chains follow in the order
+``u_part_nw`` (``[13:6]``), ``u_part_sw`` (``[21:14]``), ``u_part_ne``
+(``[29:22]``) and ``u_part_se`` (``[37:30]``). The spine's chains hold 304
+or 305 cells and the partitions' 428 or 429, 15,532 in all. The scan flops
+give only an inverted output, so each chain inverts at every stage, and the
+pattern generator must work from the netlist. Spine chain 0 holds two
+lockup latches: one after the divider's flop, which is clocked ahead of the
+core registers, and one where the chain passes from the ``axi_clk``
+registers to the ``core_clk`` registers.
+
+Shift runs with ``test_mode`` and ``scan_en`` high and ``clk`` at up to
+100 MHz. ``test_mode`` bypasses the divider, so ``axi_clk`` is ``clk``, and
+the reset synchronizers, so both resets reach the registers directly.
+``scan_en`` opens every clock gate. In ``shift`` the tester drives and
+strobes every other pin with the scan ports' timing (2.0 ns outside the
+block at 10 ns). Hold both resets while ``test_mode`` falls, because the
+registers hold scan data until reset.
 
 Power
 -----
 
-The top's mesh is on M8 and M9 and is fed at bump sites, each rail's bumps
-50 um apart, on the M9 straps under each 16 um pad. The sign-off
-configuration assumes VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at
-(50i, 50j) um in the block's frame; the chip's bump map must match that, or
-the drop must be measured again on the real map. The static drop limit of
-3% per rail is shared as 0.6% inside the partition and 2.4% at the top.
-Each register file is counted with its Liberty power and 3 mW more, which
-gives 209 mW for the block on the workload (run top-11). The measured drops
-are 0.42% (partition, run S8) and 1.85% (top, run top-11) at worst.
+The mesh is on M8 and M9, strap pairs 1.6 um wide every 10 um, and the LEF
+gives those straps as the supply pins. The sign-off IR figures assume VDD
+bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um in the
+block's frame, each with a 16 um pad on the M9 straps of its rail. The
+chip's bump map must place bumps so, or the drop must be measured again on
+the chip's own map. The static drop limit of 3% per rail is shared as 0.6%
+inside the partition and 2.4% at the top. Each register file counts with
+its Liberty power and 3 mW more, which gives 209 mW for the block on the
+workload.
+
+Estimates and what was not checked
+----------------------------------
+
+- Every timing figure through a register file rests on its typical-only
+  view and is an estimate.
+- The IR figures rest on the assumed bump map above.
+- The AXI4-Lite arcs in the top's views carry the divided clock's latency
+  as a fixed source latency, without the removal of common path
+  pessimism.
+- The views were read in OpenROAD around one instance, not in a chip
+  context, and no chip-level DRC, LVS or IR analysis with neighbouring
+  blocks was run.
+- ``check-views`` times the instance only against ports at zero delay.
+
+Flat timing reports
+-------------------
+
+``make flat-timing`` times both levels flat, with the top's SDC of each mode
+and the extracted parasitics of both levels, one corner a session. Its
+reports are in ``build/flat/timing/MODE_CORNER`` and, in the hand-off set,
+under ``block/flat_timing``: a summary of each mode and corner, and the
+worst setup and hold paths.

@@ -550,7 +550,8 @@ Pins
 Pins alternate between M5 and M7, 0.096 um apart, and each row is centred
 on the spine. The south edge order is written once, in
 ``flow/pin_order/south_edge.order``, by ``flow/pin_order/make_pin_order.tcl``
-from the package widths. From west to east it holds ``div_align``, the
+from the package widths (``make top-pin-order``). Its first line is a
+comment that names the generator, and every reader skips it. From west to east it holds ``div_align``, the
 handshakes (``upd0_valid``, ``upd0_ready``, ``upd1_valid``, ``upd1_ready``,
 ``rdq_valid``, ``rdq_ready``, ``rdr_valid``), then for bit i from 0 to 71
 bit i of ``upd0_data``, ``upd1_data``, ``rdq_data``, ``rdr_data``,
@@ -721,7 +722,7 @@ Port budgets in the four placements
 against the partition's budgets, counted from the mean clock arrival over
 the instance's registers: the functional pins in ``func`` (600 ps in and
 out, minimum -40 ps in and 0 out), the scan pins in ``shift`` (4.0 ns,
-minimum 0). Input arrivals are read at the first cell inside the partition
+minimum -10 ps in and 0 out). Input arrivals are read at the first cell inside the partition
 and output required times at the partition's own driver, so the
 partition's wire to its pin counts against the top.
 

@@ -9,10 +9,13 @@ VIEWS_BUILD = build/views
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 VIEWS_CORNERS = slow typical fast
 VIEWS_READ = openroad -exit -no_init -no_splash -threads 2 scripts/read_views.tcl
+VIEWS_STA = sta -no_init -no_splash -threads 2 -exit scripts/read_views_sta.tcl
 
 .PHONY: check-views views-cases handoff-cases handoff
 
 # THE VIEWS AROUND ONE INSTANCE
+# Each level's LEF and each corner's Liberty in OpenROAD, and the same
+# Liberty with the wrapper netlist in OpenSTA alone.
 # The top's signal pins stand on its north and south edges, and the chip
 # grid lands on its M8 and M9 straps. The partition's pins stand on its east
 # edge, as the master is drawn, and its supply on M6 straps, with the
@@ -31,19 +34,19 @@ VIEWS_PARTITION_ENV = VIEW_LEVEL=dcs_partition VIEW_TECH_LEF=$(VIEWS_TECH_LEF) \
 check-views:
 	@mkdir -p $(VIEWS_BUILD); failed=""; for corner in $(VIEWS_CORNERS); do \
 	  $(VIEWS_TOP_ENV) VIEW_CORNER=$$corner VIEW_LIB=build/havelock_dcs/results/havelock_dcs_$$corner.lib \
-	    VIEW_REPORT=$(VIEWS_BUILD)/havelock_dcs_$$corner.rpt $(VIEWS_READ) > $(VIEWS_BUILD)/havelock_dcs_$$corner.log 2>&1 \
-	    || failed="$$failed havelock_dcs/$$corner"; \
+	    VIEW_REPORT=$(VIEWS_BUILD)/havelock_dcs_$$corner.rpt sh -c '$(VIEWS_READ) && $(VIEWS_STA)' \
+	    > $(VIEWS_BUILD)/havelock_dcs_$$corner.log 2>&1 || failed="$$failed havelock_dcs/$$corner"; \
 	  grep -E '^(views |VIEWS )' $(VIEWS_BUILD)/havelock_dcs_$$corner.log; \
 	  $(VIEWS_PARTITION_ENV) VIEW_CORNER=$$corner VIEW_LIB=build/dcs_partition/results/dcs_partition_$$corner.lib \
-	    VIEW_REPORT=$(VIEWS_BUILD)/dcs_partition_$$corner.rpt $(VIEWS_READ) > $(VIEWS_BUILD)/dcs_partition_$$corner.log 2>&1 \
-	    || failed="$$failed dcs_partition/$$corner"; \
+	    VIEW_REPORT=$(VIEWS_BUILD)/dcs_partition_$$corner.rpt sh -c '$(VIEWS_READ) && $(VIEWS_STA)' \
+	    > $(VIEWS_BUILD)/dcs_partition_$$corner.log 2>&1 || failed="$$failed dcs_partition/$$corner"; \
 	  grep -E '^(views |VIEWS )' $(VIEWS_BUILD)/dcs_partition_$$corner.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views failed:$$failed"; exit 1; fi
 
 # BAD INPUTS
-# Each is cut from the top's own views at run time and must make the check
-# fail with the given text.
+# Each is cut from the top's own views at run time, or names a Liberty that
+# is not there, and must make the check fail with the given text.
 VIEWS_CASES = $(VIEWS_BUILD)/cases
 
 define views_expect_failure
@@ -71,6 +74,8 @@ views-cases:
 	  VIEW_LEF=$(VIEWS_CASES)/views_supply_m8_only.lef VIEW_CORNER=slow \
 	  VIEW_LIB=build/havelock_dcs/results/havelock_dcs_slow.lib VIEW_REPORT=$(VIEWS_CASES)/views_supply_m8_only.rpt \
 	  $(VIEWS_READ),has no shape on M9)
+	$(call views_expect_failure,views_sta_missing_lib,$(VIEWS_TOP_ENV) VIEW_CORNER=slow \
+	  VIEW_LIB=$(VIEWS_CASES)/absent.lib VIEW_REPORT=$(VIEWS_CASES)/views_drop_arcs.rpt $(VIEWS_STA),missing input)
 
 # The hand-off set fails on a spec that names a missing file.
 handoff-cases: views-cases

@@ -187,6 +187,7 @@ $block setDieArea [odb::new_Rect 0 0 [expr {int([$master getWidth] + 2 * $margin
 $inst setLocation $margin $margin
 $inst setPlacementStatus FIRM
 ord::design_created
+write_verilog $report.wrapper.v
 
 create_clock -name clock -period $period [get_ports $clock_port]
 set_input_delay 0 -clock clock [all_inputs -no_clocks]
