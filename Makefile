@@ -53,11 +53,11 @@ floorplan-check: partition-check top-check floorplan-check-cases
 # the top's views and the hand-off set come last. Each step runs even where
 # an earlier one failed, and the target then fails at the end.
 # RELEASE=1 runs sign-off with the release bars, so that nothing may be
-# open; RUN names the run in the records and the hand-off manifest.
+# open; RUN_NAME names the run in the hand-off manifest.
 RELEASE ?=
-RUN ?= local
+RUN_NAME ?= local
 SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
-HANDOFF_RUN = $(RUN)
+HANDOFF_RUN = $(RUN_NAME)
 
 signoff:
 	$(MAKE) --no-print-directory partition-views
