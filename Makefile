@@ -53,10 +53,12 @@ floorplan-check: partition-check top-check floorplan-check-cases
 # the top's views and the hand-off set come last. Each step runs even where
 # an earlier one failed, and the target then fails at the end.
 # RELEASE=1 runs sign-off with the release bars, so that nothing may be
-# open; RUN_NAME names the run in the hand-off manifest.
+# open. A release run compares its figures with runs/signoff.csv, and any
+# other run writes them there. RUN_NAME names the run in the hand-off
+# manifest.
 RELEASE ?=
 RUN_NAME ?= local
-SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
+SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 HANDOFF_RUN = $(RUN_NAME)
 
 signoff:

@@ -74,6 +74,22 @@ Checks
      - Adds the static drop of each rail (``drop/VDD``, ``drop/VSS`` of the
        ir check) of the partition's and the top's sign-off reports.
      - at most 3% of the supply on each rail
+   * - ``check-views``
+     - Reads each level's hand-off LEF and each Liberty corner in OpenROAD
+       around one instance in a wrapper with a port for each signal pin,
+       then links the same Liberty with the wrapper netlist in OpenSTA
+       alone. The clock is on the wrapper's ``clk`` and every other port is
+       at zero delay.
+     - the outline of the freeze; signal pins on the named edges (top north
+       and south, partition east); VDD and VSS on the named layers only
+       (top M8 and M9); M1 to M7 (partition M1 to M6) obstructed over the
+       block; the same pins in LEF and Liberty; an arc at every signal pin
+       but the listed ones, which have none; paths found in both
+       directions
+   * - ``handoff``
+     - Gathers the hand-off set of ``flow/handoff.tsv`` under
+       ``build/handoff`` and writes its manifest.
+     - every file present; every port budget verdict a pass
 
 The floorplan check that CI runs already holds the placed top to the south
 pin order and to the channel between each stacked pair. The two scripts here
