@@ -8,7 +8,8 @@ make variable names, prints one line per item and a last line with ``pass``
 or ``FAIL``, and exits non-zero on a miss. A script that cannot find its
 input, a report section or a figure fails in the same way. ``make checks``
 runs them all, and ``make checks-cases`` runs each on a bad input and
-expects it to fail with a given line.
+expects it to fail with a given line. ``check-views`` and ``handoff`` need
+the top's views and run at the end of ``make signoff``.
 
 By default the database checks read ``6_final.odb`` of a level where the
 flow has written it, else ``3_place.odb``, and the simulations read
@@ -106,12 +107,13 @@ root in the same edge, and reads after the scan shift returned zeros.
 Results
 -------
 
-``make signoff`` (run M1, last step at commit f35b312) ran ``make -k
-checks`` on its own outputs: the routed databases and final netlists of
-partition run P23 and top run top-11, and the sign-off reports S7 and
-top-11.
+``make signoff RELEASE=1`` (run M2, commit dd5eb2d, one uninterrupted run
+from a clean clone) ran ``make -k checks`` on its own outputs: the routed
+databases and final netlists of both levels, which equal those of partition
+run P23 and top run top-11, and its own sign-off reports. Every result
+equals that of run M1.
 
-.. list-table:: Results of run M1
+.. list-table:: Results of run M2
    :header-rows: 1
    :widths: 26 50 24
 
@@ -147,8 +149,16 @@ top-11.
      - 8 cycles (top-11's bench)
      - pass
    * - IR drop sum
-     - VDD 0.420% + 1.242% = 1.662%, VSS 0.413% + 1.845% = 2.258% (S7,
-       top-11)
+     - VDD 0.420% + 1.242% = 1.662%, VSS 0.413% + 1.845% = 2.258%
+     - pass
+   * - views
+     - both levels' LEF and each Liberty corner read around one instance
+       in OpenROAD and in OpenSTA; top 452 pins (195 north, 255 south),
+       supply on M8 and M9, arcs at 444 of 450 signal pins; partition 331
+       pins on the east edge, arcs at 328 of 329
+     - pass
+   * - hand-off
+     - 32 files and the manifest under ``build/handoff``
      - pass
 
 An earlier netlist run found ``axi_bresp`` and ``axi_rresp`` unknown after
@@ -209,8 +219,35 @@ Bad inputs
 
 All twelve fail as expected in ``make checks-cases`` (about 40 s).
 
+The views check and the hand-off have bad inputs of their own, cut from the
+top's views at run time or named in ``tests/cases/checks``, which
+``make handoff-cases`` runs (in M2, all five failed as expected):
+
+.. list-table:: Bad inputs of the views check and the hand-off
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - case
+     - fault
+     - failure seen
+   * - ``views_drop_lef_pin.awk``
+     - the top's LEF without ``div_align``
+     - pins of the LEF and the Liberty differ
+   * - ``views_drop_arcs.awk``
+     - the top's slow Liberty without the arcs of ``div_align``
+     - 1 signal pin has no timing arc
+   * - ``views_supply_m8_only.awk``
+     - the top's LEF without the M9 shapes of its supply pins
+     - supply pin VDD has no shape on M9
+   * - (no file)
+     - a Liberty that does not exist, read in OpenSTA
+     - missing input
+   * - ``handoff_missing.tsv``
+     - a hand-off spec naming a file that does not exist
+     - 1 of 2 files missing
+
 Open items
 ----------
 
-None. The flat timing and port budget checks (run F5) pass on the same
-outputs.
+None. The flat timing and port budget checks pass on the same outputs
+(run M2).

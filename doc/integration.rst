@@ -58,11 +58,18 @@ Every arc counts from the ``clk`` pin, so the block's own clock insertion
 delay is inside it: a setup or hold arc is the data path less the capture
 clock's latency, and a clock-to-output arc is the launch clock's latency
 plus the path. The chip's tree must therefore deliver the clock at the
-``clk`` pin and add no latency model of its own for the block. The
-``clk`` pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``
-(26 and 130 ps at slow in the top's view). A register inside a partition
-is clocked about 390 ps after the ``clk`` pin at SS, since the partitions'
-trees lie behind the top's.
+``clk`` pin and add no latency model of its own for the block.
+
+The block's registers are reached well after the ``clk`` pin: in the top's
+sign-off at SS (run M2) the register clock pins of the spine are reached 335
+to 404 ps after it (median 351 ps), all but the divider's flop and its
+lockup latch at 43 ps, and the partitions' registers about 390 ps after it,
+since the spine is balanced to them. The port budgets count from the mean clock arrival at the
+port registers, so the neighbours' registers should be clocked at about
+that time. The ``min_clock_tree_path`` and ``max_clock_tree_path``
+attributes of ``clk`` (26 and 130 ps at slow) are what the model writer
+reports and do not describe that tree; they should not be used to balance
+it.
 
 ``axi_clk`` is divided inside the block and has no pin of its own, and the
 model writer drops every arc of a clock without a pin. For the top's views

@@ -683,7 +683,7 @@ boundary wire. ``make flat-timing`` fails on a missing input, an unresolved
 cell, a driver with a load but no parasitics, an ideal clock, or a negative
 setup or hold slack.
 
-.. list-table:: Flat timing of top-11 with four copies of P23 (run F5), ps
+.. list-table:: Flat timing of top-11 with four copies of P23 (runs F5 and M2), ps
    :header-rows: 1
 
    * - mode
@@ -726,7 +726,7 @@ minimum -10 ps in and 0 out). Input arrivals are read at the first cell inside t
 and output required times at the partition's own driver, so the
 partition's wire to its pin counts against the top.
 
-.. list-table:: Worst functional margin over the four placements, run F5 (ps)
+.. list-table:: Worst functional margin over the four placements, runs F5 and M2 (ps)
    :header-rows: 1
 
    * - corner

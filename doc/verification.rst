@@ -348,5 +348,6 @@ Not covered
   core.
 - ``QUEUE_STALLS`` is checked only for zero and nonzero, since the bench has
   no exact model of the queue.
-- Gate-level runs, coverage and flat timing of the AXI ports have not been
-  run from this bench yet.
+- The bench's gate-level runs and coverage run in sign-off at both levels,
+  and the AXI ports are timed in flat timing (run M2). The bench itself
+  does not check timing at the AXI ports.

@@ -4,8 +4,8 @@ Havelock-DCS runs
 One row for each run that decided something, failed ones included. Runs
 P01 to P23 and S1 to S8 are the partition's (records in
 ``dcs_partition.rst``), top-1 to top-11 the top's (``havelock_dcs.rst``), F1
-to F5 the flat timing across both levels (``flat_timing.rst``). M1 is the
-first ``make signoff`` run, described below. WNS and TNS are
+to F5 the flat timing across both levels (``flat_timing.rst``). M1 and M2
+are ``make signoff`` runs, described below; M2 is the release run. WNS and TNS are
 setup at SS in ``func``; hold is the worst over the corners that the run
 judged. Placement figures use placement parasitics and ideal clocks, global
 route figures global-route parasitics, and sign-off figures extracted
@@ -247,6 +247,22 @@ parasitics.
      - 
      - 
      - 
+   * - M2, first attempt
+     - ``make signoff RELEASE=1`` at 2b7b0ac; stopped at the partition's sign-off (``--record`` with ``--release`` refused)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - M2
+     - ``make signoff RELEASE=1`` at dd5eb2d, uninterrupted from a clean clone; both levels SIGNOFF PASS under the release bars; every own check, flat timing, budgets, views and hand-off pass
+     - +38.8 (partition), +63.7 (top)
+     - 0
+     - +3.0 (flat), +8.2 (partition), +10.9 (top)
+     - 0
+     - 0
+     - 27,703 synthesized cells a partition, 6,553 top; dies 9,427 and 46,032 um2
 
 
 M1: make signoff
@@ -302,3 +318,152 @@ the flat checks (``make partition-signoff-run``, ``flat-timing``,
 ``check-port-budgets``, ``flat-cases``) on the same layouts. Every sign-off
 level and every project check passes on those outputs. A fresh
 ``make signoff`` from a clean clone at the final commit has not been run.
+
+
+M2: make signoff, release
+-------------------------
+
+``make signoff JOBS=8 NUM_CORES=8 RELEASE=1 RUN_NAME=M2`` ran once, without a
+stop, in a clean clone of commit dd5eb2d with an empty build folder, from
+12:36:09 to 14:18:07 UTC on 2026-12-25 (1 h 42 min, peak 11.9 GB). The
+partition flow ran at 8 threads, the top's at 4, and each sign-off run at
+``-j 8``. It exited with status 0.
+
+A first attempt at commit 2b7b0ac stopped at the partition's sign-off:
+
+::
+
+    signoff run signoff/dcs_partition.toml -j 8 --record --release --out build/signoff/dcs_partition
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release run compares its figures with ``runs/signoff.csv`` instead of
+writing them, so ``make signoff RELEASE=1`` now passes ``--release`` alone
+and a run without the switch passes ``--record``. That attempt was stopped
+and M2 started again from a clean clone. Before M2 reached its sign-off,
+both levels' release runs were tried on M1's outputs in a scratch clone,
+and both passed.
+
+.. list-table:: Stages of M2 (UTC)
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - partition synthesis to GDS and views (P23 again)
+     - 12:36 to 13:23
+     - 0 routing violations; netlist, DEF, LEF and all three Liberty views
+       equal M1's byte for byte
+   * - partition sign-off, release
+     - 13:23 to 13:32
+     - SIGNOFF PASS, 28 passed, record 19 of 19 within 2%
+   * - top synthesis to GDS (top-11 again), beside the partition's sign-off
+     - 13:23 to 13:51
+     - netlist and DEF equal M1's; the SPEF differs only in its date line
+   * - top sign-off, release
+     - 13:51 to 14:05
+     - SIGNOFF PASS, 29 passed, record 20 of 20, goals 6 of 6 (die area
+       included)
+   * - own checks
+     - 14:05 to 14:08
+     - all pass
+   * - flat timing and port budgets
+     - 14:08 to 14:18
+     - all pass
+   * - top views, ``check-views``, bad cases, hand-off
+     - 14:18
+     - all pass; 32 files and the manifest under ``build/handoff``
+
+Sign-off's ``lock`` check is not applicable in a clone outside the project
+folder, which has no lock to compare; ``signoff lock`` in the working
+checkout gives LOCK PASS on the same limits.
+
+Every stage repeated M1 at the same thread counts, and every figure of both
+levels' sign-off reports equals M1's (S8, top-11), except the run time of
+the RTL bench. ``runs/signoff.csv`` therefore stays as S8 and top-11 wrote
+it; the release runs compared against it and passed.
+
+.. list-table:: M2 against M1
+   :header-rows: 1
+
+   * - figure
+     - M1
+     - M2
+   * - partition setup / hold (ps)
+     - +38.8 / +8.2 (S8)
+     - +38.8 / +8.2
+   * - top setup / hold (ps)
+     - +63.7 / +10.9 (top-11)
+     - +63.7 / +10.9
+   * - flat ``func`` SS, setup / hold (ps)
+     - +38.8 / +35.9 (F5)
+     - +38.8 / +35.9
+   * - flat ``func`` FF
+     - +277.7 / +10.2
+     - +277.7 / +10.2
+   * - flat ``shift`` SS
+     - +4,607.1 / +35.9
+     - +4,607.1 / +35.9
+   * - flat ``shift`` FF
+     - +4,800.3 / +3.0
+     - +4,800.3 / +3.0
+   * - worst budget margin, functional pins
+     - +10.6 ps (FF, output minimum)
+     - +10.6 ps
+   * - worst budget margin, scan pins
+     - +9.8 ps (``u_part_ne/scan_in[7]``, FF)
+     - +9.8 ps
+   * - IR drop, VDD / VSS (partition + top)
+     - 1.662% / 2.258%
+     - 1.662% / 2.258%
+   * - SLVT, partition / top / block
+     - 15.80% / 4.90% / 15.04%
+     - 15.80% / 4.90% / 15.04%
+   * - power (top)
+     - 209.342 mW
+     - 209.342 mW
+   * - scan shift
+     - 8 and 38 chains clean
+     - 8 and 38 chains clean
+
+From the log of M2:
+
+::
+
+    SIGNOFF PASS dcs_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS havelock_dcs: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    scan shift pass: havelock_dcs, 38 chains
+    flat shift FF setup WNS 4800.3 TNS 0.0 hold WNS 3.0 TNS 0.0 ps
+    BUDGET PASS: shift FF, input -10 to 4000 ps, output 0 to 4000 ps
+    VIEWS PASS: havelock_dcs slow in OpenSTA
+    handoff: 32 files under build/handoff, manifest build/handoff/MANIFEST.tsv, run M2, commit dd5eb2dea0f8fc5bcb9a1c6ba188e24211513c69
+    HANDOFF PASS
+
+The two thin hold margins stand as before: +3.0 ps in flat timing
+(``shift``, FF) and +8.2 ps inside the partition (FF).
+
+Registers behind clock gates in ``shift``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's own ``shift`` sessions time the registers behind clock gates,
+which the flat session did only from F4 on. In M2's ``shift`` session at
+SS, every register clock pin of each level has a clock arrival, except the
+register files' read clocks in the partition and the partition instances'
+clock pins at the top, which are macro pins: 3,426 of 3,432 in the
+partition and 1,834 of 1,838 at the top, the same counts as in ``func``.
+The ``constrained`` check finds no unclocked register and no unconstrained
+endpoint in ``shift`` at either level. Two registers behind gates, from
+``timing/shift/SS/sta.tsv``:
+
+::
+
+    dcs_partition, stat_ring_hwm behind u_bucket0/u_stats/u_hwm_gate
+    sink   core_clk  u_bucket0/u_stats/stat_ring_hwm[6]$_SDFF_PN0_/CLK  0.263068
+    slack  max  setup  0  9.504958  u_bucket0/u_stats/stat_ring_hwm[6]$_SDFF_PN0_/D  u_ingress/rst_n$_DFF_P_/QN
+    slack  min  hold   0  0.083496  u_bucket0/u_stats/stat_ring_hwm[6]$_SDFF_PN0_/D  u_bucket0/u_ring/occupancy[6]$_SDFF_PN0_/QN
+
+    havelock_dcs, SCRATCH behind u_axi_slave/u_scratch_gate
+    sink   core_clk  u_axi_slave/scratch[5]$_SDFF_PN0_/CLK  0.351803
+    slack  max  setup  0  9.876834  u_axi_slave/scratch[5]$_SDFF_PN0_/SI  u_axi_slave/scratch[0]$_SDFF_PN0_/QN
+    slack  min  hold   0  0.042279  u_axi_slave/scratch[5]$_SDFF_PN0_/SI  u_axi_slave/scratch[0]$_SDFF_PN0_/QN
+
+The hand-off views and their reading are recorded in ``handoff.rst``.

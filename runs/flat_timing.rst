@@ -312,8 +312,12 @@ F4: clock gates open in shift
 gates. The top's ``shift`` SDC holds ``scan_en`` at 1, which reaches the
 gates' test enable, and a clock gate whose enable is held at 1 passes no
 clock edge in OpenSTA. Every register behind a gate was therefore untimed in
-the ``shift`` sessions of F1 to F3 (sign-off's own runs time them), and the
-budget check's mean clock left them out. The flat session now holds the
+the ``shift`` sessions of F1 to F3, and the budget check's mean clock left
+them out. Sign-off's own ``shift`` sessions time them: in run M2 every
+register clock pin of each level has a clock arrival in ``shift`` (macro
+pins aside), and registers behind gates, such as ``stat_ring_hwm`` in the
+partition and ``SCRATCH`` at the top, have setup and hold slacks there
+(see the M2 section of the run table). The flat session now holds the
 scan flops' SE pins at 1 in ``shift`` instead of the port, so the gates stay
 open, and it fails when an output port has no timed path (seen on a case
 that cuts ``rdr_data[0]`` from timing). F4 reran ``flat-timing`` and
@@ -380,3 +384,24 @@ same outputs of top-11 and P23:
 
 The smallest scan input margin is now +9.8 ps (``u_part_ne/scan_in[7]``,
 FF).
+
+M2: the release run
+-------------------
+
+``make signoff RELEASE=1`` (run M2, commit dd5eb2d) rebuilt both levels from
+a clean clone, bit for bit the layouts of P23 and top-11, and ran
+``flat-timing`` and ``check-port-budgets`` on them. Every figure equals F5's:
+
+::
+
+    flat func SS setup WNS 38.8 TNS 0.0 hold WNS 35.9 TNS 0.0 ps
+    flat func FF setup WNS 277.7 TNS 0.0 hold WNS 10.2 TNS 0.0 ps
+    flat shift SS setup WNS 4607.1 TNS 0.0 hold WNS 35.9 TNS 0.0 ps
+    flat shift FF setup WNS 4800.3 TNS 0.0 hold WNS 3.0 TNS 0.0 ps
+    BUDGET PASS: func SS, input -40 to 600 ps, output 0 to 600 ps
+    BUDGET PASS: shift SS, input -10 to 4000 ps, output 0 to 4000 ps
+    BUDGET PASS: func FF, input -40 to 600 ps, output 0 to 600 ps
+    BUDGET PASS: shift FF, input -10 to 4000 ps, output 0 to 4000 ps
+
+The reports went into the hand-off set under ``block/flat_timing`` and
+``block/budgets``.
