@@ -316,8 +316,8 @@ check on the same outputs once it was corrected, and after the partition's
 scan input minimum changed, S8 and F5 repeated the partition's sign-off and
 the flat checks (``make partition-signoff-run``, ``flat-timing``,
 ``check-port-budgets``, ``flat-cases``) on the same layouts. Every sign-off
-level and every project check passes on those outputs. A fresh
-``make signoff`` from a clean clone at the final commit has not been run.
+level and every project check passes on those outputs. M1 was therefore
+not one uninterrupted run; M2 below is.
 
 
 M2: make signoff, release

@@ -326,8 +326,9 @@ if {[catch {
   } else {
     set order {}
     set handle [open $::env(PIN_ORDER_FILE)]
+    # The first line names the file's generator.
     foreach line [split [read $handle] "\n"] {
-      if {$line ne ""} {
+      if {$line ne "" && [string index $line 0] ne "#"} {
         lappend order $line
       }
     }
