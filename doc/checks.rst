@@ -107,13 +107,13 @@ root in the same edge, and reads after the scan shift returned zeros.
 Results
 -------
 
-``make signoff RELEASE=1`` (run M2, commit dd5eb2d, one uninterrupted run
-from a clean clone) ran ``make -k checks`` on its own outputs: the routed
-databases and final netlists of both levels, which equal those of partition
-run P23 and top run top-11, and its own sign-off reports. Every result
-equals that of run M1.
+``make signoff RELEASE=1`` (runs M2 at commit dd5eb2d and M3 at commit
+b0c20ad, each one uninterrupted run from a clean clone) ran ``make -k
+checks`` on its own outputs: the routed databases and final netlists of both
+levels, which equal those of partition run P23 and top run top-11, and its
+own sign-off reports. Every result equals that of run M1 in both runs.
 
-.. list-table:: Results of run M2
+.. list-table:: Results of runs M2 and M3
    :header-rows: 1
    :widths: 26 50 24
 
@@ -221,7 +221,7 @@ All twelve fail as expected in ``make checks-cases`` (about 40 s).
 
 The views check and the hand-off have bad inputs of their own, cut from the
 top's views at run time or named in ``tests/cases/checks``, which
-``make handoff-cases`` runs (in M2, all five failed as expected):
+``make handoff-cases`` runs (in M2 and M3, all five failed as expected):
 
 .. list-table:: Bad inputs of the views check and the hand-off
    :header-rows: 1
@@ -250,4 +250,4 @@ Open items
 ----------
 
 None. The flat timing and port budget checks pass on the same outputs
-(run M2).
+(runs M2 and M3).

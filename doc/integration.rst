@@ -64,9 +64,9 @@ The block's registers are reached well after the ``clk`` pin: in the top's
 sign-off at SS (run M2) the register clock pins of the spine are reached 335
 to 404 ps after it (median 351 ps), all but the divider's flop and its
 lockup latch at 43 ps, and the partitions' registers about 390 ps after it,
-since the spine is balanced to them. The port budgets count from the mean clock arrival at the
-port registers, so the neighbours' registers should be clocked at about
-that time. The ``min_clock_tree_path`` and ``max_clock_tree_path``
+since the spine is balanced to them. The port budgets count from the mean
+clock arrival at the port registers, so the neighbours' registers should be
+clocked at about that time. The ``min_clock_tree_path`` and ``max_clock_tree_path``
 attributes of ``clk`` (26 and 130 ps at slow) are what the model writer
 reports and do not describe that tree; they should not be used to balance
 it.
@@ -98,16 +98,19 @@ Reading the views
 
 ``make check-views`` reads each level's LEF and each Liberty corner in
 OpenROAD around one instance of the block, in a wrapper with a port for
-each signal pin, and fails on a view that the chip could not use: a wrong
+each signal pin, and then links the same Liberty with the wrapper netlist
+in OpenSTA alone. It fails on a view that the chip could not use: a wrong
 outline, a signal pin off its edges, a supply pin off its layers, an
 unobstructed routing layer, a pin that the LEF and the Liberty do not
 share, or a signal pin without an arc that is not listed as such. It then
 times the instance with the clock on the wrapper's ``clk`` and every other
 port at zero delay, which only shows that paths are found in both
-directions. Three bad inputs, cut from the top's own views at run time
-(a LEF without one pin, a Liberty without one pin's arcs, supply pins
-without their M9 shapes), must make it fail. Its results are in the run
-records.
+directions. At that zero delay, hold into the top misses by up to 106 ps
+at slow, as it should: its input registers are clocked about 350 ps after
+the ``clk`` pin, and its budgets count from them. Three bad views, cut from
+the top's own views at run time (a LEF without one pin, a Liberty without
+one pin's arcs, supply pins without their M9 shapes), and a missing
+Liberty must make it fail. Its results are in the run records.
 
 Placing the copies
 ------------------
@@ -277,9 +280,9 @@ Estimates and what was not checked
 - The AXI4-Lite arcs in the top's views carry the divided clock's latency
   as a fixed source latency, without the removal of common path
   pessimism.
-- The views were read in OpenROAD around one instance, not in a chip
-  context, and no chip-level DRC, LVS or IR analysis with neighbouring
-  blocks was run.
+- The views were read in OpenROAD and OpenSTA around one instance, not in
+  a chip context, and no chip-level DRC, LVS or IR analysis with
+  neighbouring blocks was run.
 - ``check-views`` times the instance only against ports at zero delay.
 
 Flat timing reports

@@ -1,19 +1,19 @@
 Havelock-DCS release 1.0
 ========================
 
-Release 1.0 of ``havelock_dcs`` is the design at commit dd5eb2d as built
-and signed off by run M2, one uninterrupted ``make signoff RELEASE=1`` from
-a clean clone. Both levels give SIGNOFF PASS under the release bars, with
+Release 1.0 of ``havelock_dcs`` is the design at commit b0c20ad as built
+and signed off by run M3, one uninterrupted ``make signoff RELEASE=1`` from
+a clean clone, on which CI also passed. Both levels give SIGNOFF PASS under the release bars, with
 nothing open, and the project's own checks, flat timing, the partition port
 budgets and the reading of the views pass on the same outputs. The figures
-are in the README and the run records. Commits after dd5eb2d change
+are in the README and the run records. Commits after b0c20ad change
 documents only.
 
 Hand-off set
 ------------
 
 ``make handoff`` gathers the set under ``build/handoff`` with a manifest
-that names each file, its level, run M2 and the commit:
+that names each file, its level, run M3 and commit b0c20ad:
 
 - ``havelock_dcs``: GDS with the partitions merged, LEF, Liberty at slow,
   typical and fast, final netlist, SPEF of the top's own nets, SDC for

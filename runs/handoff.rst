@@ -3,7 +3,9 @@ Havelock-DCS hand-off views
 
 The hand-off views of run M2 (commit dd5eb2d): how the top's views were
 written, how both levels' views were read around one instance, and what the
-hand-off set holds.
+hand-off set holds. The release run M3 (commit b0c20ad) wrote the same views
+byte for byte, read them with the same results, and gathered the same set
+under a manifest that names run M3.
 
 V1: the top's views
 -------------------

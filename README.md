@@ -13,24 +13,27 @@ The design is built in ASAP7 at 850 MHz: four instances of one hardened
 partition (`dcs_partition`, two buckets and six register files each) around
 a spine that holds the top's own logic (`havelock_dcs`).
 
-![Routed top, run M2 (the layout of top-11)](runs/havelock_dcs_route.png)
+![Routed top, run M3 (the layout of top-11)](runs/havelock_dcs_route.png)
 
 ## Status
 
-Release 1.0. Both levels give SIGNOFF PASS under the release bars, with
-nothing open, in run M2: one uninterrupted `make signoff RELEASE=1` from a
-clean clone of commit dd5eb2d, which built both levels to GDS, ran
-`signoff run --release` at each level, the project's own checks, flat
-timing, the port budget check, the top's views and their reading, and
-`make handoff` (1 h 42 min). The die-area goals at both levels pass.
-Sign-off's lock check has no lock to compare in a clone outside the project
-folder; `signoff lock` in the working checkout gives LOCK PASS on the
-limits that M2 used. The
-layouts are bit for bit those of M1 (partition P23, top top-11), and every
-sign-off figure equals M1's. Every figure below comes from M2 at commit
-dd5eb2d unless another run is named; the later commits change documents
-only. The release note is in `doc/release.rst`, and the run records are in
-`runs/`.
+Release 1.0, commit b0c20ad, run M3. Both levels give SIGNOFF PASS under
+the release bars, with nothing open, in run M3: one uninterrupted
+`make signoff RELEASE=1` from a clean clone of commit b0c20ad, which built
+both levels to GDS, ran `signoff run --release` at each level, the
+project's own checks, flat timing, the port budget check, the top's views
+and their reading, and `make handoff` (1 h 49 min). The die-area goals at
+both levels pass. CI passed on the same commit. Run M2 at commit dd5eb2d,
+the first uninterrupted run, gave the same outputs; the one change between
+them is the floorplan check's reading of the pin order file, which CI runs
+and `make signoff` does not. The layouts are bit for bit those of M1
+(partition P23, top top-11), and every sign-off figure equals M1's.
+
+Every figure below comes from M3 at commit b0c20ad unless another run is
+named; the later commits change documents only. Sign-off's lock check has
+no lock to compare in a clone outside the project folder; `signoff lock` in
+the working checkout gives LOCK PASS on the limits that M3 used. The
+release note is in `doc/release.rst`, and the run records are in `runs/`.
 
 Closed:
 
@@ -60,7 +63,7 @@ a fixed divider latency.
 
 ## Targets
 
-| target | limit | measured (run M2) |
+| target | limit | measured (run M3) |
 |---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | partition setup +38.8 ps; top setup +63.7 ps |
 | hold at FF (and all corners) | 0 ps | partition +8.2 ps; top +10.9 ps |
@@ -117,7 +120,7 @@ make test         # signoff --only lock,design,bench,mutants,coverage at both le
 make ci           # test, partition and top flow through placement, early checks, floorplan and own checks
 make model        # both protocol models (outside CI, about 5 minutes)
 make signoff      # both levels to GDS, sign-off of each, own checks, flat timing, budgets, views, hand-off
-make signoff RELEASE=1 RUN_NAME=M2   # the same with the release bars; compares with runs/signoff.csv
+make signoff RELEASE=1 RUN_NAME=M3   # the same with the release bars; compares with runs/signoff.csv
 make handoff      # the hand-off set and its manifest under build/handoff, after make signoff
 ```
 
