@@ -1,13 +1,13 @@
 Havelock-DCS release 1.0
 ========================
 
-Release 1.0 of ``havelock_dcs`` is the design at commit b0c20ad as built
-and signed off by run M3, one uninterrupted ``make signoff RELEASE=1`` from
-a clean clone, on which CI also passed. Both levels give SIGNOFF PASS under the release bars, with
-nothing open, and the project's own checks, flat timing, the partition port
-budgets and the reading of the views pass on the same outputs. The figures
-are in the README and the run records. Commits after b0c20ad change
-documents only.
+Release 1.0 of ``havelock_dcs`` is the design at commit b0c20ad as built and
+signed off by run M3, one uninterrupted ``make signoff RELEASE=1`` from a
+clean clone, on which CI also passed. Both levels give SIGNOFF PASS under
+the release bars, with nothing open, and the project's own checks, flat
+timing, the partition port budgets and the reading of the views pass on the
+same outputs. The figures are in the README and the run records. Commits
+after b0c20ad change documents only.
 
 Hand-off set
 ------------

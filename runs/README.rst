@@ -1,16 +1,15 @@
 Havelock-DCS runs
 =================
 
-One row for each run that decided something, failed ones included. Runs
-P01 to P23 and S1 to S8 are the partition's (records in
-``dcs_partition.rst``), top-1 to top-11 the top's (``havelock_dcs.rst``), F1
-to F5 the flat timing across both levels (``flat_timing.rst``). M1, M2
-and M3 are ``make signoff`` runs, described below; M2 closed sign-off in one
-run, and M3 is the release run. WNS and TNS are
-setup at SS in ``func``; hold is the worst over the corners that the run
-judged. Placement figures use placement parasitics and ideal clocks, global
-route figures global-route parasitics, and sign-off figures extracted
-parasitics.
+One row for each run that decided something, failed ones included. Runs P01
+to P23 and S1 to S8 are the partition's (records in ``dcs_partition.rst``),
+top-1 to top-11 the top's (``havelock_dcs.rst``), F1 to F5 the flat timing
+across both levels (``flat_timing.rst``). M1, M2 and M3 are ``make signoff``
+runs, described below; M2 closed sign-off in one run, and M3 is the release
+run. WNS and TNS are setup at SS in ``func``; hold is the worst over the
+corners that the run judged. Placement figures use placement parasitics and
+ideal clocks, global route figures global-route parasitics, and sign-off
+figures extracted parasitics.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -492,10 +491,11 @@ The check now skips that line, as the pin placement and the routed order
 check do (commit b0c20ad, where CI passed in 18 min). Since the release
 commit must pass CI, ``make signoff JOBS=8 NUM_CORES=8 RELEASE=1
 RUN_NAME=M3`` ran once more, without a stop, in a clean clone of b0c20ad
-with an empty build folder, from 14:48:19 to 16:37:35 UTC (1 h 49 min, with CI beside it for the first 18 min). It exited with
-status 0. Both levels give SIGNOFF PASS under the release bars (28 and 29
-checks passed, records 19 of 19 and 20 of 20), and every own check, flat
-timing, the port budgets, the views check with its bad cases and the
-hand-off pass. The netlists, DEFs and views of both levels equal M2's byte
-for byte, and every figure of both sign-off reports equals M2's but the
-bench's run time. The hand-off manifest names run M3 and commit b0c20ad.
+with an empty build folder, from 14:48:19 to 16:37:35 UTC (1 h 49 min, with
+CI beside it for the first 18 min). It exited with status 0. Both levels
+give SIGNOFF PASS under the release bars (28 and 29 checks passed, records
+19 of 19 and 20 of 20), and every own check, flat timing, the port budgets,
+the views check with its bad cases and the hand-off pass. The netlists, DEFs
+and views of both levels equal M2's byte for byte, and every figure of both
+sign-off reports equals M2's but the bench's run time. The hand-off manifest
+names run M3 and commit b0c20ad.
