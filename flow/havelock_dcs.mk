@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: top-views top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
+.PHONY: top-reload top-views top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
 
 top-pin-order:
 	tclsh flow/pin_order/make_pin_order.tcl rtl/dcs_pkg.sv flow/pin_order/south_edge.order
@@ -36,12 +36,26 @@ top-cts:
 top-grt:
 	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
 
-top-route:
+top-route: top-reload
 	$(TOP_FLOW) route
 
 # The partition's routed GDS is merged into the top's.
-top-final:
+top-final: top-reload
 	$(TOP_FLOW) finish
+
+# DATABASE ORDER FOR THE ROUTER
+# The globally routed database is read back from its DEF, so that the
+# detailed router meets cells and nets in name order whatever identifiers
+# earlier repairs reused. A stamp keeps a second make from routing again.
+top-reload: top-grt
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_grt.reloaded
+
+$(TOP_RESULTS)/5_1_grt.reloaded: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) run RELOAD_STAGE=5_1_grt RELOAD_PHASE=write \
+	  RUN_SCRIPT=$(CURDIR)/flow/havelock_dcs/reload_db.tcl RUN_LOG_NAME_STEM=5_1_grt_reload_write
+	$(TOP_FLOW) run RELOAD_STAGE=5_1_grt RELOAD_PHASE=read \
+	  RUN_SCRIPT=$(CURDIR)/flow/havelock_dcs/reload_db.tcl RUN_LOG_NAME_STEM=5_1_grt_reload_read
+	touch $@
 
 # VIEWS FOR THE CHIP
 # The routed block's abstract and timing views, each corner in an openroad

@@ -85,9 +85,12 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
-# The spine's chains are stitched by location once the cells are placed,
-# and the constraint check follows.
+# Once the cells are placed, the core reset synchronizer moves to the lane
+# pins at the foot of the spine, the spine's chains are stitched by
+# location, and the constraint check follows.
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place.tcl
+export CORE_RESET_PORTS = upd0_ready upd1_ready rdq_ready rdr_valid
+export CORE_RESET_OFFSET = 5.0
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 
