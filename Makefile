@@ -50,7 +50,7 @@ floorplan-check: partition-check top-check floorplan-check-cases
 # views rewritten from the routed database for the top. The partition's
 # sign-off run and the top's layout then go side by side, and the top's run
 # follows both. The project's own checks, flat timing, the port budgets,
-# the top's views and the hand-off set come last. Each step runs even where
+# the top's views, the stage digests and the hand-off set come last. Each step runs even where
 # an earlier one failed, and the target then fails at the end.
 # RELEASE=1 runs sign-off with the release bars, so that nothing may be
 # open. A release run compares its figures with runs/signoff.csv, and any
@@ -67,7 +67,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j2 partition-signoff-run top-final || status=1; \
 	$(MAKE) --no-print-directory top-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks flat-timing check-port-budgets top-views check-views handoff-cases \
-	  handoff || status=1; \
+	  stage-digests handoff || status=1; \
 	exit $$status
 
 partition-views: partition-final

@@ -11,7 +11,7 @@ VIEWS_CORNERS = slow typical fast
 VIEWS_READ = openroad -exit -no_init -no_splash -threads 2 scripts/read_views.tcl
 VIEWS_STA = sta -no_init -no_splash -threads 2 -exit scripts/read_views_sta.tcl
 
-.PHONY: check-views views-cases handoff-cases handoff
+.PHONY: check-views views-cases handoff-cases handoff stage-digests
 
 # THE VIEWS AROUND ONE INSTANCE
 # Each level's LEF and each corner's Liberty in OpenROAD, and the same
@@ -90,3 +90,32 @@ handoff-cases: views-cases
 # fails the target.
 handoff:
 	python3 scripts/handoff.py --spec flow/handoff.tsv --out $(HANDOFF) --run $(HANDOFF_RUN)
+
+# STAGE DIGESTS
+# The SHA-256 of each stage's DEF at both levels, with every net's pins in
+# name order, so that a later run shows at which stage it parts from this
+# one. The databases themselves are no use for this, since they also hold
+# freed identifiers that no layout shows.
+DIGEST_STAGES = 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_2_route 6_final
+DIGEST_BUILD ?= build
+DIGESTS = $(DIGEST_BUILD)/digests/stages.tsv
+
+stage-digests:
+	mkdir -p $(DIGEST_BUILD)/digests
+	printf 'level\tstage\tdef_sha256\n' > $(DIGESTS).tmp
+	for level in dcs_partition havelock_dcs; do \
+	  netlist=$(DIGEST_BUILD)/$$level/results/1_2_yosys.v; \
+	  test -f $$netlist || { echo "stage-digests: $$netlist is missing"; exit 1; }; \
+	  printf '%s\t1_synth\t%s\n' $$level $$(sha256sum < $$netlist | cut -c1-64) >> $(DIGESTS).tmp; \
+	  for stage in $(DIGEST_STAGES); do \
+	    odb=$(DIGEST_BUILD)/$$level/results/$$stage.odb; def=$(DIGEST_BUILD)/digests/$$level.$$stage.def; \
+	    test -f $$odb || { echo "stage-digests: $$odb is missing"; exit 1; }; \
+	    DIGEST_ODB=$$odb DIGEST_DEF=$$def openroad -exit -no_init -no_splash -threads 2 scripts/write_stage_def.tcl \
+	      > $(DIGEST_BUILD)/digests/$$level.$$stage.log 2>&1 || { cat $(DIGEST_BUILD)/digests/$$level.$$stage.log; exit 1; }; \
+	    test -s $$def || { echo "stage-digests: no DEF from $$odb"; exit 1; }; \
+	    printf '%s\t%s\t%s\n' $$level $$stage $$(sha256sum < $$def | cut -c1-64) >> $(DIGESTS).tmp; \
+	    rm $$def; \
+	  done; \
+	done
+	mv $(DIGESTS).tmp $(DIGESTS)
+	cat $(DIGESTS)

@@ -41,19 +41,7 @@ read_def $def
 read_guides $guides
 set block [ord::get_db_block]
 
-# DEF keeps each net's pins in the order in which they were connected, so
-# they are connected again sorted by cell and pin name.
-foreach net [$block getNets] {
-  set pins [lsort -index 0 [lmap iterm [$net getITerms] {
-    list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
-  }]]
-  foreach pin $pins {
-    [lindex $pin 1] disconnect
-  }
-  foreach pin $pins {
-    [lindex $pin 1] connect $net
-  }
-}
+source $::env(SHARED_SCRIPTS)/sort_net_pins.tcl
 
 set count 0
 set in [open $kept]
