@@ -85,9 +85,11 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
-# Once the cells are placed, the core reset synchronizer moves to the lane
-# pins at the foot of the spine, the spine's chains are stitched by
-# location, and the constraint check follows.
+# The core reset synchronizer is held by the lane pins at the foot of the
+# spine during global placement. Once the cells are placed, it is released
+# for legalization, the spine's chains are stitched by location, and the
+# constraint check follows.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/place_reset_sync.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place.tcl
 export CORE_RESET_PORTS = upd0_ready upd1_ready rdq_ready rdr_valid
 export CORE_RESET_OFFSET = 5.0

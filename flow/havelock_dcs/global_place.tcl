@@ -1,3 +1,5 @@
-source $::env(TOP_HOOKS)/place_reset_sync.tcl
+foreach inst $::reset_sync_cells {
+  $inst setPlacementStatus PLACED
+}
 source $::env(TOP_HOOKS)/stitch_scan.tcl
 source $::env(TOP_HOOKS)/check_constraints.tcl

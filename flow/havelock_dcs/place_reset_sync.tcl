@@ -3,9 +3,10 @@
 # the same cycle, and those outputs have 586 ps after the clock. From the
 # north end of the spine, its 230 um wire was the top's worst path, and its
 # slack moved by 22 ps with the route between hosts (runs M3 and R1). The
-# two stages and the bypass mux are therefore placed at the foot of the
-# spine, by the lane pins. The rst_n wire then crosses the spine instead,
-# where it has a whole cycle.
+# two stages and the bypass mux are therefore held at the foot of the spine,
+# by the lane pins, while the placer builds the reset's buffer tree from
+# there, and released for legalization afterwards. The rst_n wire then
+# crosses the spine instead, where it has a whole cycle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -49,8 +50,9 @@ lappend moved {*}$loads
 
 foreach inst $moved {
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
 }
+set ::reset_sync_cells $moved
 utl::info FLW 996 [format "Reset placement: %s at (%.2f, %.2f) um." \
   [join [lmap inst $moved {string map {\\ {}} [$inst getName]}] ", "] \
   [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
