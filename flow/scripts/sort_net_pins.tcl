@@ -2,10 +2,10 @@
 # follows the identifiers that repairs reused. Every net's pins are connected
 # again sorted by cell and pin name, with dont_touch lifted meanwhile.
 set block [ord::get_db_block]
-set kept [concat \
+set held [concat \
   [lmap inst [$block getInsts] {if {[$inst isDoNotTouch]} {set inst} else continue}] \
   [lmap net [$block getNets] {if {[$net isDoNotTouch]} {set net} else continue}]]
-foreach object $kept {
+foreach object $held {
   $object setDoNotTouch 0
 }
 
@@ -21,6 +21,6 @@ foreach net [$block getNets] {
   }
 }
 
-foreach object $kept {
+foreach object $held {
   $object setDoNotTouch 1
 }
