@@ -79,6 +79,12 @@ export TOP_M5_STRAPS = 0.3 0.12 0.072 5.4
 export TOP_M7_STRAPS = 2.0 0.544 0.224 10.24
 
 # PLACEMENT
+# test_mode's inverter serves the bypass muxes of both reset synchronizers,
+# at the two ends of the spine, but its net is constant under func's case
+# analysis, so repair would see no slew on it (run Y1: 0.68 ns at SS). The
+# case analysis is lifted while repair runs after placement.
+export PRE_RESIZE_TCL = $(TOP_HOOKS)/resize_test_mode.tcl
+export POST_RESIZE_TCL = $(TOP_HOOKS)/resize_test_mode.tcl
 # Repair buffers nets to 80% of the slew limit. At the limit itself, the
 # routed scan enable tree came out up to 22 ps over it (run top-9).
 export SLEW_MARGIN = 20
@@ -110,7 +116,10 @@ export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Detailed routing took up to 20 ps of hold from the scan inputs' wires to
+# the partitions after repair at global route had left 15 (run Y1: +1.5 ps
+# at FF in sign-off), so repair keeps 30.
+export HOLD_SLACK_MARGIN = 30
 
 # ROUTING
 # A run that still has violations after 20 iterations is not converging, and

@@ -10,3 +10,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # never get a hold check there. Their hold is left out here too, so that
 # repair spends no buffers on them.
 set_false_path -hold -from [get_ports scan_en]
+
+# In shift the tester drives the AXI4-Lite inputs on the core clock, while
+# the AXI registers take the test clock, which runs as late as axi_clk. The
+# flow times func alone, so each of these inputs gets the core clock as a
+# second reference for hold, which shift needs 44 ps more of than func at SS
+# (run Y1).
+set_input_delay {*}$core_outside -min 0 -add_delay $axi_inputs
