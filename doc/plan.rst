@@ -561,6 +561,29 @@ runs the height of the spine to the divider at the north end, within the
 706 ps left after its input delay. The pin placement script reads the file,
 and the floorplan check compares the placed south row with it pin by pin.
 
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite reset synchronizer stands at the north end of the spine, with
+``rst_axi_n`` and the AXI4-Lite slave. The core reset synchronizer stands at
+the foot of the spine instead. Its output gates ``upd0_ready``,
+``upd1_ready``, ``rdq_ready`` and ``rdr_valid`` in the same cycle, and
+those pins leave only 586 ps after the clock edge on the south edge. From
+the north end, that wire of about 230 um was the top's worst path (+63.7 ps
+in run M3), and its slack moved with the router's choices (+85.6 ps in run
+R1). The flow holds the two stages and the bypass mux 5 um above the centre
+of those four pins during global placement, so that the placer builds the
+reset's buffer tree from there, and then releases them for legalization
+(``flow/havelock_dcs/place_reset_sync.tcl``). The wire from ``rst_n``
+crosses the spine instead, where it has a whole cycle (its
+``set_max_delay`` of 1,176.5 ps). The rest of the core reset's loads are
+registers with a whole cycle as well.
+
+``test_mode``'s inverter serves the bypass muxes of both synchronizers, so
+its net now spans the spine. It is constant under ``func``'s case analysis,
+so the repair after placement runs with that case analysis lifted, or it
+would see no slew on the net.
+
 Clock
 ~~~~~
 

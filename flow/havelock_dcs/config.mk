@@ -116,10 +116,7 @@ export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
-# Detailed routing took up to 20 ps of hold from the scan inputs' wires to
-# the partitions after repair at global route had left 15 (run Y1: +1.5 ps
-# at FF in sign-off), so repair keeps 30.
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 # A run that still has violations after 20 iterations is not converging, and

@@ -17,3 +17,9 @@ set_false_path -hold -from [get_ports scan_en]
 # second reference for hold, which shift needs 44 ps more of than func at SS
 # (run Y1).
 set_input_delay {*}$core_outside -min 0 -add_delay $axi_inputs
+
+# Detailed routing took up to 20 ps of hold from the scan inputs' long wires
+# to the partitions (run Y1: +1.5 ps at FF in sign-off), and a hold margin of
+# 30 ps for the whole top ran repair out of buffers (run Y3). These inputs
+# alone get 15 ps more here.
+set_input_delay {*}$core_outside -min -15 [get_ports {scan_in[*]}]
