@@ -141,9 +141,9 @@ Ports
      - read data channel
 
 Every output is driven from a register. Every ``ready`` and ``valid`` output
-is low while its domain is in reset. Data outputs (``rdr_data``,
-``axi_rdata``) carry no meaning while their ``valid`` is low and may change
-then.
+is low while its domain is in reset. ``axi_rdata`` carries no meaning while
+``axi_rvalid`` is low and may change then. What ``rdr_data`` shows while
+``rdr_valid`` is low is given under Reads.
 
 Clocks
 ------
@@ -265,6 +265,12 @@ Reads
 A read request names a key and a tag. A request transferred in cycle 0
 returns in cycle 8 on ``rdr_valid`` with the same tag, whatever the
 partition. Reads return in the order of their requests, one a cycle at most.
+
+While ``rdr_valid`` is low, ``rdr_data`` keeps the tag and value of the last
+return. A return that a core reset cuts off is the only exception. It can
+still load ``rdr_data`` at the edge at which the reset takes effect and at
+the edge after it, with ``rdr_valid`` low. Until the first return after
+power-up the value is undefined.
 
 The value is that of the key after some prefix of the key's events. The
 events are its committed updates, in sequence order, with AXI counter writes

@@ -54,6 +54,8 @@ Monitors check in every cycle of every run:
 - Every read returns after 8 cycles with its tag, in order, and its value
   passes the read rule below. The worst latency is kept per partition pair
   (north: NW and NE, south: SW and SE).
+- ``rdr_data`` does not change while ``rdr_valid`` is low, except at the
+  edge at which a core reset takes effect and the edge after it.
 - The AXI slave holds one access at a time, never takes a read and a write
   on one edge, takes address and data of a write on one edge, holds a
   response until it is taken, and answers each access exactly once.
