@@ -123,7 +123,10 @@ Runs
        to back, then A, for n = 0 to ``FWD_DEPTH`` + 2; an older update
        held behind a burst that uses up one bucket's credits while the
        horizon passes it on its transfer edge, for the same bucket and for
-       another; a ring filled to 127 slots with order-sensitive operations,
+       another; from a core reset, each lane's skid buffer filled to two
+       entries behind a bucket out of credits, alone and with the other
+       lane, with the oldest update in each entry in turn and the horizon
+       past all of them on their transfer edge; a ring filled to 127 slots with order-sensitive operations,
        with ``POINTER`` held at the full slot of the horizon; an update 128
        ahead of the last commit, in the slot that commit left, for every
        slot of both buckets of a partition. A sweep puts one update in every
