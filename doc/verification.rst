@@ -123,21 +123,24 @@ Runs
        to back, then A, for n = 0 to ``FWD_DEPTH`` + 2; an older update
        held behind a burst that uses up one bucket's credits while the
        horizon passes it on its transfer edge, for the same bucket and for
-       another; from a core reset, each lane's skid buffer filled to two
-       entries behind a bucket out of credits, alone and with the other
-       lane, with the oldest update in each entry in turn and the horizon
-       past all of them on their transfer edge; a ring filled to 127 slots with order-sensitive operations,
-       with ``POINTER`` held at the full slot of the horizon; an update 128
-       ahead of the last commit, in the slot that commit left, for every
-       slot of both buckets of a partition. A sweep puts one update in every
-       bucket and one a ring later, freed by a horizon three rings ahead,
-       128 times with the start moved by nine slots, reads every key as soon
-       as ``ord_committed`` passes it, and reads ``POINTER`` of the bucket
-       whose update sits at the horizon. Commits k, k
-       with a counter write or read of j due between them, swept over 28
-       offsets, gaps of 1 to 3 cycles and all buckets. 60 commits to one
-       bank under reads to that bank in every cycle. Edge operands on eight
-       counters. The case files.
+       another; a ring filled to 127 slots with order-sensitive operations,
+       with ``POINTER`` held at the full slot of the horizon. A sweep puts
+       one update in every bucket and one a ring later, freed by a horizon
+       three rings ahead, 128 times with the start moved by nine slots,
+       reads every key as soon as ``ord_committed`` passes it, and reads
+       ``POINTER`` of the bucket whose update sits at the horizon. Slot
+       reuse in all 128 slots of all eight buckets: the pointer rests on
+       its last commit, an update 128 later lands in the same slot, the
+       horizon then passes it, and the key is read as soon as
+       ``ord_committed`` does. With the pointer loaded on slot 127, a single
+       update in slot 126 of the next ring, in every bucket. From a core
+       reset, each lane's skid buffer filled to two entries behind a bucket
+       out of credits, alone and with the other lane, with the oldest
+       update in each entry in turn and the horizon past all of them on
+       their transfer edge. Commits k, k with a counter write or read of j
+       due between them, swept over 28 offsets, gaps of 1 to 3 cycles and
+       all buckets. 60 commits to one bank under reads to that bank in
+       every cycle. Edge operands on eight counters. The case files.
      - Ordering interface, and the plan's Ordering and Commit pipeline; R1,
        R2, R7, R11, R14, S1
    * - ``axi``
