@@ -256,7 +256,7 @@ Results
 
 Run with ``signoff run signoff/havelock_dcs.toml --only lock,design,bench``
 and the same for ``signoff/dcs_partition.toml``: all twelve runs print
-``BENCH PASS`` at both levels, 3.6 s of simulation in all at the top.
+``BENCH PASS`` at both levels, 4.0 s of simulation in all at the top.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -294,52 +294,101 @@ bank gap requires.
 Mutants
 -------
 
-``signoff run ... --only lock,design,bench,mutants`` at the top caught 26 of
-30 drawn mutants (bar 26) and 19 of 20 in control logic (bar 14). The
-survivors and why no test at the pins reaches them:
+The counts below come from the two commands of ``make mutants``, run one
+after the other with 4 jobs each:
+``signoff run signoff/havelock_dcs.toml --only lock,design,bench,mutants,coverage``
+with ``--out build/signoff/mutants_havelock_dcs``, and the same for
+``signoff/dcs_partition.toml`` with ``--out build/signoff/mutants_dcs_partition``.
+The RTL and the mutant draw are those of the release. Every bench run passed
+with no mutant at both levels.
 
-.. list-table:: Top survivors
+.. list-table:: Mutants caught
    :header-rows: 1
-   :widths: 40 60
 
-   * - mutant
+   * - level
+     - caught of drawn
+     - bar
+     - control caught of drawn
+     - bar
+     - before these tests
+   * - ``havelock_dcs``
+     - 28 of 30 (2 more proved equivalent)
+     - 85 %, 26
+     - 20 of 20
+     - 70 %, 14
+     - 26 of 30, 19 of 20
+   * - ``dcs_partition``
+     - 29 of 30 (1 more proved equivalent)
+     - 85 %, 26
+     - 20 of 20
+     - 70 %, 14
+     - 28 of 30, 20 of 20
+
+Four survivors of the earlier draw are now caught, all in ``directed``
+except the last:
+
+- ``dcs_ingress``, a skid entry leaving the horizon when its buffer holds
+  two. Our earlier reason, that no run fills a skid buffer to two, was
+  wrong. A probe bound into ``dcs_ingress`` outside the repository saw two
+  entries in ``hotkey``, ``errors``, ``directed`` and ``axi``, but never
+  with the oldest update in the entry that stays, which the mutant needs.
+  The skid case now puts it there in each entry of each lane. The mutant
+  fails only the fourth mode, the one for lane 0's first entry (key 325
+  reads 0x300, expected 0x400). Builds outside the repository with the
+  term removed from each of the four entries in turn also fail
+  ``directed``. The second entry is
+  reachable, so no proof was written and no logic is listed for removal.
+- ``dcs_reorder_ring`` in NE bucket 0, the pointer's own slot as the next
+  ring's slot (slot 45). Caught by the slot reuse in every slot of every
+  bucket (key 362).
+- ``dcs_reorder_ring`` at the partition level, bucket 0, slot 126 never
+  found in the next ring's search. Its run log shows the slot reuse round
+  of slot 126 failing first (key 1008), and then the case with the pointer
+  loaded on slot 127 in all four partitions (keys 2000 to 2003 read 0
+  instead of 1 to 4).
+- ``dcs_read_return``, clock gate of the ``rdr_`` register always enabled
+  (control). The new hold check fails ``test_mode`` on it: "rdr_data
+  changed from 020000000000000006 to 000000000000000000 with rdr_valid
+  low". This is also the check's run on a bad input. Without its reset
+  exception the check fails ``reset_core``, ``reset_min`` and
+  ``reset_xfer`` on the design itself, always at the edge at which a core
+  reset takes effect and the edge after it, which the interface note
+  therefore allows.
+
+The survivors and why no test at the pins reaches them:
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - level
+     - mutant
      - reason
-   * - ``dcs_ingress``: skid entries leave the horizon when a lane's skid
-       buffer holds two
-     - No run fills a skid buffer to two entries. Ready is registered, and
-       the credit turn gives each lane a credit at least every second cycle
-       in the heaviest bursts, so a head never waits long enough. A probe
-       of the ``directed`` run showed counts of 0 and 1 only.
-   * - ``dcs_bucket_queue`` in SE bucket 0: lane terms of the bucket
+   * - ``havelock_dcs``
+     - ``dcs_bucket_queue`` in SE bucket 0: lane terms of the bucket
        horizon
      - Redundant below the spine: the horizon that reaches the partition
        with an update already holds that update (plan, Ordering). Only a
        bench of the partition alone could show it.
-   * - ``dcs_state_table`` in NW bucket 0: start of the clear address
-     - Changes only the order in which the clear visits the 128 addresses;
-       all are cleared in the same 128 cycles.
-   * - ``dcs_reorder_ring`` in NE bucket 0: the pointer's own slot as the
-       next ring's slot, for one slot
-     - Needs an update 128 ahead of the last commit in that slot of that
-       bucket. The slot reuse case covers every slot of both NW buckets,
-       and one slot of each other bucket.
-   * - ``dcs_read_return``: clock gate of the ``rdr_`` register always
-       enabled (control)
-     - ``rdr_data`` then changes while ``rdr_valid`` is low, which the
-       interface note does not forbid.
+   * - ``havelock_dcs``
+     - ``dcs_state_table`` in NW bucket 0: bit 3 of the next clear address
+       inverted
+     - The clear then visits the 128 addresses in another order, still
+       ending on address 127, so all are cleared in the same 128 cycles.
+   * - ``dcs_partition``
+     - ``dcs_forward_window``, bucket 0: a read no longer sees the result
+       pushed in its lookup cycle
+     - The read then returns the value one commit older, which the read
+       rule allows, because ``ord_committed`` of the read's cycle 0 cannot
+       yet cover that commit.
 
-At the partition level the mutants are placed in the partition module, so
-every copy carries them. The same command on ``signoff/dcs_partition.toml``
-caught 28 of 30 and every control mutant drawn. The two survivors:
-
-- ``dcs_reorder_ring``, bucket 0: slot 126 never found in the next ring's
-  search. It needs the pointer in slot 127 with a single update waiting in
-  slot 126 of the next ring, which the slot reuse case sets up but which
-  we have not yet seen reach that mutant.
-- ``dcs_forward_window``, bucket 0: a read no longer sees the result pushed
-  in its lookup cycle. It then returns the result one commit older, which
-  the read rule allows, because ``ord_committed`` of the read's cycle 0
-  cannot yet cover that commit.
+The runs took 4.0 s of simulation at the top and 3.2 s at the partition
+level (signoff's ``rtl_simulation_s``), against 40 s for all runs together.
+The ``directed`` run grew from 78 to 96 us of simulated time. Coverage stayed
+at 99.8 % of lines and 99.0 % of branches at the top, and 99.6 % and 98.0 %
+at the partition level (bar 90 %). The netlist runs of the bench (gatesim)
+were not run with the new cases, and they will take longer by about the
+same share as ``directed``.
 
 Not covered
 -----------
