@@ -483,3 +483,152 @@ first. Detailed routing ended with 0 violations.
 The setup slack fell by 31 ps on the reset synchronizer's output path to
 ``upd1_ready`` at the south pins, which now starts from a flop behind its own
 leaf buffer. It still has 64 ps in hand.
+
+
+top-12: a layout that repeats between hosts
+-------------------------------------------
+
+Run R1 rebuilt release 1.0 (``make signoff JOBS=8 NUM_CORES=8 RELEASE=1``
+from a clean clone of 73cef38) on another machine of the same kind, 17:14
+to 19:25 UTC on 2026-12-25, exit 0. The partition repeated M3 exactly, and
+the top's placement and tree repeated in every figure, but its route did
+not:
+
+.. list-table:: M3 and R1
+   :header-rows: 1
+
+   * - figure
+     - M3
+     - R1
+   * - top setup, func SS (``u_core_reset_sync/stage2`` to ``upd1_ready``)
+     - +63.7 ps
+     - +85.6 ps
+   * - top hold, shift FF (``scan_in[25]`` to ``u_part_ne/scan_in[3]``)
+     - +10.9 ps
+     - +10.8 ps
+   * - top wire length
+     - 120,713 um
+     - 120,686 um
+   * - top clock pin slew at TT
+     - 32.9 ps
+     - 32.4 ps
+   * - flat func FF, setup
+     - +277.7 ps
+     - +297.0 ps
+   * - flat shift SS, setup
+     - +4,607.1 ps
+     - +4,608.1 ps
+   * - flat shift FF, setup / hold
+     - +4,800.3 / +3.0 ps
+     - +4,801.0 / +3.2 ps
+
+Placed cells (8,599), cell area, clock latency (354 ps), the divided
+clock's latency, power, IR drop and every partition figure were equal. The
+setup figure moved by 21.9 ps against the 23.5 ps that ``record`` allows.
+
+Where the runs part (H1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We built the top of 73cef38 three times at once on this machine, each from
+a clean clone with the partition of M3, changing only the host's conditions:
+H1a under ``taskset -c 0-3`` in /var/cache, H1b under ``taskset -c 4-11`` in
+/var/cache, H1c under ``taskset -c 12-14`` in /dev/shm (tmpfs) with another
+HOME. The thread count stayed pinned at 4. ``make stage-digests`` (new, see
+below) gives the SHA-256 of each stage's DEF:
+
+.. list-table:: Stage digests, first 8 digits (H1)
+   :header-rows: 1
+
+   * - stage
+     - M3
+     - H1a, H1c
+     - H1b
+   * - 1_synth to 4_cts
+     - equal
+     - equal to M3
+     - equal to M3
+   * - 5_1_grt
+     - 4b32c678
+     - 4b32c678
+     - 4b32c678
+   * - 5_2_route
+     - 2c3671c6
+     - 2c3671c6
+     - 2d85b1ca
+   * - 6_final
+     - 417c2261
+     - 417c2261
+     - 7f7abd60
+
+H1b reproduces R1 here: its sign-off setup slack is +95.8 ps against M3's
++63.7 (``signoff run ... --only timing``), on the same path, with hold
++10.7 ps and a wire length of 120,688 um. The databases part earlier than
+the DEFs. H1b's ``3_3_place_gp.odb`` differs from H1a's in 40 bytes while
+its DEF is equal; placing H1a's floorplan again twice under
+``taskset -c 4-11`` in another folder gave a third database, equal in both
+tries. These bytes are lists of freed identifiers that the placer's repairs
+leave behind, and no layout shows them. After global routing, repair adds
+six wire buffers (``wire1490`` to ``wire1495``) with the same names, places
+and nets in H1a and H1b, but they reuse freed identifiers in another order:
+
+::
+
+    H1a: I wire1492 6558   N net1490 6759 {u_ingress/g_skid[0].g_entry[1].stored[1]/SI} wire1492/Y
+    H1b: I wire1491 6558   N net1489 6759 wire1490/A wire1491/Y
+
+The detailed router takes cells and nets in database order, so from there
+its result follows the host. The cause is in the tool; the project pins the
+thread count, and nothing in it reads the host.
+
+Fix
+~~~
+
+- The globally routed database is read back from its own DEF before
+  detailed routing (``flow/havelock_dcs/reload_db.tcl``, make target
+  ``top-reload``). DEF lists cells and nets by name, and every net's pins
+  are connected again in name order. The router then sees the same
+  database whatever identifiers were reused. Guides are carried in their
+  own file and dont_touch flags in a list.
+- The core reset synchronizer is held at the foot of the spine during
+  global placement (``place_reset_sync.tcl``), so that the wire whose
+  slack followed the route leaves the worst path (plan, Reset
+  synchronizers).
+- ``make stage-digests`` writes each stage's DEF digest at both levels, with
+  every net's pins in name order, to ``build/digests/stages.tsv``. It runs
+  in ``make signoff`` and joins the hand-off set.
+
+Runs X1 and X2 (commit 69fcd64, the synchronizer moved after placement)
+and Y1 and Y2 (commit bcbb8e9, held during placement) were each built
+under two conditions: /var/cache under ``taskset -c 0-7`` or ``0-14``, and
+/dev/shm under ``taskset -c 8-14`` with another HOME and a padded
+environment. In both pairs the databases still differ at ``3_3_place_gp``
+and ``4_1_cts``, and are equal byte for byte from the read-back
+``5_1_grt.odb`` through ``5_2_route.odb`` and ``6_final.odb``; every stage
+digest is equal.
+
+X1 left the reset's buffer tree where the placer had built it, at the north
+end, so the path ran south, north and south again (+12.6 ps at global route).
+Holding the cells during placement (Y1) fixed that: sign-off setup
++156.3 ps. Y1 failed two other checks, both from the move:
+
+::
+
+    fail hold/shift/SS: -0.001712 ns (at least 0), axi_wdata[31] to u_axi_slave/core_wdata[31]$_DFF_P_/D; 6 of 4484 endpoints miss
+    fail slew/func/SS: 5 pins over; worst _7936_/A1 0.6794 ns (at most 0.32), _7935_/A 0.6794 ns (at most 0.32)
+
+- ``test_mode``'s inverter serves both synchronizers' bypass muxes, so its
+  net now spans the spine. It is constant under func's case analysis, and
+  repair saw no slew on it. The repair after placement now runs with that
+  case analysis lifted (``resize_test_mode.tcl``).
+- In shift the tester drives the AXI4-Lite inputs on the core clock, and
+  their hold at SS is 44 ps worse than in func, which is all the flow
+  times. The flow's constraints give these inputs the core clock as a
+  second hold reference (at SS the flow then read +4.6 ps on Y1's routed
+  top, against -1.7 ps in sign-off's shift).
+- Hold at FF from ``scan_in[9]`` to ``u_part_nw`` was +1.5 ps: routing took
+  up to 20 ps from the scan inputs' long wires after repair at global route
+  had left 15. A hold margin of 30 ps for the whole top (Y3) ran repair out
+  of buffers at the clock tree (``[ERROR RSZ-0060] Max buffer count
+  reached`` after 1,922 hold buffers on 2,341 endpoints), so the margin
+  stays 15 ps and the scan inputs alone get 15 ps more in the flow's
+  constraints.

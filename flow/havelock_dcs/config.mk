@@ -85,9 +85,10 @@ export TOP_M7_STRAPS = 2.0 0.544 0.224 10.24
 # case analysis is lifted while repair runs after placement.
 export PRE_RESIZE_TCL = $(TOP_HOOKS)/resize_test_mode.tcl
 export POST_RESIZE_TCL = $(TOP_HOOKS)/resize_test_mode.tcl
-# Repair buffers nets to 80% of the slew limit. At the limit itself, the
-# routed scan enable tree came out up to 22 ps over it (run top-9).
-export SLEW_MARGIN = 20
+# Repair buffers nets to 70% of the slew limit. At the limit itself, the
+# routed scan enable tree came out up to 22 ps over it (run top-9), and at
+# 80% still 20 ps over (run Y4).
+export SLEW_MARGIN = 30
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
