@@ -167,3 +167,13 @@ plan).
        writing operations.
      - pipeline model (rule removed fails); ``directed``
        (``model_01.vec``)
+
+The move of the core reset synchronizer to the foot of the spine, for
+release 1.0.1, was reviewed the same way, against the requirements and the
+plan alone. The review worked the ready outputs' budget, the ``rst_n`` wire
+across the spine, the core reset's other loads, the AXI side's use of the
+core reset, the partitions' reset register against its port budget, the
+reset sequence edge by edge, ``shift`` with the bypass, and hold. It found
+no failing case. It named three figures that only a run of the new
+placement gives, and run M4 covers them: flat timing, the port budgets in
+the four placements, and the slew of ``test_mode``'s net.
