@@ -2,8 +2,10 @@
 # follows which freed identifiers earlier repairs happened to reuse, which
 # differed between hosts for the same layout (run R1). The database is
 # therefore read back from its own DEF, which lists objects by name, before
-# the router sees it. Cells and nets flagged dont_touch are flagged again,
-# since DEF has no such field.
+# the router sees it. What DEF does not carry is listed and set again:
+# dont_touch flags, the supply connection rules that later stages apply to
+# new cells, the block's properties and locked placements (run Y4 lost the
+# first two and left every fill cell off the supply nets).
 set stage $::env(RELOAD_STAGE)
 set database $::env(RESULTS_DIR)/$stage.odb
 set def $::env(RESULTS_DIR)/$stage.reload.def
@@ -20,10 +22,29 @@ if {$::env(RELOAD_PHASE) eq "write"} {
     if {[$inst isDoNotTouch]} {
       puts $out [list inst [$inst getName]]
     }
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      puts $out [list locked [$inst getName]]
+    }
   }
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
       puts $out [list net [$net getName]]
+    }
+  }
+  foreach rule [$block getGlobalConnects] {
+    if {[$rule getRegion] ne "NULL"} {
+      utl::error FLW 997 "Reload: a supply connection rule of [[$rule getNet] getName] has a region."
+    }
+    puts $out [list connect [[$rule getNet] getName] [[$rule getNet] getSigType] [$rule getInstPattern] [$rule getPinPattern]]
+  }
+  foreach property [odb::dbProperty_getProperties $block] {
+    set name [$property getName]
+    foreach kind {Bool Int Double String} {
+      set typed [odb::db${kind}Property_find $block $name]
+      if {$typed ne "NULL"} {
+        puts $out [list property $kind $name [$typed getValue]]
+        break
+      }
     }
   }
   close $out
@@ -46,19 +67,37 @@ source $::env(SHARED_SCRIPTS)/sort_net_pins.tcl
 set count 0
 set in [open $kept]
 foreach line [split [string trim [read $in]] \n] {
-  lassign $line kind name
-  if {$kind eq "inst"} {
-    set object [$block findInst $name]
-  } else {
-    set object [$block findNet $name]
+  set kind [lindex $line 0]
+  switch $kind {
+    connect {
+      lassign $line kind net type instances pins
+      add_global_connection -net $net -inst_pattern $instances -pin_pattern $pins \
+        [expr {$type eq "GROUND" ? "-ground" : "-power"}]
+    }
+    property {
+      lassign $line kind type name value
+      odb::db${type}Property_create $block $name $value
+    }
+    default {
+      set name [lindex $line 1]
+      if {$kind eq "net"} {
+        set object [$block findNet $name]
+      } else {
+        set object [$block findInst $name]
+      }
+      if {$object eq "NULL"} {
+        utl::error FLW 991 "Reload: $kind $name is missing after reading the DEF."
+      }
+      if {$kind eq "locked"} {
+        $object setPlacementStatus LOCKED
+      } else {
+        $object setDoNotTouch 1
+      }
+    }
   }
-  if {$object eq "NULL"} {
-    utl::error FLW 991 "Reload: $kind $name is missing after reading the DEF."
-  }
-  $object setDoNotTouch 1
   incr count
 }
 close $in
 
 write_db $database
-utl::info FLW 992 "Reload: $stage read back with [llength [$block getInsts]] cells, [llength [$block getNets]] nets and $count dont_touch flags."
+utl::info FLW 992 "Reload: $stage read back with [llength [$block getInsts]] cells, [llength [$block getNets]] nets and $count items that DEF does not carry."
