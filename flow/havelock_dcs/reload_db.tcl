@@ -3,10 +3,11 @@
 # differed between hosts for the same layout (run R1). The database is
 # therefore read back from its own DEF, which lists objects by name, before
 # the router sees it. What DEF does not carry is listed and set again:
-# dont_touch flags, the routing layers, the supply connection rules that
-# later stages apply to new cells, the block's properties and locked
-# placements. Run Y4 lost the layers and the rules, and routed 12 nets on
-# M8 and left every fill cell off the supply nets.
+# dont_touch flags, the core area (DEF gives only the rows, which span the
+# spine alone), the routing layers, the supply connection rules that later
+# stages apply to new cells, the block's properties and locked placements.
+# Run Y4 lost the layers and the rules, and routed 12 nets on M8 and left
+# every fill cell off the supply nets.
 set stage $::env(RELOAD_STAGE)
 set database $::env(RESULTS_DIR)/$stage.odb
 set def $::env(RESULTS_DIR)/$stage.reload.def
@@ -32,6 +33,8 @@ if {$::env(RELOAD_PHASE) eq "write"} {
       puts $out [list net [$net getName]]
     }
   }
+  set core [$block getCoreArea]
+  puts $out [list core [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   puts $out [list layers [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
     [$block getMinLayerForClock] [$block getMaxLayerForClock]]
   foreach rule [$block getGlobalConnects] {
@@ -76,6 +79,9 @@ foreach line [split [string trim [read $in]] \n] {
       lassign $line kind net type instances pins
       add_global_connection -net $net -inst_pattern $instances -pin_pattern $pins \
         [expr {$type eq "GROUND" ? "-ground" : "-power"}]
+    }
+    core {
+      $block setCoreArea [odb::new_Rect {*}[lrange $line 1 4]]
     }
     layers {
       lassign $line kind signal_min signal_max clock_min clock_max
