@@ -1,10 +1,13 @@
 source $::env(FUNC_SDC)
 
 # Scan enable is left free in the flow, so that paths into the scan inputs
-# get hold repair. Sign-off holds it by case analysis in each mode. Its
-# budget here is a lane input's, so that its fanout tree is built and timed.
+# get hold repair. Sign-off holds it by case analysis in each mode. It gets
+# an input delay so that its fanout tree is built and timed, but not a lane
+# input's 470 ps: with that, repair met a flow-only path to a clock gate at
+# the foot of the spine by taking buffers out of the tree, and 35 scan
+# enable pins came out over the slew limit (run Z1).
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # Sign-off holds scan_en constant in both modes, so the scan enable pins
 # never get a hold check there. Their hold is left out here too, so that
