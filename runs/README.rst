@@ -271,6 +271,62 @@ figures extracted parasitics.
      - 0
      - 0
      - as M2
+   * - R1
+     - ``make signoff RELEASE=1`` of 73cef38 on another machine of the same kind (top record, section top-12); SIGNOFF PASS at both levels
+     - +85.6 (top)
+     - 0
+     - +3.2 (flat), +10.8 (top)
+     - 0
+     - 0
+     - top wire 120,686 um
+   * - H1a, H1b, H1c
+     - top of 73cef38 built three times under other CPU sets and folders; H1a and H1c equal M3 at every stage, H1b parts at detailed routing
+     - +63.7 (H1a), +95.8 (H1b)
+     - 0
+     - +10.9 (H1a), +10.7 (H1b)
+     - 
+     - 
+     - H1b wire 120,688 um
+   * - X1, X2
+     - top at 69fcd64 (read-back before detailed routing, synchronizer moved after placement) under two conditions; equal from global route on
+     - +12.6 (flow, global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y1, Y2
+     - top at bcbb8e9 (synchronizer held during placement), two conditions, equal from global route on; failed slew (``test_mode`` net) and shift hold
+     - +156.3
+     - 0
+     - -1.7 (shift SS)
+     - 
+     - 
+     - 
+   * - Y3
+     - top with a 30 ps hold margin; stopped at the clock tree (RSZ-0060, buffer limit)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y4
+     - top at a135ef3; slack passes, slew on the scan enable tree, and the read-back lost the routing layers and supply rules (12 nets on M8, fill cells off the supply)
+     - +171.8
+     - 0
+     - +9.4
+     - 0
+     - 1 (M8.S.5)
+     - 
+   * - Z1, Z2
+     - top at d32e41a, two conditions, equal at every stage; 35 scan enable pins over the slew limit after repair took buffers out of that tree
+     - +136.5
+     - 0
+     - +1.5
+     - 
+     - 
+     - wire 122,150 um
 
 
 M1: make signoff

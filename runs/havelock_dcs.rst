@@ -632,3 +632,35 @@ Holding the cells during placement (Y1) fixed that: sign-off setup
   reached`` after 1,922 hold buffers on 2,341 endpoints), so the margin
   stays 15 ps and the scan inputs alone get 15 ps more in the flow's
   constraints.
+
+Y4 (commit a135ef3) passed slack (setup +171.8 ps, hold +9.4 ps) but a full
+top sign-off of it found four faults, three of them in the read-back:
+
+::
+
+    fail pins: 46902 supply pins are on no net of their kind (global_connect ties cells that were added late): hold2890/VDD, ...
+    fail top_layer: 12 nets above M7: clk on M8 at 100.176 229.476 um, ord_committed[8] on M8 at 93.584 0.276 um, ...
+    fail rule/M8.S.5: 1 of 'Min. spacing between two M8' edges ... at (96.06, 0.24) in havelock_dcs
+    fail slew/func/SS: 2 pins over; worst place1463/A 0.34 ns (at most 0.32), place1422/A 0.335 ns (at most 0.32)
+
+DEF carries neither the block's routing layers nor the supply connection
+rules that later stages apply to new cells, so the router used M8 and the
+fill cells stayed off the supplies. The core area (DEF gives only the
+rows, which span the spine alone) and the block's properties and locked
+placements were lost as well. The read-back now lists all of these
+beside the dont_touch flags and sets them again; a read-back of H1a's
+database then matched the original in every block setting we compared
+(rows, tracks, rules, global connections, properties, placement status,
+layers, core area). The slew misses are on the scan enable tree, which
+came out 20 ps over the limit with repair buffering to 80% of it; repair
+now buffers to 70%.
+
+Z1 and Z2 (commit d32e41a) were equal at every stage, but 35 scan enable
+pins came out over the slew limit (0.379 ns at SS). The flow's own
+constraints gave ``scan_en`` a lane input's 470 ps, and its deeper tree
+made a flow-only path to ``u_read_return/g_return[0].u_return_gate``
+miss by 32 ps at global route. Repair met it by taking buffers out of the
+scan enable tree and cloning a driver, after slew repair had run. Sign-off
+holds ``scan_en`` constant in both modes, so that path does not exist
+there; the flow now gives ``scan_en`` an input delay of 0, which still has
+its tree built and timed.
