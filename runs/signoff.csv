@@ -21,16 +21,16 @@ havelock_dcs,bench_hot_commit_rate,1
 havelock_dcs,bench_read_latency_max,8
 havelock_dcs,bench_read_rate,1
 havelock_dcs,bench_update_rate,2
-havelock_dcs,cell_area_um2,1402.6
+havelock_dcs,cell_area_um2,1434.58
 havelock_dcs,core_area_um2,46032.1
 havelock_dcs,die_area_um2,46032.1
 havelock_dcs,excepted_endpoints,8
 havelock_dcs,exceptions,6
-havelock_dcs,hold_slack_ns,0.010907
+havelock_dcs,hold_slack_ns,0.009711
 havelock_dcs,max_delays_ns,1.1765
 havelock_dcs,period_ns,1.1765
-havelock_dcs,power_mw,209.342
-havelock_dcs,setup_slack_ns,0.063684
+havelock_dcs,power_mw,209.329
+havelock_dcs,setup_slack_ns,0.167115
 havelock_dcs,synth_cells,6553
 havelock_dcs,timed_endpoints,9304
-havelock_dcs,wire_length_um,120713
+havelock_dcs,wire_length_um,122028
