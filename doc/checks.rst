@@ -107,13 +107,12 @@ root in the same edge, and reads after the scan shift returned zeros.
 Results
 -------
 
-``make signoff RELEASE=1`` (runs M2 at commit dd5eb2d and M3 at commit
-b0c20ad, each one uninterrupted run from a clean clone) ran ``make -k
-checks`` on its own outputs: the routed databases and final netlists of both
-levels, which equal those of partition run P23 and top run top-11, and its
-own sign-off reports. Every result equals that of run M1 in both runs.
+``make signoff RELEASE=1`` (run M4 at commit 1458e3c, one uninterrupted run
+from a clean clone) ran ``make -k checks`` on its own outputs: the routed
+databases and final netlists of both levels, whose stage digests equal
+those of partition run P23 and top run Z4, and its own sign-off reports.
 
-.. list-table:: Results of runs M2 and M3
+.. list-table:: Results of run M4
    :header-rows: 1
    :widths: 26 50 24
 
@@ -136,8 +135,8 @@ own sign-off reports. Every result equals that of run M1 in both runs.
      - the same, on the final netlists of both levels
      - pass
    * - SLVT share
-     - partition 15.80% of 28,524 cells, top's own 4.90% of 8,599, block
-       15.04% of 122,695
+     - partition 15.80% of 28,524 cells, top's own 4.85% of 8,907, block
+       15.01% of 123,003
      - pass
    * - channels
      - stacked channels 8.148 um, north pair 0.222 um below the die edge
@@ -146,10 +145,10 @@ own sign-off reports. Every result equals that of run M1 in both runs.
      - 255 pins on the routed top, 0 positions differ
      - pass
    * - read latency
-     - 8 cycles (top-11's bench)
+     - 8 cycles (the bench of top-12 and M4)
      - pass
    * - IR drop sum
-     - VDD 0.420% + 1.242% = 1.662%, VSS 0.413% + 1.845% = 2.258%
+     - VDD 0.420% + 1.242% = 1.663%, VSS 0.413% + 1.845% = 2.258%
      - pass
    * - views
      - both levels' LEF and each Liberty corner read around one instance
@@ -158,7 +157,8 @@ own sign-off reports. Every result equals that of run M1 in both runs.
        pins on the east edge, arcs at 328 of 329
      - pass
    * - hand-off
-     - 32 files and the manifest under ``build/handoff``
+     - 33 files and the manifest under ``build/handoff``, the stage digests
+       among them
      - pass
 
 An earlier netlist run found ``axi_bresp`` and ``axi_rresp`` unknown after
@@ -221,7 +221,7 @@ All twelve fail as expected in ``make checks-cases`` (about 40 s).
 
 The views check and the hand-off have bad inputs of their own, cut from the
 top's views at run time or named in ``tests/cases/checks``, which
-``make handoff-cases`` runs (in M2 and M3, all five failed as expected):
+``make handoff-cases`` runs (in M2, M3 and M4, all five failed as expected):
 
 .. list-table:: Bad inputs of the views check and the hand-off
    :header-rows: 1
@@ -250,4 +250,4 @@ Open items
 ----------
 
 None. The flat timing and port budget checks pass on the same outputs
-(runs M2 and M3).
+(run M4).

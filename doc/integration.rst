@@ -46,7 +46,9 @@ The target fails when a file is missing or a port budget is not met.
 For the block as a whole the set holds ``south_edge.order``, the partition
 port budgets as measured in the four placements (``port_budgets.txt``), the
 flat timing summary with the worst setup and hold paths of each mode and
-corner, and the lines of the view check below.
+corner, the lines of the view check below, and ``stage_digests.tsv``, the
+SHA-256 of each flow stage's DEF at both levels. A rebuild of the release
+that gives other digests shows at which stage it parted from it.
 
 The views are written from the routed database with the functional SDC and
 no driving cell on ``clk``, because the model writer would add that cell's

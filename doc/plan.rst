@@ -706,7 +706,7 @@ boundary wire. ``make flat-timing`` fails on a missing input, an unresolved
 cell, a driver with a load but no parasitics, an ideal clock, or a negative
 setup or hold slack.
 
-.. list-table:: Flat timing of top-11 with four copies of P23 (runs F5 and M2), ps
+.. list-table:: Flat timing of the top with four copies of P23 (runs Z4 and M4), ps
    :header-rows: 1
 
    * - mode
@@ -716,19 +716,19 @@ setup or hold slack.
    * - ``func``
      - SS
      - +38.8
-     - +35.9
+     - +24.7
    * - ``func``
      - FF
-     - +277.7
-     - +10.2
+     - +318.5
+     - +9.7
    * - ``shift``
      - SS
-     - +4,607.1
-     - +35.9
+     - +4,593.0
+     - +24.7
    * - ``shift``
      - FF
-     - +4,800.3
-     - +3.0
+     - +4,796.5
+     - +7.9
 
 TNS is 0 in every case. The worst setup path is inside the partitions (the
 ring's base sequence into its register file's read address), the same as in
@@ -749,7 +749,7 @@ minimum -10 ps in and 0 out). Input arrivals are read at the first cell inside t
 and output required times at the partition's own driver, so the
 partition's wire to its pin counts against the top.
 
-.. list-table:: Worst functional margin over the four placements, runs F5 and M2 (ps)
+.. list-table:: Worst functional margin over the four placements, runs Z4 and M4 (ps)
    :header-rows: 1
 
    * - corner
@@ -758,21 +758,23 @@ partition's wire to its pin counts against the top.
      - input, min
      - output, min
    * - SS
-     - +339.8
-     - +215.5
-     - +29.3
-     - +10.9
+     - +371.0
+     - +285.8
+     - +37.4
+     - +4.2
    * - FF
-     - +428.0
-     - +352.3
-     - +19.0
-     - +10.6
+     - +444.4
+     - +397.3
+     - +25.8
+     - +6.3
 
 One set of functional budgets therefore holds in all four placements. The
 longest output margin is the south partitions' register bus, whose wire
 runs to ``dcs_regs`` at the spine's north end, as the estimate above
-expected. In ``shift`` the scan pins keep over 1.8 ns of their 4.0 ns, and
-the smallest minimum margin is +9.8 ps (``u_part_ne/scan_in[7]`` at FF).
+expected. The smallest output minimum margin is ``u_part_se/cmt_pointer[11]``
+(+4.2 ps at SS). In ``shift`` the scan pins keep over 1.8 ns of their 4.0 ns,
+and the smallest minimum margin is +13.3 ps (``u_part_ne/scan_in[6]`` at
+FF).
 
 RTL freeze
 ----------

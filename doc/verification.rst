@@ -387,8 +387,8 @@ level (signoff's ``rtl_simulation_s``), against 40 s for all runs together.
 The ``directed`` run grew from 78 to 96 us of simulated time. Coverage stayed
 at 99.8 % of lines and 99.0 % of branches at the top, and 99.6 % and 98.0 %
 at the partition level (bar 90 %). The netlist runs of the bench (gatesim)
-were not run with the new cases, and they will take longer by about the
-same share as ``directed``.
+passed with the new cases in sign-off runs S9, top-12 and M4 at both
+levels.
 
 Not covered
 -----------

@@ -2,11 +2,13 @@ Havelock-DCS runs
 =================
 
 One row for each run that decided something, failed ones included. Runs P01
-to P23 and S1 to S8 are the partition's (records in ``dcs_partition.rst``),
-top-1 to top-11 the top's (``havelock_dcs.rst``), F1 to F5 the flat timing
-across both levels (``flat_timing.rst``). M1, M2 and M3 are ``make signoff``
-runs, described below; M2 closed sign-off in one run, and M3 is the release
-run. WNS and TNS are setup at SS in ``func``; hold is the worst over the
+to P23 and S1 to S9 are the partition's (records in ``dcs_partition.rst``),
+top-1 to top-12 the top's (``havelock_dcs.rst``), F1 to F5 the flat timing
+across both levels (``flat_timing.rst``). M1 to M4 are ``make signoff``
+runs, described below; M2 closed sign-off in one run, M3 is the release
+run of 1.0 and M4 that of 1.0.1. R1 rebuilt release 1.0 on another machine,
+and H1a to Z5 are builds of the top under changed host conditions, recorded
+under top-12 in ``havelock_dcs.rst``. WNS and TNS are setup at SS in ``func``; hold is the worst over the
 corners that the run judged. Placement figures use placement parasitics and
 ideal clocks, global route figures global-route parasitics, and sign-off
 figures extracted parasitics.
@@ -327,6 +329,38 @@ figures extracted parasitics.
      - 
      - 
      - wire 122,150 um
+   * - Z4, Z5
+     - top at 69eb18e (``scan_en`` input delay 0 in the flow), two conditions, equal at every stage; flat timing and port budgets pass
+     - +167.1
+     - 0
+     - +9.7 (top), +7.9 (flat)
+     - 0
+     - 0
+     - top 8,907 cells, 1,434.6 um2
+   * - S9
+     - partition sign-off with ``--record`` at 50b5041 on M3's partition and the new bench; figures equal the record
+     - +38.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - as M3
+   * - top-12
+     - top sign-off with ``--record`` on Z4's top; renews the top's record
+     - +167.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,907 cells, 1,434.6 um2
+   * - M4
+     - ``make signoff RELEASE=1`` at 1458e3c, the release run of 1.0.1, uninterrupted from a clean clone; the top equals Z4 and the partition M3 at every stage
+     - +38.8 (partition), +167.1 (top)
+     - 0
+     - +7.9 (flat), +8.2 (partition), +9.7 (top)
+     - 0
+     - 0
+     - as top-12 and M3
 
 
 M1: make signoff
@@ -555,3 +589,34 @@ the views check with its bad cases and the hand-off pass. The netlists, DEFs
 and views of both levels equal M2's byte for byte, and every figure of both
 sign-off reports equals M2's but the bench's run time. The hand-off manifest
 names run M3 and commit b0c20ad.
+
+
+M4: the release run of 1.0.1
+----------------------------
+
+After the record was renewed (S9, top-12) at commit 1458e3c, ``make signoff
+JOBS=8 NUM_CORES=8 RELEASE=1 RUN_NAME=M4`` ran once, without a stop, in a
+clean clone of 1458e3c with an empty build folder, from 23:23:04 to
+00:59:02 UTC (1 h 36 min, with CI beside it for the first 21 min). It
+exited with status 0. Both levels give SIGNOFF PASS under the release bars
+(28 and 29 checks passed, each record compared and passed), and every own
+check, flat timing, the port budgets, the views check with its bad cases,
+the stage digests and the hand-off (33 files) pass. CI (``.ci/run`` on a
+clean clone with an empty HOME) passed on the same commit.
+
+Every stage digest of the top equals Z4's, and every stage digest of the
+partition equals M3's; every figure of both sign-off reports equals S9's
+and top-12's except the bench's run time.
+
+::
+
+    SIGNOFF PASS dcs_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS havelock_dcs: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    flat shift FF setup WNS 4796.5 TNS 0.0 hold WNS 7.9 TNS 0.0 ps
+    BUDGET PASS: func SS, input -40 to 600 ps, output 0 to 600 ps
+    havelock_dcs  6_final  73ffdfd3d2f46dc17fe8e72b07b290d756ff173a7e3683ad75a0998497ac7991
+    handoff: 33 files under build/handoff, manifest build/handoff/MANIFEST.tsv, run M4, commit 1458e3c37ec46e0475a19e28e275d3d0e0fb65d8
+    HANDOFF PASS
+
+Sign-off's ``lock`` check is not applicable in a clone outside the project
+folder; ``signoff lock`` in the working checkout gives LOCK PASS.

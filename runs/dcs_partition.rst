@@ -772,3 +772,19 @@ is -10 ps. ``make partition-signoff-run`` on P23 with that change:
     SIGNOFF PASS dcs_partition: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
 
 Only the recorded hold slack moved (+10.2 to +8.2 ps).
+
+
+S9: record with the new bench
+-----------------------------
+
+For release 1.0.1 the partition's sign-off ran again with ``--record`` at
+commit 50b5041, on the partition of run M3 and the testbench that now
+catches the ring's slot 126 mutant. The partition's flow inputs are those of
+release 1.0. The run gave SIGNOFF PASS with 27 passed, and every figure it
+wrote to ``runs/signoff.csv`` equals the recorded one, so the partition's
+rows did not change. Mutants: 29 of 30 caught (1 more proved equivalent),
+20 of 20 in control logic.
+
+::
+
+    SIGNOFF PASS dcs_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

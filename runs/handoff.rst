@@ -183,3 +183,14 @@ The set is rebuilt by every ``make signoff`` and is not kept in the
 project. A spec naming a missing file made ``handoff.py`` fail
 (``HANDOFF FAIL: 1 of 2 files missing``), and so did the F4-era budget
 reports of a scratch build, whose ``shift`` verdicts were failures.
+
+
+V4: the set of release 1.0.1
+----------------------------
+
+Run M4 wrote the views again from its own layouts and read them the same
+way. Every reading passed with the figures of M2 (top 452 pins, arcs at 444
+of 450 signal pins; partition 331 pins, arcs at 328 of 329), and ``make
+handoff`` gathered 33 files: the set of M2 and ``block/stage_digests.tsv``,
+the DEF digest of every flow stage at both levels. The manifest names run
+M4 and commit 1458e3c.

@@ -664,3 +664,87 @@ scan enable tree and cloning a driver, after slew repair had run. Sign-off
 holds ``scan_en`` constant in both modes, so that path does not exist
 there; the flow now gives ``scan_en`` an input delay of 0, which still has
 its tree built and timed.
+
+Z4 and Z5 (commit 69eb18e) were built under the two conditions of each
+pair before (/var/cache under ``taskset -c 0-5``; /dev/shm under
+``taskset -c 6-10`` with another HOME and a padded environment) and gave
+the same digest at every stage:
+
+::
+
+    havelock_dcs  3_place    cabe419a93792e84...
+    havelock_dcs  4_cts      d508c0690f47b8d6...
+    havelock_dcs  5_1_grt    4d1e541767c714ca...
+    havelock_dcs  5_2_route  04c74c49a178b0...
+    havelock_dcs  6_final    73ffdfd3d2f46dc1...
+
+The record was renewed from sign-off of these builds: the partition's own
+run (S9, commit 50b5041, the partition of M3 with the new bench, SIGNOFF
+PASS with 27 passed; its figures equal the record's, so its rows stay)
+and the top's run on Z4 (top-12, ``signoff run --record``, SIGNOFF PASS
+with 28 passed). Flat timing and the port budgets passed on the same
+outputs.
+
+.. list-table:: M3, R1 and top-12
+   :header-rows: 1
+
+   * - figure
+     - M3
+     - R1
+     - top-12
+   * - top setup, func SS, worst
+     - +63.7 ps (reset synchronizer to ``upd1_ready``)
+     - +85.6 ps (the same path)
+     - +167.1 ps (``u_part_sw/scan_out[0]`` to ``scan_out[14]``)
+   * - reset synchronizer to ``upd0_ready`` / ``upd1_ready``
+     - +71.8 / +63.7 ps
+     - 
+     - +233.8 / +255.6 ps
+   * - top hold, worst
+     - +10.9 ps (shift FF, ``scan_in[25]``)
+     - +10.8 ps
+     - +9.7 ps (FF, a scan hop in ``u_ingress``)
+   * - clock pin slew at TT
+     - 32.9 ps
+     - 32.4 ps
+     - 31.2 ps
+   * - placed cells, cell area
+     - 8,599, 1,402.6 um2
+     - 8,599
+     - 8,907, 1,434.6 um2
+   * - wire length
+     - 120,713 um
+     - 120,686 um
+     - 122,028 um
+   * - IR drop VDD / VSS
+     - 1.242% / 1.845%
+     - 1.242% / 1.845%
+     - 1.242% / 1.845%
+   * - power (workload)
+     - 209.34 mW
+     - 209.34 mW
+     - 209.33 mW
+   * - flat func SS, setup / hold
+     - +38.8 / +35.9 ps
+     - 
+     - +38.8 / +24.7 ps
+   * - flat func FF
+     - +277.7 / +10.2 ps
+     - +297.0 ps setup
+     - +318.5 / +9.7 ps
+   * - flat shift SS
+     - +4,607.1 / +35.9 ps
+     - +4,608.1 ps setup
+     - +4,593.0 / +24.7 ps
+   * - flat shift FF
+     - +4,800.3 / +3.0 ps
+     - +4,801.0 / +3.2 ps
+     - +4,796.5 / +7.9 ps
+
+The reset paths to the lane pins gained 170 to 190 ps. The worst setup path
+is now a partition's scan output through the spine to its top pin in
+``func``, where the scan outputs keep the lane budget. Hold at the top
+lost 1.2 ps and the thinnest flat hold margin gained 4.9 ps. The flow's
+own report still shows hold repair stopping 15 ps above zero at global
+route and detailed routing taking most of that back on some scan hops;
+those margins are now the same on every host.
