@@ -1,5 +1,25 @@
+# SPEED GRADES
+# One layout serves both grades. GRADE (an environment or Tcl variable)
+# selects the row, and 850 is taken where it is unset. Periods and port
+# budgets in ps.
+set grades {
+  850 {period 1176.5 input_budget 600 output_budget 600}
+  900 {period 1111.1 input_budget 576 output_budget 576}
+}
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+} elseif {[info exists ::GRADE]} {
+  set grade $::GRADE
+} else {
+  set grade 850
+}
+if {![dict exists $grades $grade]} {
+  error "GRADE $grade is not one of [dict keys $grades]"
+}
+set grade_values [dict get $grades $grade]
+
 # CORE CLOCK
-create_clock -name core_clk -period 1176.5 [get_ports clk]
+create_clock -name core_clk -period [dict get $grade_values period] [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -9,9 +29,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The register file has a typical view only, which is used at every corner,
-# so its arcs carry 10% each way.
+# so its arcs carry 10% each way. Its setup and hold checks are made 10%
+# longer at both ends, since a shorter hold check would help.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
@@ -30,8 +53,8 @@ set_case_analysis 0 [get_ports scan_en]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set input_budget 600
-set output_budget 600
+set input_budget [dict get $grade_values input_budget]
+set output_budget [dict get $grade_values output_budget]
 # An input may change up to 40 ps before the mean clock arrival. The spine's
 # registers are balanced to the partition's mean insertion delay, and early
 # derating and the spine's own skew put their launch up to 22 ps ahead of it

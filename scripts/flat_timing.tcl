@@ -92,6 +92,8 @@ set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 # The register file derate lives in the partition SDC, which is not read here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 # The SDC sets the port loads after the top SPEF was read, and OpenSTA
 # times a later load only once the parasitics are read again.
 read_spef $top_spef

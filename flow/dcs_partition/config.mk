@@ -12,7 +12,10 @@ export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/dcs_partition.func.sdc
 export SDC_FILE = $(PARTITION_FLOW)/flow.sdc
 export FLOW_SDC = $(PARTITION_FLOW)/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1176.5
+# The flow closes the 900 MHz grade, the faster row of the constraints'
+# table, so that one layout serves both grades.
+export GRADE = 900
+export ABC_CLOCK_PERIOD_IN_PS = 1111.1
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

@@ -36,7 +36,10 @@ export SYNTH_BLACKBOXES = dcs_partition
 export FUNC_SDC = $(PROJECT_DIR)/constraints/havelock_dcs.func.sdc
 export SDC_FILE = $(TOP_HOOKS)/flow.sdc
 export FLOW_SDC = $(TOP_HOOKS)/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1176.5
+# The flow closes the 900 MHz grade, the faster row of the constraints'
+# table, so that one layout serves both grades.
+export GRADE = 900
+export ABC_CLOCK_PERIOD_IN_PS = 1111.1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 # Flattened names keep / between levels, so that the SDC finds
