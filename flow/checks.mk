@@ -13,6 +13,8 @@ CHECK_TOP_NETLIST ?= $(firstword $(wildcard build/havelock_dcs/results/6_final.v
 CHECK_ROUTED_TOP_DB ?= build/havelock_dcs/results/6_final.odb
 CHECK_PARTITION_REPORT ?= build/signoff/dcs_partition/report.json
 CHECK_TOP_REPORT ?= build/signoff/havelock_dcs/report.json
+CHECK_PARTITION_900_REPORT ?= build/signoff/dcs_partition_900/report.json
+CHECK_TOP_900_REPORT ?= build/signoff/havelock_dcs_900/report.json
 CHECK_XSTATE_NETLISTS ?= $(firstword $(wildcard build/havelock_dcs/results/6_final.v) build/havelock_dcs/results/1_2_yosys.v) \
   $(firstword $(wildcard build/dcs_partition/results/6_final.v) build/dcs_partition/results/1_2_yosys.v) \
   models/fakeregfile_128x64.v
@@ -55,8 +57,14 @@ check-south-order:
 check-read-latency:
 	python3 scripts/check_read_latency.py $(CHECK_TOP_REPORT)
 
+# Power, and so the drop, rises with the clock, so each grade is summed from
+# its own pair of reports.
 check-ir-sum:
-	python3 scripts/check_ir_sum.py $(CHECK_PARTITION_REPORT) $(CHECK_TOP_REPORT)
+	status=0; \
+	python3 scripts/check_ir_sum.py $(CHECK_PARTITION_REPORT) $(CHECK_TOP_REPORT) || status=1; \
+	python3 scripts/check_ir_sum.py --names dcs_partition_900 havelock_dcs_900 \
+	  $(CHECK_PARTITION_900_REPORT) $(CHECK_TOP_900_REPORT) || status=1; \
+	exit $$status
 
 # BAD INPUTS
 # Each case must make its check fail and print the given text. The cases
@@ -98,3 +106,6 @@ checks-cases:
 	  python3 scripts/check_ir_sum.py $(CHECK_CASES)/ir_partition.json $(CHECK_CASES)/ir_top_over.json)
 	$(call check_expect_failure,ir_sum_missing,has no measured drop/NET item,\
 	  python3 scripts/check_ir_sum.py $(CHECK_CASES)/ir_partition.json $(CHECK_CASES)/ir_top_missing.json)
+	$(call check_expect_failure,ir_sum_wrong_grade,not dcs_partition_900,\
+	  python3 scripts/check_ir_sum.py --names dcs_partition_900 havelock_dcs_900 \
+	  $(CHECK_CASES)/ir_partition.json $(CHECK_CASES)/ir_top_over.json)

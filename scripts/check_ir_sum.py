@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import re
 import sys
@@ -25,17 +26,23 @@ def drops(path, level):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_ir_sum.py PARTITION_REPORT_JSON TOP_REPORT_JSON")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("partition_report")
+    parser.add_argument("top_report")
+    # A grade's reports carry its configuration names (dcs_partition_900).
+    parser.add_argument("--names", nargs=2, metavar=("PARTITION", "TOP"),
+                        default=["dcs_partition", "havelock_dcs"])
+    args = parser.parse_args()
     try:
-        partition = drops(sys.argv[1], "dcs_partition")
-        top = drops(sys.argv[2], "havelock_dcs")
+        partition = drops(args.partition_report, args.names[0])
+        top = drops(args.top_report, args.names[1])
     except (OSError, ValueError) as error:
         sys.exit(f"IR drop sum FAIL: {error}")
 
     # The partition's rails feed from the top's straps, so a cell inside a
     # partition sees both drops in series.
     failures = 0
+    print(f"IR drop sum of {args.names[0]} and {args.names[1]}")
     print(f"{'rail':6} {'partition':>10} {'top':>8} {'sum':>8}")
     for rail in sorted(set(partition) | set(top)):
         if rail not in partition or rail not in top:
