@@ -8,6 +8,8 @@ JOBS ?= 4
 all: test
 
 # FUNCTION CHECKS
+# Function does not depend on the speed grade, so these run on the 850 MHz
+# configurations alone.
 bench:
 	$(SIGNOFF) run signoff/dcs_partition.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_dcs_partition
 	$(SIGNOFF) run signoff/havelock_dcs.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_havelock_dcs
@@ -31,17 +33,26 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels, the partition flow through global
-# placement, the early constraint checks of both levels and the floorplan
-# check with its planted faults.
+# placement, the early constraint checks of both levels at both grades and
+# the floorplan check with its planted faults.
 ci: ci-function ci-flow
 
 ci-function: test check-reset-xstate
 
 ci-flow: partition-place partition-abstract top-place early floorplan-check checks-cases
 
+# Both grades are judged on the same placed database of each level. Every
+# run is made before the target fails.
+early_run = $(SIGNOFF) run signoff/$(1).toml --early build/$(2)/results/3_place.odb -j $(JOBS) \
+  --out build/signoff/$(1).early || failed="$$failed $(1)"
+
 early:
-	$(SIGNOFF) run signoff/dcs_partition.toml --early build/dcs_partition/results/3_place.odb -j $(JOBS)
-	$(SIGNOFF) run signoff/havelock_dcs.toml --early build/havelock_dcs/results/3_place.odb -j $(JOBS)
+	failed=""; \
+	$(call early_run,dcs_partition,dcs_partition); \
+	$(call early_run,dcs_partition_900,dcs_partition); \
+	$(call early_run,havelock_dcs,havelock_dcs); \
+	$(call early_run,havelock_dcs_900,havelock_dcs); \
+	if [ -n "$$failed" ]; then echo "early checks failed:$$failed"; exit 1; fi
 
 floorplan-check: partition-check top-check floorplan-check-cases
 
@@ -54,11 +65,16 @@ floorplan-check: partition-check top-check floorplan-check-cases
 # an earlier one failed, and the target then fails at the end.
 # RELEASE=1 runs sign-off with the release bars, so that nothing may be
 # open. A release run compares its figures with runs/signoff.csv, and any
-# other run writes them there. RUN_NAME names the run in the hand-off
+# other run writes them there. Each level is signed off at both grades,
+# the 900 MHz grade under the _900 configurations. GRADE_900_OPEN=1 leaves
+# the 900 MHz grade open in a release: its runs are then made without the
+# release bars and write no figures. RUN_NAME names the run in the hand-off
 # manifest.
 RELEASE ?=
+GRADE_900_OPEN ?=
 RUN_NAME ?= local
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
+SIGNOFF_FLAGS_900 = $(if $(GRADE_900_OPEN),,$(SIGNOFF_FLAGS))
 HANDOFF_RUN = $(RUN_NAME)
 
 signoff:
@@ -76,11 +92,20 @@ partition-views: partition-final
 partition-signoff: partition-views
 	$(MAKE) --no-print-directory partition-signoff-run
 
+# Both grades of a level are run even where the first fails.
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) $(2) --out build/signoff/$(1) || failed="$$failed $(1)"
+
 partition-signoff-run:
-	$(SIGNOFF) run signoff/dcs_partition.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcs_partition
+	failed=""; \
+	$(call signoff_run,dcs_partition,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,dcs_partition_900,$(SIGNOFF_FLAGS_900)); \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 top-signoff-run:
-	$(SIGNOFF) run signoff/havelock_dcs.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/havelock_dcs
+	failed=""; \
+	$(call signoff_run,havelock_dcs,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,havelock_dcs_900,$(SIGNOFF_FLAGS_900)); \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/signoff build/dcs_partition build/havelock_dcs
