@@ -7,7 +7,6 @@ FLAT_PARTITION_SPEF ?= build/dcs_partition/results/6_final.spef
 FLAT_INSTANCES = u_part_nw,u_part_sw,u_part_ne,u_part_se
 FLAT_STA = sta -no_init -no_splash -threads 2 -exit
 FLAT_CORNERS ?= SS FF
-FLAT_MODES ?= func shift
 
 .PHONY: flat-spef flat-timing check-port-budgets flat-cases
 
@@ -23,48 +22,55 @@ flat-spef:
 	  $(FLAT_STITCHED_TOP) $(FLAT_STITCHED_PARTITION)
 
 FLAT_LIMITS ?= signoff/havelock_dcs.limits.toml
+FLAT_LIMITS_900 ?= signoff/havelock_dcs_900.limits.toml
 FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_LIMITS=$(FLAT_LIMITS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_STITCHED_TOP) \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_STITCHED_PARTITION)
 
 # FLAT TIMING
-# One corner for each session. Every run is made before the target fails.
+# One corner for each session. func is timed at both grades, the 850 MHz
+# grade under the plain mode name. Both grades shift at 10 ns, so shift is
+# timed once. GRADE is given to every session, because the SDC takes its
+# 850 MHz row where it is unset. Every run is made before the target fails.
+flat_session = reports=$(FLAT_BUILD)/timing/$(1)_$$corner; mkdir -p $$reports; \
+  echo "flat timing $(1) $$corner"; \
+  $(FLAT_ENV) GRADE=$(3) FLAT_LIMITS=$(4) FLAT_NAME=$(1) FLAT_MODE=$(2) FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
+    FLAT_SDC=constraints/havelock_dcs.$(2).sdc $(FLAT_STA) scripts/flat_timing.tcl > $$reports/sta.log 2>&1 \
+    || failed="$$failed $(1)/$$corner"; \
+  grep -E '^(flat |FLAT )' $$reports/sta.log
+
 flat-timing: flat-spef
-	@failed=""; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  reports=$(FLAT_BUILD)/timing/$${mode}_$${corner}; mkdir -p $$reports; \
-	  echo "flat timing $$mode $$corner"; \
-	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
-	    FLAT_SDC=constraints/havelock_dcs.$$mode.sdc $(FLAT_STA) scripts/flat_timing.tcl > $$reports/sta.log 2>&1 \
-	    || failed="$$failed $$mode/$$corner"; \
-	  grep -E '^(flat |FLAT )' $$reports/sta.log; \
-	done; done; \
+	@failed=""; for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,func,func,850,$(FLAT_LIMITS)); \
+	  $(call flat_session,func_900,func,900,$(FLAT_LIMITS_900)); \
+	  $(call flat_session,shift,shift,850,$(FLAT_LIMITS)); \
+	done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
 # PORT BUDGETS
 # The partition's functional pins are held to its functional budgets in
-# func. The scan pins carry data only in shift, so they are held to the
-# shift budgets there, at the shift clock.
+# func, at each grade. The scan pins carry data only in shift, so they are
+# held to the shift budgets there, at the shift clock.
 FLAT_BUDGET_INPUT ?= 600
 FLAT_BUDGET_INPUT_MIN ?= -40
 FLAT_BUDGET_OUTPUT ?= 600
+FLAT_BUDGET_INPUT_900 ?= 576
+FLAT_BUDGET_OUTPUT_900 ?= 576
 FLAT_BUDGET_SCAN ?= 4000
 FLAT_BUDGET_SCAN_MIN ?= -10
 
+# name, mode, grade, limits, pins, pins left out, input, input minimum, output
+budget_session = reports=$(FLAT_BUILD)/budgets/$(1)_$$corner; mkdir -p $$reports; \
+  $(FLAT_ENV) GRADE=$(3) FLAT_LIMITS=$(4) FLAT_NAME=$(1) FLAT_MODE=$(2) FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
+    FLAT_SDC=constraints/havelock_dcs.$(2).sdc FLAT_BUDGET_PINS='$(5)' FLAT_BUDGET_SKIP='$(6)' \
+    FLAT_BUDGET_INPUT=$(7) FLAT_BUDGET_INPUT_MIN=$(8) FLAT_BUDGET_OUTPUT=$(9) \
+    $(FLAT_STA) scripts/check_port_budgets.tcl > $$reports/sta.log 2>&1 || failed="$$failed $(1)/$$corner"; \
+  grep -E '^(budget |BUDGET |FLAT )' $$reports/sta.log
+
 check-port-budgets: flat-spef
 	@failed=""; for corner in $(FLAT_CORNERS); do \
-	  reports=$(FLAT_BUILD)/budgets/func_$$corner; mkdir -p $$reports; \
-	  $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
-	    FLAT_SDC=constraints/havelock_dcs.func.sdc FLAT_BUDGET_PINS='*' FLAT_BUDGET_SKIP='scan_*' \
-	    FLAT_BUDGET_INPUT=$(FLAT_BUDGET_INPUT) FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_INPUT_MIN) \
-	    FLAT_BUDGET_OUTPUT=$(FLAT_BUDGET_OUTPUT) $(FLAT_STA) scripts/check_port_budgets.tcl > $$reports/sta.log 2>&1 \
-	    || failed="$$failed func/$$corner"; \
-	  grep -E '^(budget |BUDGET |FLAT )' $$reports/sta.log; \
-	  reports=$(FLAT_BUILD)/budgets/shift_$$corner; mkdir -p $$reports; \
-	  $(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
-	    FLAT_SDC=constraints/havelock_dcs.shift.sdc FLAT_BUDGET_PINS='scan_in* scan_out*' FLAT_BUDGET_SKIP='' \
-	    FLAT_BUDGET_INPUT=$(FLAT_BUDGET_SCAN) FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_SCAN_MIN) \
-	    FLAT_BUDGET_OUTPUT=$(FLAT_BUDGET_SCAN) $(FLAT_STA) scripts/check_port_budgets.tcl > $$reports/sta.log 2>&1 \
-	    || failed="$$failed shift/$$corner"; \
-	  grep -E '^(budget |BUDGET |FLAT )' $$reports/sta.log; \
+	  $(call budget_session,func,func,850,$(FLAT_LIMITS),*,scan_*,$(FLAT_BUDGET_INPUT),$(FLAT_BUDGET_INPUT_MIN),$(FLAT_BUDGET_OUTPUT)); \
+	  $(call budget_session,func_900,func,900,$(FLAT_LIMITS_900),*,scan_*,$(FLAT_BUDGET_INPUT_900),$(FLAT_BUDGET_INPUT_MIN),$(FLAT_BUDGET_OUTPUT_900)); \
+	  $(call budget_session,shift,shift,850,$(FLAT_LIMITS),scan_in* scan_out*,,$(FLAT_BUDGET_SCAN),$(FLAT_BUDGET_SCAN_MIN),$(FLAT_BUDGET_SCAN)); \
 	done; \
 	if [ -n "$$failed" ]; then echo "port budgets failed:$$failed"; exit 1; fi
 
@@ -87,18 +93,28 @@ flat-cases: flat-spef
 	@mkdir -p $(FLAT_CASE_LOGS)
 	awk '{ print } /^\*END/ { exit }' $(FLAT_PARTITION_SPEF) > $(FLAT_CASE_LOGS)/flat_partition_one_net.spef
 	$(call flat_expect_failure,flat_partition_one_net,without parasitics,$(FLAT_ENV) \
-	  FLAT_PARTITION_SPEF=$(FLAT_CASE_LOGS)/flat_partition_one_net.spef FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_PARTITION_SPEF=$(FLAT_CASE_LOGS)/flat_partition_one_net.spef GRADE=850 FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_partition_one_net FLAT_SDC=constraints/havelock_dcs.func.sdc \
 	  $(FLAT_STA) scripts/flat_timing.tcl)
 	$(call flat_expect_failure,flat_missing_spef,missing input,$(FLAT_ENV) \
-	  FLAT_PARTITION_SPEF=$(FLAT_CASES)/flat_partition_absent.spef FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_PARTITION_SPEF=$(FLAT_CASES)/flat_partition_absent.spef GRADE=850 FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_missing_spef FLAT_SDC=constraints/havelock_dcs.func.sdc \
 	  $(FLAT_STA) scripts/flat_timing.tcl)
 	$(call flat_expect_failure,flat_untimed_output,output ports without a timed path,$(FLAT_ENV) \
-	  FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_untimed_output \
+	  GRADE=850 FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_untimed_output \
 	  FLAT_SDC=$(FLAT_CASES)/flat_untimed_output.sdc $(FLAT_STA) scripts/flat_timing.tcl)
 	$(call flat_expect_failure,port_budgets_tight,pin budgets missed,env $(FLAT_ENV) \
 	  FLAT_BUDGET_PINS='*' FLAT_BUDGET_SKIP='scan_*' FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_INPUT_MIN) \
-	  $$(cat $(FLAT_CASES)/port_budgets_tight.env) FLAT_MODE=func FLAT_CORNER=SS \
+	  $$(cat $(FLAT_CASES)/port_budgets_tight.env) GRADE=850 FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/port_budgets_tight FLAT_SDC=constraints/havelock_dcs.func.sdc \
 	  $(FLAT_STA) scripts/check_port_budgets.tcl)
+	$(call flat_expect_failure,flat_grade_unknown,is not one of,$(FLAT_ENV) \
+	  GRADE=875 FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_grade_unknown \
+	  FLAT_SDC=constraints/havelock_dcs.func.sdc $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call flat_expect_failure,flat_grade_unset,GRADE is not set,env -u GRADE $(FLAT_ENV) \
+	  FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_grade_unset \
+	  FLAT_SDC=constraints/havelock_dcs.func.sdc $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call flat_expect_failure,flat_grade_limits,is slower than the 1111.1 ps,$(FLAT_ENV) \
+	  GRADE=850 FLAT_LIMITS=$(FLAT_LIMITS_900) FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_grade_limits FLAT_SDC=constraints/havelock_dcs.func.sdc \
+	  $(FLAT_STA) scripts/flat_timing.tcl)

@@ -107,7 +107,7 @@ foreach partition $partitions {
     }
   }
 
-  set line [format "budget %s %s %s mean clock %.1f ps, %d pins timed" $partition $mode $corner $mean $counted]
+  set line [format "budget %s %s %s mean clock %.1f ps, %d pins timed" $partition $run_label $corner $mean $counted]
   foreach kind {input_max output_max input_min output_min} {
     lassign [dict get $worst $kind] margin name
     append line [format ", %s %.1f ps (%s)" $kind $margin [file tail $name]]
@@ -125,6 +125,6 @@ foreach partition $partitions {
 close $reports_channel
 
 set budgets "input $input_hold_budget to $input_budget ps, output 0 to $output_budget ps"
-if {!$total_counted} { fail "no pin timed in $mode at $corner" }
-if {$misses} { fail "$misses pin budgets missed in $mode at $corner ($budgets)" }
-puts "BUDGET PASS: $mode $corner, $budgets"
+if {!$total_counted} { fail "no pin timed in $run_label at $corner" }
+if {$misses} { fail "$misses pin budgets missed in $run_label at $corner ($budgets)" }
+puts "BUDGET PASS: $run_label $corner, $budgets"

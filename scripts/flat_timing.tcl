@@ -1,5 +1,7 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+set run_label $mode
+if {[info exists ::env(FLAT_NAME)]} { set run_label $::env(FLAT_NAME) }
 set reports $::env(FLAT_REPORTS)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
@@ -13,6 +15,10 @@ proc fail {message} {
   puts "FLAT FAIL: $message"
   exit 1
 }
+
+# The SDC takes its 850 MHz row where GRADE is unset, so every run must
+# name its grade.
+if {![info exists ::env(GRADE)]} { fail "GRADE is not set for the $run_label run" }
 
 # LIBRARIES
 # The netlists use LVT and SLVT cells only. The register file has a typical
@@ -57,7 +63,7 @@ foreach partition $partitions { read_spef -path $partition $partition_spef }
 # The top's SDC alone is read. Its clocks reach the partitions' registers
 # through their clock pins, and the partition SDC would clock them again.
 set ::clock_tree_built 1
-read_sdc $sdc
+if {[catch {read_sdc $sdc} message]} { fail "$sdc at GRADE $::env(GRADE): $message" }
 
 # SCAN ENABLE IN SHIFT
 # A clock gate whose test enable is held at 1 passes no clock edge in
@@ -77,8 +83,9 @@ if {$mode eq "shift"} {
 # The uncertainty is taken from the locked limits, the largest entry for
 # each check, so that a looser SDC cannot pass here.
 set channel [open $limits]
-set entries [regexp -all -inline {uncertainty_ns\s*=\s*\[\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]} [read $channel]]
+set limits_text [read $channel]
 close $channel
+set entries [regexp -all -inline {uncertainty_ns\s*=\s*\[\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]} $limits_text]
 if {![llength $entries]} { fail "no uncertainty in $limits" }
 set hold_uncertainty 0
 set setup_uncertainty 0
@@ -88,6 +95,23 @@ foreach {match hold setup} $entries {
 }
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# GRADE PERIOD
+# The core clock of the SDC may not be slower than the mode's clock in the
+# limits, which would time a grade against the other grade's limits.
+set limit_period ""
+foreach table [lrange [split [string map {"\[\[" "\x01"} $limits_text] "\x01"] 1 end] {
+  if {![string match {timing.clock\]\]*} $table]} continue
+  if {![regexp {\nname\s*=\s*"\*"} $table]} continue
+  if {![regexp {\nmodes\s*=\s*\[([^\]]*)\]} $table -> modes] || [lsearch -exact [string map {, " "} $modes] $mode] < 0} continue
+  if {[regexp {\nperiod_ns\s*=\s*([0-9.]+)} $table -> period]} { set limit_period [expr {$period * 1000}] }
+}
+if {$limit_period eq ""} { fail "no $mode clock period in $limits" }
+set sdc_period [get_property [get_clocks core_clk] period]
+if {$sdc_period > $limit_period + 0.05} {
+  fail [format "core_clk at %.1f ps in %s at GRADE %s is slower than the %.1f ps of %s" \
+    $sdc_period $sdc $::env(GRADE) $limit_period $limits]
+}
 
 # The register file derate lives in the partition SDC, which is not read here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
@@ -166,7 +190,7 @@ set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 set summary [format "flat %s %s setup WNS %.1f TNS %.1f hold WNS %.1f TNS %.1f ps" \
-  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+  $run_label $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 puts $summary
 set channel [open $reports/summary.txt w]
 puts $channel $summary
@@ -185,8 +209,8 @@ foreach port [all_outputs] {
   if {$constant} continue
   lappend untimed [get_name $port]
 }
-if {[llength $untimed]} { fail "[llength $untimed] output ports without a timed path in $mode at $corner: $untimed" }
+if {[llength $untimed]} { fail "[llength $untimed] output ports without a timed path in $run_label at $corner: $untimed" }
 
-if {$setup_wns < 0} { fail "setup slack $setup_wns ps in $mode at $corner" }
-if {$hold_wns < 0} { fail "hold slack $hold_wns ps in $mode at $corner" }
-puts "FLAT PASS: $mode $corner"
+if {$setup_wns < 0} { fail "setup slack $setup_wns ps in $run_label at $corner" }
+if {$hold_wns < 0} { fail "hold slack $hold_wns ps in $run_label at $corner" }
+puts "FLAT PASS: $run_label $corner"
