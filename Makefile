@@ -67,9 +67,9 @@ floorplan-check: partition-check top-check floorplan-check-cases
 # open. A release run compares its figures with runs/signoff.csv, and any
 # other run writes them there. Each level is signed off at both grades,
 # the 900 MHz grade under the _900 configurations. GRADE_900_OPEN=1 leaves
-# the 900 MHz grade open in a release: its runs are then made without the
-# release bars and write no figures. RUN_NAME names the run in the hand-off
-# manifest.
+# the 900 MHz grade open: its runs are then made without the release bars
+# and write no figures, whether RELEASE is set or not. RUN_NAME names the
+# run in the hand-off manifest.
 RELEASE ?=
 GRADE_900_OPEN ?=
 RUN_NAME ?= local
