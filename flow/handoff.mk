@@ -31,16 +31,19 @@ VIEWS_PARTITION_ENV = VIEW_LEVEL=dcs_partition VIEW_TECH_LEF=$(VIEWS_TECH_LEF) \
   VIEW_PIN_EDGES='E' VIEW_SUPPLY_LAYERS='M1 M2 M6' VIEW_OBS_LAYERS='M1 M2 M3 M4 M5 M6' \
   VIEW_OPEN_LAYERS='' VIEW_CLOCK=clk VIEW_PERIOD=1176.5 VIEW_NO_ARC='scan_en'
 
+VIEWS_TOP_900_ENV = $(VIEWS_TOP_ENV) VIEW_NAME=havelock_dcs_900 VIEW_PERIOD=1111.1
+
+# The top's Liberty is read at both grades, each at its own clock.
+view_session = $(2) VIEW_CORNER=$$corner VIEW_LIB=build/$(3)/results/$(1)_$$corner.lib \
+    VIEW_REPORT=$(VIEWS_BUILD)/$(1)_$$corner.rpt sh -c '$(VIEWS_READ) && $(VIEWS_STA)' \
+    > $(VIEWS_BUILD)/$(1)_$$corner.log 2>&1 || failed="$$failed $(1)/$$corner"; \
+  grep -E '^(views |VIEWS )' $(VIEWS_BUILD)/$(1)_$$corner.log
+
 check-views:
 	@mkdir -p $(VIEWS_BUILD); failed=""; for corner in $(VIEWS_CORNERS); do \
-	  $(VIEWS_TOP_ENV) VIEW_CORNER=$$corner VIEW_LIB=build/havelock_dcs/results/havelock_dcs_$$corner.lib \
-	    VIEW_REPORT=$(VIEWS_BUILD)/havelock_dcs_$$corner.rpt sh -c '$(VIEWS_READ) && $(VIEWS_STA)' \
-	    > $(VIEWS_BUILD)/havelock_dcs_$$corner.log 2>&1 || failed="$$failed havelock_dcs/$$corner"; \
-	  grep -E '^(views |VIEWS )' $(VIEWS_BUILD)/havelock_dcs_$$corner.log; \
-	  $(VIEWS_PARTITION_ENV) VIEW_CORNER=$$corner VIEW_LIB=build/dcs_partition/results/dcs_partition_$$corner.lib \
-	    VIEW_REPORT=$(VIEWS_BUILD)/dcs_partition_$$corner.rpt sh -c '$(VIEWS_READ) && $(VIEWS_STA)' \
-	    > $(VIEWS_BUILD)/dcs_partition_$$corner.log 2>&1 || failed="$$failed dcs_partition/$$corner"; \
-	  grep -E '^(views |VIEWS )' $(VIEWS_BUILD)/dcs_partition_$$corner.log; \
+	  $(call view_session,havelock_dcs,$(VIEWS_TOP_ENV),havelock_dcs); \
+	  $(call view_session,havelock_dcs_900,$(VIEWS_TOP_900_ENV),havelock_dcs); \
+	  $(call view_session,dcs_partition,$(VIEWS_PARTITION_ENV),dcs_partition); \
 	done; \
 	if [ -n "$$failed" ]; then echo "views failed:$$failed"; exit 1; fi
 
@@ -76,6 +79,9 @@ views-cases:
 	  $(VIEWS_READ),has no shape on M9)
 	$(call views_expect_failure,views_sta_missing_lib,$(VIEWS_TOP_ENV) VIEW_CORNER=slow \
 	  VIEW_LIB=$(VIEWS_CASES)/absent.lib VIEW_REPORT=$(VIEWS_CASES)/views_drop_arcs.rpt $(VIEWS_STA),missing input)
+	$(call views_expect_failure,views_grade_swapped,$(VIEWS_TOP_900_ENV) VIEW_CORNER=slow \
+	  VIEW_LIB=build/havelock_dcs/results/havelock_dcs_slow.lib VIEW_REPORT=$(VIEWS_CASES)/views_grade_swapped.rpt \
+	  $(VIEWS_READ),not havelock_dcs_900_slow)
 
 # The hand-off set fails on a spec that names a missing file.
 handoff-cases: views-cases
@@ -84,8 +90,9 @@ handoff-cases: views-cases
 
 # THE SET FOR CHIP INTEGRATION
 # Each level's GDS, LEF, Liberty at three corners, final netlist, SPEF and
-# SDC by mode; for the block as a whole the partition's port budgets, the
-# south-edge pin order and the flat timing reports. The manifest names each
+# SDC by mode, with the top's Liberty at both speed grades; for the block as
+# a whole the partition's port budgets, the south-edge pin order and the
+# flat timing reports, func at both grades. The manifest names each
 # file, its level, and the run and commit that made it; a missing file
 # fails the target.
 handoff:

@@ -63,16 +63,21 @@ $(TOP_RESULTS)/5_1_grt.reloaded: $(TOP_RESULTS)/5_1_grt.odb
 # the slow clock-to-output. The chip grid lands on the M8 and M9 straps,
 # which the LEF gives as supply pins. The AXI4-Lite clock is divided inside
 # the block, so its arcs are moved to the clock port.
+# The Liberty is written at each speed grade, from the grade's row of the
+# functional SDC. The flow's settings select the 900 MHz row, so the 850 MHz
+# views name their grade on the command line. The 850 MHz files keep the
+# design's name, and the slow session of that grade writes the LEF.
 TOP_VIEW_DIVIDED_CLOCK = axi_clk u_clock_divider/u_axi_clk_buf Y clk
+TOP_VIEW = $(TOP_FLOW) run VIEW_SOURCE=6_final VIEW_DIVIDED_CLOCK='$(TOP_VIEW_DIVIDED_CLOCK)' \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl
 
 top-views:
-	$(TOP_FLOW) run CORNERS=slow VIEW_SOURCE=6_final VIEW_SUPPLY_LAYERS='M8 M9' \
-	  VIEW_DIVIDED_CLOCK='$(TOP_VIEW_DIVIDED_CLOCK)' \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
-	$(TOP_FLOW) run CORNERS=fast VIEW_SOURCE=6_final VIEW_DIVIDED_CLOCK='$(TOP_VIEW_DIVIDED_CLOCK)' \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast
-	$(TOP_FLOW) run CORNERS=typical VIEW_SOURCE=6_final VIEW_DIVIDED_CLOCK='$(TOP_VIEW_DIVIDED_CLOCK)' \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typical
+	$(TOP_VIEW) GRADE=850 CORNERS=slow VIEW_SUPPLY_LAYERS='M8 M9' RUN_LOG_NAME_STEM=views_slow
+	$(TOP_VIEW) GRADE=850 CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(TOP_VIEW) GRADE=850 CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+	$(TOP_VIEW) GRADE=900 CORNERS=slow VIEW_NAME=havelock_dcs_900 VIEW_ABSTRACT=0 RUN_LOG_NAME_STEM=views_900_slow
+	$(TOP_VIEW) GRADE=900 CORNERS=fast VIEW_NAME=havelock_dcs_900 VIEW_ABSTRACT=0 RUN_LOG_NAME_STEM=views_900_fast
+	$(TOP_VIEW) GRADE=900 CORNERS=typical VIEW_NAME=havelock_dcs_900 VIEW_ABSTRACT=0 RUN_LOG_NAME_STEM=views_900_typical
 
 # SIGN-OFF
 # The partition must have passed its own run first, on the GDS and views

@@ -31,6 +31,9 @@ proc setting {name} {
 }
 
 set level [setting VIEW_LEVEL]
+# A second grade's views are named for it (havelock_dcs_900).
+set view_name $level
+if {[info exists ::env(VIEW_NAME)]} { set view_name $::env(VIEW_NAME) }
 set corner [setting VIEW_CORNER]
 set tech_lef [setting VIEW_TECH_LEF]
 set lef [setting VIEW_LEF]
@@ -134,7 +137,13 @@ foreach layer $open_layers {
 }
 
 # TIMING VIEW
+# The library is named for its view and corner, so that one grade's view
+# cannot stand in for the other's.
 read_liberty $lib
+set libraries [lmap library [get_libs *] { get_name $library }]
+if {$libraries ne [list ${view_name}_$corner]} {
+  fail "$lib holds the library [join $libraries {, }], not ${view_name}_$corner"
+}
 set cells [get_lib_cells */$level]
 if {[llength $cells] != 1} {
   puts "VIEWS FAIL: $lib gives [llength $cells] cells named $level"
@@ -194,7 +203,7 @@ set_input_delay 0 -clock clock [all_inputs -no_clocks]
 set_output_delay 0 -clock clock [all_outputs]
 
 set channel [open $report w]
-puts $channel "# $level, $corner: $lef and $lib around one instance, clock $clock_port at $period ps, other ports at 0"
+puts $channel "# $view_name, $corner: $lef and $lib around one instance, clock $clock_port at $period ps, other ports at 0"
 puts $channel [format "# %s: %.3f x %.3f um, %d pins; signal pin shapes by edge: %s" $level $width $height \
   [llength $lef_pins] $edge_count]
 puts $channel "# supply pins: [join [lmap net {VDD VSS} { expr {[dict exists $supply_seen $net] ? "$net on [lsort [dict keys [dict get $supply_seen $net]]]" : "$net missing"} }] {, }]"
@@ -213,7 +222,7 @@ foreach {label options} [list \
     continue
   }
   set worst [lindex $paths 0]
-  set line [format "views %s %s: %s, %d endpoints, worst slack %.1f ps at %s" $level $corner $label $timed \
+  set line [format "views %s %s: %s, %d endpoints, worst slack %.1f ps at %s" $view_name $corner $label $timed \
     [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]
   puts $line
   puts $channel $line
@@ -229,10 +238,10 @@ sta::redirect_file_end
 close $channel
 
 puts [format "views %s %s: %.3f x %.3f um, %d pins, signal pin shapes by edge %s, supply on %s, arcs at %d of %d signal pins" \
-  $level $corner $width $height [llength $lef_pins] $edge_count $supply_layers \
+  $view_name $corner $width $height [llength $lef_pins] $edge_count $supply_layers \
   [expr {[dict size $arc_pins]}] [expr {[llength $lib_pins] - 2}]]
 if {[llength $failures]} {
-  puts "VIEWS FAIL: $level $corner, [llength $failures] findings"
+  puts "VIEWS FAIL: $view_name $corner, [llength $failures] findings"
   exit 1
 }
-puts "VIEWS PASS: $level $corner"
+puts "VIEWS PASS: $view_name $corner"

@@ -8,6 +8,8 @@ foreach name {VIEW_LEVEL VIEW_CORNER VIEW_LIB VIEW_CLOCK VIEW_PERIOD VIEW_REPORT
   }
 }
 set level $::env(VIEW_LEVEL)
+set view_name $level
+if {[info exists ::env(VIEW_NAME)]} { set view_name $::env(VIEW_NAME) }
 set corner $::env(VIEW_CORNER)
 set wrapper $::env(VIEW_REPORT).wrapper.v
 foreach file [list $::env(VIEW_LIB) $wrapper] {
@@ -33,11 +35,11 @@ foreach {label delay} {setup max hold min} {
     continue
   }
   set worst [lindex $paths 0]
-  puts [format "views %s %s: OpenSTA %s, %d endpoints, worst slack %.1f ps at %s" $level $corner $label \
+  puts [format "views %s %s: OpenSTA %s, %d endpoints, worst slack %.1f ps at %s" $view_name $corner $label \
     [llength $paths] [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]
 }
 if {$failed} {
-  puts "VIEWS FAIL: $level $corner in OpenSTA"
+  puts "VIEWS FAIL: $view_name $corner in OpenSTA"
   exit 1
 }
-puts "VIEWS PASS: $level $corner in OpenSTA"
+puts "VIEWS PASS: $view_name $corner in OpenSTA"

@@ -12,6 +12,9 @@ if {[string index $::env(VIEW_SOURCE) 0] >= 4} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FUNC_SDC)
+foreach clock [all_clocks] {
+  puts "views: [get_name $clock] period [get_property $clock period] ps"
+}
 source $::env(LAYER_PARASITICS_FILE)
 if {[file exists $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef]} {
   read_spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
@@ -86,7 +89,13 @@ proc open_layers {lef layers} {
   puts "views: obstructions on [join $layers {, }] left out of $lef"
 }
 
-if {[lindex $::env(CORNERS) 0] eq "slow"} {
+# The abstract does not depend on the speed grade. The sessions of a
+# second grade set VIEW_ABSTRACT to 0 and leave the LEF as it is.
+set write_abstract [expr {[lindex $::env(CORNERS) 0] eq "slow"}]
+if {[info exists ::env(VIEW_ABSTRACT)] && !$::env(VIEW_ABSTRACT)} {
+  set write_abstract 0
+}
+if {$write_abstract} {
   set design $::env(DESIGN_NAME)
   set lef $::env(RESULTS_DIR)/$design.lef
   set supply_layers {}
@@ -201,7 +210,13 @@ set divided {}
 if {[info exists ::env(VIEW_DIVIDED_CLOCK)]} {
   set divided $::env(VIEW_DIVIDED_CLOCK)
 }
-set lib $::env(RESULTS_DIR)/${design}_$corner.lib
+# A grade's view is named by VIEW_NAME (havelock_dcs_900), the design by
+# default. The cell keeps the design's name.
+set view_name $design
+if {[info exists ::env(VIEW_NAME)]} {
+  set view_name $::env(VIEW_NAME)
+}
+set lib $::env(RESULTS_DIR)/${view_name}_$corner.lib
 foreach clock [all_clocks] {
   if {[get_name $clock] ne [lindex $divided 0]} {
     set_clock_latency -source 0 $clock
@@ -210,7 +225,7 @@ foreach clock [all_clocks] {
 if {[llength $divided]} {
   cut_divided_clock {*}[lrange $divided 0 2] $divided_port
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+write_timing_model -library_name ${view_name}_$corner -cell_name $design $lib
 if {[llength $divided]} {
   move_divided_arcs $lib $divided_port [lindex $divided 3]
 }
