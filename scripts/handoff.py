@@ -4,7 +4,7 @@
 The spec (flow/handoff.tsv) lists each file: its destination under the
 hand-off folder, its source, its level and what it is. A source is a path,
 or one of three tables made here from the build's reports:
-  budgets:DIR  the port budget lines of each mode and corner under DIR
+  budgets:DIR  the port budget lines of each run and corner under DIR
   summary:DIR  the flat timing summaries under DIR
   views:DIR    the summary lines of each view read under DIR
 The manifest (MANIFEST.tsv) names each file, its level, the run and the
@@ -28,6 +28,11 @@ class Missing(Exception):
     pass
 
 
+# Flat runs by folder name: func at each speed grade, and shift, whose clock
+# both grades share.
+FLAT_RUNS = (("func", "func, 850 MHz"), ("func_900", "func, 900 MHz"), ("shift", "shift, both grades"))
+
+
 def read_lines(path, pattern):
     if not os.path.isfile(path):
         raise Missing(f"missing report {path}")
@@ -43,33 +48,42 @@ def budgets_table(folder, header):
         "# Port budgets of dcs_partition, measured in flat timing at each of the four",
         "# placements (u_part_nw, u_part_sw, u_part_ne, u_part_se). Each line gives the",
         "# mean clock arrival of the instance and the worst input and output times",
-        "# against that mean, in ps; the verdict line gives the budgets.",
+        "# against that mean, in ps; the verdict line gives the budgets. func is",
+        "# measured at both speed grades, each with its own budgets.",
         "",
     ]
-    for mode in ("func", "shift"):
+    for run, title in FLAT_RUNS:
         for corner in ("SS", "FF"):
-            log = os.path.join(folder, f"{mode}_{corner}", "sta.log")
+            log = os.path.join(folder, f"{run}_{corner}", "sta.log")
             lines = read_lines(log, r"^(budget |BUDGET |FLAT )")
             verdicts = [line for line in lines if line.startswith(("BUDGET ", "FLAT "))]
             if not verdicts:
                 raise Missing(f"no verdict line in {log}")
             if not all(line.startswith("BUDGET PASS") for line in verdicts):
                 raise Missing(f"budgets not met in {log}: {verdicts[0]}")
-            out += [f"## {mode} {corner}"] + lines + [""]
+            out += [f"## {title}, {corner}"] + lines + [""]
     return out
 
 
 def summary_table(folder, header):
-    out = header + ["# Flat timing of the whole block, both levels' netlists and parasitics,", ""]
-    for mode in ("func", "shift"):
+    out = header + [
+        "# Flat timing of the whole block, both levels' netlists and parasitics.",
+        "# The func runs are at 850 MHz and the func_900 runs at 900 MHz. shift serves both grades.",
+        "",
+    ]
+    for run, _ in FLAT_RUNS:
         for corner in ("SS", "FF"):
-            out += read_lines(os.path.join(folder, f"{mode}_{corner}", "summary.txt"), r"^flat ")
+            out += read_lines(os.path.join(folder, f"{run}_{corner}", "summary.txt"), r"^flat ")
     return out
 
 
 def views_table(folder, header):
-    out = header + ["# Each level's LEF and Liberty read in OpenROAD around one instance.", ""]
-    for level in ("havelock_dcs", "dcs_partition"):
+    out = header + [
+        "# Each level's LEF and Liberty read in OpenROAD around one instance, the",
+        "# top's Liberty at both speed grades (havelock_dcs_900: 900 MHz).",
+        "",
+    ]
+    for level in ("havelock_dcs", "havelock_dcs_900", "dcs_partition"):
         for corner in ("slow", "typical", "fast"):
             out += read_lines(os.path.join(folder, f"{level}_{corner}.log"), r"^(views |VIEWS )")
     return out
