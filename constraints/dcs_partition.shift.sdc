@@ -21,9 +21,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # MODE
-# Scan enable is held high for the whole shift, so every flop takes its scan
-# input and every clock gate passes each edge.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable has no case analysis. The tester holds it high through the
+# shift and drops it for the capture edge, so this mode times both, the
+# scan enable tree to every SE pin included.
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
@@ -34,9 +34,11 @@ set outside [at_mean_arrival core_clk]
 # block, and the spine gives up to 2.0 ns more to the wire, so each side
 # has 4.0 ns. A scan input may change 10 ps before the mean clock arrival,
 # because the top's scan ports count from the spine's registers, which run
-# ahead of the partition's (0.2 ps before it at FF, run F4).
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
+# ahead of the partition's (0.2 ps before it at FF, run F4). The scan enable
+# comes the same way.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 4000 $scan_inputs
+set_input_delay {*}$outside -min -10 $scan_inputs
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -8,8 +8,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Shift mode: test_mode high makes axi_clk equal to clk and passes the reset
 # pins through their synchronizers, so core_clk is the only clock.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: scan_en high selects the scan inputs and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable has no case analysis. The tester holds it high through the
+# shift and drops it for the capture edge, so this mode times both, the
+# scan enable tree to every SE pin included.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -121,12 +121,13 @@ reset pins.
 Capture mode
 ------------
 
-``constraints/havelock_dcs.capture.sdc`` and
-``constraints/dcs_partition.capture.sdc`` are the shift constraints with
-the scan enable left free. ``scan_en`` gets the tester timing of the scan
-ports (2.0 ns, minimum 0 at the top; 4.0 ns, minimum -10 ps at the
-partition's pin). A free scan enable times its whole tree to the SE pins and
-enables every D arc, so the mode covers both halves of the capture cycle.
+For runs C1 and C3 the shift constraints of each level were copied with the
+scan enable left free, as ``capture`` constraints. ``scan_en`` got the
+tester timing of the scan ports (2.0 ns, minimum 0 at the top; 4.0 ns,
+minimum -10 ps at the partition's pin). A free scan enable times its whole
+tree to the SE pins and enables every D arc, so such a mode covers both
+halves of the capture cycle. The copies were not kept, since the choice
+below makes them the shift constraints themselves.
 
 We ran three sign-off set-ups, each ``signoff run CONFIG --only timing -j 2``
 on M4's layouts at both levels:
@@ -229,21 +230,23 @@ pin) and the top's SI hold (+24.7 ps at SS) are those of ``func`` and
 Closing and choice
 ------------------
 
-Nothing needs closing. To keep margin on the top's scan enable, its hold
-must be repaired by a flow that sees the test clock branch, for example by a
-second hold pass with ``test_mode`` high and without the cut on
-``scan_en``.
+Nothing needs closing. The top's scan enable keeps only 1.8 ps of hold
+margin, and the flow does not repair it, because it times ``func`` alone
+and cuts hold from ``scan_en``. Keeping more margin would need a second
+hold pass with ``test_mode`` high and without that cut, which we have not
+added.
 
-We prefer ``shift`` with ``scan_en`` free (S1) to a third mode. Capture and
-shift share the clock, ``test_mode`` and the tester timing, so one mode with
-a free scan enable makes every check of both, and sign-off accepts it under
-the locked limits today. A ``capture`` mode needs clock entries in the
-locked limits of both levels and both grades, and makes the timing run
-half again as long. The change is a few lines in each shift constraint
-file. The flat
-script's step that holds the scan flops' SE pins at 1 in ``shift`` must go
-with it, or flat timing would hide the new checks. Run C3 shows that the
-clock gates pass the clock in OpenSTA once the scan enable is free.
+The shift constraints of both levels now leave ``scan_en`` free (S1), in
+place of a third mode. Capture and shift share the clock, ``test_mode`` and
+the tester timing, so one mode with a free scan enable makes every check of
+both, and sign-off accepts it under the locked limits. A ``capture`` mode
+would need clock entries in the locked limits of both levels and both
+grades, and would make each timing run half again as long. The flat timing
+script no longer holds the scan flops' SE pins at 1 in ``shift``, since
+that would hide the new checks. Run C3 shows that the clock gates pass the
+clock in OpenSTA once the scan enable is free.
 
-Not checked: ``crossings`` with the reset pins as tester inputs in a test
-mode, the 900 MHz configurations, and the typical corner's figures.
+Not checked in these runs: ``crossings`` with the reset pins as tester
+inputs in a test mode, the 900 MHz configurations, and the typical corner's
+figures. Release 1.1's sign-off runs ``shift`` with the free scan enable at
+both levels and both grades.
