@@ -177,3 +177,49 @@ reset sequence edge by edge, ``shift`` with the bypass, and hold. It found
 no failing case. It named three figures that only a run of the new
 placement gives, and run M4 covers them: flat timing, the port budgets in
 the four placements, and the slew of ``test_mode``'s net.
+
+The 900 MHz grade of release 1.1 was reviewed against the budgets before
+the work began, with the requirements, the plan and the run records. The
+rows below are its findings. It found no fault in the partition port
+budgets at 900 MHz, the divided clock and ``div_align``, or the IR sum.
+
+.. list-table:: Review of the 900 MHz grade
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The 850 MHz port delays scaled by the period ratio give 443.87,
+       557.20, 604.42 and 887.75 ps, each under the 900 MHz limit (444, 558,
+       605 and 888 ps), and a period of 1e6/900 ps lies above the limit of
+       1.1111 ns.
+     - medium
+     - The 900 MHz values are written as the limits give them, in the table
+       at the top of each SDC, with periods of 1111.1 and 2222.2 ps.
+     - ``sdc`` check of ``havelock_dcs_900`` (run B1 and every later run)
+   * - G2
+     - The register file's 10% derate was on its arcs only, so its typical
+       50 ps setup and hold on the address and write pins had no margin, and
+       the worst class at 900 MHz would be judged without it.
+     - medium
+     - ``set_timing_derate -cell_check`` makes those checks 10% longer at
+       both grades, before the 900 MHz baseline.
+     - run B1 (partition setup -31.6 ps at 900 MHz with the derate)
+   * - G3
+     - A 900 MHz miss could leave the grade pending after one attempt, and a
+       release run with an open item cannot pass, so release 1.1 had no
+       defined outcome.
+     - medium
+     - Three well-founded attempts before the grade stays open; the release
+       run then applies the release bars to the 850 MHz names alone.
+     - ``make signoff RELEASE=1`` (``GRADE_900_OPEN`` for that case)
+   * - G4
+     - The capture-cycle item named paths that ``shift`` already times (the
+       reset pins behind the bypass, the test mux branch).
+     - low
+     - Narrowed to ``scan_en`` itself and the functional D paths with
+       ``scan_en`` low.
+     - runs C1 to C3 and S1

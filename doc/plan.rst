@@ -9,7 +9,8 @@ number can still arrive, then commits it to a 64-bit counter, so that each
 key's updates commit in sequence order. A third lane reads counters
 speculatively and sees every commit already made.
 
-The block is built in ASAP7 and runs at 850 MHz (1176 ps). Four instances of
+The block is built in ASAP7 and runs at 850 MHz (1176 ps), or at 900 MHz
+(1111 ps) in its faster grade from the same layout. Four instances of
 one hardened partition, each with two buckets, sit around a spine that holds
 the top's own logic. This plan is the specification of the design. The ports
 and registers are specified in the Havelock-DCS interface note, which this
@@ -193,7 +194,50 @@ on the power-up state of the divider flop, and an outside AXI master clocked
 on the other phase would see every ``ready`` one core cycle late and could
 repeat a transfer. The AXI master is clocked from ``clk`` by the same rule,
 so the two sides share edges. Paths between the two clocks are single-cycle
-paths at 1176 ps, and there are no asynchronous clock domains.
+paths at the core period, and there are no asynchronous clock domains.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two grades. It is closed at the faster one, and signed
+off at both under the configuration names ``dcs_partition`` and
+``havelock_dcs`` (850 MHz) and ``dcs_partition_900`` and
+``havelock_dcs_900`` (900 MHz). Each SDC holds both grades in one table at
+its top, and the variable ``GRADE`` (850 or 900, 850 where unset) selects
+the row. The flow builds with ``GRADE`` = 900.
+
+.. list-table:: Grades (ps)
+   :header-rows: 1
+
+   * - item
+     - 850 MHz
+     - 900 MHz
+   * - ``core_clk``
+     - 1176.5
+     - 1111.1
+   * - ``axi_clk``
+     - 2353
+     - 2222.2
+   * - lane inputs, ``div_align``, ``scan_in`` in ``func``
+     - 470
+     - 444
+   * - read data, lane ``ready``, ``scan_out`` in ``func``
+     - 590
+     - 558
+   * - ordering unit, both ways
+     - 640
+     - 605
+   * - AXI4-Lite, each way
+     - 940
+     - 888
+   * - partition ports in ``func``
+     - 600
+     - 576
+
+The 900 MHz delays keep the share of the cycle that the outside has at
+850 MHz, rounded up to the picosecond. Uncertainty, hold at FF, the shift
+mode at 100 MHz, the read latency in cycles and every floorplan figure are
+the same at both grades.
 
 Every register group with a common enable is behind ``dcs_clock_gate``, an
 ICG with the scan enable as its test enable.
@@ -420,6 +464,13 @@ under the limit of 600. The scan flops give only QN, so every chain
 inverts at each stage. The ports ``scan_out`` are tied low in the RTL, and
 the stitch moves each onto a buffer after its chain's last flop.
 
+The ``shift`` mode of sign-off holds ``test_mode`` high and leaves
+``scan_en`` free, with the scan ports' tester timing. It therefore times the
+shift, the functional D paths of a stuck-at pattern's capture cycle (the
+scan flop has a D check with no condition on SE), and the scan enable tree
+to every SE pin of the flops and clock gates, which a constant would leave
+untimed (runs C1 to C3 and S1).
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -469,7 +520,9 @@ The east copies are mirror images and have the same distances.
 
 We split the spare evenly and round, which gives 600 ps for every input and
 every output of the partition in ``func``. The top then has 334 ps in hand
-at the longest distance, and the partition 352 ps.
+at the longest distance, and the partition 352 ps. At 900 MHz the spare is
+620 ps (1,111.1 ps less the same lines), and the same split gives 576 ps,
+with 310 ps in hand on each side.
 
 The minimum delay is 0 for outputs and -40 ps for inputs. The spine's
 registers are balanced to the partitions' mean insertion delay, but the
@@ -733,10 +786,7 @@ setup or hold slack.
 TNS is 0 in every case. The worst setup path is inside the partitions (the
 ring's base sequence into its register file's read address), the same as in
 the partition's own sign-off. Figures that pass through the register file
-rest on its typical-only view with 10% derate and are estimates. In
-``shift`` the scan flops' SE pins are held at 1 rather than ``scan_en``,
-because a clock gate whose test enable is held at 1 passes no clock edge in
-OpenSTA, and the registers behind it would go untimed.
+rest on its typical-only view with 10% derate and are estimates.
 
 Port budgets in the four placements
 -----------------------------------

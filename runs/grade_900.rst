@@ -1,0 +1,91 @@
+The 900 MHz grade
+=================
+
+Release 1.1 adds a 900 MHz grade from the layout of the 850 MHz grade. The
+core clock is 1111.1 ps, the AXI4-Lite clock 2222.2 ps, and the port delays
+are 444 ps (lane inputs), 558 ps (read data and lane ``ready``), 605 ps
+(ordering unit) and 888 ps (AXI4-Lite). The partition's own budgets are
+576 ps at this grade (plan, "Port budgets"). Each SDC holds both grades in
+one table, and the sign-off configurations ``dcs_partition_900`` and
+``havelock_dcs_900`` select the 900 MHz row.
+
+Every path that starts or ends at a register file rests on its typical-only
+view with 10% derate, on its arcs and, from run B1 on, on its setup and hold
+checks. Those figures are estimates.
+
+Run B1: release 1.0.1 at 900 MHz
+--------------------------------
+
+Run B1 times the routed databases of run M4 (commit 1458e3c) with the SDCs of
+commit b947e51, which add the register file's check derate. Each level was
+timed with ``signoff run ... --only timing`` (extracted parasitics, SS and
+FF), the flat design with ``make flat-timing`` at GRADE=900. The endpoint
+classes were listed from signoff's own databases and parasitics with a
+short OpenSTA query (worst path to each endpoint, 4,000 endpoints a level).
+
+The check derate alone costs 5.0 ps of setup and 3.0 ps of hold inside the
+partition at 850 MHz (setup +38.8 to +33.8 ps, hold +8.2 to +5.2 ps), because
+the register file's address and write pins carry a 50 ps check at every
+corner.
+
+.. list-table:: Setup at SS, partition, run B1 (ps)
+   :header-rows: 1
+
+   * - class
+     - worst slack, 900 MHz
+     - endpoints failing
+   * - ring base sequence to the register file's read address and enable
+     - -31.6 (estimate)
+     - 3
+   * - queue entries to the bucket horizon register
+     - -9.1
+     - 12
+   * - ring base sequence to the C1 sequence register
+     - -0.1
+     - 1
+   * - pointer search loop (base sequence to base sequence)
+     - +3.0
+     - 0
+   * - queue head to the ring's valid bits
+     - +6.9
+     - 0
+   * - window insert (commit select to window entries), the commit-to-forward side
+     - +15.1
+     - 0
+   * - queue head to the ring's write pins
+     - +29.8 (estimate)
+     - 0
+   * - clock gate enables
+     - +156.9
+     - 0
+   * - partition port paths
+     - +127.9
+     - 0
+
+Every failing endpoint lies in bucket 0, whose ring logic stands farther
+from its register file than bucket 1's. The result register loop of the
+commit engine keeps over 400 ps. At the top, the worst path is
+``u_part_sw/scan_out[0]`` to ``scan_out[14]`` (+133.7 ps), the spine's
+port paths keep +154.5 ps (``div_align``) or more and the paths through the
+partitions' views +249.1 ps. Hold is as at 850 MHz, since no port's minimum
+changed: +5.2 ps inside the partition (FF), +9.7 ps at the top.
+
+.. list-table:: Run B1, worst slack (ps)
+   :header-rows: 1
+
+   * - level
+     - setup SS, 850 MHz
+     - setup SS, 900 MHz
+     - hold FF
+   * - ``dcs_partition``
+     - +33.8
+     - -31.6 (16 endpoints, TNS -140.4)
+     - +5.2
+   * - ``havelock_dcs``
+     - +167.1
+     - +133.7
+     - +9.7
+   * - flat
+     - +33.8
+     - -31.6 (TNS -475.2, the same classes in all four instances)
+     - +5.2
