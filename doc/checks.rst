@@ -7,9 +7,15 @@ targets of the block are outside what it measures, and short scripts in
 make variable names, prints one line per item and a last line with ``pass``
 or ``FAIL``, and exits non-zero on a miss. A script that cannot find its
 input, a report section or a figure fails in the same way. ``make checks``
-runs them all, and ``make checks-cases`` runs each on a bad input and
-expects it to fail with a given line. ``check-views`` and ``handoff`` need
-the top's views and run at the end of ``make signoff``.
+runs the first eight, and ``make checks-cases`` runs each on a bad input and
+expects it to fail with a given line. Flat timing and the port budgets need
+both levels routed, and ``check-views`` and ``handoff`` need the top's
+views. These run at the end of ``make signoff``.
+
+The block is signed off at 850 MHz and at 900 MHz from one layout, as the
+plan's section "Speed grades" sets out. A check whose figure depends on the
+clock runs at both grades: the IR drop sum, flat timing, the port budgets
+and the top's views. The others do not depend on the grade and run once.
 
 By default the database checks read ``6_final.odb`` of a level where the
 flow has written it, else ``3_place.odb``, and the simulations read
@@ -73,24 +79,49 @@ Checks
      - 8 cycles as planned, and never more than 10
    * - ``check-ir-sum``
      - Adds the static drop of each rail (``drop/VDD``, ``drop/VSS`` of the
-       ir check) of the partition's and the top's sign-off reports.
-     - at most 3% of the supply on each rail
+       ir check) of the partition's and the top's sign-off reports, once for
+       ``dcs_partition`` and ``havelock_dcs`` and once for
+       ``dcs_partition_900`` and ``havelock_dcs_900``. Each grade is summed
+       from its own pair, because power rises with the clock, and a report
+       whose configuration name is not the expected one fails.
+     - at most 3% of the supply on each rail, at each grade
+   * - ``flat-timing``
+     - Times both levels flat in OpenSTA with the top's SDC and the
+       extracted parasitics of both levels, one corner a session at SS and
+       FF: ``func`` at 850 MHz (``func``) and at 900 MHz (``func_900``),
+       each against its grade's locked limits, and ``shift`` once, since
+       both grades shift at 10 ns. Every session is given ``GRADE``.
+     - no negative setup or hold slack; ``GRADE`` set and in the SDC's
+       table; a core clock no slower than the mode's clock in the limits;
+       every output port timed
+   * - ``check-port-budgets``
+     - Measures each partition pin in the four placements in the flat
+       design from the mean clock arrival over the instance's registers:
+       the functional pins in ``func`` at each grade, the scan pins in
+       ``shift``.
+     - the partition's budgets (plan, "Port budgets"): 600 ps in and out at
+       850 MHz and 576 ps at 900 MHz, minimum -40 ps in and 0 out; 4.0 ns
+       on the scan pins, minimum -10 ps in
    * - ``check-views``
      - Reads each level's hand-off LEF and each Liberty corner in OpenROAD
        around one instance in a wrapper with a port for each signal pin,
        then links the same Liberty with the wrapper netlist in OpenSTA
-       alone. The clock is on the wrapper's ``clk`` and every other port is
-       at zero delay.
+       alone. The top's Liberty is read at both grades, which makes nine
+       sessions. The clock is on the wrapper's ``clk`` at the grade's
+       period and every other port is at zero delay.
      - the outline of the freeze; signal pins on the named edges (top north
        and south, partition east); VDD and VSS on the named layers only
        (top M8 and M9); M1 to M7 (partition M1 to M6) obstructed over the
        block; the same pins in LEF and Liberty; an arc at every signal pin
        but the listed ones, which have none; paths found in both
-       directions
+       directions; each Liberty's library named for its view and corner
+       (``havelock_dcs_900_slow``), so that one grade's view cannot stand
+       in for the other's
    * - ``handoff``
      - Gathers the hand-off set of ``flow/handoff.tsv`` under
        ``build/handoff`` and writes its manifest.
-     - every file present; every port budget verdict a pass
+     - every file present; every port budget verdict a pass, ``func`` at
+       both grades
 
 The floorplan check that CI runs already holds the placed top to the south
 pin order and to the channel between each stacked pair. The two scripts here
@@ -161,6 +192,8 @@ those of partition run P23 and top run Z4, and its own sign-off reports.
        among them
      - pass
 
+The 900 MHz grade's figures come with release 1.1's run.
+
 An earlier netlist run found ``axi_bresp`` and ``axi_rresp`` unknown after
 reset while the RTL run passed. The response register has no reset and is
 loaded through its clock gate, whose enable is unknown in reset. Icarus took
@@ -216,12 +249,18 @@ Bad inputs
    * - ``ir_partition.json`` with ``ir_top_missing.json``
      - the top's ir check has no measured drop
      - no measured ``drop/NET`` item
+   * - ``ir_partition.json`` with ``ir_top_over.json``, summed as the
+       900 MHz pair
+     - an 850 MHz report given as the ``dcs_partition_900`` one
+     - the report of ``dcs_partition``, not ``dcs_partition_900``
 
-All twelve fail as expected in ``make checks-cases`` (about 40 s).
+``make checks-cases`` runs all thirteen (about 40 s) and fails when a case
+passes or fails without its line.
 
 The views check and the hand-off have bad inputs of their own, cut from the
 top's views at run time or named in ``tests/cases/checks``, which
-``make handoff-cases`` runs (in M2, M3 and M4, all five failed as expected):
+``make handoff-cases`` runs. The first five failed as expected in runs M2,
+M3 and M4. The case of the swapped grade is new in release 1.1.
 
 .. list-table:: Bad inputs of the views check and the hand-off
    :header-rows: 1
@@ -242,12 +281,50 @@ top's views at run time or named in ``tests/cases/checks``, which
    * - (no file)
      - a Liberty that does not exist, read in OpenSTA
      - missing input
+   * - (no file)
+     - the top's 850 MHz slow Liberty read as the 900 MHz one
+     - holds the library ``havelock_dcs_slow``, not
+       ``havelock_dcs_900_slow``
    * - ``handoff_missing.tsv``
      - a hand-off spec naming a file that does not exist
      - 1 of 2 files missing
 
+Flat timing and the port budget check have bad inputs too, which ``make
+flat-cases`` runs on the flat design's own netlists and parasitics. The
+target is not part of ``make signoff`` or CI.
+
+.. list-table:: Bad inputs of flat timing and the port budgets
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - case
+     - fault
+     - failure seen
+   * - (cut at run time)
+     - a partition SPEF that holds one net
+     - drivers and loads without parasitics
+   * - (no file)
+     - a partition SPEF that does not exist
+     - missing input
+   * - ``flat_untimed_output.sdc``
+     - the ``func`` SDC with ``rdr_data[0]`` cut from timing
+     - 1 output port without a timed path (``rdr_data[0]``)
+   * - ``port_budgets_tight.env``
+     - partition budgets of 300 ps in and out
+     - pin budgets missed
+   * - (no file)
+     - ``GRADE`` of 875
+     - GRADE 875 is not one of 850 900
+   * - (no file)
+     - ``GRADE`` not set
+     - GRADE is not set for the ``func`` run
+   * - (no file)
+     - the 850 MHz row timed against the 900 MHz limits
+     - ``core_clk`` at 1176.5 ps is slower than the 1111.1 ps of the
+       limits
+
 Open items
 ----------
 
-None. The flat timing and port budget checks pass on the same outputs
-(run M4).
+None at 850 MHz. The flat timing and port budget checks pass on the same
+outputs (run M4). The 900 MHz grade is judged first in release 1.1's run.

@@ -7,6 +7,13 @@ carries sixteen copies, one for each stage. These notes are for the chip
 team that places them. What the ports do is in the interface note, and the
 floorplan, clocking and budgets are derived in the plan.
 
+One layout serves two speed grades, 850 MHz and 900 MHz. It is closed at
+900 MHz and signed off at both, under the configurations ``dcs_partition``
+and ``havelock_dcs`` (850 MHz) and ``dcs_partition_900`` and
+``havelock_dcs_900`` (900 MHz). GDS, LEF, netlists and SPEF are the same
+for both grades. The grades differ in the clock, the port budgets and
+the top's Liberty.
+
 Views
 -----
 
@@ -31,7 +38,9 @@ The target fails when a file is missing or a port budget is not met.
      - outline, pins on the east edge as drawn (M4 and M6), M1 to M6
        obstructed, VDD and VSS on the M6 straps and the rail ends
    * - Liberty
-     - slow (SS, 0.63 V, 100 C), typical and fast, one corner a session
+     - slow (SS, 0.63 V, 100 C), typical and fast at each grade, one
+       corner a session (``havelock_dcs_slow.lib`` and
+       ``havelock_dcs_900_slow.lib``)
      - slow, typical and fast, one corner a session
    * - netlist
      - final netlist, the partitions as instances
@@ -40,21 +49,32 @@ The target fails when a file is missing or a port budget is not met.
      - the top's own nets
      - the partition's nets
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``, which are also its port budgets
+     - ``func`` at both grades, and ``shift``
+     - ``func`` at both grades, and ``shift``, which are also its port
+       budgets
 
 For the block as a whole the set holds ``south_edge.order``, the partition
-port budgets as measured in the four placements (``port_budgets.txt``), the
-flat timing summary with the worst setup and hold paths of each mode and
-corner, the lines of the view check below, and ``stage_digests.tsv``, the
-SHA-256 of each flow stage's DEF at both levels. A rebuild of the release
-that gives other digests shows at which stage it parted from it.
+port budgets as measured in the four placements at both grades
+(``port_budgets.txt``), the flat timing summary with the worst setup and
+hold paths of each mode, grade and corner, the lines of the view check
+below, and ``stage_digests.tsv``, the SHA-256 of each flow stage's DEF at
+both levels. A rebuild of the release that gives other digests shows at
+which stage it parted from it.
 
-The views are written from the routed database with the functional SDC and
-no driving cell on ``clk``, because the model writer would add that cell's
-delay to every arc. Each corner is written in a session of its own, since
-with several corners loaded the fast view gets the slow clock-to-output
-delays and hides hold misses.
+Each ``func`` SDC holds both grades in one table at its top, with the
+period and the port delays of each, and the variable ``GRADE`` (850 or
+900, from the environment or a Tcl variable) selects the row. An unset
+``GRADE`` gives the 850 MHz row, so a chip flow that times the 900 MHz
+grade must set it. The ``shift`` SDCs are the same at both grades.
+
+The views are written from the routed database with the grade's row of
+the functional SDC and no driving cell on ``clk``, because the model writer
+would add that cell's delay to every arc. Each grade and corner is written
+in a session of its own, since with several corners loaded the fast view
+gets the slow clock-to-output delays and hides hold misses. The top's LEF
+is written once. Both grades' Liberty files hold one cell named
+``havelock_dcs``, and the library name gives the grade and corner
+(``havelock_dcs_900_slow``). The chip links the files of one grade.
 
 Every arc counts from the ``clk`` pin, so the block's own clock insertion
 delay is inside it: a setup or hold arc is the data path less the capture
@@ -101,18 +121,20 @@ Reading the views
 ``make check-views`` reads each level's LEF and each Liberty corner in
 OpenROAD around one instance of the block, in a wrapper with a port for
 each signal pin, and then links the same Liberty with the wrapper netlist
-in OpenSTA alone. It fails on a view that the chip could not use: a wrong
-outline, a signal pin off its edges, a supply pin off its layers, an
-unobstructed routing layer, a pin that the LEF and the Liberty do not
-share, or a signal pin without an arc that is not listed as such. It then
-times the instance with the clock on the wrapper's ``clk`` and every other
-port at zero delay, which only shows that paths are found in both
-directions. At that zero delay, hold into the top misses by up to 106 ps
-at slow, as it should: its input registers are clocked about 350 ps after
-the ``clk`` pin, and its budgets count from them. Three bad views, cut from
-the top's own views at run time (a LEF without one pin, a Liberty without
-one pin's arcs, supply pins without their M9 shapes), and a missing
-Liberty must make it fail. Its results are in the run records.
+in OpenSTA alone. The top's Liberty is read at both grades. It fails on a
+view that the chip could not use: a wrong outline, a signal pin off its
+edges, a supply pin off its layers, an unobstructed routing layer, a pin
+that the LEF and the Liberty do not share, a signal pin without an arc that
+is not listed as such, or a library not named for its view and corner. It
+then times the instance with the clock on the wrapper's ``clk`` at the
+grade's period and every other port at zero delay, which only shows that
+paths are found in both directions. At that zero delay, hold into the top
+misses by up to 106 ps at slow, as it should: its input registers are
+clocked about 350 ps after the ``clk`` pin, and its budgets count from
+them. Three bad views, cut from the top's own views at run time (a LEF
+without one pin, a Liberty without one pin's arcs, supply pins without
+their M9 shapes), a missing Liberty and the 850 MHz slow Liberty read as
+the 900 MHz one must make it fail. Its results are in the run records.
 
 Placing the copies
 ------------------
@@ -154,10 +176,11 @@ pins alternate between M5 and M7, 0.096 um apart, centred on the spine
 Clocks
 ------
 
-``clk`` is the core clock at 850 MHz (1,176.5 ps), with 35 ps of setup and
-8 ps of hold uncertainty. ``axi_clk`` is made inside the block by dividing
-``clk`` by two, and the AXI4-Lite master outside must run on exactly its
-edges:
+``clk`` is the core clock at 850 MHz (1,176.5 ps), or 900 MHz (1,111.1 ps)
+in the faster grade, with 35 ps of setup and 8 ps of hold uncertainty at
+both. ``axi_clk`` is made inside the block by dividing ``clk`` by two
+(2,353 or 2,222.2 ps), and the AXI4-Lite master outside must run on exactly
+its edges:
 
 - Clock the master from the same ``clk`` net, on every second rising edge.
 - Drive ``div_align`` high for one cycle on a rising edge of ``clk`` at
@@ -203,39 +226,45 @@ The top's port budgets count from the mean clock arrival at the port
 registers, as in its SDC. Drivers are ``BUFx4_ASAP7_75t_L`` and loads
 10 fF.
 
-.. list-table:: Port budgets of ``havelock_dcs``
+.. list-table:: Port budgets of ``havelock_dcs``, outside the block, in and out
    :header-rows: 1
 
    * - ports
      - clock
-     - outside the block, in and out
+     - 850 MHz
+     - 900 MHz
      - minimum
-   * - ``upd*``, ``rdq*`` inputs, ``div_align``
+   * - ``upd*``, ``rdq*`` inputs, ``div_align``, ``scan_in`` in ``func``
      - ``core_clk``
      - 470 ps
+     - 444 ps
      - 0
-   * - ``rdr*`` and the lane ``ready`` outputs
+   * - ``rdr*``, the lane ``ready`` outputs, ``scan_out`` in ``func``
      - ``core_clk``
      - 590 ps
+     - 558 ps
      - 0
    * - ``ord_horizon``, ``ord_committed``
      - ``core_clk``
      - 640 ps
+     - 605 ps
      - 0
    * - ``axi*``
      - ``axi_clk``
      - 940 ps
+     - 888 ps
      - 0
-   * - ``scan_in``, ``scan_out`` in ``shift``
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
      - ``core_clk`` at 10 ns
+     - 2.0 ns
      - 2.0 ns
      - 0
 
-The partition's own budgets (600 ps in and out in ``func``, with -40 ps
-minimum on the inputs; 4.0 ns on the scan pins in ``shift``, with -10 ps
-minimum on the scan inputs) were measured in all four placements in the
-flat design and hold in each. They concern the chip team only if a
-partition is reused on its own.
+The partition's own budgets (600 ps in and out in ``func`` at 850 MHz and
+576 ps at 900 MHz, with -40 ps minimum on the inputs; 4.0 ns on the scan
+pins in ``shift``, with -10 ps minimum on the scan inputs) are measured in
+all four placements in the flat design at both grades. They concern the
+chip team only if a partition is reused on its own.
 
 Scan and test mode
 ------------------
@@ -257,7 +286,12 @@ Shift runs with ``test_mode`` and ``scan_en`` high and ``clk`` at up to
 the reset synchronizers, so both resets reach the registers directly.
 ``scan_en`` opens every clock gate. In ``shift`` the tester drives and
 strobes every other pin with the scan ports' timing (2.0 ns outside the
-block at 10 ns). Hold both resets while ``test_mode`` falls, because the
+block at 10 ns). The capture cycle of a stuck-at pattern runs at the same
+clock with ``scan_en`` low. The ``shift`` mode leaves ``scan_en`` free with
+that timing, and sign-off therefore times the shift, the capture cycle and
+the scan enable tree to the SE pin of each flop and clock gate. The test
+controller must drive ``scan_en`` within the same 2.0 ns. Scan is the same
+at both grades. Hold both resets while ``test_mode`` falls, because the
 registers hold scan data until reset.
 
 Power
@@ -271,7 +305,7 @@ chip's bump map must place bumps so, or the drop must be measured again on
 the chip's own map. The static drop limit of 3% per rail is shared as 0.6%
 inside the partition and 2.4% at the top. Each register file counts with
 its Liberty power and 3 mW more, which gives 209 mW for the block on the
-workload.
+workload at 850 MHz.
 
 Estimates and what was not checked
 ----------------------------------
@@ -291,7 +325,35 @@ Flat timing reports
 -------------------
 
 ``make flat-timing`` times both levels flat, with the top's SDC of each mode
-and the extracted parasitics of both levels, one corner a session. Its
-reports are in ``build/flat/timing/MODE_CORNER`` and, in the hand-off set,
-under ``block/flat_timing``: a summary of each mode and corner, and the
-worst setup and hold paths.
+and the extracted parasitics of both levels, one corner a session at SS and
+FF. ``func`` is timed at each grade, with the grade's row of the SDC and
+against the grade's locked limits, and ``shift`` once, because both grades
+shift at 10 ns. Every session is given ``GRADE``, and one without it fails.
+The reports are in ``build/flat/timing/RUN_CORNER`` and, in the hand-off
+set, under ``block/flat_timing``: a summary of each run and corner, and
+the worst setup and hold paths.
+
+.. list-table:: Flat timing runs
+   :header-rows: 1
+
+   * - run
+     - mode
+     - grade
+     - core clock
+   * - ``func``
+     - ``func``
+     - 850 MHz
+     - 1,176.5 ps
+   * - ``func_900``
+     - ``func``
+     - 900 MHz
+     - 1,111.1 ps
+   * - ``shift``
+     - ``shift``
+     - both
+     - 10 ns
+
+``make check-port-budgets`` measures the partition pins in the same flat
+design, ``func`` at both grades and the scan pins in ``shift``, and its
+lines are in ``block/budgets/port_budgets.txt``, a section for each run and
+corner.
