@@ -82,7 +82,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 partition-signoff-run top-final || status=1; \
 	$(MAKE) --no-print-directory top-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks flat-timing check-port-budgets top-views check-views handoff-cases \
+	$(MAKE) --no-print-directory -k checks flat-timing flat-cases check-port-budgets top-views check-views handoff-cases \
 	  stage-digests handoff || status=1; \
 	exit $$status
 

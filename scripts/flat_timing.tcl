@@ -65,21 +65,6 @@ foreach partition $partitions { read_spef -path $partition $partition_spef }
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} { fail "$sdc at GRADE $::env(GRADE): $message" }
 
-# SCAN ENABLE IN SHIFT
-# A clock gate whose test enable is held at 1 passes no clock edge in
-# OpenSTA, which left every register behind a gate untimed in shift. The
-# constant goes on the scan flops' SE pins instead of the port, so the
-# gates stay open and their registers are timed.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach cell [get_cells -hierarchical * -filter "ref_name =~ SDF*"] {
-    lappend scan_enables [get_pins [get_full_name $cell]/SE]
-  }
-  if {![llength $scan_enables]} { fail "no scan flops found for the shift case analysis" }
-  set_case_analysis 1 $scan_enables
-  puts "flat $mode: scan enable held at [llength $scan_enables] scan flop pins, clock gates left free"
-}
 # The uncertainty is taken from the locked limits, the largest entry for
 # each check, so that a looser SDC cannot pass here.
 set channel [open $limits]
