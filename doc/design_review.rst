@@ -222,4 +222,4 @@ budgets at 900 MHz, the divided clock and ``div_align``, or the IR sum.
      - low
      - Narrowed to ``scan_en`` itself and the functional D paths with
        ``scan_en`` low.
-     - runs C1 to C3 and S1
+     - runs C1 to C4

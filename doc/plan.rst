@@ -469,7 +469,7 @@ The ``shift`` mode of sign-off holds ``test_mode`` high and leaves
 shift, the functional D paths of a stuck-at pattern's capture cycle (the
 scan flop has a D check with no condition on SE), and the scan enable tree
 to every SE pin of the flops and clock gates, which a constant would leave
-untimed (runs C1 to C3 and S1).
+untimed (runs C1 to C4).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -7,8 +7,11 @@ top-1 to top-12 the top's (``havelock_dcs.rst``), F1 to F5 the flat timing
 across both levels (``flat_timing.rst``). M1 to M4 are ``make signoff``
 runs, described below; M2 closed sign-off in one run, M3 is the release
 run of 1.0 and M4 that of 1.0.1. R1 rebuilt release 1.0 on another machine,
+and R2 rebuilt release 1.0.1 in a later session,
 and H1a to Z5 are builds of the top under changed host conditions, recorded
-under top-12 in ``havelock_dcs.rst``. WNS and TNS are setup at SS in ``func``; hold is the worst over the
+under top-12 in ``havelock_dcs.rst``. B1, P24, top-13 and S10 are the
+900 MHz grade's (``grade_900.rst``), and C1 to C4 time the scan capture
+cycle (``capture.rst``). WNS and TNS are setup at SS in ``func``; hold is the worst over the
 corners that the run judged. Placement figures use placement parasitics and
 ideal clocks, global route figures global-route parasitics, and sign-off
 figures extracted parasitics.
@@ -361,6 +364,14 @@ figures extracted parasitics.
      - 0
      - 0
      - as top-12 and M3
+   * - R2
+     - ``make signoff RELEASE=1`` at 1458e3c again, from a clean clone in a later session; every stage digest of both levels equals M4's
+     - +38.8 (partition), +167.1 (top)
+     - 0
+     - +7.9 (flat), +8.2 (partition), +9.7 (top)
+     - 0
+     - 0
+     - as M4
 
 
 M1: make signoff
@@ -620,3 +631,25 @@ and top-12's except the bench's run time.
 
 Sign-off's ``lock`` check is not applicable in a clone outside the project
 folder; ``signoff lock`` in the working checkout gives LOCK PASS.
+
+
+R2: release 1.0.1 rebuilt
+-------------------------
+
+``make signoff JOBS=8 NUM_CORES=8 RELEASE=1 RUN_NAME=R2`` ran in a clean
+clone of commit 1458e3c with an empty build folder, on 2026-12-26 from
+01:32:37 to 03:08:11 UTC (1 h 36 min), beside other work on the machine
+(15 cores reported as ``AMD EPYC`` at 2.45 GHz, 47 GiB, Linux 7.3.0). It
+exited with status 0: both levels SIGNOFF PASS under the release bars, and
+every own check, flat timing, the port budgets, the views and the hand-off
+pass. Every stage digest of both levels, from synthesis to ``6_final``,
+equals M4's, so no stage differs::
+
+    $ diff R2/build/digests/stages.tsv M4/build/digests/stages.tsv && echo DIGESTS EQUAL
+    DIGESTS EQUAL
+
+R2 ran on a machine of the same kind as M4's, in another session, and the
+two cannot be told apart from inside. The release's weakness on
+repeatability therefore stands as stated: shown under changed CPU sets,
+folders, HOME, environment and now across sessions, not on a machine of
+another kind.

@@ -5,8 +5,8 @@ The capture cycle of a stuck-at pattern runs with ``test_mode`` high,
 ``scan_en`` low and ``clk`` at 100 MHz. Sign-off has two modes, and both
 hold ``scan_en`` by case analysis: ``func`` at 0 and ``shift`` at 1. We
 checked which checks of the capture cycle the two modes already make, and
-timed the rest on the layouts of release 1.0.1 (run M4) in runs C1 to C3
-and S1. The constraints are those of the current commit, so the partition's
+timed the rest on the layouts of release 1.0.1 (run M4) in runs C1 to C4.
+The constraints are those of the current commit, so the partition's
 ``func`` and ``shift`` figures carry the register file's check derate and
 differ from M4's own sign-off.
 
@@ -136,7 +136,7 @@ on M4's layouts at both levels:
   port entries for it.
 - C2: C1 with a ``[[timing.clock]]`` entry for ``capture`` (10 ns, 8 and
   35 ps) in the project's configuration.
-- S1: no new mode. ``shift`` leaves ``scan_en`` free, with the input delays
+- C4: no new mode. ``shift`` leaves ``scan_en`` free, with the input delays
   of the capture constraints.
 
 C1 fails at both levels on the locked limits, which give clocks for
@@ -147,7 +147,7 @@ C1 fails at both levels on the locked limits, which give clocks for
             fail uncertainty/capture: core_clk: no [[timing.clock]] gives uncertainty_ns (the SDC has [hold, setup] = [0.008, 0.035])
 
 C2 passes every timing check at both levels (``sdc 29 of 29``), but only
-because the project's own file sets the bar. S1 passes every timing check at
+because the project's own file sets the bar. C4 passes every timing check at
 both levels under the locked limits as they stand.
 
 Run C3 is ``make flat-timing FLAT_MODES=capture`` on the same layouts.
@@ -155,7 +155,7 @@ Run C3 is ``make flat-timing FLAT_MODES=capture`` on the same layouts.
 Results
 -------
 
-Slacks in ps. S1's ``shift`` figures equal C1's ``capture`` figures at
+Slacks in ps. C4's ``shift`` figures equal C1's ``capture`` figures at
 every level and corner.
 
 .. list-table:: Capture timing, runs C1 (sign-off) and C3 (flat)
@@ -236,7 +236,7 @@ and cuts hold from ``scan_en``. Keeping more margin would need a second
 hold pass with ``test_mode`` high and without that cut, which we have not
 added.
 
-The shift constraints of both levels now leave ``scan_en`` free (S1), in
+The shift constraints of both levels now leave ``scan_en`` free (C4), in
 place of a third mode. Capture and shift share the clock, ``test_mode`` and
 the tester timing, so one mode with a free scan enable makes every check of
 both, and sign-off accepts it under the locked limits. A ``capture`` mode

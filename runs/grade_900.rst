@@ -89,3 +89,82 @@ changed: +5.2 ps inside the partition (FF), +9.7 ps at the top.
      - +33.8
      - -31.6 (TNS -475.2, the same classes in all four instances)
      - +5.2
+
+Run P24: the partition built at 900 MHz
+---------------------------------------
+
+Run P24 is ``make partition-final NUM_CORES=4`` at commit b947e51, the first
+build with ``GRADE`` = 900 in the flow, so that synthesis, placement, the
+tree and every repair work to 1111.1 ps. The RTL, floorplan and flow
+scripts are those of release 1.0.1. The flow's own reports, at 900 MHz:
+
+.. list-table:: Flow reports, setup at SS (ps)
+   :header-rows: 1
+
+   * - stage
+     - M4 (850 MHz)
+     - P24 (900 MHz)
+   * - detailed placement
+     - +136.9
+     - +90.2
+   * - clock tree
+     - +24.4
+     - -3.9
+   * - global route
+     - +9.1
+     - +0.9
+   * - final
+     - +33.8
+     - +2.5
+
+Repair closed every class without a change of RTL or floorplan, for 196
+more cells than M4's partition (30,926 against 30,730, of which 2,684 are
+timing repair buffers) and 20 um2 of cell area (4,007.2 um2, utilization
+60.7%). Sign-off timing on P24 (``signoff run ... --only timing``, run
+S10t):
+
+.. list-table:: Setup at SS, partition, before and after (ps)
+   :header-rows: 1
+
+   * - class
+     - B1 (M4 layout)
+     - S10t (P24 layout)
+   * - ring base sequence to the register file's read address (estimate)
+     - -31.6
+     - +29.1
+   * - ring base sequence to the read enable (estimate)
+     - -18.5
+     - +45.6
+   * - queue entries to the bucket horizon register
+     - -9.1
+     - +38.6
+   * - ring base sequence to the C1 sequence register
+     - -0.1
+     - +65.0
+   * - pointer search loop
+     - +3.0
+     - +68.9
+   * - queue head to the ring's valid bits
+     - +6.9
+     - +37.3
+   * - queue head to the ring's write data and enable (estimate)
+     - +29.8
+     - +13.6
+   * - window insert, the commit-to-forward side
+     - +15.1
+     - +48.4
+   * - clock gate enables
+     - +156.9
+     - +229.0
+   * - partition port paths
+     - +127.9
+     - +127.2
+
+The partition signs off its timing at both grades on the one layout:
+setup +13.6 ps at 900 MHz and +79.0 ps at 850 MHz, hold +2.5 ps. The worst
+setup path is now the ring's write data from the queue head, on the
+register file's derated check. The worst hold is a scan input in ``shift``
+at FF (``scan_in[3]`` to ``u_ingress/rd_data[15]``, minimum -10 ps at the
+pin), which the flow does not see, because its constraints give the scan
+inputs the ``func`` minimum of 0. The commit-to-forward loop and the pointer
+search stay one cycle, and neither needed an attempt of its own.
