@@ -29,3 +29,8 @@ input_ns = [-0.040, 0.576]
 output_ns = [0.0, 0.576]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# The workload runs at the grade's period, so that power and IR drop are
+# those of 900 MHz.
+[power]
+workload = "test=workload +period_ns=1.1111"
