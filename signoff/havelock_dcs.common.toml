@@ -122,3 +122,5 @@ name = "dcs_partition"
 lef = "build/dcs_partition/results/dcs_partition.lef"
 gds = "build/dcs_partition/results/6_final.gds"
 lib = { slow = "build/dcs_partition/results/dcs_partition_slow.lib", typical = "$partition_typical", fast = "build/dcs_partition/results/dcs_partition_fast.lib" }
+# The partition's own run at the same grade, for its power and its verdict.
+report = "$partition_report"

@@ -1,5 +1,9 @@
 include = ["signoff/havelock_dcs_900.limits.toml", "signoff/havelock_dcs.common.toml"]
 
+# The partition's sign-off at the same grade.
+[vars]
+partition_report = "build/signoff/dcs_partition_900/report.json"
+
 # The grade's row of the constraints' table.
 [[mode]]
 name = "func"
