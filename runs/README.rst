@@ -364,6 +364,46 @@ figures extracted parasitics.
      - 0
      - 0
      - as top-12 and M3
+   * - B1
+     - release 1.0.1's layouts timed at 900 MHz with the register file's check derate (``--only timing`` at both levels, flat)
+     - -31.6 (partition and flat at 900 MHz), +133.7 (top)
+     - -140.4 (partition), -475.2 (flat)
+     - +5.2 (partition), +9.7 (top)
+     - 
+     - 
+     - as M4
+   * - C1 to C4
+     - scan capture timing on M4's layouts: a third mode (C1, C2), flat (C3), ``shift`` with ``scan_en`` free (C4)
+     - +4,593.0 (top, shift)
+     - 0
+     - +1.8 (top, ``scan_en``), +5.2 (partition)
+     - 
+     - 
+     - as M4
+   * - P24
+     - partition at 900 MHz (``GRADE`` = 900 in the flow), NUM_CORES=4, commit b947e51
+     - +13.6 at 900 MHz, +79.0 at 850 MHz (sign-off timing)
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 30,926 cells, 4,007.2 um2
+   * - top-13
+     - top at 900 MHz on P24's partition, commit b947e51
+     - +111.9 (flow report, 900 MHz)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+   * - S10, top-14
+     - sign-off with ``--record`` of P24 and top-13 under all four names; renews the record for release 1.1
+     - +13.6 (partition), +114.2 (top) at 900 MHz; +79.0, +153.6 at 850 MHz
+     - 0
+     - +2.5 (partition), +0.6 (top)
+     - 0
+     - 0
+     - partition 3,942.9 um2; top 1,431.7 um2, wire 121,840 um
    * - R2
      - ``make signoff RELEASE=1`` at 1458e3c again, from a clean clone in a later session; every stage digest of both levels equals M4's
      - +38.8 (partition), +167.1 (top)

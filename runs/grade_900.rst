@@ -168,3 +168,65 @@ at FF (``scan_in[3]`` to ``u_ingress/rd_data[15]``, minimum -10 ps at the
 pin), which the flow does not see, because its constraints give the scan
 inputs the ``func`` minimum of 0. The commit-to-forward loop and the pointer
 search stay one cycle, and neither needed an attempt of its own.
+
+Run top-13: the top on P24
+--------------------------
+
+Run top-13 is ``make top-final`` on P24's partition and its views, at the
+same commit, with ``GRADE`` = 900 in the top's flow. The flow's final report
+gives setup +111.9 ps at 900 MHz. The top's setup keeps its margin at both
+grades, and its worst paths stay the scan outputs of ``u_part_sw``.
+
+Record runs S10 and top-14
+--------------------------
+
+The record was renewed from sign-off of P24 and top-13 with ``--record``
+under all four names (S10 for the partition, top-14 for the top), each on
+the commit that gave the top configurations the partition report of their
+own grade. All four give SIGNOFF PASS.
+
+.. list-table:: Sign-off of P24 and top-13 (ps, mW)
+   :header-rows: 1
+
+   * - name
+     - setup SS
+     - hold
+     - power
+   * - ``dcs_partition``
+     - +79.0
+     - +2.5
+     - 51.37
+   * - ``dcs_partition_900``
+     - +13.6
+     - +2.5
+     - 53.24
+   * - ``havelock_dcs``
+     - +153.6
+     - +0.6
+     - 209.39
+   * - ``havelock_dcs_900``
+     - +114.2
+     - +0.6
+     - 217.10
+
+The top's hold is the new ``shift`` check of the scan enable, from
+``scan_en`` to ``u_regs/part_reg_req[0]`` at FF. It passes with 0.6 ps. The
+flow times ``func`` alone and cuts hold from ``scan_en``, so no repair saw
+it; on M4's layout the same class kept 1.8 ps (run C4). The partition's
+power rises by 3.6% from 850 to 900 MHz and the block's by 3.7%, since the
+register files' 3 mW each and the leakage do not scale with the clock.
+
+Two record attempts failed first. The partition's 900 MHz run stopped in
+``power`` and ``ir``, because the workload ran at the bench's default
+period::
+
+    fail period/clk: the workload test=workload runs clk at 1.176 ns, and the mode func signs it off at 1.1111 ns
+
+The 900 MHz configurations now pass ``+period_ns=1.1111`` to the workload.
+The 850 MHz top then failed ``levels``, because with two partition runs
+under ``build/signoff`` it read the 900 MHz one, and took no power for the
+partitions (3.9 mW for the block)::
+
+    fail dcs_partition: build/signoff/dcs_partition_900/report.json says FAIL
+
+Each top configuration now names the partition report of its own grade.
