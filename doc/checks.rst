@@ -138,12 +138,13 @@ root in the same edge, and reads after the scan shift returned zeros.
 Results
 -------
 
-``make signoff RELEASE=1`` (run M4 at commit 1458e3c, one uninterrupted run
+``make signoff RELEASE=1`` (run M5 at commit c79b07a, one uninterrupted run
 from a clean clone) ran ``make -k checks`` on its own outputs: the routed
 databases and final netlists of both levels, whose stage digests equal
-those of partition run P23 and top run Z4, and its own sign-off reports.
+those of partition run P24 and top run top-13, and its own sign-off reports
+under all four names.
 
-.. list-table:: Results of run M4
+.. list-table:: Results of run M5
    :header-rows: 1
    :widths: 26 50 24
 
@@ -166,8 +167,8 @@ those of partition run P23 and top run Z4, and its own sign-off reports.
      - the same, on the final netlists of both levels
      - pass
    * - SLVT share
-     - partition 15.80% of 28,524 cells, top's own 4.85% of 8,907, block
-       15.01% of 123,003
+     - partition 15.69% of 28,720 cells, top's own 4.75% of 8,862, block
+       14.91% of 123,742
      - pass
    * - channels
      - stacked channels 8.148 um, north pair 0.222 um below the die edge
@@ -176,23 +177,31 @@ those of partition run P23 and top run Z4, and its own sign-off reports.
      - 255 pins on the routed top, 0 positions differ
      - pass
    * - read latency
-     - 8 cycles (the bench of top-12 and M4)
+     - 8 cycles (the bench of M5)
      - pass
-   * - IR drop sum
-     - VDD 0.420% + 1.242% = 1.663%, VSS 0.413% + 1.845% = 2.258%
+   * - IR drop sum, 850 MHz
+     - VDD 0.420% + 1.243% = 1.663%, VSS 0.413% + 1.846% = 2.259%
+     - pass
+   * - IR drop sum, 900 MHz
+     - VDD 0.435% + 1.289% = 1.723%, VSS 0.427% + 1.913% = 2.340%
+     - pass
+   * - flat timing
+     - ``func`` SS setup +81.0 ps (850 MHz) and +15.6 ps (900 MHz),
+       ``shift`` +4,615.5 ps; hold +9.0 ps at FF (worst of all)
+     - pass
+   * - port budgets
+     - every pin of the four placements at both grades; worst +7.5 ps
+       (output minimum) in ``func`` and +0.7 ps (scan input minimum) in
+       ``shift``
      - pass
    * - views
-     - both levels' LEF and each Liberty corner read around one instance
-       in OpenROAD and in OpenSTA; top 452 pins (195 north, 255 south),
-       supply on M8 and M9, arcs at 444 of 450 signal pins; partition 331
-       pins on the east edge, arcs at 328 of 329
+     - both levels' LEF and each Liberty corner, the top's at both grades,
+       read around one instance in OpenROAD and in OpenSTA
      - pass
    * - hand-off
-     - 33 files and the manifest under ``build/handoff``, the stage digests
-       among them
+     - every file of the set and the manifest under ``build/handoff``, the
+       stage digests among them
      - pass
-
-The 900 MHz grade's figures come with release 1.1's run.
 
 An earlier netlist run found ``axi_bresp`` and ``axi_rresp`` unknown after
 reset while the RTL run passed. The response register has no reset and is
@@ -326,5 +335,4 @@ target is not part of ``make signoff`` or CI.
 Open items
 ----------
 
-None at 850 MHz. The flat timing and port budget checks pass on the same
-outputs (run M4). The 900 MHz grade is judged first in release 1.1's run.
+None. Every check passes at both grades on the same outputs (run M5).

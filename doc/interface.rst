@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 850 MHz (``core_clk``, 1176 ps)
+     - core clock, 850 or 900 MHz (``core_clk``, 1176.5 or 1111.1 ps)
    * - ``rst_n``
      - in
      - 1

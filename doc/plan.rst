@@ -629,7 +629,7 @@ of those four pins during global placement, so that the placer builds the
 reset's buffer tree from there, and then releases them for legalization
 (``flow/havelock_dcs/place_reset_sync.tcl``). The wire from ``rst_n``
 crosses the spine instead, where it has a whole cycle (its
-``set_max_delay`` of 1,176.5 ps). The rest of the core reset's loads are
+``set_max_delay`` of one core period). The rest of the core reset's loads are
 registers with a whole cycle as well.
 
 ``test_mode``'s inverter serves the bypass muxes of both synchronizers, so
@@ -759,33 +759,38 @@ boundary wire. ``make flat-timing`` fails on a missing input, an unresolved
 cell, a driver with a load but no parasitics, an ideal clock, or a negative
 setup or hold slack.
 
-.. list-table:: Flat timing of the top with four copies of P23 (runs Z4 and M4), ps
+.. list-table:: Flat timing of the top with four copies of P24 (runs S10 and M5), ps
    :header-rows: 1
 
    * - mode
      - corner
-     - setup WNS
+     - setup WNS, 850 MHz
+     - setup WNS, 900 MHz
      - hold WNS
    * - ``func``
      - SS
-     - +38.8
-     - +24.7
+     - +81.0
+     - +15.6
+     - +33.5
    * - ``func``
      - FF
-     - +318.5
-     - +9.7
+     - +302.5
+     - +263.1
+     - +9.0
    * - ``shift``
      - SS
-     - +4,593.0
-     - +24.7
+     - +4,615.5
+     - 
+     - +29.1
    * - ``shift``
      - FF
-     - +4,796.5
-     - +7.9
+     - +4,808.5
+     - 
+     - +9.0
 
-TNS is 0 in every case. The worst setup path is inside the partitions (the
-ring's base sequence into its register file's read address), the same as in
-the partition's own sign-off. Figures that pass through the register file
+TNS is 0 in every case. Hold does not depend on the grade, and ``shift``
+runs at 100 MHz in both. The worst setup path is inside the partitions, the
+same as in the partition's own sign-off. Figures that pass through the register file
 rest on its typical-only view with 10% derate and are estimates.
 
 Port budgets in the four placements
@@ -794,37 +799,51 @@ Port budgets in the four placements
 ``make check-port-budgets`` measures each partition pin in the flat design
 against the partition's budgets, counted from the mean clock arrival over
 the instance's registers: the functional pins in ``func`` (600 ps in and
-out, minimum -40 ps in and 0 out), the scan pins in ``shift`` (4.0 ns,
-minimum -10 ps in and 0 out). Input arrivals are read at the first cell inside the partition
-and output required times at the partition's own driver, so the
-partition's wire to its pin counts against the top.
+out at 850 MHz, 576 ps at 900 MHz, minimum -40 ps in and 0 out), the scan
+pins in ``shift`` (4.0 ns, minimum -10 ps in and 0 out). Input arrivals are
+read at the first cell inside the partition and output required times at
+the partition's own driver, so the partition's wire to its pin counts
+against the top.
 
-.. list-table:: Worst functional margin over the four placements, runs Z4 and M4 (ps)
+.. list-table:: Worst functional margin over the four placements, runs S10 and M5 (ps)
    :header-rows: 1
 
-   * - corner
+   * - grade
+     - corner
      - input, max
      - output, max
      - input, min
      - output, min
-   * - SS
-     - +371.0
-     - +285.8
-     - +37.4
-     - +4.2
-   * - FF
-     - +444.4
-     - +397.3
-     - +25.8
-     - +6.3
+   * - 850 MHz
+     - SS
+     - +330.1
+     - +217.5
+     - +28.5
+     - +7.5
+   * - 850 MHz
+     - FF
+     - +449.5
+     - +329.1
+     - +20.3
+     - +8.8
+   * - 900 MHz
+     - SS
+     - +306.1
+     - +193.5
+     - +28.5
+     - +7.5
+   * - 900 MHz
+     - FF
+     - +425.5
+     - +305.1
+     - +20.3
+     - +8.8
 
-One set of functional budgets therefore holds in all four placements. The
-longest output margin is the south partitions' register bus, whose wire
-runs to ``dcs_regs`` at the spine's north end, as the estimate above
-expected. The smallest output minimum margin is ``u_part_se/cmt_pointer[11]``
-(+4.2 ps at SS). In ``shift`` the scan pins keep over 1.8 ns of their 4.0 ns,
-and the smallest minimum margin is +13.3 ps (``u_part_ne/scan_in[6]`` at
-FF).
+One set of functional budgets for each grade therefore holds in all four
+placements. The smallest output maximum margin is ``u_part_nw/reg_ack``,
+and the smallest output minimum margin ``u_part_sw/cmt_pointer[8]`` (+7.5 ps
+at SS). In ``shift`` the scan pins keep over 1.8 ns of their 4.0 ns, and the
+smallest minimum margin is +0.7 ps (``u_part_ne/scan_in[7]`` at SS).
 
 RTL freeze
 ----------
@@ -845,6 +864,11 @@ report, a review or a failing test.
        ``PUPD_W`` 64 to 56)
      - the partition never read them (sign-off structure check, unread
        inputs, run S6)
+
+The 900 MHz grade needed no RTL change. On release 1.0.1's layout the
+900 MHz report showed the ring's read address, the bucket horizon register
+and one C1 register failing by up to 31.6 ps (run B1), and the flow working
+to 1111.1 ps closed each of them by placement and repair (run P24).
 
 .. list-table:: Outlines at the freeze
    :header-rows: 1

@@ -4,9 +4,9 @@ Havelock-DCS runs
 One row for each run that decided something, failed ones included. Runs P01
 to P23 and S1 to S9 are the partition's (records in ``dcs_partition.rst``),
 top-1 to top-12 the top's (``havelock_dcs.rst``), F1 to F5 the flat timing
-across both levels (``flat_timing.rst``). M1 to M4 are ``make signoff``
+across both levels (``flat_timing.rst``). M1 to M5 are ``make signoff``
 runs, described below; M2 closed sign-off in one run, M3 is the release
-run of 1.0 and M4 that of 1.0.1. R1 rebuilt release 1.0 on another machine,
+run of 1.0, M4 that of 1.0.1 and M5 that of 1.1. R1 rebuilt release 1.0 on another machine,
 and R2 rebuilt release 1.0.1 in a later session,
 and H1a to Z5 are builds of the top under changed host conditions, recorded
 under top-12 in ``havelock_dcs.rst``. B1, P24, top-13 and S10 are the
@@ -404,6 +404,14 @@ figures extracted parasitics.
      - 0
      - 0
      - partition 3,942.9 um2; top 1,431.7 um2, wire 121,840 um
+   * - M5
+     - ``make signoff RELEASE=1`` at c79b07a, the release run of 1.1, uninterrupted from a clean clone, all four names; the partition equals P24 and the top top-13 at every stage
+     - +13.6 / +79.0 (partition, 900 / 850 MHz), +114.2 / +153.6 (top), +15.6 / +81.0 (flat)
+     - 0
+     - +9.0 (flat), +2.5 (partition), +0.6 (top)
+     - 0
+     - 0
+     - as S10 and top-14
    * - R2
      - ``make signoff RELEASE=1`` at 1458e3c again, from a clean clone in a later session; every stage digest of both levels equals M4's
      - +38.8 (partition), +167.1 (top)
@@ -693,3 +701,38 @@ two cannot be told apart from inside. The release's weakness on
 repeatability therefore stands as stated: shown under changed CPU sets,
 folders, HOME, environment and now across sessions, not on a machine of
 another kind.
+
+M5: the release run of 1.1
+--------------------------
+
+After the record was renewed under all four names (S10, top-14) at commit
+c79b07a, ``make signoff JOBS=8 NUM_CORES=4 RELEASE=1 RUN_NAME=M5`` ran once,
+without a stop, in a clean clone of c79b07a with an empty build folder,
+from 04:24:22 to 06:51:28 UTC (2 h 27 min, with CI beside it for the first 17
+min). It exited with status 0. ``dcs_partition``, ``dcs_partition_900``,
+``havelock_dcs`` and ``havelock_dcs_900`` each give SIGNOFF PASS under the
+release bars, each record compared and passed, and every own check at both
+grades, flat timing, the port budgets, the views check with its bad cases,
+the stage digests and the hand-off pass. CI (``.ci/run`` on a clean clone
+with an empty HOME) passed on the same commit in 17 minutes.
+
+Every stage digest of the partition equals P24's, and every stage digest of
+the top equals top-13's. The partition's synthesis and floorplan digests
+also equal M4's, since the RTL and the floorplan did not change; the builds
+part from placement on, where the flow first times 1111.1 ps.
+
+::
+
+    SIGNOFF PASS dcs_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcs_partition_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS havelock_dcs: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS havelock_dcs_900: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    flat func_900 SS setup WNS 15.6 TNS 0.0 hold WNS 33.5 TNS 0.0 ps
+    BUDGET PASS: func_900 SS, input -40 to 576 ps, output 0 to 576 ps
+    havelock_dcs	6_final	29466974dfe61452ed1fc28f40567c0b395ac1be7a2367d80c42a2478eb6be9e
+    handoff: 40 files under build/handoff, manifest build/handoff/MANIFEST.tsv, run M5, commit c79b07ae9924da15add410a7aaf7b1dfa2d538ba
+    HANDOFF PASS
+
+Sign-off's ``lock`` check is not applicable in a clone outside the project
+folder; ``signoff lock`` in the working checkout gives LOCK PASS on the
+limits and the bench that M5 used.

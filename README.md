@@ -9,53 +9,41 @@ of 2,048 64-bit counters, so each key's updates commit in sequence order. A
 read lane returns a counter with every commit already made, and AXI4-Lite
 gives access to status, statistics and the counters.
 
-The design is built in ASAP7 at 850 MHz: four instances of one hardened
-partition (`dcs_partition`, two buckets and six register files each) around
-a spine that holds the top's own logic (`havelock_dcs`).
+The design is built in ASAP7 in two speed grades from one layout, 850 MHz
+and 900 MHz: four instances of one hardened partition (`dcs_partition`, two
+buckets and six register files each) around a spine that holds the top's
+own logic (`havelock_dcs`).
 
-![Routed top, run M4](runs/havelock_dcs_route.png)
+![Routed top, run M5](runs/havelock_dcs_route.png)
 
 ## Status
 
-Release 1.0.1, commit 1458e3c, run M4. Both levels give SIGNOFF PASS
-under the release bars, with nothing open, in run M4: one uninterrupted
-`make signoff RELEASE=1` from a clean clone of commit 1458e3c, which
-built both levels to GDS, ran `signoff run --release` at each level, the
-project's own checks, flat timing, the port budget check, the top's views
-and their reading, the stage digests and `make handoff` (1 h 36 min). The
-die-area goals at both levels pass. CI passed on the same commit. The RTL
-is that of release 1.0 (commit b0c20ad, run M3).
+Release 1.1, commit c79b07a, run M5. Both levels give SIGNOFF PASS under
+the release bars at both grades, with nothing open: `dcs_partition` and
+`havelock_dcs` at 850 MHz, `dcs_partition_900` and `havelock_dcs_900` at
+900 MHz, all four on the same outputs of run M5, one uninterrupted `make
+signoff RELEASE=1` from a clean clone of commit c79b07a. It built both
+levels to GDS, ran `signoff run --release` under the four names, the
+project's own checks, flat timing and the port budget check at both
+grades, the top's views of both grades and their reading, the stage
+digests and `make handoff`. CI passed on the same commit. The RTL and the
+testbench are those of release 1.0.1, and the bench equals the locked copy.
 
-Changes since 1.0, each in the release note (`doc/release.rst`):
+Changes since 1.0.1, each in the release note (`doc/release.rst`):
 
-- The top's layout repeats between hosts. Release 1.0 rebuilt on another
-  machine (run R1) routed the top differently, and its setup slack moved by
-  21.9 ps, because the detailed router follows database identifiers that
-  earlier repairs reuse in a host-dependent order. The globally routed
-  database is now read back from its DEF in name order before detailed
-  routing. Builds under other CPU sets, folders and environments give the
-  same DEF at every stage (runs X1/X2, Y1/Y2, Z1/Z2, Z4/Z5 and M4 against
-  Z4; record top-12). Each run now records a SHA-256 of every stage's DEF
-  (`make stage-digests`, in the hand-off set).
-- The core reset synchronizer stands at the foot of the spine, by the lane
-  pins it gates, so the 230 um wire whose slack followed the route left the
-  top's worst path: setup +167.1 ps against +63.7 ps in 1.0.
-- The testbench now catches the four mutants that survived in 1.0, and the
-  interface note states that `rdr_data` holds while `rdr_valid` is low.
+- The 900 MHz grade. Each SDC holds both grades in one table and `GRADE`
+  selects the row; the flow builds at 900 MHz. Release 1.0.1's layout missed
+  900 MHz by 31.6 ps inside the partition (run B1); synthesis, placement and
+  repair working to the faster clock closed every class without a change of
+  RTL or floorplan (runs P24 and top-13).
+- The register file's setup and hold checks carry its 10% derate.
+- The `shift` mode leaves `scan_en` free, so sign-off also times the scan
+  enable tree of the capture cycle (runs C1 to C4).
+- Release 1.0.1 rebuilt in a later session (run R2) equals M4 at every stage.
 
-How far a figure can move between hosts: not at all in the runs that show
-it. With the read-back, every stage digest of the top was equal in each
-pair of builds under different conditions, and the partition repeated M3
-in every run, R1 included. Before it, the top's setup slack took +63.7,
-+85.6 and +95.8 ps for one commit (M3, R1, H1b) and its hold +10.7 to
-+10.9 ps. The databases still differ in freed identifiers up to the clock
-tree, where the layouts agree, so a host that changed a placement or tree
-decision would show in the digests; none did.
-
-Every figure below comes from M4 at commit 1458e3c unless another run is
-named. Sign-off's lock check has no lock to compare in a clone outside the
-project folder; `signoff lock` in the working checkout gives LOCK PASS on
-the limits that M4 used. The run records are in `runs/`.
+Every figure below comes from M5 at commit c79b07a, whose sign-off figures
+equal those of the record runs S10 and top-14. The run records are in
+`runs/`.
 
 Closed:
 
@@ -63,57 +51,58 @@ Closed:
   testbench. All twelve bench runs, mutants (top 28 of 30, partition 29 of
   30; every control mutant at both levels), coverage and gate-level runs
   pass at both levels, and CI runs the RTL ones.
-- `dcs_partition`: SIGNOFF PASS under the release bars.
-- `havelock_dcs`: SIGNOFF PASS under the release bars, fed at the assumed
-  bump sites.
-- Flat timing at SS and FF in `func` and `shift`; one set of partition port
-  budgets holds in all four placements; SLVT share, channels, south pin
-  order, read latency, IR sum, scan shift and four-state runs at both
-  levels.
-- Hand-off: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of
-  both levels, the partition budgets, the south pin order, the flat timing
-  reports and the stage digests, with a manifest (`make handoff`); each
-  level's views read around one instance in OpenROAD and OpenSTA (`make
-  check-views`).
+- `dcs_partition`, `dcs_partition_900`, `havelock_dcs`, `havelock_dcs_900`:
+  SIGNOFF PASS under the release bars, the top fed at the assumed bump sites.
+- Flat timing at SS and FF in `func` at both grades and in `shift`; one set
+  of partition port budgets for each grade holds in all four placements;
+  SLVT share, channels, south pin order, read latency, IR sum at both
+  grades, scan shift and four-state runs at both levels.
+- Hand-off: GDS, LEF, Liberty at three corners (the top's for each grade),
+  netlist, SPEF and SDC of both levels, the partition budgets, the south pin
+  order, the flat timing reports of both grades and the stage digests, with
+  a manifest (`make handoff`); each level's views read around one instance
+  in OpenROAD and OpenSTA (`make check-views`).
 - RTL frozen at commit 3ada7c9; one change since, with its reason from a
-  report (the unread tag pins, commit 0edf3aa). See the plan's RTL freeze
-  section.
+  report (the unread tag pins, commit 0edf3aa). No RTL change for 900 MHz.
 
 Open: none. The assumptions and known weaknesses are listed in the release
 note: the IR figures rest on an assumed bump map, figures through the
-register files rest on their typical-only view, some hold margins are thin
-(+4.2 ps at a partition output minimum in the port budgets, +7.9 ps in flat timing, +8.2 ps in the partition, +9.7 ps at the top), repeatability was shown on this machine only, and the
-top's AXI4-Lite arcs carry a fixed divider latency.
+register files rest on their typical-only view, hold margins are thin
+(+0.6 ps at the top on the newly timed scan enable, +0.7 ps at a partition
+scan input in the port budgets, +2.5 ps in the partition), the flow does
+not repair paths that only `shift` times, and repeatability was shown on
+machines of one kind only.
 
 ## Targets
 
-| target | limit | measured (run M4) |
-|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | partition setup +38.8 ps; top setup +167.1 ps |
-| hold at FF (and all corners) | 0 ps | partition +8.2 ps; top +9.7 ps |
-| flat setup and hold, SS and FF, func and shift | 0 ps | setup +38.8 ps, hold +7.9 ps (worst of the four) |
-| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns, scan input minimum -10 ps (shift) | every pin passes at SS and FF (worst +4.2 ps, output minimum) |
-| throughput, keys spread | 2 updates and 1 read a cycle | 2.000 and 1.000 (bench `workload`) |
-| throughput, one hot key | 1 commit a cycle | 1.000 (bench `hotkey`) |
-| read latency | 8 planned, 10 at most | 8 cycles, north and south pairs |
-| outlines at the RTL freeze | `die_area_um2` 9,426.9 to 9,427.0 and 46,032.0 to 46,032.2 | 85.158 x 110.700 um (9,427), 200.340 x 229.770 um (46,032) |
-| partition outline | 1.3:1, 54% start | 1.30:1, 54.0% of the synthesized area (run P05) |
-| partition cells | about 24,000 | 27,703 at `FWD_DEPTH` = 8 (15% over, the smallest window allowed) |
-| top's own cells | about 16,000 | 6,553 after synthesis, 8,907 placed |
-| plain channels | at most 10 um | 8.148 um |
-| SLVT share | at most 35% | partition 15.80%, top 4.85%, block 15.01% |
-| static IR drop per rail | 3% (0.6% partition, 2.4% top) | partition 0.42% VDD, 0.41% VSS; top 1.24%, 1.85%; sum 1.66%, 2.26% |
-| clock pin slew at TT | 60 ps | partition 26.7 ps; top 31.2 ps |
-| south pin order | committed order | 255 pins, 0 out of place |
-| scan | chains at most 600 flops, within 10% | partition 8 chains of 428 to 429; spine 6 chains of 304 to 305; all 38 chains of the block shifted clean |
-| mutants, coverage | sign-off bars; 90% lines and branches | top 28 of 30 and 20 of 20 control, partition 29 of 30 and 20 of 20; 99.8% lines, 99.0% branches (top) |
-| partition sign-off | SIGNOFF PASS | PASS, release (28 passed) |
-| top sign-off | SIGNOFF PASS | PASS, release (29 passed) |
-| layout repeat between hosts | the same build on any host | every stage digest equal in each pair of builds under other conditions (Z4/Z5, M4 against Z4) |
+| target | limit, 850 MHz | limit, 900 MHz | measured (run M5) |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176.5 ps | 1,111.1 ps | partition setup +79.0 / +13.6 ps; top +153.6 / +114.2 ps (850 / 900 MHz) |
+| hold at FF (and all corners) | 0 ps | 0 ps | partition +2.5 ps; top +0.6 ps |
+| flat setup and hold, SS and FF, func and shift | 0 ps | 0 ps | setup +81.0 / +15.6 ps (func SS, 850 / 900 MHz), hold +9.0 ps (worst of all) |
+| port delays: lanes in, read data and `ready` out, ordering unit, AXI4-Lite | 470, 590, 640, 940 ps | 444, 558, 605, 888 ps | in each SDC's grade table (sign-off `sdc` check) |
+| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns, scan input minimum -10 ps (shift) | 576 ps (func); shift as at 850 MHz | every pin passes at SS and FF; worst +7.5 ps (output minimum, `u_part_sw/cmt_pointer[8]`), +0.7 ps in shift (`u_part_ne/scan_in[7]`) |
+| throughput, keys spread | 2 updates and 1 read a cycle | same | 2.000 and 1.000 (bench `workload`) |
+| throughput, one hot key | 1 commit a cycle | same | 1.000 (bench `hotkey`) |
+| read latency | 8 planned, 10 at most | same | 8 cycles, north and south pairs |
+| outlines at the RTL freeze | `die_area_um2` 9,426.9 to 9,427.0 and 46,032.0 to 46,032.2 | same | 85.158 x 110.700 um (9,427), 200.340 x 229.770 um (46,032) |
+| partition outline | 1.3:1, 54% start | same | 1.30:1, 54.0% of the synthesized area (run P05) |
+| partition cells | about 24,000 | same | 27,703 at `FWD_DEPTH` = 8 (15% over, the smallest window allowed) |
+| top's own cells | about 16,000 | same | 6,553 after synthesis, 8,862 placed |
+| plain channels | at most 10 um | same | 8.148 um |
+| SLVT share | at most 35% | same | partition 15.69%, top 4.75%, block 14.91% |
+| static IR drop per rail | 3% (0.6% partition, 2.4% top) | same | 850 MHz: partition 0.42% VDD, 0.41% VSS, top 1.24%, 1.85%, sum 1.66%, 2.26%; 900 MHz: sum 1.72%, 2.34% |
+| clock pin slew at TT | 60 ps | same | partition 31.7 ps; top 37.1 ps |
+| south pin order | committed order | same | 255 pins, 0 out of place |
+| scan | chains at most 600 flops, within 10% | same | partition 8 chains of 428 to 429; spine 6 chains of 304 to 305; all 38 chains of the block shifted clean |
+| mutants, coverage | sign-off bars; 90% lines and branches | same | top 28 of 30 and 20 of 20 control, partition 29 of 30 and 20 of 20; 99.8% lines, 99.0% branches (top) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | all four names PASS, release |
+| layout repeat | the same build on any host | same | every stage digest of M5 equals P24 and top-13 |
 
 Figures through the register files rest on their typical-only view with a
-10% derate and are estimates. Power (209 mW for the block on the workload)
-counts each register file with its Liberty power plus 3 mW.
+10% derate on arcs and checks and are estimates. Power for the block on the
+workload is 209.4 mW at 850 MHz and 217.1 mW at 900 MHz, counting each
+register file with its Liberty power plus 3 mW.
 
 ## Documents
 
@@ -122,7 +111,7 @@ counts each register file with its Liberty power plus 3 mW.
 - `doc/interface.rst`: ports and registers, fully enough to verify from.
 - `doc/integration.rst`: views, placing the copies, clocking of the AXI
   master, resets, budgets, scan and power for the chip team.
-- `doc/release.rst`: release 1.0.1, what changed since 1.0, its hand-off
+- `doc/release.rst`: release 1.1, what changed since 1.0.1, its hand-off
   set, assumptions and known weaknesses.
 - `doc/design_review.rst`: the review table and the test or run of each row.
 - `doc/verification.rst`: the testbench, its runs and what each covers.
@@ -144,8 +133,9 @@ Verilator 5, Icarus Verilog, KLayout, `jq`, and Rumur (Debian package
 make test         # signoff --only lock,design,bench,mutants,coverage at both levels
 make ci           # test, partition and top flow through placement, early checks, floorplan and own checks
 make model        # both protocol models (outside CI, about 5 minutes)
-make signoff      # both levels to GDS, sign-off of each, own checks, flat timing, budgets, views, hand-off
-make signoff RELEASE=1 RUN_NAME=M4   # the same with the release bars; compares with runs/signoff.csv
+make signoff      # both levels to GDS, sign-off of each at both grades, own checks, flat timing, budgets, views, hand-off
+make signoff RELEASE=1 RUN_NAME=M5   # the same with the release bars at both grades; compares with runs/signoff.csv
+make signoff RELEASE=1 GRADE_900_OPEN=1   # release bars on the 850 MHz names alone
 make handoff      # the hand-off set and its manifest under build/handoff, after make signoff
 make stage-digests   # SHA-256 of each stage's DEF at both levels, build/digests/stages.tsv
 ```
