@@ -22,7 +22,7 @@ PARTITION_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-final partition-abstract partition-timing partition-picture partition-route-picture partition-clean
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-shift-hold partition-grt partition-final partition-abstract partition-timing partition-picture partition-route-picture partition-clean
 
 partition-synth:
 	$(PARTITION_MAKE) synth
@@ -39,8 +39,23 @@ partition-cts:
 partition-grt:
 	$(PARTITION_MAKE) grt
 
-partition-final:
+partition-final: partition-shift-hold
 	$(PARTITION_MAKE) finish
+
+# SHIFT HOLD REPAIR
+# The tree's database is repaired for hold under the shift constraints in a
+# session of its own and then stands in for 4_cts.odb. The functional
+# timing of the result is reported from the flow's constraints, so that a
+# setup loss shows.
+partition-shift-hold: partition-cts
+	$(MAKE) --no-print-directory $(PARTITION_RESULTS)/4_2_cts_shift.odb
+
+$(PARTITION_RESULTS)/4_2_cts_shift.odb: $(PARTITION_RESULTS)/4_1_cts.odb
+	$(PARTITION_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
+	cp $@ $(PARTITION_RESULTS)/4_cts.odb
+	touch $(PARTITION_RESULTS)/4_cts.sdc
+	$(PARTITION_MAKE) run CORNERS=slow REPORT_SOURCE=4_2_cts_shift REPORT_SDC=$(CURDIR)/flow/dcs_partition/flow.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=4_2_cts_shift_func
 
 # VIEWS FOR THE TOP
 # Each corner is written in an openroad session of its own, because with

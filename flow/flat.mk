@@ -7,6 +7,9 @@ FLAT_PARTITION_SPEF ?= build/dcs_partition/results/6_final.spef
 FLAT_INSTANCES = u_part_nw,u_part_sw,u_part_ne,u_part_se
 FLAT_STA = sta -no_init -no_splash -threads 2 -exit
 FLAT_CORNERS ?= SS FF
+# Slack and port budget margins kept for a later metal-only change.
+FLAT_MARGIN ?= 10
+FLAT_BUDGET_MARGIN ?= 10
 
 .PHONY: flat-spef flat-timing check-port-budgets flat-cases
 
@@ -23,7 +26,7 @@ flat-spef:
 
 FLAT_LIMITS ?= signoff/havelock_dcs.limits.toml
 FLAT_LIMITS_900 ?= signoff/havelock_dcs_900.limits.toml
-FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_LIMITS=$(FLAT_LIMITS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_STITCHED_TOP) \
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_MARGIN=$(FLAT_MARGIN) FLAT_BUDGET_MARGIN=$(FLAT_BUDGET_MARGIN) FLAT_LIMITS=$(FLAT_LIMITS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_STITCHED_TOP) \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_STITCHED_PARTITION)
 
 # FLAT TIMING
@@ -108,6 +111,14 @@ flat-cases: flat-spef
 	  $$(cat $(FLAT_CASES)/port_budgets_tight.env) GRADE=850 FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/port_budgets_tight FLAT_SDC=constraints/havelock_dcs.func.sdc \
 	  $(FLAT_STA) scripts/check_port_budgets.tcl)
+	$(call flat_expect_failure,flat_margin_over_slack,under the 5000 ps margin,$(FLAT_ENV) \
+	  FLAT_MARGIN=5000 GRADE=850 FLAT_MODE=func FLAT_CORNER=FF FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_margin_over_slack \
+	  FLAT_SDC=constraints/havelock_dcs.func.sdc $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call flat_expect_failure,port_budgets_margin,pin budgets missed,env $(FLAT_ENV) \
+	  FLAT_BUDGET_PINS='*' FLAT_BUDGET_SKIP='scan_*' FLAT_BUDGET_INPUT=$(FLAT_BUDGET_INPUT) \
+	  FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_INPUT_MIN) FLAT_BUDGET_OUTPUT=$(FLAT_BUDGET_OUTPUT) FLAT_BUDGET_MARGIN=200 \
+	  GRADE=850 FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_CASE_LOGS)/port_budgets_margin \
+	  FLAT_SDC=constraints/havelock_dcs.func.sdc $(FLAT_STA) scripts/check_port_budgets.tcl)
 	$(call flat_expect_failure,flat_grade_unknown,is not one of,$(FLAT_ENV) \
 	  GRADE=875 FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_grade_unknown \
 	  FLAT_SDC=constraints/havelock_dcs.func.sdc $(FLAT_STA) scripts/flat_timing.tcl)

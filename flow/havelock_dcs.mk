@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: top-reload top-views top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
+.PHONY: top-shift-hold top-reload top-views top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
 
 top-pin-order:
 	tclsh flow/pin_order/make_pin_order.tcl rtl/dcs_pkg.sv flow/pin_order/south_edge.order
@@ -33,8 +33,20 @@ top-place:
 top-cts:
 	$(TOP_FLOW) cts
 
-top-grt:
+top-grt: top-shift-hold
 	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+
+# SHIFT HOLD REPAIR
+# As in the partition, a session of its own under the shift constraints.
+top-shift-hold: top-cts
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_2_cts_shift.odb
+
+$(TOP_RESULTS)/4_2_cts_shift.odb: $(TOP_RESULTS)/4_1_cts.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
+	cp $@ $(TOP_RESULTS)/4_cts.odb
+	touch $(TOP_RESULTS)/4_cts.sdc
+	$(TOP_FLOW) run CORNERS=slow REPORT_SOURCE=4_2_cts_shift REPORT_SDC=$(CURDIR)/flow/havelock_dcs/flow.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=4_2_cts_shift_func
 
 top-route: top-reload
 	$(TOP_FLOW) route

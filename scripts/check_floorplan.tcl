@@ -364,12 +364,25 @@ if {[catch {
   }
 
   # SCAN
+  # Spare flops are counted apart and must keep SI, SE and D on their
+  # cluster's tie net, off every chain.
   set scan 0
+  set spares 0
+  set spares_untied {}
   set lockups 0
   set plain {}
   foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+      incr spares
+      regexp {^(spare_.*)_sdfh_[0-9]+$} [$inst getName] -> cluster
+      foreach pin {SI SE D} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne "${cluster}_tie_low"} {
+          lappend spares_untied "[$inst getName]/$pin"
+        }
+      }
+    } elseif {[string match SDF* $master]} {
       incr scan
     } elseif {[info exists ::env(SCAN_LOCKUP_CELL)] && $master eq $::env(SCAN_LOCKUP_CELL)} {
       incr lockups
@@ -394,6 +407,8 @@ if {[catch {
       lappend unexpected [$inst getName]
     }
   }
+  result scan [expr {![llength $spares_untied]}] \
+    "$spares spare flops apart from the chains, [llength $spares_untied] scan or data pins off their tie net [lrange $spares_untied 0 4]"
   result scan [expr {![llength $unexpected] && !$synchronizers_scanned}] \
     "$scan scan flops, $lockups lockup latches, [llength $plain] plain, [llength $unexpected] plain outside the synchronizers [lrange $unexpected 0 4], $synchronizers_scanned synchronizer flops scanned"
 

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] flat_timing.tcl]
 set input_budget $::env(FLAT_BUDGET_INPUT)
 set input_hold_budget $::env(FLAT_BUDGET_INPUT_MIN)
 set output_budget $::env(FLAT_BUDGET_OUTPUT)
+set budget_margin $::env(FLAT_BUDGET_MARGIN)
 set pin_patterns $::env(FLAT_BUDGET_PINS)
 set skip_patterns $::env(FLAT_BUDGET_SKIP)
 set period [get_property [get_clocks core_clk] period]
@@ -103,7 +104,7 @@ foreach partition $partitions {
     foreach {kind margin} $margins {
       puts $reports_channel [format "%-40s %-10s %8.1f" $name $kind $margin]
       if {$margin < [lindex [dict get $worst $kind] 0]} { dict set worst $kind [list $margin $name] }
-      if {$margin < 0} { incr misses }
+      if {$margin < $budget_margin} { incr misses }
     }
   }
 
@@ -124,7 +125,7 @@ foreach partition $partitions {
 }
 close $reports_channel
 
-set budgets "input $input_hold_budget to $input_budget ps, output 0 to $output_budget ps"
+set budgets "input $input_hold_budget to $input_budget ps, output 0 to $output_budget ps, $budget_margin ps over each"
 if {!$total_counted} { fail "no pin timed in $run_label at $corner" }
 if {$misses} { fail "$misses pin budgets missed in $run_label at $corner ($budgets)" }
 puts "BUDGET PASS: $run_label $corner, $budgets"

@@ -196,6 +196,10 @@ foreach port [all_outputs] {
 }
 if {[llength $untimed]} { fail "[llength $untimed] output ports without a timed path in $run_label at $corner: $untimed" }
 
-if {$setup_wns < 0} { fail "setup slack $setup_wns ps in $run_label at $corner" }
-if {$hold_wns < 0} { fail "hold slack $hold_wns ps in $run_label at $corner" }
-puts "FLAT PASS: $run_label $corner"
+# A later metal-only change may move slack by some picoseconds, so the base
+# must keep a margin over zero.
+if {![info exists ::env(FLAT_MARGIN)]} { fail "FLAT_MARGIN is not set" }
+set margin $::env(FLAT_MARGIN)
+if {$setup_wns < $margin} { fail "setup slack $setup_wns ps in $run_label at $corner, under the $margin ps margin" }
+if {$hold_wns < $margin} { fail "hold slack $hold_wns ps in $run_label at $corner, under the $margin ps margin" }
+puts "FLAT PASS: $run_label $corner, setup and hold at least $margin ps"

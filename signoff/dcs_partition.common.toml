@@ -29,3 +29,15 @@ load_ff = 10
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# ECO MARGINS
+# A later metal-only change reroutes its own nets and may move the slack of
+# others by up to about 7 ps, so the base keeps 10 ps of setup and hold in
+# every mode and corner.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -124,3 +124,15 @@ gds = "build/dcs_partition/results/6_final.gds"
 lib = { slow = "build/dcs_partition/results/dcs_partition_slow.lib", typical = "$partition_typical", fast = "build/dcs_partition/results/dcs_partition_fast.lib" }
 # The partition's own run at the same grade, for its power and its verdict.
 report = "$partition_report"
+
+# ECO MARGINS
+# A later metal-only change reroutes its own nets and may move the slack of
+# others by up to about 7 ps, so the base keeps 10 ps of setup and hold in
+# every mode and corner.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -81,6 +81,15 @@ export SLEW_MARGIN = 20
 # constraint and supply checks follow.
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/global_place.tcl
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+# Spare clusters follow the stitch. A grid pitch of 16 um leaves every cell
+# within 16 um of a cluster's centre, and a cluster spans about 3 um, so
+# each kind stays within the 20 um reach after legalization. The register
+# clusters stand beside the register slave and each bucket's statistics.
+export SPARE_PITCH = 16
+export SPARE_PLACE_REACH = 16.5
+export SPARE_PIN_BAND = 1.0
+export SPARE_CLOCK = clk
+export SPARE_REGISTER_BLOCKS = u_regs:clk u_bucket0/u_stats:clk u_bucket1/u_stats:clk
 export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/detail_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -88,7 +97,15 @@ export MAX_ROUTING_LAYER = M6
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SHARED_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Sign-off must keep 10 ps of setup and hold for a later metal-only change.
+# At a flow margin of 15 ps, hold at a register file input came out at 9.0
+# ps in sign-off and in flat timing, so hold gets 22 ps and setup 10.
+export HOLD_SLACK_MARGIN = 22
+export SETUP_SLACK_MARGIN = 10
+# After the tree, hold is repaired once more in a session of its own under
+# the shift constraints, whose scan inputs may change 10 ps before the mean
+# clock arrival and whose scan enable is free.
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/dcs_partition.shift.sdc
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/global_route.tcl

@@ -105,6 +105,13 @@ export CORE_RESET_PORTS = upd0_ready upd1_ready rdq_ready rdr_valid
 export CORE_RESET_OFFSET = 5.0
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+# Spare clusters follow the stitch, as in the partition. The cluster beside
+# the AXI4-Lite slave takes the divided clock, the others the core clock.
+export SPARE_PITCH = 16
+export SPARE_PLACE_REACH = 16.5
+export SPARE_PIN_BAND = 1.0
+export SPARE_CLOCK = clk
+export SPARE_REGISTER_BLOCKS = u_regs:clk u_axi_slave:axi_clk
 
 # CLOCK TREE
 # The trunk runs from the clk pin down the spine to a root at the midpoint
@@ -120,7 +127,10 @@ export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Sign-off must keep 10 ps of hold for a later metal-only change, and a
+# flow margin of 15 ps left 9.8 ps at FF.
+export HOLD_SLACK_MARGIN = 22
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/havelock_dcs.shift.sdc
 
 # ROUTING
 # A run that still has violations after 20 iterations is not converging, and

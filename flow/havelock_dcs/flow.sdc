@@ -1,18 +1,14 @@
 source $::env(FUNC_SDC)
 
 # Scan enable is left free in the flow, so that paths into the scan inputs
-# get hold repair. Sign-off holds it by case analysis in each mode. It gets
-# an input delay so that its fanout tree is built and timed, but not a lane
+# and the scan enable tree itself get hold repair, as shift times them. It
+# gets an input delay so that its fanout tree is built and timed, but not a lane
 # input's 470 ps: with that, repair met a flow-only path to a clock gate at
 # the foot of the spine by taking buffers out of the tree, and 35 scan
 # enable pins came out over the slew limit (run Z1).
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-# Sign-off holds scan_en constant in both modes, so the scan enable pins
-# never get a hold check there. Their hold is left out here too, so that
-# repair spends no buffers on them.
-set_false_path -hold -from [get_ports scan_en]
 
 # In shift the tester drives the AXI4-Lite inputs on the core clock, while
 # the AXI registers take the test clock, which runs as late as axi_clk. The
@@ -26,3 +22,25 @@ set_input_delay {*}$core_outside -min 0 -add_delay $axi_inputs
 # 30 ps for the whole top ran repair out of buffers (run Y3). These inputs
 # alone get 15 ps more here.
 set_input_delay {*}$core_outside -min -15 [get_ports {scan_in[*]}]
+
+# PARTITION PORT BUDGETS AS HOLD TARGETS
+# The port budgets judge each partition input by its arrival at the pin,
+# which only the top's wire sets, and each output as if it changed at the
+# partitions' mean clock arrival. Both are hold checks here, against a
+# spine register that the tree balance puts at that mean, so that repair
+# leaves every pin 10 ps over its budget minimum (-40 ps functional, -10 ps
+# scan, 0 at outputs). The output delays carry the 8 ps hold uncertainty.
+if {[info exists ::partition_mean_pin]} {
+  set partition_mean [list -clock core_clk -reference_pin [get_pins $::partition_mean_pin]]
+  set budget_margin 10
+  set functional_pins [get_pins -of_objects [get_cells u_part_*] -filter "direction == input"]
+  set scan_pins [get_pins {u_part_*/scan_in[*] u_part_*/scan_en}]
+  set functional_pins [lmap pin $functional_pins {
+    if {[get_name $pin] in {clk scan_en} || [string match scan_in* [get_name $pin]]} continue
+    set pin
+  }]
+  set_output_delay {*}$partition_mean -min [expr {8 + 40 - $budget_margin}] -add_delay $functional_pins
+  set_output_delay {*}$partition_mean -min [expr {8 + 10 - $budget_margin}] -add_delay $scan_pins
+  set_input_delay {*}$partition_mean -min [expr {$budget_margin - 8}] \
+    [get_pins -of_objects [get_cells u_part_*] -filter "direction == output"]
+}

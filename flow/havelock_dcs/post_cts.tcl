@@ -191,5 +191,18 @@ foreach domain {core axi} {
   }
 }
 
+# MEAN CLOCK REFERENCE
+# The partition budgets become hold targets against the plain flop that now
+# stands nearest the partitions' mean register arrival.
+set best ""
+foreach pin [dict get $groups clk_plain] {
+  set offset [expr {abs([arrival $pin] - $target)}]
+  if {$best eq "" || $offset < $best} {
+    set best $offset
+    set ::partition_mean_pin [get_full_name $pin]
+  }
+}
+utl::info FLW 986 [format "Partition budgets: hold targets against %s, %.1f ps from the mean." $::partition_mean_pin $best]
+
 # PORT BUDGETS AND REPAIR
 source $::env(SHARED_SCRIPTS)/post_cts.tcl

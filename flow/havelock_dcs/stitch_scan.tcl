@@ -34,12 +34,13 @@ proc clock_tree {net} {
   }
 }
 
-# Each flop is listed as x, y, instance, clock net and clock tree. The
+# Each flop is listed as x, y, instance, clock net and clock tree, spare
+# flops aside, since their scan pins stay tied. The
 # divider flop hangs on the trunk, some 370 ps ahead of every other core
 # register, so it counts as a tree of its own and gets a lockup latch too.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set clock [[$inst findITerm CLK] getNet]
     set tree [clock_tree $clock]
     if {[string match *u_clock_divider* [$inst getName]]} {

@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 # output), so that a chain takes the flops of one clock net in a row.
 set flops {}
 set domains {}
+# Spare flops stay off the chains, with their scan pins tied.
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set clock [[[$inst findITerm CLK] getNet] getName]
     lappend flops [concat [$inst getLocation] [list $inst $clock]]
     dict lappend domains $clock [lindex [$inst getLocation] 0]
