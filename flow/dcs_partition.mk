@@ -22,7 +22,7 @@ PARTITION_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-shift-hold partition-grt partition-final partition-abstract partition-timing partition-picture partition-route-picture partition-clean
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-shift-hold partition-grt partition-final partition-abstract partition-timing partition-picture partition-clean
 
 partition-synth:
 	$(PARTITION_MAKE) synth
@@ -89,20 +89,13 @@ partition-timing:
 	  RUN_LOG_NAME_STEM=timing_$(PARTITION_REPORT_SOURCE)_$(PARTITION_REPORT_MODE)_$(PARTITION_REPORT_CORNER)
 
 # LAYOUT PICTURE
-# The placed cells coloured by unit, from a DEF of the placed database.
-PARTITION_PICTURE_SOURCE ?= 3_place
-PARTITION_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+# OpenROAD writes the boxes of the final database, and KLayout draws them.
+PICTURE_WORK = $(CURDIR)/build/pictures
 
-partition-picture:
-	echo 'read_db $(PARTITION_RESULTS)/$(PARTITION_PICTURE_SOURCE).odb; write_def $(PARTITION_WORK)/$(PARTITION_PICTURE_SOURCE).def' \
-	  | openroad -exit -no_init -no_splash
-	PICTURE_DEF=$(PARTITION_WORK)/$(PARTITION_PICTURE_SOURCE).def PICTURE_LEFS='$(PARTITION_LEFS)' \
-	  PICTURE_PNG=runs/dcs_partition_place.png klayout -b -r flow/scripts/layout_picture.py
+$(PICTURE_WORK)/dcs_partition.boxes: $(PARTITION_RESULTS)/6_final.odb flow/scripts/layout_boxes.tcl
+	mkdir -p $(@D)
+	PICTURE_ODB=$< PICTURE_BOXES=$@ PICTURE_STRAPS='M5 M6' \
+	  openroad -exit -no_init -no_splash flow/scripts/layout_boxes.tcl
 
-# The routed partition from its GDS, with the top's layer colours.
-partition-route-picture:
-	PICTURE_GDS=$(PARTITION_RESULTS)/6_final.gds PICTURE_PNG=runs/dcs_partition_route.png \
-	  PICTURE_WIDTH=400 PICTURE_HEIGHT=520 klayout -zz -r flow/havelock_dcs/route_picture.py
+partition-picture: $(PICTURE_WORK)/dcs_partition.boxes
+	PICTURE_BOXES=$< PICTURE_PNG=runs/dcs_partition.png klayout -zz -r flow/scripts/layout_picture.py

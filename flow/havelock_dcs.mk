@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: top-shift-hold top-reload top-views top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture top-route-picture top-check partition-check floorplan-check-cases
+.PHONY: top-shift-hold top-reload top-views top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture pictures top-check partition-check floorplan-check-cases
 
 top-pin-order:
 	tclsh flow/pin_order/make_pin_order.tcl rtl/dcs_pkg.sv flow/pin_order/south_edge.order
@@ -147,16 +147,18 @@ top-report:
 	  > $(TOP_BUILD)/logs/3_placed_congestion.log 2>&1
 	grep -A12 GRT-0096 $(TOP_BUILD)/logs/3_placed_congestion.log
 
-# The routed top from its GDS, partitions included.
-top-route-picture:
-	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_PNG=runs/havelock_dcs_route.png \
-	  klayout -zz -r flow/havelock_dcs/route_picture.py
+# LAYOUT PICTURES
+# The partition's macros and spares are drawn into each of its instances.
+$(PICTURE_WORK)/havelock_dcs.boxes: $(TOP_RESULTS)/6_final.odb flow/scripts/layout_boxes.tcl
+	mkdir -p $(@D)
+	PICTURE_ODB=$< PICTURE_BOXES=$@ PICTURE_STRAPS='M8 M9' \
+	  openroad -exit -no_init -no_splash flow/scripts/layout_boxes.tcl
 
-top-picture:
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=$(TOP_BUILD)/picture_boxes.txt \
-	  openroad -exit -no_init -no_splash flow/havelock_dcs/picture.tcl
-	PICTURE_BOXES=$(TOP_BUILD)/picture_boxes.txt PICTURE_PNG=runs/havelock_dcs_place.png \
-	  klayout -zz -r flow/havelock_dcs/picture.py
+top-picture: $(PICTURE_WORK)/havelock_dcs.boxes $(PICTURE_WORK)/dcs_partition.boxes
+	PICTURE_BOXES=$< PICTURE_PARTITION_BOXES=$(word 2,$^) PICTURE_PNG=runs/havelock_dcs.png \
+	  klayout -zz -r flow/scripts/layout_picture.py
+
+pictures: partition-picture top-picture
 
 # TIMING AT ONE CORNER
 # A sign-off mode's own constraints, one corner a session, on any stage.
