@@ -736,3 +736,6 @@ part from placement on, where the flow first times 1111.1 ps.
 Sign-off's ``lock`` check is not applicable in a clone outside the project
 folder; ``signoff lock`` in the working checkout gives LOCK PASS on the
 limits and the bench that M5 used.
+
+The layout pictures ``havelock_dcs.png`` and ``dcs_partition.png`` are drawn
+by ``make pictures`` from M5's final databases.

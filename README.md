@@ -14,7 +14,7 @@ and 900 MHz: four instances of one hardened partition (`dcs_partition`, two
 buckets and six register files each) around a spine that holds the top's
 own logic (`havelock_dcs`).
 
-![Routed top, run M5](runs/havelock_dcs_route.png)
+![Havelock-DCS as built in run M5: four partitions, their register files, the spine cells, pins and power mesh](runs/havelock_dcs.png)
 
 ## Status
 
@@ -104,6 +104,8 @@ Figures through the register files rest on their typical-only view with a
 workload is 209.4 mW at 850 MHz and 217.1 mW at 900 MHz, counting each
 register file with its Liberty power plus 3 mW.
 
+![dcs_partition as built in run M5: register files, cells by unit, east pin band and power straps](runs/dcs_partition.png)
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the data flow, the pipeline, the
@@ -138,6 +140,7 @@ make signoff RELEASE=1 RUN_NAME=M5   # the same with the release bars at both gr
 make signoff RELEASE=1 GRADE_900_OPEN=1   # release bars on the 850 MHz names alone
 make handoff      # the hand-off set and its manifest under build/handoff, after make signoff
 make stage-digests   # SHA-256 of each stage's DEF at both levels, build/digests/stages.tsv
+make pictures     # runs/havelock_dcs.png and runs/dcs_partition.png from both final databases
 ```
 
 The test command is `make test`. CI (`.ci/run`) runs `make ci-function` and
