@@ -28,11 +28,19 @@ SCAN_TOP_ENV = FLOW_HOME=$(FLOW_HOME) SCAN_LEVEL=havelock_dcs SCAN_DESIGN=$(CHEC
 SLVT_ENV = SLVT_PARTITION_ODB=$(CHECK_PARTITION_DB) SLVT_TOP_ODB=$(CHECK_TOP_DB)
 ORDER_ENV = ORDER_ODB=$(CHECK_ROUTED_TOP_DB) ORDER_FILE=flow/pin_order/south_edge.order
 
+# The spare flops beside the AXI4-Lite slave sit on the divided clock, whose
+# root is the divider's output buffer. Every other spare flop is on clk.
+SPARES_PARTITION_ENV = SPARES_ODB=$(CHECK_PARTITION_DB) SPARES_LEVEL=dcs_partition SPARES_ROOTS='*:clk' \
+  SPARES_LIST=$(CHECKS_BUILD)/spares_dcs_partition.csv
+SPARES_TOP_ENV = SPARES_ODB=$(CHECK_TOP_DB) SPARES_LEVEL=havelock_dcs \
+  SPARES_ROOTS='spare_register_u_axi_slave:u_clock_divider/u_axi_clk_buf *:clk' \
+  SPARES_LIST=$(CHECKS_BUILD)/spares_havelock_dcs.csv
+
 .PHONY: checks check-scan-shift check-reset-xstate check-reset-xstate-netlist check-slvt check-channels \
-  check-south-order check-read-latency check-ir-sum checks-cases
+  check-south-order check-read-latency check-ir-sum check-spares checks-cases
 
 checks: check-scan-shift check-reset-xstate check-reset-xstate-netlist check-slvt check-channels \
-  check-south-order check-read-latency check-ir-sum
+  check-south-order check-read-latency check-ir-sum check-spares
 
 check-scan-shift:
 	$(SCAN_PARTITION_ENV) SCAN_RUN=$(CHECKS_BUILD)/scan_shift_dcs_partition python3 scripts/check_scan_shift.py
@@ -64,6 +72,15 @@ check-ir-sum:
 	python3 scripts/check_ir_sum.py $(CHECK_PARTITION_REPORT) $(CHECK_TOP_REPORT) || status=1; \
 	python3 scripts/check_ir_sum.py --names dcs_partition_900 havelock_dcs_900 \
 	  $(CHECK_PARTITION_900_REPORT) $(CHECK_TOP_900_REPORT) || status=1; \
+	exit $$status
+
+# Both levels run even where the first fails, so that both spare lists are
+# written for the hand-off.
+check-spares:
+	mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	$(SPARES_PARTITION_ENV) $(CHECKS_OPENROAD) scripts/check_spares.tcl || status=1; \
+	$(SPARES_TOP_ENV) $(CHECKS_OPENROAD) scripts/check_spares.tcl || status=1; \
 	exit $$status
 
 # BAD INPUTS
@@ -109,3 +126,9 @@ checks-cases:
 	$(call check_expect_failure,ir_sum_wrong_grade,not dcs_partition_900,\
 	  python3 scripts/check_ir_sum.py --names dcs_partition_900 havelock_dcs_900 \
 	  $(CHECK_CASES)/ir_partition.json $(CHECK_CASES)/ir_top_over.json)
+	$(call check_expect_failure,spares_cluster_removed,FAIL  reach sdfh:,$(SPARES_PARTITION_ENV) \
+	  SPARES_LIST=$(CHECK_CASE_LOGS)/spares_cluster_removed.csv SPARES_CASE=$(CHECK_CASES)/spares_cluster_removed.tcl \
+	  $(CHECKS_OPENROAD) scripts/check_spares.tcl)
+	$(call check_expect_failure,spares_tie_lost,not a tie net of spare_plain_,$(SPARES_PARTITION_ENV) \
+	  SPARES_LIST=$(CHECK_CASE_LOGS)/spares_tie_lost.csv SPARES_CASE=$(CHECK_CASES)/spares_tie_lost.tcl \
+	  $(CHECKS_OPENROAD) scripts/check_spares.tcl)
