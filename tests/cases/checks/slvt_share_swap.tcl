@@ -1,4 +1,6 @@
-# Every LVT cell of the partition whose SLVT twin exists takes it.
+# Every LVT cell of the partition whose SLVT twin exists takes it. The
+# spare gates are dont_touch, which blocks the swap, so the mark is cleared
+# around it.
 set libs [[$partition_block getDataBase] getLibs]
 foreach inst [$partition_block getInsts] {
   set name [[$inst getMaster] getName]
@@ -7,7 +9,10 @@ foreach inst [$partition_block getInsts] {
   foreach lib $libs {
     set master [$lib findMaster $twin]
     if {$master ne "NULL"} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster $master
+      $inst setDoNotTouch $kept
       break
     }
   }
