@@ -89,8 +89,9 @@ handoff-cases: views-cases
 	  --spec tests/cases/checks/handoff_missing.tsv --out $(VIEWS_CASES)/handoff_missing --run case,1 of 2 files missing)
 
 # THE SET FOR CHIP INTEGRATION
-# Each level's GDS, LEF, Liberty at three corners, final netlist, SPEF and
-# SDC by mode, with the top's Liberty at both speed grades; for the block as
+# Each level's GDS, LEF, Liberty at three corners, final netlist, SPEF, SDC
+# by mode and spare cell list (written by check-spares), with the top's
+# Liberty at both speed grades; for the block as
 # a whole the partition's port budgets, the south-edge pin order and the
 # flat timing reports, func at both grades. The manifest names each
 # file, its level, and the run and commit that made it; a missing file
