@@ -7,7 +7,7 @@ targets of the block are outside what it measures, and short scripts in
 make variable names, prints one line per item and a last line with ``pass``
 or ``FAIL``, and exits non-zero on a miss. A script that cannot find its
 input, a report section or a figure fails in the same way. ``make checks``
-runs the first eight, and ``make checks-cases`` runs each on a bad input and
+runs the first nine, and ``make checks-cases`` runs each on a bad input and
 expects it to fail with a given line. Flat timing and the port budgets need
 both levels routed, and ``check-views`` and ``handoff`` need the top's
 views. These run at the end of ``make signoff``.
@@ -85,6 +85,28 @@ Checks
        from its own pair, because power rises with the clock, and a report
        whose configuration name is not the expected one fails.
      - at most 3% of the supply on each rail, at each grade
+   * - ``check-spares``
+     - Reads the database of each level and finds the spare cells by their
+       ``spare_`` prefix. Reach is the Manhattan distance from the centre
+       of each standard cell to the centre of the nearest spare of each
+       kind (inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2 and the scan
+       flop). A standard cell is here every instance that is no spare,
+       macro or partition and has a signal pin, so taps, fillers and
+       decaps do not count. The clock pin of each spare flop is traced back
+       through buffers and inverters to its root, which is ``clk`` at both
+       levels and, for the register cluster beside ``u_axi_slave``, the
+       output of ``u_clock_divider/u_axi_clk_buf``. The spare list of each
+       level (instance, master, cluster, centre in um) is written to
+       ``build/checks/spares_<level>.csv`` and is part of the hand-off
+       set.
+     - every standard cell within 20 um of a spare of each kind; each
+       plain cluster with 2 INV, 2 BUF, 2 NAND2, 2 NOR2, 1 AOI22, 1 OAI22,
+       1 XOR2, 1 SDFH and 1 TIELO, each register cluster with 4 NAND2,
+       4 NOR2, 2 AOI22, 2 OAI22, 3 SDFH and 1 TIEHI instead; every input
+       but a flop clock on a tie net of its own cluster, which no other pin
+       and no port reaches and exactly one tie cell drives; outputs open;
+       gates and tie cells ``dont_touch``; each flop clock at its root with
+       no clock gate on the way; every spare placed inside the core area
    * - ``flat-timing``
      - Times both levels flat in OpenSTA with the top's SDC and the
        extracted parasitics of both levels, one corner a session at SS and
@@ -262,9 +284,19 @@ Bad inputs
        900 MHz pair
      - an 850 MHz report given as the ``dcs_partition_900`` one
      - the report of ``dcs_partition``, not ``dcs_partition_900``
+   * - ``spares_cluster_removed.tcl``
+     - every cell and the tie net of the plain spare cluster nearest the
+       partition's south-east corner removed
+     - 68 cells more than 20 um from a spare scan flop (worst 25.8 um)
+   * - ``spares_tie_lost.tcl``
+     - input A of the first spare NAND2 of a plain cluster moved to the
+       tie-low net of another cluster
+     - the input is not on a tie net of its own cluster
 
-``make checks-cases`` runs all thirteen (about 40 s) and fails when a case
-passes or fails without its line.
+``make checks-cases`` runs all fifteen (about a minute) and fails when a
+case passes or fails without its line. Note that the SLVT case clears
+``dont_touch`` around each swap, because the spare gates would otherwise
+stop it.
 
 The views check and the hand-off have bad inputs of their own, cut from the
 top's views at run time or named in ``tests/cases/checks``, which
@@ -335,4 +367,45 @@ target is not part of ``make signoff`` or CI.
 Open items
 ----------
 
-None. Every check passes at both grades on the same outputs (run M5).
+``check-spares`` is new in release 1.2 and has not yet run in ``make
+signoff``. It fails on the layouts of run M5, which hold no spare cells.
+We ran it on both levels placed with their spares by
+``flow/scripts/place_spares.tcl``, the partition after legalization and
+the top after global placement only, before any clock tree:
+
+.. list-table:: Worst reach on the placed levels (um)
+   :header-rows: 1
+
+   * - level
+     - INV
+     - BUF
+     - NAND2
+     - NOR2
+     - AOI22
+     - OAI22
+     - XOR2
+     - SDFH
+   * - ``dcs_partition``
+     - 16.2
+     - 15.5
+     - 15.0
+     - 16.0
+     - 15.9
+     - 15.4
+     - 15.0
+     - 15.7
+   * - ``havelock_dcs``
+     - 15.5
+     - 15.0
+     - 15.4
+     - 16.0
+     - 15.9
+     - 16.1
+     - 17.2
+     - 16.5
+
+Both pass, and both bad cases failed as expected on the partition. The
+clock trace through a built tree was tried on the ungated flops of run
+M5's routed databases (474 in the partition, 193 on ``clk`` and 17 on
+``axi_clk`` at the top), which all reach their roots, while the gated
+flops stop at their clock gates.

@@ -52,6 +52,10 @@ The target fails when a file is missing or a port budget is not met.
      - ``func`` at both grades, and ``shift``
      - ``func`` at both grades, and ``shift``, which are also its port
        budgets
+   * - spare cells
+     - list of the spine's spare cells (instance, master, cluster, centre
+       in um), for a later metal-only change
+     - list of the partition's spare cells
 
 For the block as a whole the set holds ``south_edge.order``, the partition
 port budgets as measured in the four placements at both grades
