@@ -113,7 +113,8 @@ Checks
        FF: ``func`` at 850 MHz (``func``) and at 900 MHz (``func_900``),
        each against its grade's locked limits, and ``shift`` once, since
        both grades shift at 10 ns. Every session is given ``GRADE``.
-     - no negative setup or hold slack; ``GRADE`` set and in the SDC's
+     - setup and hold slack of at least 10 ps (``FLAT_MARGIN``), the base
+       margin for a later metal-only change; ``GRADE`` set and in the SDC's
        table; a core clock no slower than the mode's clock in the limits;
        every output port timed
    * - ``check-port-budgets``
@@ -123,7 +124,8 @@ Checks
        ``shift``.
      - the partition's budgets (plan, "Port budgets"): 600 ps in and out at
        850 MHz and 576 ps at 900 MHz, minimum -40 ps in and 0 out; 4.0 ns
-       on the scan pins, minimum -10 ps in
+       on the scan pins, minimum -10 ps in; every pin at least 10 ps inside
+       each bound (``FLAT_BUDGET_MARGIN``)
    * - ``check-views``
      - Reads each level's hand-off LEF and each Liberty corner in OpenROAD
        around one instance in a wrapper with a port for each signal pin,
@@ -331,8 +333,8 @@ M3 and M4. The case of the swapped grade is new in release 1.1.
      - 1 of 2 files missing
 
 Flat timing and the port budget check have bad inputs too, which ``make
-flat-cases`` runs on the flat design's own netlists and parasitics. The
-target is not part of ``make signoff`` or CI.
+flat-cases`` runs on the flat design's own netlists and parasitics, as
+part of ``make signoff`` but not of CI.
 
 .. list-table:: Bad inputs of flat timing and the port budgets
    :header-rows: 1
@@ -352,6 +354,12 @@ target is not part of ``make signoff`` or CI.
      - 1 output port without a timed path (``rdr_data[0]``)
    * - ``port_budgets_tight.env``
      - partition budgets of 300 ps in and out
+     - pin budgets missed
+   * - (no file)
+     - a slack margin of 5,000 ps at FF
+     - under the 5000 ps margin
+   * - (no file)
+     - a budget margin of 200 ps
      - pin budgets missed
    * - (no file)
      - ``GRADE`` of 875

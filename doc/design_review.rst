@@ -223,3 +223,58 @@ budgets at 900 MHz, the divided clock and ``div_align``, or the IR sum.
      - Narrowed to ``scan_en`` itself and the functional D paths with
        ``scan_en`` low.
      - runs C1 to C4
+
+The ECO readiness plan of release 1.2 (spare cells at both levels and 10 ps
+margins for a later metal-only change) had the same kind of review against
+its budgets and limits. Each row is fixed in the plan.
+
+.. list-table:: Review of the ECO readiness plan
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The stitch puts every ``SDF*`` flop on a chain after global
+       placement, where the spares are made. Spares made before the stitch
+       lose their tied SI to a chain, and spares made after it fail the
+       floorplan check in CI, which counts every ``SDF*`` flop as a chain
+       member (3,426 of 3,468 in the partition).
+     - high
+     - Spares are named ``spare_*`` and made after the stitch, which skips
+       them. The floorplan check counts spare flops apart and requires SI,
+       SE and D on the cluster's tie net. Full scan excludes them.
+     - CI floorplan check (with a planted case of a spare flop's SI on a
+       chain) and the scan shift runs on the new layouts
+   * - E2
+     - The budget check reads a partition input's arrival at its pin, which
+       only the top's wire sets. Repair inside the partition adds delay
+       behind the pin and, through a looser arc in the partition's view,
+       lets the top add less, so ``u_part_ne/scan_in[7]`` (+0.7 ps) cannot
+       reach a higher margin that way.
+     - medium
+     - The port budgets are hold targets of the top's flow: every partition
+       input must arrive 10 ps after its budget minimum and every output is
+       timed as if it changed at the mean clock arrival.
+     - port budget check in run M6
+   * - E3
+     - An ECO route on ASAP7 can force a reroute of untouched nets, after
+       which slack moved by up to 7 ps. A floor of +5 ps would leave
+       ``scan_en`` to ``u_regs/part_reg_req[0]``, beside the ``dcs_regs``
+       cluster, at about -2 ps with only the change's own spares to mend it.
+     - medium
+     - Setup and hold keep at least +10 ps at both grades, in every mode and
+       corner, at both levels, in flat timing and at every partition pin.
+     - sign-off of all four names (slack goals) and flat timing in run M6
+   * - E4
+     - Clusters on a regular grid cannot meet a 15 um reach: at a 21 x 22 um
+       pitch a central cell lies 21.7 um from a cluster along a route. Two
+       plain clusters beside ``dcs_part_regs`` hold 18 logic gates against
+       about 20 for a new register word.
+     - low
+     - Reach is measured as Manhattan distance, 20 um to a spare of each
+       kind, on a grid of about 16 um. Register clusters hold twice the
+       gates, three flops and a tie-high.
+     - reach check in run M6

@@ -311,6 +311,23 @@ inside the partition and 2.4% at the top. Each register file counts with
 its Liberty power and 3 mW more, which gives 209.4 mW for the block on the
 workload at 850 MHz and 217.1 mW at 900 MHz (run M5).
 
+Later metal-only changes
+------------------------
+
+From release 1.2 both levels carry spare cells and keep at least 10 ps of
+setup and hold slack everywhere, so that a later change of control logic
+can be made in metal only. Such a change keeps the base layers, the
+outlines, the pins and the abstracts of both levels: the partition's LEF,
+the top's LEF and every Liberty view stay valid for the chip, and only the
+routed metal, the GDS, the netlists, the SPEF and, where an arc changes,
+the Liberty are issued again. The spare lists of the hand-off set
+(``spares_dcs_partition.csv`` and ``spares_havelock_dcs.csv``) give every
+spare instance, its master, its cluster and its centre in um, in the
+level's own frame. A partition spare is present in each of the four copies,
+at the position of its copy's placement and orientation. A new register
+word of a partition is a change at both levels, since the spine's decode
+must accept it too.
+
 Estimates and what was not checked
 ----------------------------------
 

@@ -845,6 +845,146 @@ and the smallest output minimum margin ``u_part_sw/cmt_pointer[8]`` (+7.5 ps
 at SS). In ``shift`` the scan pins keep over 1.8 ns of their 4.0 ns, and the
 smallest minimum margin is +0.7 ps (``u_part_ne/scan_in[7]`` at SS).
 
+ECO readiness
+-------------
+
+From release 1.2 the layout is a base for a later change in metal only.
+Such a change is not known yet, so both levels carry spare cells that can
+serve any small change of control logic (a register field with its flop, a
+decode, a mux input, an enable), and every timing figure keeps a margin
+that a reroute of neighbouring nets will not use up. Function, RTL,
+outlines, pin order, read latency and both grades are those of release
+1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+Every spare instance is named ``spare_<kind>_<cluster>_<cell>_<index>``,
+so that scripts and checks find it by name. Two kinds of cluster are used,
+all in LVT.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - cluster
+     - cells
+     - where
+   * - plain
+     - 2 ``INVx2``, 2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI22x1``,
+       1 ``OAI22x1``, 1 ``XOR2x1``, 1 ``SDFHx1``, 1 ``TIELOx1`` (13 cells
+       in two rows, 3.1 um wide)
+     - a grid over the standard-cell area
+   * - register
+     - twice the NAND2, NOR2, AOI22 and OAI22 of a plain cluster, 3
+       ``SDFHx1``, a ``TIELOx1`` and a ``TIEHIx1`` (25 cells in three rows,
+       4.1 um wide)
+     - beside ``dcs_part_regs`` and each bucket's statistics in the
+       partition, beside ``dcs_regs`` and ``dcs_axi_slave`` in the spine
+
+Every spare input is tied inside its cluster, so no tie net leaves it, and
+the outputs are open. A register cluster hangs its NAND2 and AOI22 inputs
+on the tie-high cell and the rest on the tie-low cell, which halves the
+load on each. Spare gates and tie cells are ``dont_touch``, so repair
+neither sizes nor removes them. The flops are not, since the tree builder
+stops at a ``dont_touch`` sink. Each flop's clock pin is on the ungated
+clock of its area (``clk`` at both levels, the divided clock beside the
+AXI4-Lite slave), so the tree reaches it and a change that uses it moves no
+clock net. Full scan covers every flop except the reset synchronizers and
+the spares: SI, SE and D of a spare flop stay on its tie-low net, and a
+spare flop taken into use can be stitched into a chain in metal.
+
+The clusters are made after global placement and after the scan stitch,
+which skips ``spare_*`` flops, and are legalized with the rest of the
+cells (``flow/scripts/place_spares.tcl``). The script finds the rows, the
+macros or partitions, and the pin band (1 um inside each signal pin) by
+query, and a spot is free where rows cover it, since the rows stop at each
+macro's halo. A register cluster goes to the free spot nearest the centre
+of its block's cells. The plain clusters take a regular grid over the span
+of the logic cells with a pitch of about 16 um. Each grid point moves to
+the nearest free spot within half a pitch, points that reach no cell are
+dropped, and any cell still farther than 16.5 um from a cluster's centre
+gets a cluster of its own. Last, a plain cluster goes where every cell in
+its reach is also in the reach of another, which thins the grid beside the
+macro rows.
+
+Reach is measured as a route would run, in Manhattan distance from cell
+centre to cell centre. A square grid of pitch p leaves p at its worst
+point, a cluster's cells lie within about 1.7 um of its centre, and
+legalization moves a spare by a micron or two, so 16 um leaves each kind
+within 20 um of every cell. ``make check-spares`` holds the final database
+of each level to that (see the checks note).
+
+.. list-table:: Spares as placed (runs P28 and top-16)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area
+     - grid
+   * - ``dcs_partition``
+     - 33 plain, 3 register
+     - 495 (42 flops)
+     - 57.8 um2
+     - 6 x 7 points over 84 x 110 um, 9 dropped
+   * - ``havelock_dcs`` (spine)
+     - 26 plain, 2 register
+     - 382 (32 flops)
+     - 44.5 um2
+     - 2 x 15 points over 29 x 230 um, 4 dropped
+
+Both counts stay far below the locked cell ceilings. The synthesized-size
+check counts only the synthesized netlist, which holds no spares.
+
+Margins for a later change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change reroutes its own nets, moves its neighbours' wires and
+may have to reroute nets that it does not touch. On ASAP7 slack then moved
+by up to about 7 ps, and a change cannot add a hold buffer except from the
+spares. The base therefore keeps at least 10 ps of setup and of hold slack
+at sign-off, at both grades, in every mode and corner of both levels, in
+flat timing at SS and FF, and at every partition pin in the port budgets
+(10 ps over each pin's minimum of -40 ps in ``func``, -10 ps on the scan
+inputs and 0 at outputs, and 10 ps under each maximum). Sign-off holds the
+first as goals on ``setup_slack_ns`` and ``hold_slack_ns`` of all four
+names, and ``make flat-timing`` and ``make check-port-budgets`` the
+others.
+
+The flow is set for these margins as follows.
+
+- Functional repair after the tree keeps 15 ps of hold in the partition
+  and 22 ps at the top, and 10 ps of setup in the partition. At 15 ps the
+  register files' write data came out 9.0 ps over hold at FF in sign-off
+  (run M5), so their clock pins get 8 ps more hold uncertainty in the
+  flow's constraints. A 22 ps margin for the whole partition took 3,200 hold
+  buffers where 15 ps took 1,254, and global routing then overflowed at the
+  top of the south macro row (run P26).
+- Hold is then repaired in both modes. The database after the tree is read
+  into a session of its own with the ``shift`` constraints (scan inputs
+  that may change 10 ps before the mean clock arrival, ``scan_en`` free,
+  the test clocks), repaired for hold to the same margin, and handed to
+  global routing in place of the tree's database. The functional timing of
+  the result is reported from the flow's constraints, so that a setup loss
+  shows. The shift margin stays the functional one, because ``shift`` times
+  the functional paths too, and 22 ps there took 1,790 more buffers (run
+  P27).
+- In the partition's flow ``scan_en`` arrives with the clock. Its setup
+  counts only in ``shift``, at 10 ns, and at the functional budget the
+  shift repair's delay at the port gave the flow alone a 38 ps miss at the
+  clock gates' SE pins (run P25).
+- At the top, ``scan_en`` is timed and repaired for hold like any input.
+  Its hold was cut from the flow before, and sign-off read +0.6 ps on it
+  in ``shift`` (run M5).
+- At the top, the partition port budgets are hold targets. The budget
+  check reads each input's arrival at the partition pin, which only the
+  top's wire sets, and repair inside the partition cannot move it. Each
+  partition input gets a minimum output delay and each output a minimum
+  input delay against the spine register whose clock arrival is nearest
+  the partitions' mean (1.9 ps from it in run top-15). A pin repaired to
+  the flow's 22 ps then stands 20 ps over its budget minimum: 10 ps for the
+  change and 10 ps for routing and extraction.
+
 RTL freeze
 ----------
 

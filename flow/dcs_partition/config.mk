@@ -98,14 +98,18 @@ export MAX_ROUTING_LAYER = M6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SHARED_SCRIPTS)/post_cts.tcl
 # Sign-off must keep 10 ps of setup and hold for a later metal-only change.
-# At a flow margin of 15 ps, hold at a register file input came out at 9.0
-# ps in sign-off and in flat timing, so hold gets 22 ps and setup 10.
-export HOLD_SLACK_MARGIN = 22
+# Hold keeps the 15 ps margin, with more at the register files in the flow's
+# constraints, because 22 ps everywhere took 3,200 hold buffers and global
+# routing overflowed at the top of the south macro row (run P26).
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 # After the tree, hold is repaired once more in a session of its own under
 # the shift constraints, whose scan inputs may change 10 ps before the mean
-# clock arrival and whose scan enable is free.
+# clock arrival and whose scan enable is free. It keeps the functional
+# margin, since shift times the functional paths too, and 22 ps there took
+# 1,790 more buffers (run P27).
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/dcs_partition.shift.sdc
+export SHIFT_HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/global_route.tcl

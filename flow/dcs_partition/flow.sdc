@@ -38,5 +38,17 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 # Scan enable is left free in the flow, so that paths into the scan inputs
-# get hold repair. Sign-off holds it by case analysis in each mode.
+# and the scan enable tree get hold repair. Its setup counts only in shift,
+# at 10 ns, so here it arrives with the clock rather than at the functional
+# budget, which gave the flow alone a 38 ps miss at the clock gates' SE pins
+# once the shift repair had delayed the port.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+
+# REGISTER FILE HOLD
+# At the flow's 15 ps hold margin the register files' write data came out
+# 9.0 ps over hold at FF in sign-off (run M5), and 10 ps must remain for a
+# later metal-only change. Their clock pins get 8 ps more hold uncertainty
+# here, which a margin of 22 ps everywhere would have cost far more buffers.
+set regfiles [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
+set_clock_uncertainty -hold 16 [get_pins -of_objects $regfiles -filter "name == rclk || name == wclk"]

@@ -131,6 +131,7 @@ export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 # flow margin of 15 ps left 9.8 ps at FF.
 export HOLD_SLACK_MARGIN = 22
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/havelock_dcs.shift.sdc
+export SHIFT_HOLD_SLACK_MARGIN = 22
 
 # ROUTING
 # A run that still has violations after 20 iterations is not converging, and

@@ -26,21 +26,23 @@ set_input_delay {*}$core_outside -min -15 [get_ports {scan_in[*]}]
 # PARTITION PORT BUDGETS AS HOLD TARGETS
 # The port budgets judge each partition input by its arrival at the pin,
 # which only the top's wire sets, and each output as if it changed at the
-# partitions' mean clock arrival. Both are hold checks here, against a
-# spine register that the tree balance puts at that mean, so that repair
-# leaves every pin 10 ps over its budget minimum (-40 ps functional, -10 ps
-# scan, 0 at outputs). The output delays carry the 8 ps hold uncertainty.
+# partitions' mean clock arrival. Both become hold checks here, against a
+# spine register that the tree balance puts at that mean. A pin repaired to
+# the flow's hold margin then stands 20 ps over its budget minimum (-40 ps
+# functional, -10 ps scan, 0 at outputs): 10 ps for a later change and 10 ps
+# for routing and extraction. The 8 ps are the hold uncertainty.
 if {[info exists ::partition_mean_pin]} {
   set partition_mean [list -clock core_clk -reference_pin [get_pins $::partition_mean_pin]]
-  set budget_margin 10
+  set target_margin 20
+  set repair_margin $::env(HOLD_SLACK_MARGIN)
   set functional_pins [get_pins -of_objects [get_cells u_part_*] -filter "direction == input"]
   set scan_pins [get_pins {u_part_*/scan_in[*] u_part_*/scan_en}]
   set functional_pins [lmap pin $functional_pins {
     if {[get_name $pin] in {clk scan_en} || [string match scan_in* [get_name $pin]]} continue
     set pin
   }]
-  set_output_delay {*}$partition_mean -min [expr {8 + 40 - $budget_margin}] -add_delay $functional_pins
-  set_output_delay {*}$partition_mean -min [expr {8 + 10 - $budget_margin}] -add_delay $scan_pins
-  set_input_delay {*}$partition_mean -min [expr {$budget_margin - 8}] \
+  set_output_delay {*}$partition_mean -min [expr {8 + 40 + $repair_margin - $target_margin}] -add_delay $functional_pins
+  set_output_delay {*}$partition_mean -min [expr {8 + 10 + $repair_margin - $target_margin}] -add_delay $scan_pins
+  set_input_delay {*}$partition_mean -min [expr {8 + $repair_margin - $target_margin}] \
     [get_pins -of_objects [get_cells u_part_*] -filter "direction == output"]
 }

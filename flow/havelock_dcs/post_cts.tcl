@@ -195,7 +195,8 @@ foreach domain {core axi} {
 # The partition budgets become hold targets against the plain flop that now
 # stands nearest the partitions' mean register arrival.
 set best ""
-foreach pin [dict get $groups clk_plain] {
+set plain_tap [lsearch -inline -glob [dict keys $groups] clk_plain*]
+foreach pin [dict get $groups $plain_tap] {
   set offset [expr {abs([arrival $pin] - $target)}]
   if {$best eq "" || $offset < $best} {
     set best $offset

@@ -27,7 +27,7 @@ set before [llength [$block getInsts]]
 report_shift before
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
