@@ -12,5 +12,6 @@ foreach inst [$block getInsts] {
     break
   }
 }
+[[$spare findITerm SI] getNet] setDoNotTouch 0
 [$spare findITerm SI] disconnect
 [$spare findITerm SI] connect $chain_net
