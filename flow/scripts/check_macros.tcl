@@ -19,12 +19,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
 
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    utl::warn FLW 931 "Macro $name is not fixed ([$inst getPlacementStatus])."
+    utl::warn FLW 939 "Macro $name is not fixed ([$inst getPlacementStatus])."
     incr faults
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    utl::warn FLW 932 "Macro $name lies outside the core."
+    utl::warn FLW 940 "Macro $name lies outside the core."
     incr faults
   }
   if {([$box xMin] - [$core xMin]) % $site_width || [$box xMin] % $grid || [$box yMin] % $grid} {

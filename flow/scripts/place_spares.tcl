@@ -151,11 +151,11 @@ foreach entry $::env(SPARE_REGISTER_BLOCKS) {
     incr count
   }
   if {!$count} {
-    utl::error FLW 990 "Spares: no cell of the register block $prefix."
+    utl::error FLW 964 "Spares: no cell of the register block $prefix."
   }
   set spot [free_spot [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $register_rows [expr {4 * $pitch}]]
   if {![llength $spot]} {
-    utl::error FLW 991 "Spares: no free spot beside $prefix."
+    utl::error FLW 965 "Spares: no free spot beside $prefix."
   }
   lappend clusters [list register $spot $clock [string map {/ _} $prefix]]
 }
@@ -206,7 +206,7 @@ foreach cell [lsort -integer -index 1 [lsort -integer -index 0 $cells]] {
   if {[covered $x $y]} continue
   set spot [free_spot $x $y $plain_rows [expr {2 * $pitch}]]
   if {![llength $spot]} {
-    utl::error FLW 992 [format "Spares: no free spot near the cell at (%.2f, %.2f) um." \
+    utl::error FLW 966 [format "Spares: no free spot near the cell at (%.2f, %.2f) um." \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   incr fill_count
@@ -265,7 +265,7 @@ foreach cluster $clusters {
   set high_net NULL
   set clock_net [$block findNet $clock]
   if {$clock_net eq "NULL"} {
-    utl::error FLW 993 "Spares: no clock net $clock for $prefix."
+    utl::error FLW 967 "Spares: no clock net $clock for $prefix."
   }
   lassign $spot left bottom
   set index 0
@@ -335,6 +335,6 @@ foreach object [concat $kept $kept_nets] {
   $object setDoNotTouch 1
 }
 
-utl::info FLW 994 [format "Spares: %d clusters (%d register, %d of a %d x %d grid of %.1f um, %d more for cells beyond %.1f um, %d dropped as redundant), %d cells, %.1f um2." \
+utl::info FLW 968 [format "Spares: %d clusters (%d register, %d of a %d x %d grid of %.1f um, %d more for cells beyond %.1f um, %d dropped as redundant), %d cells, %.1f um2." \
   [llength $clusters] [llength $::env(SPARE_REGISTER_BLOCKS)] $grid_count $columns $grid_rows $::env(SPARE_PITCH) \
   $fill_count $::env(SPARE_PLACE_REACH) $dropped $cell_count [expr {double($area) / $dbu / $dbu}]]

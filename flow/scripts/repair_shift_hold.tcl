@@ -18,7 +18,7 @@ proc report_shift {label} {
   foreach corner $::env(CORNERS) {
     set setup [format %.1f [sta::worst_slack -max -corner $corner]]
     set hold [format %.1f [sta::worst_slack -min -corner $corner]]
-    utl::info FLW 996 "Shift repair $label: $corner setup $setup ps, hold $hold ps."
+    utl::info FLW 987 "Shift repair $label: $corner setup $setup ps, hold $hold ps."
   }
 }
 
@@ -33,6 +33,6 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_shift after
-utl::info FLW 997 "Shift repair: [expr {[llength [$block getInsts]] - $before}] cells added."
+utl::info FLW 988 "Shift repair: [expr {[llength [$block getInsts]] - $before}] cells added."
 
 orfs_write_db $::env(RESULTS_DIR)/4_2_cts_shift.odb
