@@ -100,7 +100,8 @@ export POST_CTS_TCL = $(SHARED_SCRIPTS)/post_cts.tcl
 # Sign-off must keep 10 ps of setup and hold for a later metal-only change.
 # Hold keeps the 15 ps margin, with more at the register files in the flow's
 # constraints, because 22 ps everywhere took 3,200 hold buffers and global
-# routing overflowed at the top of the south macro row (run P26).
+# routing overflowed at the top of the south macro row (run P26). The
+# register files also get more setup uncertainty there (run P28).
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 # After the tree, hold is repaired once more in a session of its own under

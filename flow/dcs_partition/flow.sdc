@@ -45,10 +45,15 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 
-# REGISTER FILE HOLD
+# REGISTER FILES
 # At the flow's 15 ps hold margin the register files' write data came out
 # 9.0 ps over hold at FF in sign-off (run M5), and 10 ps must remain for a
-# later metal-only change. Their clock pins get 8 ps more hold uncertainty
-# here, which a margin of 22 ps everywhere would have cost far more buffers.
+# later metal-only change, so their clock pins get 4 ps more hold
+# uncertainty here. At 900 MHz the ring's write enable missed setup by 9.0
+# ps in sign-off while the flow's global route read more than 10 ps on it
+# (run P28), so the same pins get 30 ps more setup uncertainty, which makes
+# repair work on the register file paths alone.
 set regfiles [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
-set_clock_uncertainty -hold 16 [get_pins -of_objects $regfiles -filter "name == rclk || name == wclk"]
+set regfile_clocks [get_pins -of_objects $regfiles -filter "name == rclk || name == wclk"]
+set_clock_uncertainty -hold 12 $regfile_clocks
+set_clock_uncertainty -setup 65 $regfile_clocks
