@@ -98,11 +98,12 @@ export MAX_ROUTING_LAYER = M6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SHARED_SCRIPTS)/post_cts.tcl
 # Sign-off must keep 10 ps of setup and hold for a later metal-only change.
-# Hold keeps the 15 ps margin, with more at the register files in the flow's
-# constraints, because 22 ps everywhere took 3,200 hold buffers and global
-# routing overflowed at the top of the south macro row (run P26). The
-# register files also get more setup uncertainty there (run P28).
-export HOLD_SLACK_MARGIN = 15
+# At a hold margin of 15 ps sign-off read 9.3 to 12.3 ps at FF (runs P28
+# and P29) and at 22 ps hold buffers grew from 1,464 to 3,200 and global
+# routing overflowed at the top of the south macro row (run P26), so hold
+# takes 18 ps. The register files get more hold and setup uncertainty in
+# the flow's constraints (runs M5 and P28).
+export HOLD_SLACK_MARGIN = 18
 export SETUP_SLACK_MARGIN = 10
 # After the tree, hold is repaired once more in a session of its own under
 # the shift constraints, whose scan inputs may change 10 ps before the mean
@@ -110,7 +111,7 @@ export SETUP_SLACK_MARGIN = 10
 # margin, since shift times the functional paths too, and 22 ps there took
 # 1,790 more buffers (run P27).
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/dcs_partition.shift.sdc
-export SHIFT_HOLD_SLACK_MARGIN = 15
+export SHIFT_HOLD_SLACK_MARGIN = 18
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/global_route.tcl
