@@ -90,6 +90,7 @@ export SPARE_PLACE_REACH = 16.5
 export SPARE_PIN_BAND = 1.0
 export SPARE_CLOCK = clk
 export SPARE_REGISTER_BLOCKS = u_regs:clk u_bucket0/u_stats:clk u_bucket1/u_stats:clk
+export SPARE_PRUNE = 1
 export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/detail_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -112,6 +112,10 @@ export SPARE_PLACE_REACH = 16.5
 export SPARE_PIN_BAND = 1.0
 export SPARE_CLOCK = clk
 export SPARE_REGISTER_BLOCKS = u_regs:clk u_axi_slave:axi_clk
+# Every grid point is kept, because the clock trunk and the repair buffers
+# come after the clusters: a trunk buffer stood 21.8 um from the nearest
+# spare flop where a grid row had been dropped (run top-16).
+export SPARE_PRUNE = 0
 
 # CLOCK TREE
 # The trunk runs from the clk pin down the spine to a root at the midpoint

@@ -217,35 +217,39 @@ foreach cell [lsort -integer -index 1 [lsort -integer -index 0 $cells]] {
 # REDUNDANT CLUSTERS
 # A plain cluster goes when every cell in its reach is also in the reach of
 # another, which thins the grid where halos and channels bunch its points.
-set cover {}
-foreach cell $cells {
-  set count 0
-  foreach centre $::centres {
-    if {abs([lindex $cell 0] - [lindex $centre 0]) + abs([lindex $cell 1] - [lindex $centre 1]) <= $::reach} { incr count }
-  }
-  lappend cover $count
-}
+# Where later stages fill the gaps between the cells placed so far, as the
+# clock trunk does in the spine, every grid point is kept (SPARE_PRUNE 0).
 set dropped 0
-for {set index [expr {[llength $clusters] - 1}]} {$index >= 0} {incr index -1} {
-  if {[lindex $clusters $index 0] ne "plain"} continue
-  lassign [lindex $::centres $index] centre_x centre_y
-  set inside {}
-  set needed 0
-  for {set cell 0} {$cell < [llength $cells]} {incr cell} {
-    if {abs([lindex $cells $cell 0] - $centre_x) + abs([lindex $cells $cell 1] - $centre_y) > $::reach} continue
-    if {[lindex $cover $cell] < 2} {
-      set needed 1
-      break
+if {$::env(SPARE_PRUNE)} {
+  set cover {}
+  foreach cell $cells {
+    set count 0
+    foreach centre $::centres {
+      if {abs([lindex $cell 0] - [lindex $centre 0]) + abs([lindex $cell 1] - [lindex $centre 1]) <= $::reach} { incr count }
     }
-    lappend inside $cell
+    lappend cover $count
   }
-  if {$needed} continue
-  foreach cell $inside {
-    lset cover $cell [expr {[lindex $cover $cell] - 1}]
+  for {set index [expr {[llength $clusters] - 1}]} {$index >= 0} {incr index -1} {
+    if {[lindex $clusters $index 0] ne "plain"} continue
+    lassign [lindex $::centres $index] centre_x centre_y
+    set inside {}
+    set needed 0
+    for {set cell 0} {$cell < [llength $cells]} {incr cell} {
+      if {abs([lindex $cells $cell 0] - $centre_x) + abs([lindex $cells $cell 1] - $centre_y) > $::reach} continue
+      if {[lindex $cover $cell] < 2} {
+        set needed 1
+        break
+      }
+      lappend inside $cell
+    }
+    if {$needed} continue
+    foreach cell $inside {
+      lset cover $cell [expr {[lindex $cover $cell] - 1}]
+    }
+    set clusters [lreplace $clusters $index $index]
+    set ::centres [lreplace $::centres $index $index]
+    incr dropped
   }
-  set clusters [lreplace $clusters $index $index]
-  set ::centres [lreplace $::centres $index $index]
-  incr dropped
 }
 
 # CLUSTERS
