@@ -903,9 +903,12 @@ of its block's cells. The plain clusters take a regular grid over the span
 of the logic cells with a pitch of about 16 um. Each grid point moves to
 the nearest free spot within half a pitch, points that reach no cell are
 dropped, and any cell still farther than 16.5 um from a cluster's centre
-gets a cluster of its own. Last, a plain cluster goes where every cell in
-its reach is also in the reach of another, which thins the grid beside the
-macro rows.
+gets a cluster of its own. Last, in the partition, a plain cluster goes
+where every cell in its reach is also in the reach of another, which thins
+the grid beside the macro rows. The top keeps every grid point, because its
+clock trunk and repair buffers come after the clusters, and with rows
+thinned by the cells placed so far a trunk buffer stood 21.8 um from the
+nearest spare flop (run S11).
 
 Reach is measured as a route would run, in Manhattan distance from cell
 centre to cell centre. A square grid of pitch p leaves p at its worst
@@ -953,20 +956,26 @@ others.
 
 The flow is set for these margins as follows.
 
-- Functional repair after the tree keeps 15 ps of hold in the partition
-  and 22 ps at the top, and 10 ps of setup in the partition. At 15 ps the
-  register files' write data came out 9.0 ps over hold at FF in sign-off
-  (run M5), so their clock pins get 8 ps more hold uncertainty in the
-  flow's constraints. A 22 ps margin for the whole partition took 3,200 hold
-  buffers where 15 ps took 1,254, and global routing then overflowed at the
-  top of the south macro row (run P26).
+- Functional repair after the tree keeps 18 ps of hold in the partition
+  and 22 ps at the top, and 10 ps of setup in the partition. At 15 ps
+  sign-off read 9.3 to 12.3 ps at FF (runs P28 and P29), and a 22 ps margin
+  for the whole partition took 3,200 hold buffers where 15 ps took 1,464,
+  after which global routing overflowed at the top of the south macro row
+  (run P26).
+- The register files' clock pins carry more uncertainty in the flow's
+  constraints than in sign-off's: 4 ps more for hold, since their write
+  data kept only 9.0 ps at FF in release 1.1 (run M5), and 30 ps more for
+  setup, since at 900 MHz the ring's write enable missed by 9.0 ps in
+  sign-off where the flow's global route had read over 10 ps (run P28).
+  With them the routed partition kept +32.8 ps at 900 MHz with the sign-off
+  SDC (run P29).
 - Hold is then repaired in both modes. The database after the tree is read
   into a session of its own with the ``shift`` constraints (scan inputs
   that may change 10 ps before the mean clock arrival, ``scan_en`` free,
   the test clocks), repaired for hold to the same margin, and handed to
   global routing in place of the tree's database. The functional timing of
   the result is reported from the flow's constraints, so that a setup loss
-  shows. The shift margin stays the functional one, because ``shift`` times
+  shows. The shift margin is the functional one, because ``shift`` times
   the functional paths too, and 22 ps there took 1,790 more buffers (run
   P27).
 - In the partition's flow ``scan_en`` arrives with the clock. Its setup

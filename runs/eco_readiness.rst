@@ -127,3 +127,78 @@ Most of them are the spine's own paths under the 22 ps margin.
 
 Global routing had no overflow, and the top's area rose from 39,202 to
 39,400 um2 of cells and partitions against M5.
+
+S11: sign-off of P28 and top-16
+-------------------------------
+
+``make signoff JOBS=8 NUM_CORES=8 RUN_NAME=S11`` ran on P28 and built the
+top on its views (top-16), with ``--record`` (figures not kept, since two
+names failed). The partition passed at 850 MHz and missed at 900 MHz::
+
+    fail setup/func/SS: -0.009034 ns (at least 0), u_bucket0/u_queue/head[0]$_SDFF_PN0_/QN to u_bucket0/u_ring/u_sram/u_macro/wen_in; 2 of 7334 endpoints miss
+    SIGNOFF FAIL dcs_partition_900 (not signed off): 26 passed; failed: slack, goals
+
+Only the two ring register files' write pins were under 10 ps at 900 MHz
+(-9.0, -0.5, +11.9 ps). The flow's own timing of the routed partition with
+its extracted parasitics and the sign-off SDC gave the same -9.03 ps, while
+its global route had read more than 10 ps on the path, so the gap lies in
+the global route's estimate of the three high-fanout nets on it (54, 40
+and 15 loads). P29 gives the register files' clock pins 30 ps more setup
+uncertainty in the flow's constraints. The top passed at 850 MHz, and at
+900 MHz failed only ``levels``, which reads the failed partition report.
+The other checks on S11:
+
+- flat timing: ``func`` SS +58.1 ps (850 MHz) and -7.3 ps (900 MHz, the
+  same path), FF hold +11.6 ps, ``shift`` hold +12.3 ps;
+- port budgets: every pin passes with 10 ps, the smallest input minimum
+  margin +19.1 ps (``u_part_ne/rdq_data[13]``, FF), output minimum +54.8
+  ps, and in ``shift`` the scan inputs +44.5 ps (+0.7 ps in M5);
+- spare check: the partition passes (every kind within 16.4 um), the top
+  fails on one cell, the clock trunk buffer ``clk_trunk_11512`` at (100.66,
+  191.57) um, 20.0 to 21.8 um from the spares, where grid row 12 had been
+  dropped as redundant by the cells placed before the trunk existed. The
+  top now keeps every grid point.
+
+.. list-table:: Sign-off of P28 and top-16 against M5 (ps, mW)
+   :header-rows: 1
+
+   * - figure
+     - M5
+     - S11
+   * - partition setup, 850 / 900 MHz
+     - +79.0 / +13.6
+     - +56.4 / -9.0
+   * - partition hold, all modes and corners
+     - +2.5
+     - +12.3
+   * - top setup, 850 / 900 MHz
+     - +153.6 / +114.2
+     - +179.4 / +140.0
+   * - top hold
+     - +0.6
+     - +19.4
+   * - placed cells, partition / top
+     - 28,720 / 8,862
+     - 29,367 / 10,866
+   * - power, partition / block, 850 MHz
+     - 51.37 / 209.39
+     - 51.48 / 209.98
+
+P29: register files with more setup uncertainty
+-----------------------------------------------
+
+P29 ran from synthesis with the register files' clock pins at 65 ps of
+setup and 12 ps of hold uncertainty in the flow (35 and 8 elsewhere). The
+tree's repair met its targets with 621 hold buffers and 858 cells of setup
+repair, and the routed partition timed at 900 MHz with the sign-off SDC and
+its own extraction showed +32.8 ps, the register files clear. Its sign-off
+(S12, stopped after the partition) passed setup at both grades (+58.9 and
++17.5 ps) but missed the hold goal::
+
+    fail hold_slack_ns: 0.009265 (at least 0.01)
+
+The worst hold at FF is a scan hop between two flops of the window on two
+leaves of one gated tree, 32 ps apart in clock arrival, at +9.3 ps; the
+register files' write data follow at +11.2 and +11.8 ps. At the 15 ps
+hold margin sign-off thus read 9.3 to 12.3 ps in two runs, so P30 repairs
+hold to 18 ps in both modes.

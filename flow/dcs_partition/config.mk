@@ -73,10 +73,12 @@ export PDN_M5_OFFSET = 2.55
 export PDN_M6_STRAP = 0.513 0.288 0.096
 
 # PLACEMENT
-# Repair aims 20% under the slew limit, because a few long queue nets came
-# out 1% over it once the routed partition was extracted.
+# Repair aims 30% under the slew limit. At 20% a few long queue nets came
+# out 1% over it once the routed partition was extracted (run S2), and with
+# the ring's decode sized up for 900 MHz a buffer's 75 loads came out 2.5%
+# over at FF (run S13).
 export PLACE_DENSITY = 0.60
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 # Chains are stitched by location once the cells are placed, and the
 # constraint and supply checks follow.
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/global_place.tcl

@@ -18,41 +18,54 @@ own logic (`havelock_dcs`).
 
 ## Status
 
-Release 1.1, commit c79b07a, run M5. Both levels give SIGNOFF PASS under
-the release bars at both grades, with nothing open: `dcs_partition` and
-`havelock_dcs` at 850 MHz, `dcs_partition_900` and `havelock_dcs_900` at
-900 MHz, all four on the same outputs of run M5, one uninterrupted `make
-signoff RELEASE=1` from a clean clone of commit c79b07a. It built both
-levels to GDS, ran `signoff run --release` under the four names, the
-project's own checks, flat timing and the port budget check at both
-grades, the top's views of both grades and their reading, the stage
-digests and `make handoff`. CI passed on the same commit. The RTL and the
-testbench are those of release 1.0.1, and the bench equals the locked copy.
+Release 1.1, commit c79b07a, run M5, is the current release. Both levels
+give SIGNOFF PASS under the release bars at both grades, with nothing
+open: `dcs_partition` and `havelock_dcs` at 850 MHz, `dcs_partition_900`
+and `havelock_dcs_900` at 900 MHz, all four on the same outputs of run M5,
+one uninterrupted `make signoff RELEASE=1` from a clean clone of commit
+c79b07a. CI passed on the same commit. The targets table below gives its
+figures.
 
-Changes since 1.0.1, each in the release note (`doc/release.rst`):
+Release 1.2 makes that layout a base for a later change in metal only, with
+function, RTL, testbench, outlines, pin order, read latency and grades
+unchanged. It is not declared yet. Done so far, each with its run record in
+`runs/eco_readiness.rst`:
 
-- The 900 MHz grade. Each SDC holds both grades in one table and `GRADE`
-  selects the row; the flow builds at 900 MHz. Release 1.0.1's layout missed
-  900 MHz by 31.6 ps inside the partition (run B1); synthesis, placement and
-  repair working to the faster clock closed every class without a change of
-  RTL or floorplan (runs P24 and top-13).
-- The register file's setup and hold checks carry its 10% derate.
-- The `shift` mode leaves `scan_en` free, so sign-off also times the scan
-  enable tree of the capture cycle (runs C1 to C4).
-- Release 1.0.1 rebuilt in a later session (run R2) equals M4 at every stage.
+- Spare clusters at both levels, made after the scan stitch on a grid of
+  about 16 um, with register clusters beside the register blocks
+  (`flow/scripts/place_spares.tcl`); the stitch skips them and CI's
+  floorplan check counts them apart.
+- `make check-spares`: every cell within 20 um (Manhattan) of a spare of
+  each kind, ties, `dont_touch`, clock sinks and places, and each level's
+  spare list in the hand-off set. It fails on a database with one cluster
+  taken out and on a spare input moved off its tie net.
+- Hold repaired in both modes (a `shift` session after the tree), `scan_en`
+  timed at the top, the partition port budgets as hold targets of the
+  top's flow, and 10 ps setup and hold goals in sign-off, flat timing and
+  the port budget check.
+- The pictures below, drawn from the final databases (`make pictures`).
 
-Every figure below comes from M5 at commit c79b07a, whose sign-off figures
-equal those of the record runs S10 and top-14. The run records are in
-`runs/`.
+Measured on the new flow (runs S11 and S12): the top passes sign-off at
+850 MHz with +179.4 ps of setup and +19.4 ps of hold (was +0.6 ps), every
+partition pin keeps at least 19.1 ps over its budget minimum (scan inputs
++44.5 ps, was +0.7 ps), and the scan shift runs, flat `func` at 850 MHz
+and the views pass with spares at both levels.
 
-Closed:
+Open for release 1.2:
+
+- «OPEN»
+- Run M6, the release run from a clean clone, has not been made.
+
+Closed in release 1.1 and unchanged since:
 
 - Specification, review table, protocol models, reference model, RTL and
   testbench. All twelve bench runs, mutants (top 28 of 30, partition 29 of
   30; every control mutant at both levels), coverage and gate-level runs
   pass at both levels, and CI runs the RTL ones.
-- `dcs_partition`, `dcs_partition_900`, `havelock_dcs`, `havelock_dcs_900`:
-  SIGNOFF PASS under the release bars, the top fed at the assumed bump sites.
+- The 900 MHz grade from the same layout (runs B1, P24, top-13), with the
+  register file's checks derated and `scan_en` timed in `shift` (runs C1 to
+  C4). Release 1.0.1 rebuilt in a later session (run R2) equals M4 at
+  every stage.
 - Flat timing at SS and FF in `func` at both grades and in `shift`; one set
   of partition port budgets for each grade holds in all four placements;
   SLVT share, channels, south pin order, read latency, IR sum at both
@@ -63,17 +76,20 @@ Closed:
   a manifest (`make handoff`); each level's views read around one instance
   in OpenROAD and OpenSTA (`make check-views`).
 - RTL frozen at commit 3ada7c9; one change since, with its reason from a
-  report (the unread tag pins, commit 0edf3aa). No RTL change for 900 MHz.
+  report (the unread tag pins, commit 0edf3aa).
 
-Open: none. The assumptions and known weaknesses are listed in the release
-note: the IR figures rest on an assumed bump map, figures through the
-register files rest on their typical-only view, hold margins are thin
-(+0.6 ps at the top on the newly timed scan enable, +0.7 ps at a partition
-scan input in the port budgets, +2.5 ps in the partition), the flow does
-not repair paths that only `shift` times, and repeatability was shown on
-machines of one kind only.
+The assumptions and known weaknesses of release 1.1 are listed in its
+release note (`doc/release.rst`): the IR figures rest on an assumed bump
+map, figures through the register files rest on their typical-only view,
+its hold margins are thin (+0.6 ps at the top on `scan_en`, +0.7 ps at a
+partition scan input in the port budgets, +2.5 ps in the partition), and
+repeatability was shown on machines of one kind only.
 
 ## Targets
+
+The measured column is release 1.1 (run M5 at commit c79b07a, whose
+sign-off figures equal those of the record runs S10 and top-14).
+
 
 | target | limit, 850 MHz | limit, 900 MHz | measured (run M5) |
 |---|---|---|---|
@@ -141,6 +157,7 @@ make signoff RELEASE=1 GRADE_900_OPEN=1   # release bars on the 850 MHz names al
 make handoff      # the hand-off set and its manifest under build/handoff, after make signoff
 make stage-digests   # SHA-256 of each stage's DEF at both levels, build/digests/stages.tsv
 make pictures     # runs/havelock_dcs.png and runs/dcs_partition.png from both final databases
+make check-spares # spare reach, ties and clock sinks of both levels, and their spare lists
 ```
 
 The test command is `make test`. CI (`.ci/run`) runs `make ci-function` and
