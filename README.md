@@ -45,16 +45,24 @@ unchanged. It is not declared yet. Done so far, each with its run record in
   the port budget check.
 - The pictures below, drawn from the final databases (`make pictures`).
 
-Measured on the new flow (runs S11 and S12): the top passes sign-off at
-850 MHz with +179.4 ps of setup and +19.4 ps of hold (was +0.6 ps), every
-partition pin keeps at least 19.1 ps over its budget minimum (scan inputs
-+44.5 ps, was +0.7 ps), and the scan shift runs, flat `func` at 850 MHz
-and the views pass with spares at both levels.
+Measured on the new flow: the top passes sign-off at 850 MHz with +179.4
+ps of setup and +19.4 ps of hold, against +0.6 ps in release 1.1 (run
+S11); every partition pin keeps at least 19.1 ps over its budget minimum
+and the scan inputs +44.5 ps, against +0.7 ps (run S11); the partition of
+run P30 keeps +55.7 ps (850 MHz) and +14.3 ps (900 MHz) of setup and
++15.1 ps of hold in every mode and corner (run S13); the scan shift runs,
+the views and flat `func` at 850 MHz pass with spares at both levels (run
+S11).
 
 Open for release 1.2:
 
-- «OPEN»
-- Run M6, the release run from a clean clone, has not been made.
+- The partition of run P30 fails sign-off's electrical check at FF: one
+  buffer in the ring drives 75 loads at 0.328 ns against the limit of
+  0.32 ns (13 pins). Repair now aims 30% under the slew limit (run P31).
+- The top's spare check failed once on a clock trunk buffer 21.8 um from
+  the nearest spare flop (run S11). The top now keeps every grid point.
+- The record is not renewed on the new layouts, and run M6, the release
+  run from a clean clone, has not been made.
 
 Closed in release 1.1 and unchanged since:
 
