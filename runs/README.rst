@@ -10,8 +10,9 @@ run of 1.0, M4 that of 1.0.1 and M5 that of 1.1. R1 rebuilt release 1.0 on anoth
 and R2 rebuilt release 1.0.1 in a later session,
 and H1a to Z5 are builds of the top under changed host conditions, recorded
 under top-12 in ``havelock_dcs.rst``. B1, P24, top-13 and S10 are the
-900 MHz grade's (``grade_900.rst``), and C1 to C4 time the scan capture
-cycle (``capture.rst``). WNS and TNS are setup at SS in ``func``; hold is the worst over the
+900 MHz grade's (``grade_900.rst``), C1 to C4 time the scan capture
+cycle (``capture.rst``), and P25 to P31, top-15 to top-17 and S11 to S13
+are release 1.2's (``eco_readiness.rst``). WNS and TNS are setup at SS in ``func``; hold is the worst over the
 corners that the run judged. Placement figures use placement parasitics and
 ideal clocks, global route figures global-route parasitics, and sign-off
 figures extracted parasitics.
@@ -420,6 +421,62 @@ figures extracted parasitics.
      - 0
      - 0
      - as M4
+   * - P25
+     - partition with spares, hold margin 22 ps, shift hold session; stopped in global route (a flow-only 38 ps miss on ``scan_en``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P26
+     - partition, hold margin 22 ps; failed global route
+     - 
+     - 
+     - 
+     - 6 (M3 1, M5 5)
+     - 
+     - 3,200 hold buffers after the tree
+   * - P27
+     - partition, hold 15 ps with more at the register files, shift session at 22 ps; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,790 buffers in the shift session
+   * - P28, S11
+     - partition with the shift session at 15 ps, and sign-off; top-16 on its views
+     - +56.4 / -9.0 (partition, 850 / 900 MHz), +179.4 (top)
+     - -9.6 (900 MHz)
+     - +12.3 (partition), +19.4 (top), +11.6 (flat)
+     - 0
+     - 0
+     - 29,367 cells (partition), 10,866 (top)
+   * - top-15
+     - top with spares and budget targets on M5's partition views, to global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 2,851 hold buffers after the tree
+   * - P29, S12
+     - partition with 30 ps more setup uncertainty at the register files; sign-off of the partition only
+     - +58.9 / +17.5
+     - 0
+     - +9.3 (goal 10 missed)
+     - 0
+     - 0
+     - 29,576 cells
+   * - P30, S13
+     - partition with hold margin 18 ps; sign-off
+     - +55.7 / +14.3
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 30,636 cells; slew 2.5% over at FF (13 pins)
 
 
 M1: make signoff

@@ -202,3 +202,44 @@ leaves of one gated tree, 32 ps apart in clock arrival, at +9.3 ps; the
 register files' write data follow at +11.2 and +11.8 ps. At the 15 ps
 hold margin sign-off thus read 9.3 to 12.3 ps in two runs, so P30 repairs
 hold to 18 ps in both modes.
+
+P30 and S13: hold margin 18 ps
+-------------------------------
+
+P30 repaired hold to 18 ps in both the tree's repair and the shift
+session, with the register files' uncertainties of P29. The tree's repair
+took 1,562 hold buffers, the shift session 61 and global routing 235, and
+global routing had no overflow. Sign-off (S13) met both margins at both
+grades and missed only the electrical check::
+
+    fail slew/func/FF: 13 pins over; worst u_bucket0/u_ring/_3978_/A 0.3281 ns (at most 0.32)
+    SIGNOFF FAIL dcs_partition (not signed off): 26 passed; failed: electrical
+
+The 13 pins are loads of one net, ``u_bucket0/u_ring/net2701``, which a
+``BUFx10`` drives to 75 inputs of the ring's decode, many of them SLVT
+gates that the repair for 900 MHz sized up. The flow's repair aims 20%
+under the limit with estimated parasitics, and the extracted net came out
+2.5% over it. Run S2 had met the same kind of miss at 1%. P31 repairs to
+30% under the limit.
+
+.. list-table:: Partition sign-off of P29 and P30 (ps)
+   :header-rows: 1
+
+   * - figure
+     - P29 (S12)
+     - P30 (S13)
+   * - setup, 850 / 900 MHz
+     - +58.9 / +17.5
+     - +55.7 / +14.3
+   * - hold, every mode and corner
+     - +9.3
+     - +15.1
+   * - placed cells
+     - 29,576
+     - 30,636
+   * - power at 850 / 900 MHz (mW)
+     - 51.51 / 53.39
+     - 51.54 / 53.42
+   * - spare reach, worst kind (um)
+     - 
+     - 17.0 (OAI22)
