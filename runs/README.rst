@@ -795,4 +795,5 @@ folder; ``signoff lock`` in the working checkout gives LOCK PASS on the
 limits and the bench that M5 used.
 
 The layout pictures ``havelock_dcs.png`` and ``dcs_partition.png`` are drawn
-by ``make pictures`` from M5's final databases.
+by ``make pictures`` from the final databases of run S13 (P30 and top-17),
+the first with spare clusters at both levels.
