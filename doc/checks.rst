@@ -375,11 +375,13 @@ part of ``make signoff`` but not of CI.
 Open items
 ----------
 
-``check-spares`` is new in release 1.2 and has not yet run in ``make
-signoff``. It fails on the layouts of run M5, which hold no spare cells.
-We ran it on both levels placed with their spares by
-``flow/scripts/place_spares.tcl``, the partition after legalization and
-the top after global placement only, before any clock tree:
+``check-spares`` is new in release 1.2. It fails on the layouts of run
+M5, which hold no spare cells. In ``make signoff`` it has run on the routed
+layouts of run S11 (P28 and top-16), where the partition passed with every
+kind within 16.4 um and the top failed on one clock trunk buffer, 20.0 to
+21.8 um from the spares where a grid row had been dropped, and on P30 on
+its own (every kind within 17.0 um). The top now keeps every grid point.
+Before any clock tree it was run on both levels placed with their spares:
 
 .. list-table:: Worst reach on the placed levels (um)
    :header-rows: 1
@@ -412,8 +414,8 @@ the top after global placement only, before any clock tree:
      - 17.2
      - 16.5
 
-Both pass, and both bad cases failed as expected on the partition. The
-clock trace through a built tree was tried on the ungated flops of run
-M5's routed databases (474 in the partition, 193 on ``clk`` and 17 on
-``axi_clk`` at the top), which all reach their roots, while the gated
-flops stop at their clock gates.
+Both bad cases failed as expected on the partition. The clock trace through
+a built tree was tried on the ungated flops of run M5's routed databases
+(474 in the partition, 193 on ``clk`` and 17 on ``axi_clk`` at the top),
+which all reach their roots, while the gated flops stop at their clock
+gates, and it passed on the spare flops of S11 at both levels.
