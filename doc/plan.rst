@@ -876,7 +876,7 @@ all in LVT.
      - a grid over the standard-cell area
    * - register
      - twice the NAND2, NOR2, AOI22 and OAI22 of a plain cluster, 3
-       ``SDFHx1``, a ``TIELOx1`` and a ``TIEHIx1`` (25 cells in three rows,
+       ``SDFHx1``, a ``TIELOx1`` and a ``TIEHIx1`` (22 cells in three rows,
        4.1 um wide)
      - beside ``dcs_part_regs`` and each bucket's statistics in the
        partition, beside ``dcs_regs`` and ``dcs_axi_slave`` in the spine
@@ -917,7 +917,7 @@ legalization moves a spare by a micron or two, so 16 um leaves each kind
 within 20 um of every cell. ``make check-spares`` holds the final database
 of each level to that (see the checks note).
 
-.. list-table:: Spares as placed (runs P28 and top-16)
+.. list-table:: Spares as placed (runs P30 and top-17)
    :header-rows: 1
 
    * - level
@@ -925,16 +925,19 @@ of each level to that (see the checks note).
      - cells
      - area
      - grid
+     - worst reach
    * - ``dcs_partition``
      - 33 plain, 3 register
      - 495 (42 flops)
      - 57.8 um2
      - 6 x 7 points over 84 x 110 um, 9 dropped
+     - 17.0 um (OAI22)
    * - ``havelock_dcs`` (spine)
-     - 26 plain, 2 register
-     - 382 (32 flops)
-     - 44.5 um2
-     - 2 x 15 points over 29 x 230 um, 4 dropped
+     - 30 plain, 2 register
+     - 434 (36 flops)
+     - 50.4 um2
+     - 2 x 15 points over 29 x 230 um, none dropped
+     - 15.4 um (INV, AOI22)
 
 Both counts stay far below the locked cell ceilings. The synthesized-size
 check counts only the synthesized netlist, which holds no spares.

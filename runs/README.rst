@@ -477,6 +477,22 @@ figures extracted parasitics.
      - 0
      - 0
      - 30,636 cells; slew 2.5% over at FF (13 pins)
+   * - top-17
+     - top on P30's views with every spare grid point kept (in S13); flat timing of S13
+     - +180.8 (top), +91.5 / +26.1 (flat, 850 / 900 MHz)
+     - 0
+     - +18.3 (top), +15.1 (flat)
+     - 0
+     - 0
+     - 10,965 cells
+   * - P31
+     - partition repaired 30% under the slew limit; sign-off of the partition alone, every check passed but ``record``
+     - +65.3 / +23.9
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 30,630 cells, 4,143.5 um2
 
 
 M1: make signoff

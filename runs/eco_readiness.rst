@@ -243,3 +243,70 @@ under the limit with estimated parasitics, and the extracted net came out
    * - spare reach, worst kind (um)
      - 
      - 17.0 (OAI22)
+
+The top of S13 (top-17), built on P30's views with every spare grid point
+kept, passed sign-off at both grades but for ``levels``, which reads the
+failed partition reports (setup +180.8 ps at 850 MHz, hold +18.3 ps, 32
+clusters with every kind within 15.4 um). Flat timing on P30 and top-17
+passed with the 10 ps margin everywhere:
+
+.. list-table:: Flat timing of S13 (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, 850 MHz
+     - setup, 900 MHz
+     - hold
+   * - ``func``
+     - SS
+     - +91.5
+     - +26.1
+     - +43.5
+   * - ``func``
+     - FF
+     - +323.3
+     - +283.9
+     - +15.1
+   * - ``shift``
+     - SS
+     - +4,579.6
+     - 
+     - +43.5
+   * - ``shift``
+     - FF
+     - +4,790.8
+     - 
+     - +15.1
+
+P31: repair 30% under the slew limit
+------------------------------------
+
+P31 is P30 with ``SLEW_MARGIN`` at 30. The tree's repair took 2,480 hold
+buffers, global routing 214, with no overflow. Sign-off of the partition
+alone, without ``--record``, passed every check but ``record``, which
+compares with the figures of release 1.1 (cell area 4,143.5 against 3,942.9
+um2, wire 199,660 against 190,080 um) until the record is renewed::
+
+    SIGNOFF FAIL dcs_partition_900 (not signed off): 27 passed; failed: record
+
+.. list-table:: Partition sign-off of P31 (ps, mW)
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz
+     - 900 MHz
+   * - setup
+     - +65.3
+     - +23.9
+   * - hold, every mode and corner
+     - +13.0
+     - +13.0
+   * - power
+     - 51.56
+     - 53.44
+   * - IR drop
+     - 0.42%
+     - 0.435%
+
+The top has not yet been built on P31's views.

@@ -45,22 +45,24 @@ unchanged. It is not declared yet. Done so far, each with its run record in
   the port budget check.
 - The pictures below, drawn from the final databases (`make pictures`).
 
-Measured on the new flow: the top passes sign-off at 850 MHz with +179.4
-ps of setup and +19.4 ps of hold, against +0.6 ps in release 1.1 (run
-S11); every partition pin keeps at least 19.1 ps over its budget minimum
-and the scan inputs +44.5 ps, against +0.7 ps (run S11); the partition of
-run P30 keeps +55.7 ps (850 MHz) and +14.3 ps (900 MHz) of setup and
-+15.1 ps of hold in every mode and corner (run S13); the scan shift runs,
-the views and flat `func` at 850 MHz pass with spares at both levels (run
-S11).
+Measured on the new flow, each in `runs/eco_readiness.rst`:
+
+| figure | release 1.1 (M5) | new flow |
+|---|---|---|
+| partition setup, 850 / 900 MHz | +79.0 / +13.6 ps | +65.3 / +23.9 ps (P31) |
+| partition hold, every mode and corner | +2.5 ps | +13.0 ps (P31) |
+| top setup at 850 MHz, hold | +153.6, +0.6 ps | +180.8, +18.3 ps (top-17 on P30) |
+| flat `func` setup SS, 850 / 900 MHz; hold | +81.0 / +15.6, +9.0 ps | +91.5 / +26.1, +15.1 ps (S13) |
+| worst partition pin over its budget minimum | +0.7 ps (scan input) | +19.1 ps, scan inputs +44.5 ps (S11) |
+| spares: clusters, cells, worst reach | none | partition 36, 495, 17.0 um; spine 32, 434, 15.4 um (S13) |
+| partition cell area, power at 850 MHz | 3,942.9 um2, 51.37 mW | 4,143.5 um2, 51.56 mW (P31) |
 
 Open for release 1.2:
 
-- The partition of run P30 fails sign-off's electrical check at FF: one
-  buffer in the ring drives 75 loads at 0.328 ns against the limit of
-  0.32 ns (13 pins). Repair now aims 30% under the slew limit (run P31).
-- The top's spare check failed once on a clock trunk buffer 21.8 um from
-  the nearest spare flop (run S11). The top now keeps every grid point.
+- The top has not been built on P31, the first partition that passes every
+  check of sign-off with the 10 ps margins (its only miss is `record`,
+  against release 1.1's figures). P30 missed the slew limit at FF on one
+  net of 75 loads (S13), which P31's repair to 30% under the limit closed.
 - The record is not renewed on the new layouts, and run M6, the release
   run from a clean clone, has not been made.
 
