@@ -917,7 +917,7 @@ legalization moves a spare by a micron or two, so 16 um leaves each kind
 within 20 um of every cell. ``make check-spares`` holds the final database
 of each level to that (see the checks note).
 
-.. list-table:: Spares as placed (runs P30 and top-17)
+.. list-table:: Spares as placed (runs P31 and top-18)
    :header-rows: 1
 
    * - level
@@ -931,13 +931,18 @@ of each level to that (see the checks note).
      - 495 (42 flops)
      - 57.8 um2
      - 6 x 7 points over 84 x 110 um, 9 dropped
-     - 17.0 um (OAI22)
+     - 16.9 um (OAI22)
    * - ``havelock_dcs`` (spine)
      - 30 plain, 2 register
      - 434 (36 flops)
      - 50.4 um2
      - 2 x 15 points over 29 x 230 um, none dropped
-     - 15.4 um (INV, AOI22)
+     - 15.7 um (XOR2)
+
+The spares are 1.4% of the partition's cell area and 3.1% of the spine's.
+With them and the larger hold repair, the routed partition fills 62.8% of
+its core (54.7% in standard cells), against 60.7% (52.1%) in release 1.1,
+and it routed with no overflow and no DRC error (run P31).
 
 Both counts stay far below the locked cell ceilings. The synthesized-size
 check counts only the synthesized netlist, which holds no spares.

@@ -11,7 +11,7 @@ and R2 rebuilt release 1.0.1 in a later session,
 and H1a to Z5 are builds of the top under changed host conditions, recorded
 under top-12 in ``havelock_dcs.rst``. B1, P24, top-13 and S10 are the
 900 MHz grade's (``grade_900.rst``), C1 to C4 time the scan capture
-cycle (``capture.rst``), and P25 to P31, top-15 to top-17 and S11 to S13
+cycle (``capture.rst``), and P25 to P31, top-15 to top-18 and S11 to S14
 are release 1.2's (``eco_readiness.rst``). WNS and TNS are setup at SS in ``func``; hold is the worst over the
 corners that the run judged. Placement figures use placement parasitics and
 ideal clocks, global route figures global-route parasitics, and sign-off
@@ -493,6 +493,14 @@ figures extracted parasitics.
      - 0
      - 0
      - 30,630 cells, 4,143.5 um2
+   * - top-18, S14
+     - top on P31's views, and sign-off with ``--record`` of all four names; renews the record for release 1.2, every own check passed
+     - +65.3 / +23.9 (partition, 850 / 900 MHz), +163.2 / +132.0 (top), +95.2 / +29.8 (flat)
+     - 0
+     - +13.0 (partition, flat), +14.4 (top)
+     - 0
+     - 0
+     - 10,966 cells, 1,651.8 um2 (top)
 
 
 M1: make signoff
@@ -811,5 +819,4 @@ folder; ``signoff lock`` in the working checkout gives LOCK PASS on the
 limits and the bench that M5 used.
 
 The layout pictures ``havelock_dcs.png`` and ``dcs_partition.png`` are drawn
-by ``make pictures`` from the final databases of run S13 (P30 and top-17),
-the first with spare clusters at both levels.
+by ``make pictures`` from the final databases of run S14 (P31 and top-18).

@@ -310,3 +310,187 @@ um2, wire 199,660 against 190,080 um) until the record is renewed::
      - 0.435%
 
 The top has not yet been built on P31's views.
+
+S14: the record on P31 and top-18
+---------------------------------
+
+``make signoff JOBS=8 NUM_CORES=8 RUN_NAME=S14`` ran at e77671e in P31's
+build folder (13:14 to 14:42 UTC, exit 0). The partition was up to date, so
+the run rewrote its views, built the top on them (top-18, 4 threads) and
+signed off all four names with ``--record``. Its figures are the record at
+914d1b7, the commit of run M6::
+
+    SIGNOFF PASS dcs_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dcs_partition_900: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS havelock_dcs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS havelock_dcs_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every own check passed: scan shift of 8 and 38 chains, both four-state
+runs, SLVT share, channels, south pin order, read latency, the IR sum at
+both grades, spares at both levels, flat timing and its bad cases, the port
+budgets at both grades, the views and the hand-off set (42 files).
+
+The repair stages, from the flow's own messages (worst slack in ps; the
+tree's session runs ``func`` with both corners loaded, the shift session
+``shift``):
+
+.. list-table:: Repair stages of P31 and top-18 (ps)
+   :header-rows: 1
+
+   * - level and stage
+     - setup before / after, slow
+     - hold before / after, fast
+     - buffers
+   * - P31 tree (``func``, hold 18, setup 10)
+     - -6.9 / +9.3
+     - -94.7 / +14.9
+     - 2,480
+   * - P31 shift session (18)
+     - +5,318.9 / +5,238.2
+     - -3.0 / +18.0
+     - 62
+   * - P31 after the shift session (``func``, flow constraints, slow)
+     - +9.3
+     - +42.9 (slow)
+     - 
+   * - P31 global route
+     - 8 endpoints repaired
+     - 177 endpoints repaired
+     - 13 for slew, 2 for setup, 214 for hold
+   * - top-18 tree (``func``, hold 22)
+     - +82.7 / +80.9
+     - -112.1 / +12.6
+     - 2,947
+   * - top-18 shift session (22)
+     - +4,594.0 / +4,594.0
+     - +20.4 / +22.0
+     - 6
+   * - top-18 global route
+     - 
+     - 39 endpoints repaired
+     - 19 for slew, 51 for hold
+
+The top's budget targets were timed against a spare flop's clock pin
+(``spare_plain_grid_12_1_sdfh_12/CLK``, 0.3 ps from the partitions' mean
+arrival), which is a sink of the ungated tree like any plain register. The
+top's report after the shift session lists three pins of the reset input's
+hold chain over the slew limit (409 ps against 320 ps at ``_7935_/B``);
+the repair at global routing cleared them, and sign-off's electrical check
+passed at every corner.
+
+.. list-table:: Sign-off of S14 against M5 (ps, mW, um2)
+   :header-rows: 1
+
+   * - figure
+     - M5
+     - S14
+   * - partition setup, 850 / 900 MHz
+     - +79.0 / +13.6
+     - +65.3 / +23.9
+   * - partition hold, every mode and corner
+     - +2.5
+     - +13.0
+   * - top setup, 850 / 900 MHz
+     - +153.6 / +114.2
+     - +163.2 / +132.0
+   * - top hold
+     - +0.6
+     - +14.4
+   * - placed cells, partition / top
+     - 28,720 / 8,862
+     - 30,630 / 10,966
+   * - cell area, partition / top
+     - 3,942.9 / 1,431.7
+     - 4,143.5 / 1,651.8
+   * - partition utilization of the core, routed (all cells / standard cells)
+     - 60.7% / 52.1%
+     - 62.8% / 54.7%
+   * - power, partition / block, 850 MHz
+     - 51.37 / 209.39
+     - 51.56 / 210.27
+   * - power, partition / block, 900 MHz
+     - 53.24 / 217.1
+     - 53.44 / 218.03
+   * - IR drop sum VDD / VSS, 850 MHz
+     - 1.66% / 2.26%
+     - 1.67% / 2.27%
+   * - SLVT share, partition / top / block
+     - 15.69% / 4.75% / 14.91%
+     - 14.76% / 3.91% / 13.87%
+
+The utilization figures are ORFS's final report (``6_report.json``); the
+rest are sign-off's. Flat timing and the port budgets of S14:
+
+.. list-table:: Flat timing of S14 (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, 850 MHz
+     - setup, 900 MHz
+     - hold
+   * - ``func``
+     - SS
+     - +95.2
+     - +29.8
+     - +40.2
+   * - ``func``
+     - FF
+     - +314.2
+     - +283.8
+     - +13.0
+   * - ``shift``
+     - SS
+     - +4,579.7
+     - 
+     - +40.2
+   * - ``shift``
+     - FF
+     - +4,791.4
+     - 
+     - +13.0
+
+In the port budgets the smallest margins over a pin's minimum are +33.3 ps
+on the functional inputs (``u_part_se/upd1_data[26]``, FF), +28.0 ps on the
+scan inputs (``u_part_sw/scan_in[5]``, FF) and +41.6 ps on the outputs
+(``u_part_ne/scan_out[7]``, FF). Under each maximum the smallest are
++318.4 ps at the inputs and +179.9 ps at the outputs (``func`` at
+900 MHz, SS).
+
+The spares cost, from the spare check and sign-off's power table of each
+instance (``power/instances.tsv``, TT):
+
+.. list-table:: Cost of the spares in S14
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area (um2)
+     - share of cell area
+     - power, 850 / 900 MHz (uW)
+   * - ``dcs_partition``
+     - 36 (3 register)
+     - 495 (42 flops)
+     - 57.8
+     - 1.4%
+     - 45.2 / 47.8
+   * - ``havelock_dcs`` (spine)
+     - 32 (2 register)
+     - 434 (36 flops)
+     - 50.4
+     - 3.1%
+     - 37.4 / 39.5
+   * - block
+     - 176
+     - 2,414
+     - 281.6
+     - 
+     - 218.2 / 230.7
+
+Nearly all of that power is the spare flops' clock pins (44.8 of 45.2 uW
+in the partition). The clock buffers that drive them are not counted. The
+block's power rose by 0.88 mW from M5, of which the spares' own pins are
+0.22 mW.
+The worst reach is 16.9 um in the partition (OAI22) and 15.7 um in the
+spine (XOR2).

@@ -14,7 +14,7 @@ and 900 MHz: four instances of one hardened partition (`dcs_partition`, two
 buckets and six register files each) around a spine that holds the top's
 own logic (`havelock_dcs`).
 
-![Havelock-DCS as built in run S13 (P30 and top-17) with spare cells: four partitions, their register files, the spine cells, spare clusters, pins and power mesh](runs/havelock_dcs.png)
+![Havelock-DCS as built in run S14 (P31 and top-18) with spare cells: four partitions, their register files, the spine cells, spare clusters, pins and power mesh](runs/havelock_dcs.png)
 
 ## Status
 
@@ -130,7 +130,7 @@ Figures through the register files rest on their typical-only view with a
 workload is 209.4 mW at 850 MHz and 217.1 mW at 900 MHz, counting each
 register file with its Liberty power plus 3 mW.
 
-![dcs_partition as built in run P30 with spare cells: register files, cells by unit, spare clusters, east pin band and power straps](runs/dcs_partition.png)
+![dcs_partition as built in run P31 with spare cells: register files, cells by unit, spare clusters, east pin band and power straps](runs/dcs_partition.png)
 
 ## Documents
 
