@@ -162,13 +162,13 @@ root in the same edge, and reads after the scan shift returned zeros.
 Results
 -------
 
-``make signoff RELEASE=1`` (run M5 at commit c79b07a, one uninterrupted run
+``make signoff RELEASE=1`` (run M6 at commit 914d1b7, one uninterrupted run
 from a clean clone) ran ``make -k checks`` on its own outputs: the routed
 databases and final netlists of both levels, whose stage digests equal
-those of partition run P24 and top run top-13, and its own sign-off reports
+those of partition run P31 and top run top-18, and its own sign-off reports
 under all four names.
 
-.. list-table:: Results of run M5
+.. list-table:: Results of run M6
    :header-rows: 1
    :widths: 26 50 24
 
@@ -191,8 +191,8 @@ under all four names.
      - the same, on the final netlists of both levels
      - pass
    * - SLVT share
-     - partition 15.69% of 28,720 cells, top's own 4.75% of 8,862, block
-       14.91% of 123,742
+     - partition 14.76% of 30,630 cells, top's own 3.91% of 10,966, block
+       13.87% of 133,486
      - pass
    * - channels
      - stacked channels 8.148 um, north pair 0.222 um below the die edge
@@ -201,30 +201,39 @@ under all four names.
      - 255 pins on the routed top, 0 positions differ
      - pass
    * - read latency
-     - 8 cycles (the bench of M5)
+     - 8 cycles (the bench of M6)
      - pass
    * - IR drop sum, 850 MHz
-     - VDD 0.420% + 1.243% = 1.663%, VSS 0.413% + 1.846% = 2.259%
+     - VDD 0.420% + 1.247% = 1.667%, VSS 0.413% + 1.853% = 2.266%
      - pass
    * - IR drop sum, 900 MHz
-     - VDD 0.435% + 1.289% = 1.723%, VSS 0.427% + 1.913% = 2.340%
+     - VDD 0.435% + 1.293% = 1.728%, VSS 0.427% + 1.920% = 2.347%
+     - pass
+   * - spares, partition
+     - 36 clusters (3 register), 495 cells, 42 flops traced to ``clk``;
+       every kind within 16.9 um of every cell (OAI22 worst)
+     - pass
+   * - spares, top
+     - 32 clusters (2 register), 434 cells, 36 flops traced to their
+       roots; every kind within 15.7 um (XOR2 worst)
      - pass
    * - flat timing
-     - ``func`` SS setup +81.0 ps (850 MHz) and +15.6 ps (900 MHz),
-       ``shift`` +4,615.5 ps; hold +9.0 ps at FF (worst of all)
+     - ``func`` SS setup +95.2 ps (850 MHz) and +29.8 ps (900 MHz),
+       ``shift`` +4,579.7 ps; hold +13.0 ps at FF (worst of all), each at
+       least 10 ps
      - pass
    * - port budgets
-     - every pin of the four placements at both grades; worst +7.5 ps
-       (output minimum) in ``func`` and +0.7 ps (scan input minimum) in
-       ``shift``
+     - every pin of the four placements at both grades at least 10 ps over
+       its limits; worst +28.0 ps over a minimum (scan input,
+       ``u_part_sw/scan_in[5]``, FF), +33.3 ps in ``func``
      - pass
    * - views
      - both levels' LEF and each Liberty corner, the top's at both grades,
        read around one instance in OpenROAD and in OpenSTA
      - pass
    * - hand-off
-     - every file of the set and the manifest under ``build/handoff``, the
-       stage digests among them
+     - every file of the set (42) and the manifest under ``build/handoff``,
+       the stage digests and both spare lists among them
      - pass
 
 An earlier netlist run found ``axi_bresp`` and ``axi_rresp`` unknown after
@@ -289,7 +298,8 @@ Bad inputs
    * - ``spares_cluster_removed.tcl``
      - every cell and the tie net of the plain spare cluster nearest the
        partition's south-east corner removed
-     - 68 cells more than 20 um from a spare scan flop (worst 25.8 um)
+     - cells more than 20 um from a spare scan flop (61, worst 26.4 um, in
+       CI at 914d1b7 on the placed partition)
    * - ``spares_tie_lost.tcl``
      - input A of the first spare NAND2 of a plain cluster moved to the
        tie-low net of another cluster
@@ -372,16 +382,17 @@ part of ``make signoff`` but not of CI.
      - ``core_clk`` at 1176.5 ps is slower than the 1111.1 ps of the
        limits
 
-Open items
-----------
+The spare check
+---------------
 
 ``check-spares`` is new in release 1.2. It fails on the layouts of run
 M5, which hold no spare cells. In ``make signoff`` it has run on the routed
 layouts of run S11 (P28 and top-16), where the partition passed with every
 kind within 16.4 um and the top failed on one clock trunk buffer, 20.0 to
 21.8 um from the spares where a grid row had been dropped, and on P30 on
-its own (every kind within 17.0 um). The top now keeps every grid point.
-Before any clock tree it was run on both levels placed with their spares:
+its own (every kind within 17.0 um). The top now keeps every grid point,
+and both levels passed in S14 and M6 (results above). Before any clock
+tree it was run on both levels placed with their spares:
 
 .. list-table:: Worst reach on the placed levels (um)
    :header-rows: 1

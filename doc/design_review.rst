@@ -247,7 +247,7 @@ its budgets and limits. Each row is fixed in the plan.
        them. The floorplan check counts spare flops apart and requires SI,
        SE and D on the cluster's tie net. Full scan excludes them.
      - CI floorplan check (with a planted case of a spare flop's SI on a
-       chain) and the scan shift runs on the new layouts
+       chain) and the scan shift runs of run M6 (8 and 38 chains clean)
    * - E2
      - The budget check reads a partition input's arrival at its pin, which
        only the top's wire sets. Repair inside the partition adds delay
@@ -258,7 +258,8 @@ its budgets and limits. Each row is fixed in the plan.
      - The port budgets are hold targets of the top's flow: every partition
        input must arrive 10 ps after its budget minimum and every output is
        timed as if it changed at the mean clock arrival.
-     - port budget check in run M6
+     - port budget check in run M6 (scan inputs +28.0 ps over their
+       minimum)
    * - E3
      - An ECO route on ASAP7 can force a reroute of untouched nets, after
        which slack moved by up to 7 ps. A floor of +5 ps would leave
@@ -268,6 +269,7 @@ its budgets and limits. Each row is fixed in the plan.
      - Setup and hold keep at least +10 ps at both grades, in every mode and
        corner, at both levels, in flat timing and at every partition pin.
      - sign-off of all four names (slack goals) and flat timing in run M6
+       (worst setup +23.9 ps, worst hold +13.0 ps)
    * - E4
      - Clusters on a regular grid cannot meet a 15 um reach: at a 21 x 22 um
        pitch a central cell lies 21.7 um from a cluster along a route. Two
@@ -277,4 +279,4 @@ its budgets and limits. Each row is fixed in the plan.
      - Reach is measured as Manhattan distance, 20 um to a spare of each
        kind, on a grid of about 16 um. Register clusters hold twice the
        gates, three flops and a tie-high.
-     - reach check in run M6
+     - reach check in run M6 (worst 16.9 um)

@@ -308,8 +308,8 @@ block's frame, each with a 16 um pad on the M9 straps of its rail. The
 chip's bump map must place bumps so, or the drop must be measured again on
 the chip's own map. The static drop limit of 3% per rail is shared as 0.6%
 inside the partition and 2.4% at the top. Each register file counts with
-its Liberty power and 3 mW more, which gives 209.4 mW for the block on the
-workload at 850 MHz and 217.1 mW at 900 MHz (run M5).
+its Liberty power and 3 mW more, which gives 210.3 mW for the block on the
+workload at 850 MHz and 218.0 mW at 900 MHz (run M6).
 
 Later metal-only changes
 ------------------------

@@ -759,7 +759,7 @@ boundary wire. ``make flat-timing`` fails on a missing input, an unresolved
 cell, a driver with a load but no parasitics, an ideal clock, or a negative
 setup or hold slack.
 
-.. list-table:: Flat timing of the top with four copies of P24 (runs S10 and M5), ps
+.. list-table:: Flat timing of the top with four copies of P31 (runs S14 and M6), ps
    :header-rows: 1
 
    * - mode
@@ -769,24 +769,24 @@ setup or hold slack.
      - hold WNS
    * - ``func``
      - SS
-     - +81.0
-     - +15.6
-     - +33.5
+     - +95.2
+     - +29.8
+     - +40.2
    * - ``func``
      - FF
-     - +302.5
-     - +263.1
-     - +9.0
+     - +314.2
+     - +283.8
+     - +13.0
    * - ``shift``
      - SS
-     - +4,615.5
+     - +4,579.7
      - 
-     - +29.1
+     - +40.2
    * - ``shift``
      - FF
-     - +4,808.5
+     - +4,791.4
      - 
-     - +9.0
+     - +13.0
 
 TNS is 0 in every case. Hold does not depend on the grade, and ``shift``
 runs at 100 MHz in both. The worst setup path is inside the partitions, the
@@ -805,7 +805,7 @@ read at the first cell inside the partition and output required times at
 the partition's own driver, so the partition's wire to its pin counts
 against the top.
 
-.. list-table:: Worst functional margin over the four placements, runs S10 and M5 (ps)
+.. list-table:: Worst functional margin over the four placements, runs S14 and M6 (ps)
    :header-rows: 1
 
    * - grade
@@ -816,34 +816,38 @@ against the top.
      - output, min
    * - 850 MHz
      - SS
-     - +330.1
-     - +217.5
-     - +28.5
-     - +7.5
+     - +342.4
+     - +203.9
+     - +51.4
+     - +111.4
    * - 850 MHz
      - FF
-     - +449.5
-     - +329.1
-     - +20.3
-     - +8.8
+     - +436.2
+     - +369.2
+     - +33.3
+     - +64.0
    * - 900 MHz
      - SS
-     - +306.1
-     - +193.5
-     - +28.5
-     - +7.5
+     - +318.4
+     - +179.9
+     - +51.4
+     - +111.4
    * - 900 MHz
      - FF
-     - +425.5
-     - +305.1
-     - +20.3
-     - +8.8
+     - +412.2
+     - +345.2
+     - +33.3
+     - +64.0
 
 One set of functional budgets for each grade therefore holds in all four
-placements. The smallest output maximum margin is ``u_part_nw/reg_ack``,
-and the smallest output minimum margin ``u_part_sw/cmt_pointer[8]`` (+7.5 ps
-at SS). In ``shift`` the scan pins keep over 1.8 ns of their 4.0 ns, and the
-smallest minimum margin is +0.7 ps (``u_part_ne/scan_in[7]`` at SS).
+placements, each pin at least 10 ps inside its limits. The smallest output
+maximum margin is ``u_part_nw/reg_ack``, the smallest input minimum margin
+``u_part_se/upd1_data[26]`` and the smallest output minimum margin
+``u_part_sw/cmt_ready``, both at FF. In ``shift`` the scan pins keep over
+1.8 ns of their 4.0 ns, and the smallest minimum margin is +28.0 ps
+(``u_part_sw/scan_in[5]`` at FF). Release 1.1 had +7.5 ps at an output
+minimum and +0.7 ps at a scan input, before the budgets became hold
+targets of the top's flow (see "ECO readiness").
 
 ECO readiness
 -------------

@@ -1,66 +1,149 @@
-Havelock-DCS release 1.1
+Havelock-DCS release 1.2
 ========================
 
-Release 1.1 of ``havelock_dcs`` is the design at commit c79b07a as built and
-signed off by run M5, one uninterrupted ``make signoff RELEASE=1`` from a
-clean clone, on which CI also passed. It is one layout in two speed grades.
+Release 1.2 of ``havelock_dcs`` is the design at commit 914d1b7 as built and
+signed off by run M6, one uninterrupted ``make signoff RELEASE=1`` from a
+clean clone, on which CI also passed. It is release 1.1 made ready for a
+later change in metal only: both levels carry spare cells, and every
+timing figure keeps at least 10 ps of setup and hold slack. Function, RTL,
+testbench, outlines, south pin order, read latency and both speed grades
+are those of release 1.1, which stays buildable from its commit c79b07a.
 At 850 MHz (``dcs_partition``, ``havelock_dcs``) and at 900 MHz
-(``dcs_partition_900``, ``havelock_dcs_900``) each level gives SIGNOFF PASS
-under the release bars, with nothing open, and the project's own checks,
-flat timing, the partition port budgets, the reading of the views and the
-hand-off set pass at both grades on the same outputs. The figures are in
-the README and the run records. The RTL and the testbench are those of
-release 1.0.1.
+(``dcs_partition_900``, ``havelock_dcs_900``) each level gives SIGNOFF
+PASS under the release bars, with nothing open, and the project's own
+checks, the spare reach check among them, flat timing, the partition port
+budgets, the reading of the views and the hand-off set pass at both grades
+on the same outputs. The figures are in the README and the run records.
 
-Changes since 1.0.1
--------------------
+Changes since 1.1
+-----------------
 
-- A 900 MHz grade. Each SDC holds both grades in one table at its top (core
-  clock 1111.1 ps, AXI4-Lite clock 2222.2 ps, lane inputs 444 ps, read data
-  and lane ``ready`` 558 ps, ordering unit 605 ps, AXI4-Lite 888 ps, partition
-  ports 576 ps), and ``GRADE`` selects the row. The flow builds at 900 MHz.
-  Release 1.0.1's layout missed 900 MHz by 31.6 ps inside the partition (run
-  B1): the ring's read address, the bucket horizon register and one C1
-  register, all in bucket 0. Synthesis, placement and repair working to the
-  faster clock closed every class with no change of RTL or floorplan (run
-  P24), for 196 more cells in each partition.
-- The register file's setup and hold checks carry the same 10% derate as its
-  delays, at both grades. This cost 5.0 ps of setup and 3.0 ps of hold on
-  release 1.0.1's partition.
-- The ``shift`` mode leaves ``scan_en`` free at both levels, so sign-off now
-  times the scan enable tree to every SE pin of the scan flops and clock
-  gates (3,470 in a partition, 1,862 at the top), which a constant left
-  untimed in both modes. The functional D paths of the capture cycle were
-  already timed in ``shift`` (runs C1 to C4).
-- Sign-off, flat timing, the port budgets, the IR sum and the top's views
-  run at both grades. The 900 MHz configurations run the power workload at
-  1.1111 ns.
-- Release 1.0.1 rebuilt in a later session (run R2) equals M4 at every stage
-  of both levels.
+- Spare clusters at both levels, made after global placement and after the
+  scan stitch by ``flow/scripts/place_spares.tcl``: a plain cluster of 13
+  cells (two inverters, two buffers, two NAND2, two NOR2, an AOI22, an
+  OAI22, an XOR2, a scan flop and a tie-low cell) on a grid of about 16 um,
+  and a register cluster of 22 cells beside each register block
+  (``dcs_part_regs`` and each bucket's statistics in the partition,
+  ``dcs_regs`` and ``dcs_axi_slave`` in the spine). Inputs are tied inside
+  the cluster and outputs are open. Gates and ties are ``dont_touch``, and
+  each flop is a sink of the ungated clock of its area. The reason: a
+  change after tape-out can use only cells that are already placed.
+- The scan stitch skips ``spare_*`` flops, and the floorplan check in CI
+  counts them apart, with SI, SE and D on their cluster's tie net. The
+  reason: spares made before the stitch would lose their tie to a chain,
+  and spares made after it failed the check that every scan flop is on a
+  chain.
+- ``make check-spares`` reads each level's final database and fails where
+  a cell lies more than 20 um (Manhattan) from a spare of any kind, or a
+  spare lost its tie, ``dont_touch``, clock or place. It writes each
+  level's spare list, which the hand-off set carries.
+- Hold is repaired in both modes. After the functional repair, the tree's
+  database is repaired for hold under the ``shift`` constraints in a
+  session of its own, and the functional timing of the result is
+  reported. The reason: the flow timed ``func`` alone and left +2.5 ps on a
+  scan input in the partition and +0.6 ps on ``scan_en`` at the top.
+- The top's flow times and repairs ``scan_en``, whose hold it cut before.
+- The top's flow treats the partition port budgets as hold targets: each
+  partition input must arrive 20 ps after its budget minimum once the
+  flow's 22 ps margin is met, and each output is timed as if it changed at
+  the partitions' mean clock arrival. The reason: the budget check reads
+  the arrival at the partition pin, which only the top's wire sets.
+- Repair margins: 22 ps of hold at the top, 18 ps in the partition in
+  both modes, 10 ps of setup in the partition, and at the register files'
+  clock pins 4 ps more hold and 30 ps more setup uncertainty (flow
+  constraints only). The reasons: at 15 ps sign-off read 9.3 ps at FF on a
+  scan hop (run P29), a 22 ps margin for the whole partition took 3,200
+  hold buffers and overflowed global routing (run P26), and at 900 MHz the
+  ring's write enable missed setup by 9.0 ps in sign-off while the flow
+  read over 10 ps on it (run P28).
+- The partition's repair aims 30% under the slew limit, since a buffer in
+  the ring drove 75 loads at 0.328 ns at FF against 0.32 ns (run P30).
+- In the partition's flow ``scan_en`` arrives with the clock, since its
+  setup counts only in ``shift``.
+- Sign-off holds ``setup_slack_ns`` and ``hold_slack_ns`` to at least 10
+  ps at both levels and grades as goals, flat timing requires 10 ps at SS
+  and FF in every mode and grade, and the port budget check 10 ps at every
+  partition pin.
+- The README's pictures are drawn from the final databases by
+  ``make pictures``: the block with its partitions, register files, spine
+  cells, pin bands, spare clusters and power straps, and the partition.
 
-Power on the workload: 209.4 mW at 850 MHz and 217.1 mW at 900 MHz
-for the block (run M5, each register file with its Liberty power plus
-3 mW).
+Cost of the spares
+------------------
+
+.. list-table:: Spare cells (run M6)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area
+   * - ``dcs_partition``
+     - 36 (3 register)
+     - 495 (42 flops)
+     - 57.8 um2 (1.4% of its cells)
+   * - ``havelock_dcs`` (spine)
+     - 32 (2 register)
+     - 434 (36 flops)
+     - 50.4 um2 (3.1% of its cells)
+
+Across the block the spares are 2,414 cells and 281.6 um2. The routed
+partition fills 62.8% of its core (54.7% in standard cells), against 60.7%
+(52.1%) in release 1.1, with the larger hold repair counted. The spares
+draw 0.22 mW at 850 MHz and 0.23 mW at 900 MHz on the workload, nearly all
+of it at the spare flops' clock pins (sign-off's power of each instance, at
+TT), not counting the clock buffers that drive them. The block draws
+210.3 mW at 850 MHz and 218.0 mW at 900 MHz, 0.9 mW more than release 1.1,
+each register file counted with its Liberty power plus 3 mW.
+
+.. list-table:: Margins of release 1.2 (run M6, ps)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (M5)
+     - release 1.2 (M6)
+   * - partition setup, 850 / 900 MHz
+     - +79.0 / +13.6
+     - +65.3 / +23.9
+   * - partition hold, every mode and corner
+     - +2.5
+     - +13.0
+   * - top setup, 850 / 900 MHz
+     - +153.6 / +114.2
+     - +163.2 / +132.0
+   * - top hold
+     - +0.6
+     - +14.4
+   * - flat ``func`` setup at SS, 850 / 900 MHz
+     - +81.0 / +15.6
+     - +95.2 / +29.8
+   * - flat hold, every mode, SS and FF
+     - +9.0
+     - +13.0
+   * - partition pins over their budget minimum
+     - +0.7 (scan input)
+     - +28.0 (scan input), +33.3 (functional input), +41.6 (output)
 
 Hand-off set
 ------------
 
 ``make handoff`` gathers the set under ``build/handoff`` with a manifest
-that names each file, its level, run M5 and commit c79b07a:
+that names each file, its level, run M6 and commit 914d1b7:
 
 - ``havelock_dcs``: GDS with the partitions merged, LEF, Liberty at slow,
-  typical and fast for each grade (the 900 MHz views with the 900 MHz
-  divided clock), final netlist, SPEF of the top's own nets, SDC for
-  ``func`` and ``shift`` (both grades, ``GRADE`` selects);
+  typical and fast for each grade, final netlist, SPEF of the top's own
+  nets, SDC for ``func`` and ``shift`` (both grades, ``GRADE`` selects),
+  and the spine's spare list;
 - ``dcs_partition``: GDS, LEF, Liberty at three corners, final netlist,
-  SPEF, SDC for ``func`` and ``shift``;
+  SPEF, SDC for ``func`` and ``shift``, and the partition's spare list;
 - the block: the south-edge pin order, the partition port budgets of both
   grades (the SDC by mode and the table measured in the four placements),
   the flat timing summary with the worst setup and hold paths of each mode,
   corner and grade, and the stage digests.
 
 The integration notes describe each view, how ``GRADE`` is set, how the
-clock is modelled in the timing views, and how the copies are placed.
+clock is modelled in the timing views, how the copies are placed, and what
+a later metal-only change keeps.
 
 Assumptions
 -----------
@@ -72,24 +155,29 @@ Assumptions
   at (50i, 50j) um in the block's frame in R0, each with a 16 um pad. The
   drop must be measured again on the chip's own bump map.
 - Power counts each register file with its Liberty power plus 3 mW.
+- The 10 ps margins rest on a change that moves slack by up to about 7 ps.
+  A change that reroutes much more than its own nets can move more.
 
 Known weaknesses
 ----------------
 
-- Hold margins are thin: +0.6 ps at the top in ``shift`` at FF
-  (``scan_en`` to ``u_regs/part_reg_req[0]``), +2.5 ps inside the partition
-  (``scan_in[3]`` in ``shift`` at FF), +0.7 ps at a partition scan input minimum in the port
-  budgets (``u_part_ne/scan_in[7]``, SS), +7.5 ps at a partition output
-  minimum (``u_part_sw/cmt_pointer[8]``, SS) and +9.0 ps in flat timing (FF). All pass. The flow times
-  ``func`` alone, so it sees neither the scan inputs' -10 ps minimum at the
-  partition pin nor the scan enable's paths under the test clocks, and does
-  not repair them.
-- Setup at 900 MHz keeps +13.6 ps inside the partition, on the register
-  file's derated write check, and the margin rests on its typical-only view.
+- The partition keeps the least hold margin, +13.0 ps at FF between two
+  registers of the forwarding window on two leaves of one gated tree. A
+  change there has 3 ps over the 10 ps that the plan sets aside.
+- A spare flop, once used, is a functional register on the ungated clock.
+  A change that needs a gated register must gate its enable in logic.
+- The spare clusters serve small changes of control logic. A change wider
+  than a cluster's gates near one spot, or one that needs a datapath
+  width of new flops, needs spares from several clusters and longer wires.
+- The reach check measures from cell centre to cell centre and counts
+  every cell with a signal pin. It does not check that a spare's free
+  routing tracks suffice for a given change.
+- The flow's constraints carry margins that sign-off's do not (more setup
+  and hold uncertainty at the register files, the partition budgets as hold
+  targets at the top). They are written in the flow's own SDC files and
+  never reach the hand-off SDC.
 - Repeatability was shown on machines of this kind, under other CPU sets,
-  folders, HOME, environment sizes and sessions (R2), not on a machine of
-  another kind. The databases still differ in freed identifiers up to the
-  clock tree; the layouts agree there and the read-back makes them equal.
+  folders and sessions, not on a machine of another kind.
 - In the top's timing views the AXI4-Lite arcs carry the divided clock's
   latency as a fixed source latency, so the pessimism of the common clock
   path is kept, and the chip needs a two-cycle multicycle path on them. The
@@ -107,3 +195,5 @@ Known weaknesses
   smallest forwarding window allowed.
 - The whole design was built and checked in R0; MY presents the south pin
   order from east to west.
+- A 9-line Liberty list is repeated between ``scripts/flat_timing.tcl`` and
+  ``scripts/report_endpoints.tcl``.

@@ -4,9 +4,9 @@ Havelock-DCS runs
 One row for each run that decided something, failed ones included. Runs P01
 to P23 and S1 to S9 are the partition's (records in ``dcs_partition.rst``),
 top-1 to top-12 the top's (``havelock_dcs.rst``), F1 to F5 the flat timing
-across both levels (``flat_timing.rst``). M1 to M5 are ``make signoff``
+across both levels (``flat_timing.rst``). M1 to M6 are ``make signoff``
 runs, described below; M2 closed sign-off in one run, M3 is the release
-run of 1.0, M4 that of 1.0.1 and M5 that of 1.1. R1 rebuilt release 1.0 on another machine,
+run of 1.0, M4 that of 1.0.1, M5 that of 1.1 and M6 that of 1.2. R1 rebuilt release 1.0 on another machine,
 and R2 rebuilt release 1.0.1 in a later session,
 and H1a to Z5 are builds of the top under changed host conditions, recorded
 under top-12 in ``havelock_dcs.rst``. B1, P24, top-13 and S10 are the
@@ -501,6 +501,14 @@ figures extracted parasitics.
      - 0
      - 0
      - 10,966 cells, 1,651.8 um2 (top)
+   * - M6
+     - ``make signoff RELEASE=1`` at 914d1b7, the release run of 1.2, uninterrupted from a clean clone, all four names; the partition equals P31 and the top top-18 at every stage
+     - +23.9 / +65.3 (partition, 900 / 850 MHz), +132.0 / +163.2 (top), +29.8 / +95.2 (flat)
+     - 0
+     - +13.0 (flat, partition), +14.4 (top)
+     - 0
+     - 0
+     - as S14
 
 
 M1: make signoff
@@ -819,4 +827,41 @@ folder; ``signoff lock`` in the working checkout gives LOCK PASS on the
 limits and the bench that M5 used.
 
 The layout pictures ``havelock_dcs.png`` and ``dcs_partition.png`` are drawn
-by ``make pictures`` from the final databases of run S14 (P31 and top-18).
+by ``make pictures`` from the final databases of run S14 (P31 and top-18),
+which M6 repeats at every stage.
+
+M6: the release run of 1.2
+--------------------------
+
+After the record was renewed under all four names (S14) at commit
+914d1b7, ``make signoff JOBS=8 NUM_CORES=8 RELEASE=1 RUN_NAME=M6`` ran once,
+without a stop, in a clean clone of 914d1b7 with an empty build folder,
+from 14:43:07 to 16:52:56 UTC (2 h 10 min, with CI beside it for the first 19
+min). It exited with status 0. ``dcs_partition``, ``dcs_partition_900``,
+``havelock_dcs`` and ``havelock_dcs_900`` each give SIGNOFF PASS under the
+release bars, each record compared and passed, and every own check at both
+grades, the spare check among them, flat timing, the port budgets, the
+views check with its bad cases, the stage digests and the hand-off pass.
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on the same
+commit in 19 minutes.
+
+Every stage digest of the partition equals P31's, and every stage digest of
+the top equals top-18's, both built in S14. Every figure of the four
+sign-off reports equals S14's, and the own checks print the same lines.
+
+::
+
+    SIGNOFF PASS dcs_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcs_partition_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS havelock_dcs: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS havelock_dcs_900: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    flat func_900 SS setup WNS 29.8 TNS 0.0 hold WNS 40.2 TNS 0.0 ps
+    BUDGET PASS: shift FF, input -10 to 4000 ps, output 0 to 4000 ps, 10 ps over each
+    havelock_dcs    6_final    279cf12347b564c959b1beed853e8e4f242303ccdb289863691b7d7316ba15d4
+    handoff: 42 files under build/handoff, manifest build/handoff/MANIFEST.tsv, run M6, commit 914d1b73a1b217bf7b0a28a1a96cc6f55fc6c2cd
+    HANDOFF PASS
+
+Sign-off's ``lock`` check is not applicable in a clone outside the project
+folder; ``signoff lock`` in the working checkout gives LOCK PASS on the
+limits and the bench that M6 used.
+

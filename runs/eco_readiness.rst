@@ -494,3 +494,7 @@ block's power rose by 0.88 mW from M5, of which the spares' own pins are
 0.22 mW.
 The worst reach is 16.9 um in the partition (OAI22) and 15.7 um in the
 spine (XOR2).
+
+M6, the release run of 1.2 from a clean clone of 914d1b7, repeated P31 and
+top-18 at every stage, and every sign-off figure and own check line of S14
+(Havelock-DCS runs, "M6: the release run of 1.2").

@@ -18,116 +18,114 @@ own logic (`havelock_dcs`).
 
 ## Status
 
-Release 1.1, commit c79b07a, run M5, is the current release. Both levels
+Release 1.2, commit 914d1b7, run M6, is the current release. Both levels
 give SIGNOFF PASS under the release bars at both grades, with nothing
 open: `dcs_partition` and `havelock_dcs` at 850 MHz, `dcs_partition_900`
-and `havelock_dcs_900` at 900 MHz, all four on the same outputs of run M5,
+and `havelock_dcs_900` at 900 MHz, all four on the same outputs of run M6,
 one uninterrupted `make signoff RELEASE=1` from a clean clone of commit
-c79b07a. CI passed on the same commit. The targets table below gives its
-figures.
+914d1b7. Every own check passes at both grades, the spare reach check
+among them. CI passed on the same commit. The targets table below gives
+its figures.
 
-Release 1.2 makes that layout a base for a later change in metal only, with
-function, RTL, testbench, outlines, pin order, read latency and grades
-unchanged. It is not declared yet. Done so far, each with its run record in
-`runs/eco_readiness.rst`:
+Release 1.2 is release 1.1 made ready for a later change in metal only.
+Function, RTL, testbench, outlines, south pin order, read latency and both
+grades are unchanged, and release 1.1 stays buildable from its commit
+c79b07a. What changed:
 
 - Spare clusters at both levels, made after the scan stitch on a grid of
   about 16 um, with register clusters beside the register blocks
-  (`flow/scripts/place_spares.tcl`); the stitch skips them and CI's
+  (`flow/scripts/place_spares.tcl`). The stitch skips them and CI's
   floorplan check counts them apart.
-- `make check-spares`: every cell within 20 um (Manhattan) of a spare of
-  each kind, ties, `dont_touch`, clock sinks and places, and each level's
-  spare list in the hand-off set. It fails on a database with one cluster
-  taken out and on a spare input moved off its tie net.
-- Hold repaired in both modes (a `shift` session after the tree), `scan_en`
-  timed at the top, the partition port budgets as hold targets of the
-  top's flow, and 10 ps setup and hold goals in sign-off, flat timing and
-  the port budget check.
-- The pictures below, drawn from the final databases (`make pictures`).
+- `make check-spares` holds every cell within 20 um (Manhattan) of a spare
+  of each kind and checks ties, `dont_touch`, clock sinks and places. It
+  writes each level's spare list into the hand-off set, and fails on a
+  database with one cluster taken out and on a spare input moved off its
+  tie net.
+- Hold is repaired in both modes (a `shift` session after the tree),
+  `scan_en` is timed at the top, and the partition port budgets are hold
+  targets of the top's flow.
+- Sign-off, flat timing and the port budget check require 10 ps of setup
+  and hold slack everywhere.
+- The pictures, drawn from the final databases by `make pictures`.
 
-Measured on the new flow, each in `runs/eco_readiness.rst`:
+Against release 1.1 (M5), measured in M6:
 
-| figure | release 1.1 (M5) | new flow |
+| figure | release 1.1 (M5) | release 1.2 (M6) |
 |---|---|---|
-| partition setup, 850 / 900 MHz | +79.0 / +13.6 ps | +65.3 / +23.9 ps (P31) |
-| partition hold, every mode and corner | +2.5 ps | +13.0 ps (P31) |
-| top setup at 850 MHz, hold | +153.6, +0.6 ps | +180.8, +18.3 ps (top-17 on P30) |
-| flat `func` setup SS, 850 / 900 MHz; hold | +81.0 / +15.6, +9.0 ps | +91.5 / +26.1, +15.1 ps (S13) |
-| worst partition pin over its budget minimum | +0.7 ps (scan input) | +19.1 ps, scan inputs +44.5 ps (S11) |
-| spares: clusters, cells, worst reach | none | partition 36, 495, 17.0 um; spine 32, 434, 15.4 um (S13) |
-| partition cell area, power at 850 MHz | 3,942.9 um2, 51.37 mW | 4,143.5 um2, 51.56 mW (P31) |
+| partition setup, 850 / 900 MHz | +79.0 / +13.6 ps | +65.3 / +23.9 ps |
+| partition hold, every mode and corner | +2.5 ps | +13.0 ps |
+| top setup, 850 / 900 MHz; hold | +153.6 / +114.2, +0.6 ps | +163.2 / +132.0, +14.4 ps |
+| flat `func` setup SS, 850 / 900 MHz; hold | +81.0 / +15.6, +9.0 ps | +95.2 / +29.8, +13.0 ps |
+| worst partition pin over its budget minimum | +0.7 ps (scan input) | +28.0 ps (scan input), +33.3 ps (functional) |
+| spare clusters, cells, area | none | partition 36, 495, 57.8 um2; spine 32, 434, 50.4 um2 |
+| partition cell area, routed utilization | 3,942.9 um2, 60.7% | 4,143.5 um2, 62.8% |
+| block power, 850 / 900 MHz | 209.4 / 217.1 mW | 210.3 / 218.0 mW (spares 0.22 / 0.23 mW) |
 
-Open for release 1.2:
+Open:
 
-- The top has not been built on P31, the first partition that passes every
-  check of sign-off with the 10 ps margins (its only miss is `record`,
-  against release 1.1's figures). P30 missed the slew limit at FF on one
-  net of 75 loads (S13), which P31's repair to 30% under the limit closed.
-- The record is not renewed on the new layouts, and run M6, the release
-  run from a clean clone, has not been made.
+- The 10 ps margins rest on a change that moves slack by up to about 7 ps.
+  A change that reroutes far more than its own nets can move more.
+- No metal-only change has been made or rehearsed on this base, so the
+  spares' use is shown by the reach check and the clock traces only.
+- The known weaknesses of the release note (`doc/release.rst`): the IR
+  figures rest on an assumed bump map, figures through the register files
+  rest on their typical-only view, and repeatability was shown on machines
+  of one kind only.
 
-Closed in release 1.1 and unchanged since:
+Closed in earlier releases and unchanged since:
 
 - Specification, review table, protocol models, reference model, RTL and
   testbench. All twelve bench runs, mutants (top 28 of 30, partition 29 of
   30; every control mutant at both levels), coverage and gate-level runs
   pass at both levels, and CI runs the RTL ones.
-- The 900 MHz grade from the same layout (runs B1, P24, top-13), with the
-  register file's checks derated and `scan_en` timed in `shift` (runs C1 to
-  C4). Release 1.0.1 rebuilt in a later session (run R2) equals M4 at
-  every stage.
+- The 900 MHz grade from the same layout, with the register file's checks
+  derated and `scan_en` timed in `shift`.
 - Flat timing at SS and FF in `func` at both grades and in `shift`; one set
   of partition port budgets for each grade holds in all four placements;
   SLVT share, channels, south pin order, read latency, IR sum at both
   grades, scan shift and four-state runs at both levels.
 - Hand-off: GDS, LEF, Liberty at three corners (the top's for each grade),
-  netlist, SPEF and SDC of both levels, the partition budgets, the south pin
-  order, the flat timing reports of both grades and the stage digests, with
-  a manifest (`make handoff`); each level's views read around one instance
-  in OpenROAD and OpenSTA (`make check-views`).
+  netlist, SPEF and SDC of both levels, the spare lists, the partition
+  budgets, the south pin order, the flat timing reports of both grades and
+  the stage digests, with a manifest (`make handoff`); each level's views
+  read around one instance in OpenROAD and OpenSTA (`make check-views`).
 - RTL frozen at commit 3ada7c9; one change since, with its reason from a
   report (the unread tag pins, commit 0edf3aa).
 
-The assumptions and known weaknesses of release 1.1 are listed in its
-release note (`doc/release.rst`): the IR figures rest on an assumed bump
-map, figures through the register files rest on their typical-only view,
-its hold margins are thin (+0.6 ps at the top on `scan_en`, +0.7 ps at a
-partition scan input in the port budgets, +2.5 ps in the partition), and
-repeatability was shown on machines of one kind only.
-
 ## Targets
 
-The measured column is release 1.1 (run M5 at commit c79b07a, whose
-sign-off figures equal those of the record runs S10 and top-14).
+The measured column is release 1.2 (run M6 at commit 914d1b7, whose
+sign-off figures equal those of the record run S14).
 
-
-| target | limit, 850 MHz | limit, 900 MHz | measured (run M5) |
+| target | limit, 850 MHz | limit, 900 MHz | measured (run M6) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176.5 ps | 1,111.1 ps | partition setup +79.0 / +13.6 ps; top +153.6 / +114.2 ps (850 / 900 MHz) |
-| hold at FF (and all corners) | 0 ps | 0 ps | partition +2.5 ps; top +0.6 ps |
-| flat setup and hold, SS and FF, func and shift | 0 ps | 0 ps | setup +81.0 / +15.6 ps (func SS, 850 / 900 MHz), hold +9.0 ps (worst of all) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176.5 ps | 1,111.1 ps | partition setup +65.3 / +23.9 ps; top +163.2 / +132.0 ps (850 / 900 MHz) |
+| hold at FF (and all corners) | 0 ps | 0 ps | partition +13.0 ps; top +14.4 ps |
+| flat setup and hold, SS and FF, func and shift | 0 ps | 0 ps | setup +95.2 / +29.8 ps (func SS, 850 / 900 MHz), hold +13.0 ps (worst of all) |
+| margin for a later change (release 1.2) | 10 ps setup and hold at sign-off, in flat timing and at every partition pin | same | every figure in the three rows above and the budget row below over 10 ps |
 | port delays: lanes in, read data and `ready` out, ordering unit, AXI4-Lite | 470, 590, 640, 940 ps | 444, 558, 605, 888 ps | in each SDC's grade table (sign-off `sdc` check) |
-| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns, scan input minimum -10 ps (shift) | 576 ps (func); shift as at 850 MHz | every pin passes at SS and FF; worst +7.5 ps (output minimum, `u_part_sw/cmt_pointer[8]`), +0.7 ps in shift (`u_part_ne/scan_in[7]`) |
+| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns, scan input minimum -10 ps (shift) | 576 ps (func); shift as at 850 MHz | every pin passes at SS and FF with 10 ps over; worst +28.0 ps over a minimum (`u_part_sw/scan_in[5]`, FF), +33.3 ps in func (`u_part_se/upd1_data[26]`) |
+| spare cells | a spare of each kind within 20 um (Manhattan) of every cell | same | partition 36 clusters, 495 cells, worst 16.9 um; spine 32 clusters, 434 cells, worst 15.7 um |
 | throughput, keys spread | 2 updates and 1 read a cycle | same | 2.000 and 1.000 (bench `workload`) |
 | throughput, one hot key | 1 commit a cycle | same | 1.000 (bench `hotkey`) |
 | read latency | 8 planned, 10 at most | same | 8 cycles, north and south pairs |
 | outlines at the RTL freeze | `die_area_um2` 9,426.9 to 9,427.0 and 46,032.0 to 46,032.2 | same | 85.158 x 110.700 um (9,427), 200.340 x 229.770 um (46,032) |
 | partition outline | 1.3:1, 54% start | same | 1.30:1, 54.0% of the synthesized area (run P05) |
-| partition cells | about 24,000 | same | 27,703 at `FWD_DEPTH` = 8 (15% over, the smallest window allowed) |
-| top's own cells | about 16,000 | same | 6,553 after synthesis, 8,862 placed |
+| partition cells | about 24,000 | same | 27,703 at `FWD_DEPTH` = 8 (15% over, the smallest window allowed); 30,630 placed |
+| top's own cells | about 16,000 | same | 6,553 after synthesis, 10,966 placed |
 | plain channels | at most 10 um | same | 8.148 um |
-| SLVT share | at most 35% | same | partition 15.69%, top 4.75%, block 14.91% |
-| static IR drop per rail | 3% (0.6% partition, 2.4% top) | same | 850 MHz: partition 0.42% VDD, 0.41% VSS, top 1.24%, 1.85%, sum 1.66%, 2.26%; 900 MHz: sum 1.72%, 2.34% |
-| clock pin slew at TT | 60 ps | same | partition 31.7 ps; top 37.1 ps |
+| SLVT share | at most 35% | same | partition 14.76%, top 3.91%, block 13.87% |
+| static IR drop per rail | 3% (0.6% partition, 2.4% top) | same | 850 MHz: partition 0.42% VDD, 0.41% VSS, top 1.25%, 1.85%, sum 1.67%, 2.27%; 900 MHz: sum 1.73%, 2.35% |
+| clock pin slew at TT | 60 ps | same | partition 24.2 ps; top 36.3 ps |
 | south pin order | committed order | same | 255 pins, 0 out of place |
 | scan | chains at most 600 flops, within 10% | same | partition 8 chains of 428 to 429; spine 6 chains of 304 to 305; all 38 chains of the block shifted clean |
 | mutants, coverage | sign-off bars; 90% lines and branches | same | top 28 of 30 and 20 of 20 control, partition 29 of 30 and 20 of 20; 99.8% lines, 99.0% branches (top) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | all four names PASS, release |
-| layout repeat | the same build on any host | same | every stage digest of M5 equals P24 and top-13 |
+| layout repeat | the same build on any host | same | every stage digest of M6 equals P31 and top-18 |
 
 Figures through the register files rest on their typical-only view with a
 10% derate on arcs and checks and are estimates. Power for the block on the
-workload is 209.4 mW at 850 MHz and 217.1 mW at 900 MHz, counting each
+workload is 210.3 mW at 850 MHz and 218.0 mW at 900 MHz, counting each
 register file with its Liberty power plus 3 mW.
 
 ![dcs_partition as built in run P31 with spare cells: register files, cells by unit, spare clusters, east pin band and power straps](runs/dcs_partition.png)
@@ -139,8 +137,8 @@ register file with its Liberty power plus 3 mW.
 - `doc/interface.rst`: ports and registers, fully enough to verify from.
 - `doc/integration.rst`: views, placing the copies, clocking of the AXI
   master, resets, budgets, scan and power for the chip team.
-- `doc/release.rst`: release 1.1, what changed since 1.0.1, its hand-off
-  set, assumptions and known weaknesses.
+- `doc/release.rst`: release 1.2, what changed since 1.1, the cost of the
+  spares, its hand-off set, assumptions and known weaknesses.
 - `doc/design_review.rst`: the review table and the test or run of each row.
 - `doc/verification.rst`: the testbench, its runs and what each covers.
 - `doc/models.rst`: the protocol models.
@@ -162,7 +160,7 @@ make test         # signoff --only lock,design,bench,mutants,coverage at both le
 make ci           # test, partition and top flow through placement, early checks, floorplan and own checks
 make model        # both protocol models (outside CI, about 5 minutes)
 make signoff      # both levels to GDS, sign-off of each at both grades, own checks, flat timing, budgets, views, hand-off
-make signoff RELEASE=1 RUN_NAME=M5   # the same with the release bars at both grades; compares with runs/signoff.csv
+make signoff RELEASE=1 RUN_NAME=M6   # the same with the release bars at both grades; compares with runs/signoff.csv
 make signoff RELEASE=1 GRADE_900_OPEN=1   # release bars on the 850 MHz names alone
 make handoff      # the hand-off set and its manifest under build/handoff, after make signoff
 make stage-digests   # SHA-256 of each stage's DEF at both levels, build/digests/stages.tsv
