@@ -30,6 +30,7 @@ model:
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels, the partition flow through global

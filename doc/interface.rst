@@ -209,8 +209,9 @@ C can only have grown since the cycle of the transfer, and every legal
 update that the ordering unit posts against an earlier C still passes.
 
 An update that fails the check is dropped. It increments ``LANE0_DROPS`` or
-``LANE1_DROPS``, is captured in ``ERROR_INFO`` and ``ERROR_KEY`` when those
-are empty, and never holds back the horizon.
+``LANE1_DROPS``, is captured in ``ERROR_INFO`` and ``ERROR_KEY`` or marked
+in ``ERROR_INFO`` bit 28 (see Error capture), and never holds back the
+horizon.
 
 A legal update is committed exactly once, after every legal update of its
 bucket with a lower sequence number, unless its bucket drops it:
@@ -357,14 +358,16 @@ modulo 2^32 and clear at core reset.
      - updates on lane 1 dropped by the input check
    * - 0x0108
      - ``ERROR_INFO``
-     - RW
-     - first dropped update: bit 31 valid, bit 30 lane, bit 29 reason (0
-       window, 1 opcode), bits 14:12 op, bits 11:0 seq. Any write clears it
-       and ``ERROR_KEY``.
+     - RW1C
+     - captured drop: bit 31 ``VALID`` (write 1 to clear), bit 30 lane,
+       bit 29 reason (0 window, 1 opcode), bit 28 ``MORE`` (write 1 to
+       clear), bits 14:12 op, bits 11:0 seq. Bits 30, 29, 14:12 and 11:0
+       read 0 while ``VALID`` is 0.
    * - 0x010C
      - ``ERROR_KEY``
      - RO
-     - bits 23:16 tag, bits 10:0 key of the same update
+     - bits 23:16 tag, bits 10:0 key of the captured drop, 0 while
+       ``VALID`` is 0
    * - 0x0110
      - ``COMMITTED``
      - RO
@@ -402,8 +405,9 @@ has its statistics at offset b x 0x100.
      - cycles in which an entry stayed in bucket b's queue
    * - b x 0x100 + 0x10
      - ``RING_HWM``
-     - RO
-     - the most ring slots full at once since reset, 0 to 128
+     - RW
+     - the most ring slots full at once since core reset or the last write,
+       0 to 128 (see Ring high-water mark)
    * - b x 0x100 + 0x14
      - ``POINTER``
      - RO
@@ -432,6 +436,89 @@ once it has left the pipeline. A counter write is then an event of the key
 between two commits and is seen by later reads as such. A counter read
 returns the value after every commit that entered the pipeline before it.
 ``CNT_*`` registers are reset by core reset.
+
+Error capture
+-------------
+
+``ERROR_INFO`` and ``ERROR_KEY`` hold one dropped update at a time, and
+``MORE`` (``ERROR_INFO`` bit 28) marks that a drop was not captured. A
+write to ``ERROR_INFO`` clears ``VALID`` where write data bit 31 is 1 and
+``MORE`` where bit 28 is 1. Every other data bit is ignored, and a bit whose
+data bit is 0 is left alone. Reading ``ERROR_INFO`` and writing the value
+back therefore clears exactly what was read.
+
+In each cycle the input checks drop zero, one or two updates, and the
+register takes the outcome below at the next edge. A clearing write counts
+in the cycle in which the core side takes it from the AXI4-Lite slave.
+
+.. list-table:: Outcome of one cycle
+   :header-rows: 1
+
+   * - drops
+     - ``VALID`` before
+     - write clears ``VALID``
+     - capture
+     - ``MORE``
+   * - none
+     - any
+     - any
+     - none
+     - kept, or cleared by a write with bit 28
+   * - one
+     - 0
+     - any
+     - the drop
+     - kept, or cleared by a write with bit 28
+   * - one
+     - 1
+     - no
+     - none, the old capture stays
+     - set
+   * - one
+     - 1
+     - yes
+     - the drop
+     - kept, or cleared by a write with bit 28
+   * - two
+     - 0, or 1 and cleared
+     - any
+     - lane 0's drop
+     - set
+   * - two
+     - 1
+     - no
+     - none, the old capture stays
+     - set
+
+A set of ``MORE`` wins over a clear of ``MORE`` in the same cycle, so the
+register never loses a mark. ``MORE`` reads as set whatever ``VALID`` is.
+Core reset clears ``VALID``, ``MORE`` and the capture, and a write during
+core reset ends with SLVERR and clears nothing, like every core-side access.
+
+A write-back of a value read before a core reset can clear a capture made
+after the reset, because the reset cleared ``MORE`` too. Software that sees
+``STATUS`` bit 0 or a fall of ``LANE0_DROPS`` or ``LANE1_DROPS`` between its
+read and its write-back reads ``ERROR_INFO`` again instead of writing back.
+
+Release 1.2 cleared ``VALID`` and the capture on any write to
+``ERROR_INFO``, whatever the data, and had no ``MORE`` bit (bit 28 read 0).
+
+Ring high-water mark
+--------------------
+
+``RING_HWM`` of bucket b holds the most ring slots full at once since core
+reset or since the last write to it. A write of any value loads the ring's
+occupancy as it stands in the cycle in which the partition takes the write,
+and from the next cycle on the mark rises with the occupancy as before. A
+write to one bucket's ``RING_HWM`` leaves the other seven marks alone.
+
+The occupancy is registered, so a change of occupancy in the cycle of the
+write reaches the mark one cycle later, and the mark never misses a peak.
+A write during core reset ends with SLVERR and loads nothing, and core reset
+clears the mark.
+
+Release 1.2 took a write to ``RING_HWM`` with OKAY and no effect, and the
+mark counted only from core reset.
 
 Resets
 ------
