@@ -36,3 +36,32 @@ eco-bench: eco-sources
 eco-mutants: eco-sources
 	$(SIGNOFF) run signoff/dcs_partition_eco1.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/mutants_dcs_partition_eco1
 	$(SIGNOFF) run signoff/havelock_dcs_eco1.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/mutants_havelock_dcs_eco1
+
+# SYNTHESIS OF THE CHANGE
+# The patched RTL goes through each level's own synthesis settings. The
+# netlist is what sign-off's equiv compares the changed layout with.
+ECO_PARTITION_BUILD = $(CURDIR)/build/dcs_partition_eco1
+ECO_TOP_BUILD = $(CURDIR)/build/havelock_dcs_eco1
+ECO_PARTITION_FILES = $(addprefix $(ECO_SOURCES)/,$(shell jq -r '.files[]' designs/dcs_partition.json))
+ECO_TOP_FILES = $(addprefix $(ECO_SOURCES)/,$(shell jq -r '.files[]' design.json)) $(CURDIR)/models/fakeregfile_128x64.v
+
+ECO_PARTITION_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/dcs_partition/config.mk \
+  WORK_HOME=$(ECO_PARTITION_BUILD) RESULTS_DIR=$(ECO_PARTITION_BUILD)/results LOG_DIR=$(ECO_PARTITION_BUILD)/logs \
+  REPORTS_DIR=$(ECO_PARTITION_BUILD)/reports OBJECTS_DIR=$(ECO_PARTITION_BUILD)/objects \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+  VERILOG_FILES='$(ECO_PARTITION_FILES)'
+
+ECO_TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/havelock_dcs/config.mk \
+  WORK_HOME=$(ECO_TOP_BUILD) RESULTS_DIR=$(ECO_TOP_BUILD)/results LOG_DIR=$(ECO_TOP_BUILD)/logs \
+  REPORTS_DIR=$(ECO_TOP_BUILD)/reports OBJECTS_DIR=$(ECO_TOP_BUILD)/objects \
+  NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*' \
+  VERILOG_FILES='$(ECO_TOP_FILES)'
+
+.PHONY: eco-synth
+eco-synth: eco-sources
+	$(ECO_PARTITION_FLOW) $(ECO_PARTITION_BUILD)/results/1_2_yosys.v
+	$(ECO_TOP_FLOW) $(ECO_TOP_BUILD)/results/1_2_yosys.v

@@ -1,0 +1,265 @@
+# Spare rewiring for a metal-only change. A level's change script sources
+# this after reading the released final database, and describes each new
+# gate by the spare kind it takes and the nets on its pins.
+
+set ::eco_block [ord::get_db_block]
+set ::eco_dbu [$::eco_block getDbUnitsPerMicron]
+set ::eco_used {}
+set ::eco_changed [dict create]
+set ::eco_log {}
+
+proc eco_note {line} {
+  puts $line
+  lappend ::eco_log $line
+}
+
+proc eco_fail {message} {
+  puts "ECO-FAIL $message"
+  exit 1
+}
+
+# LOOKUP
+# Names in the database carry escapes before / and brackets, so every
+# instance is indexed once by its plain name.
+set ::eco_insts [dict create]
+foreach inst [$::eco_block getInsts] {
+  dict set ::eco_insts [string map {\\ {}} [$inst getName]] $inst
+}
+
+proc eco_inst {name} {
+  if {![dict exists $::eco_insts $name]} { eco_fail "no instance $name" }
+  return [dict get $::eco_insts $name]
+}
+
+proc eco_net {name} {
+  foreach candidate [list $name [string map {\[ \\[ \] \\] / \\/} $name] [string map {\[ \\[ \] \\]} $name]] {
+    set net [$::eco_block findNet $candidate]
+    if {$net ne "NULL"} { return $net }
+  }
+  eco_fail "no net $name"
+}
+
+proc eco_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { eco_fail "no pin $pin on [$inst getName]" }
+  return $iterm
+}
+
+proc eco_net_of {inst pin} {
+  set net [[eco_iterm $inst $pin] getNet]
+  if {$net eq "NULL"} { eco_fail "pin [$inst getName]/$pin is open" }
+  return $net
+}
+
+proc eco_master_is {inst pattern} {
+  if {![string match $pattern [[$inst getMaster] getName]]} {
+    eco_fail "[$inst getName] is [[$inst getMaster] getName], not $pattern"
+  }
+}
+
+# The cell that drives a net, and the instance behind a chain of buffers.
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  eco_fail "net [$net getName] has no driving cell"
+}
+
+proc eco_through_buffers {net} {
+  set inst [eco_driver $net]
+  while {[string match BUFx* [[$inst getMaster] getName]]} {
+    set inst [eco_driver [eco_net_of $inst A]]
+  }
+  return $inst
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc eco_um {value} {
+  return [format %.1f [expr {double($value) / $::eco_dbu}]]
+}
+
+# A net in the buffer tree of the given net, of the same polarity, whose
+# pins lie nearest the point in a small box, so that the new load
+# lengthens no long branch.
+proc eco_nearest_copy {net point} {
+  set root $net
+  while {1} {
+    set driver [eco_driver $root]
+    if {![string match BUFx* [[$driver getMaster] getName]]} break
+    set root [eco_net_of $driver A]
+  }
+  set best $root
+  set best_distance -1
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set box [$current getTermBBox]
+    if {$box ne "NULL"} {
+      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set distance [expr {[eco_distance $centre $point] + ([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 2}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $current
+        set best_distance $distance
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUFx* [[$load getMaster] getName]]} {
+        lappend pending [eco_net_of $load Y]
+      }
+    }
+  }
+  return $best
+}
+
+# SPARE POOL
+# Free spares are taken from the register cluster beside the changed logic
+# first, then from the plain clusters nearest it.
+proc eco_cluster_of {inst} {
+  regexp {^(spare_.*)_[a-z0-9]+_[0-9]+$} [$inst getName] -> cluster
+  return $cluster
+}
+
+proc eco_kind_of {inst} {
+  regexp {_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind
+  return $kind
+}
+
+proc eco_pool {register_cluster} {
+  set anchor {}
+  set plain {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match *_tie* $name]} continue
+    if {[eco_cluster_of $inst] eq $register_cluster} {
+      lappend anchor $inst
+    } elseif {[string match spare_plain_* $name]} {
+      lappend plain $inst
+    }
+  }
+  if {![llength $anchor]} { eco_fail "no spare cluster $register_cluster" }
+  set xs 0
+  set ys 0
+  foreach inst $anchor {
+    lassign [eco_centre $inst] x y
+    incr xs $x
+    incr ys $y
+  }
+  set ::eco_anchor [list [expr {$xs / [llength $anchor]}] [expr {$ys / [llength $anchor]}]]
+  set ranked {}
+  foreach inst $plain {
+    lappend ranked [list [eco_distance [eco_centre $inst] $::eco_anchor] $inst]
+  }
+  set anchor_named [lmap inst $anchor {list [$inst getName] $inst}]
+  set ::eco_pool [concat [lmap entry [lsort -dictionary -index 0 $anchor_named] {lindex $entry 1}] \
+    [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]]
+}
+
+proc eco_tie_level {net} {
+  set driver [eco_driver $net]
+  set master [[$driver getMaster] getName]
+  if {[string match TIEHI* $master]} { return high }
+  if {[string match TIELO* $master]} { return low }
+  return ""
+}
+
+# Takes the first free spare of a kind whose pins left on their tie net sit
+# at the level that the gate's function needs.
+proc eco_take {kind ties} {
+  foreach inst $::eco_pool {
+    if {[eco_kind_of $inst] ne $kind || [$inst getName] in $::eco_used} continue
+    set fits 1
+    foreach {pin level} $ties {
+      if {[eco_tie_level [eco_net_of $inst $pin]] ne $level} { set fits 0 }
+    }
+    if {$fits} { return $inst }
+  }
+  eco_fail "no free spare $kind with ties $ties"
+}
+
+proc eco_changed {net} {
+  dict set ::eco_changed [$net getName] $net
+}
+
+# Tie nets are dont_touch, so the flag is lifted around each edit.
+proc eco_connect {inst pin net} {
+  set iterm [eco_iterm $inst $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco_changed $old
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $kept
+  }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+  eco_changed $net
+}
+
+# One new gate: its input pins on the given nets, the rest left on their
+# tie net at the given level, and its output on a new net of the role's name.
+proc eco_gate {kind role output inputs ties} {
+  set inst [eco_take $kind $ties]
+  set ::eco_last [$inst getName]
+  lappend ::eco_used [$inst getName]
+  $inst setDoNotTouch 0
+  foreach {pin net} $inputs {
+    eco_connect $inst $pin $net
+  }
+  set result [odb::dbNet_create $::eco_block eco1_$role]
+  if {$result eq "NULL"} { eco_fail "net eco1_$role exists" }
+  eco_connect $inst $output $result
+  set pins [lmap {pin net} $inputs {format "%s=%s" $pin [$net getName]}]
+  eco_note [format "%-44s %-20s %-22s %s -> %s" [$inst getName] [[$inst getMaster] getName] $role $pins eco1_$role]
+  lappend ::eco_roles [list [$inst getName] [[$inst getMaster] getName] [eco_cluster_of $inst] $role]
+  return $result
+}
+
+# A pin of existing logic moved to a new net
+proc eco_break {inst pin net} {
+  set old [eco_net_of $inst $pin]
+  eco_connect $inst $pin $net
+  eco_note "break [$inst getName]/$pin: [$old getName] -> [$net getName]"
+}
+
+# OUTPUTS
+# The changed nets lose their wiring, so that the route step lays them
+# again. The used spares, their roles and the changed nets are written for
+# the route step and the checks.
+proc eco_finish {} {
+  foreach name [lsort [dict keys $::eco_changed]] {
+    set net [dict get $::eco_changed $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+
+  set file [open $::env(ECO_NETS) w]
+  foreach name [lsort [dict keys $::eco_changed]] { puts $file $name }
+  close $file
+
+  set file [open $::env(ECO_SPARES_USED) w]
+  puts $file "instance\tmaster\tcluster\trole"
+  foreach row $::eco_roles { puts $file [join $row \t] }
+  close $file
+
+  set file [open $::env(ECO_LOG) w]
+  foreach line $::eco_log { puts $file $line }
+  puts $file "[llength $::eco_roles] spares used, [dict size $::eco_changed] nets changed"
+  close $file
+
+  write_db $::env(ECO_PATCHED_ODB)
+}
