@@ -1,0 +1,598 @@
+# SETTINGS
+proc env_value {name default} {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+set script_file [file normalize [info script]]
+set stage [env_value ECO_ROUTE_STAGE route]
+set input_odb [file normalize $::env(ECO_ROUTE_IN)]
+set net_list [file normalize $::env(ECO_ROUTE_NETS)]
+set output_odb [file normalize $::env(ECO_ROUTE_OUT)]
+set log_file [file normalize [env_value ECO_ROUTE_LOG [file rootname $output_odb].log]]
+set work_dir [file normalize [env_value ECO_ROUTE_WORK [file rootname $output_odb]_work]]
+set bottom_layer [env_value ECO_ROUTE_BOTTOM_LAYER M2]
+set top_layer [env_value ECO_ROUTE_TOP_LAYER M3]
+set threads [env_value ECO_ROUTE_THREADS 4]
+set drt_iterations [env_value ECO_ROUTE_DRT_ITERATIONS 20]
+set repair_rounds [env_value ECO_ROUTE_ROUNDS 4]
+set_thread_count $threads
+
+proc log_line {text} {
+  puts $text
+  set channel [open $::log_file a]
+  puts $channel $text
+  close $channel
+}
+
+proc fail {text} {
+  log_line "FAILED: $text"
+  exit 1
+}
+
+# Shapes as plain lists: {segment LAYER x1 y1 x2 y2} or {via NAME x y}.
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via [$via getName] [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list segment [[$shape getTechLayer] getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc special_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        lappend shapes [list via [$via getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lappend shapes [list box [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc net_signature {net} {
+  set wire [$net getWire]
+  set shapes {}
+  if { $wire ne "NULL" } {
+    set shapes [wire_shapes $wire]
+  }
+  return [list [$net isSpecial] [lsort $shapes] [lsort [special_shapes $net]]]
+}
+
+# CHANGED NETS
+set changed_nets {}
+set channel [open $net_list r]
+foreach line [split [read $channel] "\n"] {
+  set name [string trim $line]
+  if { $name ne "" && ![string match "#*" $name] } {
+    lappend changed_nets $name
+  }
+}
+close $channel
+set changed_nets [lsort -unique $changed_nets]
+if { [llength $changed_nets] == 0 } {
+  fail "no net listed in $net_list"
+}
+foreach name $changed_nets {
+  set changed($name) 1
+}
+
+file mkdir $work_dir
+set patched_def $work_dir/patched.def
+set routed_def $work_dir/routed.def
+set splice_def $work_dir/changed_nets.def
+
+if { $stage eq "route" } {
+  # PATCHED DESIGN TO DEF
+  # The router works on a scratch copy read from DEF, because the detailed
+  # router has crashed on held nets in a session read from .odb.
+  file delete $log_file
+  log_line "eco_route: $input_odb -> $output_odb"
+  log_line "layers $bottom_layer to $top_layer, $threads threads, detailed route to $drt_iterations iterations, $repair_rounds repair rounds"
+  set patched_db [odb::dbDatabase_create]
+  odb::read_db $patched_db $input_odb
+  set patched_block [[$patched_db getChip] getBlock]
+  foreach name $changed_nets {
+    if { [$patched_block findNet $name] eq "NULL" } {
+      fail "changed net $name is not in $input_odb"
+    }
+  }
+  odb::write_def $patched_block $patched_def
+  odb::dbDatabase_destroy $patched_db
+
+  # SCRATCH SESSION
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef [env_value ADDITIONAL_LEFS {}] {
+    read_lef $lef
+  }
+  read_def $patched_def
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+
+  log_line "changed nets ([llength $changed_nets]):"
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    log_line "  $name ($terms pins)"
+    if { [$net getWire] ne "NULL" } {
+      log_line "  $name still had wiring, which is removed"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # HOLD EVERY OTHER NET
+  # Each unchanged net becomes special, its wiring copied into special
+  # wires, so that the detailed router sees fixed shapes and moves nothing.
+  set held_count 0
+  set held_shapes 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [info exists changed([$net getName])] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape [wire_shapes $wire] {
+        if { [lindex $shape 0] eq "via" } {
+          lassign $shape kind name x y
+          set via [$tech findVia $name]
+          if { $via eq "NULL" } {
+            set via [$block findVia $name]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          lassign $shape kind layer x1 y1 x2 y2
+          odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        }
+        incr held_shapes
+      }
+      odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held_count
+  }
+  log_line "held nets: $held_count with $held_shapes shapes"
+
+  # GLOBAL ROUTE
+  # Congestion is allowed, because the held wiring takes most of the
+  # capacity and the guides only steer the detailed router.
+  set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+  global_route -allow_congestion -congestion_report_file $work_dir/congestion.rpt
+
+  # DETAILED ROUTE, ANTENNAS AND DRC
+  set route_args [list -droute_end_iter $drt_iterations -verbose 1]
+  suppress_message ANT 14
+  set round 0
+  while { 1 } {
+    detailed_route -output_drc $work_dir/drc_$round.rpt {*}$route_args
+    set drc_count [drt::detailed_route_num_drvs]
+    check_antennas -report_file $work_dir/antenna_$round.rpt
+    set antenna_count [ant::antenna_violation_count]
+    log_line "round $round: $drc_count DRC violations, $antenna_count antenna violations"
+    if { $drc_count == 0 && $antenna_count == 0 } {
+      break
+    }
+    incr round
+    if { $round > $repair_rounds } {
+      fail "DRC or antenna violations left after $repair_rounds repair rounds (see $work_dir)"
+    }
+    if { $antenna_count > 0 } {
+      repair_antennas -jumper_only
+    }
+  }
+
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if { $terms > 1 && [$net getWire] eq "NULL" } {
+      fail "changed net $name is not routed"
+    }
+  }
+
+  # CHANGED NETS TO DEF
+  # The changed nets' entries are cut from the routed DEF, one entry a line,
+  # together with their shapes for the check after the splice.
+  write_def $routed_def
+  foreach name $changed_nets {
+    set wanted([string map {\\ {}} $name]) 1
+  }
+  set header {}
+  set net_entries {}
+  set in_nets 0
+  set keep 0
+  set channel [open $routed_def r]
+  while { [gets $channel line] >= 0 } {
+    set trimmed [string trim $line]
+    if { !$in_nets } {
+      if { [regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS) } $trimmed] } {
+        lappend header $line
+      } elseif { [regexp {^NETS } $trimmed] } {
+        set in_nets 1
+      }
+      continue
+    }
+    if { $trimmed eq "END NETS" } {
+      break
+    }
+    if { [regexp {^- (\S+)} $trimmed -> def_name] } {
+      set keep [info exists wanted([string map {\\ {}} $def_name])]
+      if { $keep } {
+        lappend net_entries {}
+      }
+    }
+    if { $keep } {
+      lset net_entries end "[lindex $net_entries end] $trimmed"
+      if { [regexp {;$} $trimmed] } {
+        set keep 0
+      }
+    }
+  }
+  close $channel
+  if { [llength $net_entries] != [llength $changed_nets] } {
+    fail "found [llength $net_entries] of [llength $changed_nets] changed nets in $routed_def"
+  }
+  set channel [open $splice_def w]
+  puts $channel [join $header "\n"]
+  puts $channel "NETS [llength $net_entries] ;"
+  foreach entry $net_entries {
+    puts $channel [string trim $entry]
+  }
+  puts $channel "END NETS"
+  puts $channel "END DESIGN"
+  close $channel
+  set channel [open $work_dir/changed_shapes.txt w]
+  foreach name $changed_nets {
+    set wire [[$block findNet $name] getWire]
+    puts $channel [list $name [expr {$wire eq "NULL" ? {} : [lsort [wire_shapes $wire]]}]]
+  }
+  close $channel
+
+  # SPLICE
+  # The splice reads the patched .odb in a second session, because this
+  # one already holds the scratch design.
+  set openroad [env_value OPENROAD_EXE openroad]
+  set ::env(ECO_ROUTE_STAGE) splice
+  if { [catch {exec $openroad -exit -no_init -no_splash -threads $threads $script_file \
+      >@ stdout 2>@ stderr}] } {
+    exit 1
+  }
+  exit 0
+}
+
+# SPLICE INTO THE PATCHED DATABASE
+read_db $input_odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# read_def -incremental leaves routing out, so each changed net's wiring is
+# encoded from its DEF entry here, path by path as the DEF reader would.
+set encoder [odb::dbWireEncoder]
+set channel [open $splice_def r]
+while { [gets $channel line] >= 0 } {
+  set tokens [regexp -all -inline {\S+} $line]
+  if { [lindex $tokens 0] eq "UNITS" && [lindex $tokens 3] != [$block getDefUnits] } {
+    fail "DEF units [lindex $tokens 3] differ from the database's [$block getDefUnits]"
+  }
+  if { [lindex $tokens 0] ne "-" } {
+    continue
+  }
+  set def_name [string map {\\ {}} [lindex $tokens 1]]
+  set net NULL
+  foreach name $changed_nets {
+    if { [string map {\\ {}} $name] eq $def_name } {
+      set net [$block findNet $name]
+    }
+  }
+  if { $net eq "NULL" } {
+    fail "DEF net $def_name is not a changed net"
+  }
+  set index [lsearch -regexp $tokens {^(ROUTED|FIXED|COVER)$}]
+  if { $index < 0 } {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  set wire [odb::dbWire_create $net]
+  $encoder begin $wire
+  set wire_type [lindex $tokens $index]
+  set expect_layer 1
+  set last_x 0
+  set last_y 0
+  for { incr index } { $index < [llength $tokens] } { incr index } {
+    set token [lindex $tokens $index]
+    if { $expect_layer } {
+      set layer [$tech findLayer $token]
+      if { $layer eq "NULL" } {
+        fail "unknown layer $token in the routing of $def_name"
+      }
+      if { $rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL" } {
+        $encoder newPath $layer $wire_type [$rule getLayerRule $layer]
+      } else {
+        $encoder newPath $layer $wire_type
+      }
+      set expect_layer 0
+      continue
+    }
+    switch -- $token {
+      ";" {
+        break
+      }
+      "NEW" {
+        set expect_layer 1
+      }
+      "+" {
+        incr index
+        if { [lsearch -exact {ROUTED FIXED COVER} [lindex $tokens $index]] < 0 } {
+          break
+        }
+        set wire_type [lindex $tokens $index]
+        set expect_layer 1
+      }
+      "(" {
+        set close [lsearch -start $index -exact $tokens ")"]
+        set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
+        set index $close
+        if { [lindex $values 0] ne "*" } {
+          set last_x [lindex $values 0]
+        }
+        if { [lindex $values 1] ne "*" } {
+          set last_y [lindex $values 1]
+        }
+        if { [llength $values] == 3 } {
+          $encoder addPoint $last_x $last_y [lindex $values 2]
+        } else {
+          $encoder addPoint $last_x $last_y
+        }
+      }
+      "RECT" {
+        lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
+        $encoder addRect $x1 $y1 $x2 $y2
+        incr index 6
+      }
+      "MASK" - "TAPER" - "TAPERRULE" - "STYLE" - "VIRTUAL" {
+        fail "unsupported $token in the routing of $def_name"
+      }
+      default {
+        set via [$tech findVia $token]
+        if { $via ne "NULL" } {
+          $encoder addTechVia $via
+        } else {
+          set via [$block findVia $token]
+          if { $via eq "NULL" } {
+            fail "via $token of $def_name is not in the patched database"
+          }
+          $encoder addVia $via
+        }
+      }
+    }
+  }
+  $encoder end
+}
+close $channel
+
+# CHANGED NET CHECK
+# Every pin of a changed net must reach one connected body of its new wiring.
+proc rectangles_touch {first second} {
+  lassign $first layer1 ax1 ay1 ax2 ay2
+  lassign $second layer2 bx1 by1 bx2 by2
+  expr {$layer1 eq $layer2 && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
+proc find_root {parents index} {
+  upvar $parents parent
+  while { $parent($index) != $index } {
+    set index $parent($index)
+  }
+  return $index
+}
+
+proc open_pins {net} {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set nodes {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set rectangles {}
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend rectangles [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    lappend pins [llength $nodes]
+    lappend nodes [list [$iterm getName] $rectangles]
+  }
+  foreach bterm [$net getBTerms] {
+    set rectangles {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend rectangles [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [llength $nodes]
+    lappend nodes [list "PIN [$bterm getName]" $rectangles]
+  }
+  if { [llength $pins] < 2 } {
+    return {}
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return [lmap pin $pins {lindex $nodes $pin 0}]
+  }
+  foreach shape [wire_shapes $wire] {
+    if { [lindex $shape 0] eq "via" } {
+      lassign $shape kind name x y
+      set via [$tech findVia $name]
+      if { $via eq "NULL" } {
+        set via [$block findVia $name]
+      }
+      set rectangles {}
+      foreach box [$via getBoxes] {
+        lappend rectangles [list [[$box getTechLayer] getName] \
+          [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      lappend nodes [list $name $rectangles]
+    } else {
+      lappend nodes [list segment [list [lrange $shape 1 end]]]
+    }
+  }
+  set count [llength $nodes]
+  for { set i 0 } { $i < $count } { incr i } {
+    set parent($i) $i
+  }
+  for { set i 0 } { $i < $count } { incr i } {
+    for { set j [expr {$i + 1}] } { $j < $count } { incr j } {
+      set touch 0
+      foreach first [lindex $nodes $i 1] {
+        foreach second [lindex $nodes $j 1] {
+          if { [rectangles_touch $first $second] } {
+            set touch 1
+            break
+          }
+        }
+        if { $touch } {
+          break
+        }
+      }
+      if { $touch } {
+        set parent([find_root parent $i]) [find_root parent $j]
+      }
+    }
+  }
+  set root [find_root parent [lindex $pins 0]]
+  set open {}
+  foreach pin $pins {
+    if { [find_root parent $pin] != $root } {
+      lappend open [lindex $nodes $pin 0]
+    }
+  }
+  return $open
+}
+
+set channel [open $work_dir/changed_shapes.txt r]
+while { [gets $channel line] >= 0 } {
+  set routed_shapes([lindex $line 0]) [lindex $line 1]
+}
+close $channel
+
+set metal_layers {}
+set via_layers {}
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  set shapes [expr {$wire eq "NULL" ? {} : [lsort [wire_shapes $wire]]}]
+  if { $shapes ne $routed_shapes($name) } {
+    fail "wiring of changed net $name differs from the scratch session's"
+  }
+  set open [open_pins $net]
+  if { [llength $open] > 0 } {
+    fail "changed net $name is open at: $open"
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    log_line "$name: no wiring (fewer than two pins)"
+    continue
+  }
+  array unset length
+  array unset cuts
+  foreach shape [wire_shapes $wire] {
+    if { [lindex $shape 0] eq "via" } {
+      set via [$tech findVia [lindex $shape 1]]
+      if { $via eq "NULL" } {
+        set via [$block findVia [lindex $shape 1]]
+      }
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if { [[$box getTechLayer] getType] eq "CUT" } {
+          incr cuts($layer)
+          lappend via_layers $layer
+        } else {
+          lappend metal_layers $layer
+        }
+      }
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+      set width [expr {min($x2 - $x1, $y2 - $y1)}]
+      set long [expr {max($x2 - $x1, $y2 - $y1)}]
+      if { ![info exists length($layer)] } {
+        set length($layer) 0
+      }
+      set length($layer) [expr {$length($layer) + $long - $width}]
+      lappend metal_layers $layer
+    }
+  }
+  set parts {}
+  foreach layer [lsort [array names length]] {
+    lappend parts [format "%s %.2f um" $layer [expr {$length($layer) / double([$block getDbUnitsPerMicron])}]]
+  }
+  foreach layer [lsort [array names cuts]] {
+    lappend parts "$layer $cuts($layer) cuts"
+  }
+  log_line "$name: [join $parts {, }]"
+}
+set metal_layers [lsort -unique $metal_layers]
+set via_layers [lsort -unique $via_layers]
+log_line "metal layers touched: $metal_layers"
+log_line "via layers touched: $via_layers"
+
+# HELD NET CHECK
+# Every other net, power included, must match the input exactly: the same
+# wiring shapes, the same special wires and the same special flag.
+set input_db [odb::dbDatabase_create]
+odb::read_db $input_db $input_odb
+set input_block [[$input_db getChip] getBlock]
+set held_count 0
+set differ {}
+foreach input_net [$input_block getNets] {
+  set name [$input_net getName]
+  if { [info exists changed($name)] } {
+    continue
+  }
+  incr held_count
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [net_signature $net] ne [net_signature $input_net] } {
+    lappend differ $name
+  }
+}
+if { [llength [$block getNets]] != [llength [$input_block getNets]] } {
+  fail "net count changed from [llength [$input_block getNets]] to [llength [$block getNets]]"
+}
+log_line "held nets compared with the input: $held_count, differing: [llength $differ]"
+if { [llength $differ] > 0 } {
+  fail "held nets differ from the input: [lrange $differ 0 19]"
+}
+
+write_db $output_odb
+log_line "written $output_odb"
