@@ -430,3 +430,149 @@ a built tree was tried on the ungated flops of run M5's routed databases
 (474 in the partition, 193 on ``clk`` and 17 on ``axi_clk`` at the top),
 which all reach their roots, while the gated flops stop at their clock
 gates, and it passed on the spare flops of S11 at both levels.
+
+Checks of the metal-only change
+-------------------------------
+
+Release 1.2.1 is built from spares on the final databases of release 1.2,
+and every used spare keeps its ``spare_`` name. The change's script writes,
+for each level, the list of spares that it used, a tab-separated file with
+one row per cell under the header line::
+
+   instance	master	cluster	role
+
+The role is free text (``decode NOR``, ``MORE flop``). The spare check and
+the floorplan check read this list from ``SPARES_USED``. Without it, or with
+an empty value, no spare is used, which is how both run on release 1.2.
+
+.. list-table:: Make variables of the change's checks (``flow/checks.mk``)
+   :header-rows: 1
+   :widths: 36 64
+
+   * - variable
+     - default
+   * - ``CHECK_PARTITION_ECO_DB``
+     - ``build/dcs_partition_eco1/results/6_final.odb``
+   * - ``CHECK_TOP_ECO_DB``
+     - ``build/havelock_dcs_eco1/results/6_final.odb``
+   * - ``CHECK_PARTITION_ECO_NETLIST``
+     - ``build/dcs_partition_eco1/results/6_final.v``
+   * - ``CHECK_TOP_ECO_NETLIST``
+     - ``build/havelock_dcs_eco1/results/6_final.v``
+   * - ``CHECK_PARTITION_ECO_USED``
+     - ``build/dcs_partition_eco1/results/spares_used.tsv``
+   * - ``CHECK_TOP_ECO_USED``
+     - ``build/havelock_dcs_eco1/results/spares_used.tsv``
+
+.. list-table:: Targets of the change
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - what it runs
+   * - ``check-spares-eco``
+     - the spare check on both changed databases with their lists
+   * - ``check-scan-shift-eco``
+     - the scan shift simulation on both changed netlists, the top's with
+       the changed partition
+   * - ``floorplan-check-eco``
+     - the floorplan check on both changed databases with their lists, then
+       the bad inputs in ``tests/cases/floorplan_eco``
+   * - ``checks-eco-cases``
+     - the bad inputs of the spare check and the scan shift on the changed
+       databases and netlists
+
+A used spare must be a spare of that level, of the listed master and
+cluster, and must have at least one input other than a flop clock off its
+cluster's tie nets (a tie cell counts as used where its net reaches a pin of
+no free spare). Used cells keep the clock and placement tests and skip the
+tie, open-output and ``dont_touch`` tests. A used tie cell's net may leave
+the cluster. Reach is measured to free spares only. The free list keeps its
+name and columns (``build/checks/spares_<level>_eco1.csv``), and the used
+spares go to a separate file beside it
+(``spares_<level>_eco1_used.csv``), with the role as a sixth column. A spare
+that is off its tie net but not on the list still fails as before.
+
+In the floorplan check a used spare flop is a scan flop. Its SI, SE and D
+must be off its cluster's tie nets, its SE must be on a net that drives SE
+of other scan flops, and the chain trace must pass through it, so the
+chain lengths and the count of scan flops on the chains include it and the
+count of spare flops apart leaves it out. The check leaves fillers and
+decaps out of the utilization, because it reads the routed database here
+(release 1.2's placed databases hold none, so their figures do not change).
+
+The scan shift script needed no change. It takes every chain's length and
+inversion from its own trace of the netlist and assumes no count of flops
+or spares, so the lengthened spine chain is shifted at its new length.
+
+.. list-table:: Bad inputs of the change's checks
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - case
+     - fault
+     - failure seen
+   * - (no file)
+     - the top read without its list
+     - inputs of the used gates not on a tie net
+   * - ``spares_used_unlisted.tcl``
+     - the first used gate left off the partition's list
+     - its input not on a tie net of its cluster
+   * - ``spares_used_idle.tcl``
+     - a free NOR2 of a used spare's cluster added to the list
+     - listed as used, but every pin still on its tie net
+   * - ``spares_used_not_spare.tcl``
+     - a standard NAND2 added to the list
+     - listed as used, but not a spare
+   * - ``scan_shift_eco_flop_enable.tie``
+     - SE of the spare flops beside ``u_regs`` tied low at the top
+     - 1 chain wrong
+   * - ``floorplan_eco/top_used_flop_off_chain.tcl``
+     - the used flop cut out of its chain again
+     - 0 of 1 used spare flops on a chain
+   * - ``floorplan_eco/top_used_flop_enable_tied.tcl``
+     - SE of the used flop back on its tie net
+     - 1 scan or data pin on a tie net
+   * - ``floorplan_eco/top_used_list_missing.tcl``
+     - the top read without its list
+     - 3 scan or data pins off their tie net
+
+The cases need a used flop in the top's list and a used gate in the
+partition's list.
+
+Before the change's databases existed, the targets were run on copies of
+release 1.2's final databases in which two spare gates of the ``u_regs``
+register cluster were rewired at each level (NAND2 input A to a register
+output, its output to NOR2 input A) and, at the top, the cluster's first
+spare flop was stitched between ``u_regs/lane_drops[59]`` and
+``u_regs/lane_drops[63]`` with SE on their scan enable and D from the NOR2.
+
+.. list-table:: The change's checks on the rewired copies
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - check
+     - result
+     - status
+   * - spares, partition
+     - 2 used, 493 free; every kind within 16.9 um of every cell
+     - pass
+   * - spares, top
+     - 3 used, 431 free, 36 flop clocks traced; every kind within 15.7 um
+     - pass
+   * - floorplan, partition
+     - 3,426 scan flops on 8 chains of 428 to 429, 62.8% utilization
+       routed
+     - pass
+   * - floorplan, top
+     - 1,829 scan flops on 6 chains of 304 to 306 with the used flop, 35
+       spare flops apart
+     - pass
+   * - scan shift, partition
+     - 8 chains of 428 to 429 flops, no wrong bit
+     - pass
+   * - scan shift, top
+     - 38 chains of 304 to 429 flops (15,533), no wrong bit
+     - pass
+
+Every bad input above failed as expected on the same copies.

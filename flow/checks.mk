@@ -15,6 +15,12 @@ CHECK_PARTITION_REPORT ?= build/signoff/dcs_partition/report.json
 CHECK_TOP_REPORT ?= build/signoff/havelock_dcs/report.json
 CHECK_PARTITION_900_REPORT ?= build/signoff/dcs_partition_900/report.json
 CHECK_TOP_900_REPORT ?= build/signoff/havelock_dcs_900/report.json
+CHECK_PARTITION_ECO_DB ?= build/dcs_partition_eco1/results/6_final.odb
+CHECK_TOP_ECO_DB ?= build/havelock_dcs_eco1/results/6_final.odb
+CHECK_PARTITION_ECO_NETLIST ?= build/dcs_partition_eco1/results/6_final.v
+CHECK_TOP_ECO_NETLIST ?= build/havelock_dcs_eco1/results/6_final.v
+CHECK_PARTITION_ECO_USED ?= build/dcs_partition_eco1/results/spares_used.tsv
+CHECK_TOP_ECO_USED ?= build/havelock_dcs_eco1/results/spares_used.tsv
 CHECK_XSTATE_NETLISTS ?= $(firstword $(wildcard build/havelock_dcs/results/6_final.v) build/havelock_dcs/results/1_2_yosys.v) \
   $(firstword $(wildcard build/dcs_partition/results/6_final.v) build/dcs_partition/results/1_2_yosys.v) \
   models/fakeregfile_128x64.v
@@ -36,8 +42,19 @@ SPARES_TOP_ENV = SPARES_ODB=$(CHECK_TOP_DB) SPARES_LEVEL=havelock_dcs \
   SPARES_ROOTS='spare_register_u_axi_slave:u_clock_divider/u_axi_clk_buf *:clk' \
   SPARES_LIST=$(CHECKS_BUILD)/spares_havelock_dcs.csv
 
+# The change's databases carry the list of spares that it used. The free
+# list keeps the base's name with _eco1 added, and the used spares go to the
+# same name with _used added.
+SCAN_PARTITION_ECO_ENV = $(SCAN_PARTITION_ENV) SCAN_DESIGN=$(CHECK_PARTITION_ECO_NETLIST)
+SCAN_TOP_ECO_ENV = $(SCAN_TOP_ENV) SCAN_DESIGN=$(CHECK_TOP_ECO_NETLIST) SCAN_PARTITION_DESIGN=$(CHECK_PARTITION_ECO_NETLIST)
+SPARES_PARTITION_ECO_ENV = $(SPARES_PARTITION_ENV) SPARES_ODB=$(CHECK_PARTITION_ECO_DB) \
+  SPARES_LIST=$(CHECKS_BUILD)/spares_dcs_partition_eco1.csv SPARES_USED=$(CHECK_PARTITION_ECO_USED)
+SPARES_TOP_ECO_ENV = $(SPARES_TOP_ENV) SPARES_ODB=$(CHECK_TOP_ECO_DB) \
+  SPARES_LIST=$(CHECKS_BUILD)/spares_havelock_dcs_eco1.csv SPARES_USED=$(CHECK_TOP_ECO_USED)
+
 .PHONY: checks check-scan-shift check-reset-xstate check-reset-xstate-netlist check-slvt check-channels \
-  check-south-order check-read-latency check-ir-sum check-spares checks-cases
+  check-south-order check-read-latency check-ir-sum check-spares checks-cases \
+  check-spares-eco check-scan-shift-eco checks-eco-cases
 
 checks: check-scan-shift check-reset-xstate check-reset-xstate-netlist check-slvt check-channels \
   check-south-order check-read-latency check-ir-sum check-spares
@@ -82,6 +99,18 @@ check-spares:
 	$(SPARES_PARTITION_ENV) $(CHECKS_OPENROAD) scripts/check_spares.tcl || status=1; \
 	$(SPARES_TOP_ENV) $(CHECKS_OPENROAD) scripts/check_spares.tcl || status=1; \
 	exit $$status
+
+# RELEASE 1.2.1 CHANGE
+check-spares-eco:
+	mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	$(SPARES_PARTITION_ECO_ENV) $(CHECKS_OPENROAD) scripts/check_spares.tcl || status=1; \
+	$(SPARES_TOP_ECO_ENV) $(CHECKS_OPENROAD) scripts/check_spares.tcl || status=1; \
+	exit $$status
+
+check-scan-shift-eco:
+	$(SCAN_PARTITION_ECO_ENV) SCAN_RUN=$(CHECKS_BUILD)/scan_shift_dcs_partition_eco1 python3 scripts/check_scan_shift.py
+	$(SCAN_TOP_ECO_ENV) SCAN_RUN=$(CHECKS_BUILD)/scan_shift_havelock_dcs_eco1 python3 scripts/check_scan_shift.py
 
 # BAD INPUTS
 # Each case must make its check fail and print the given text. The cases
@@ -132,3 +161,21 @@ checks-cases:
 	$(call check_expect_failure,spares_tie_lost,not a tie net of spare_plain_,$(SPARES_PARTITION_ENV) \
 	  SPARES_LIST=$(CHECK_CASE_LOGS)/spares_tie_lost.csv SPARES_CASE=$(CHECK_CASES)/spares_tie_lost.tcl \
 	  $(CHECKS_OPENROAD) scripts/check_spares.tcl)
+
+# Bad inputs of the change's spare check, planted in its own databases and
+# lists.
+checks-eco-cases:
+	$(call check_expect_failure,spares_used_no_list,not a tie net of spare_register_u_regs,$(SPARES_TOP_ECO_ENV) \
+	  SPARES_LIST=$(CHECK_CASE_LOGS)/spares_used_no_list.csv SPARES_USED= $(CHECKS_OPENROAD) scripts/check_spares.tcl)
+	$(call check_expect_failure,spares_used_unlisted,not a tie net of spare_,$(SPARES_PARTITION_ECO_ENV) \
+	  SPARES_LIST=$(CHECK_CASE_LOGS)/spares_used_unlisted.csv SPARES_CASE=$(CHECK_CASES)/spares_used_unlisted.tcl \
+	  $(CHECKS_OPENROAD) scripts/check_spares.tcl)
+	$(call check_expect_failure,spares_used_idle,but every pin is still on its tie net,$(SPARES_PARTITION_ECO_ENV) \
+	  SPARES_LIST=$(CHECK_CASE_LOGS)/spares_used_idle.csv SPARES_CASE=$(CHECK_CASES)/spares_used_idle.tcl \
+	  $(CHECKS_OPENROAD) scripts/check_spares.tcl)
+	$(call check_expect_failure,spares_used_not_spare,but not a spare,$(SPARES_PARTITION_ECO_ENV) \
+	  SPARES_LIST=$(CHECK_CASE_LOGS)/spares_used_not_spare.csv SPARES_CASE=$(CHECK_CASES)/spares_used_not_spare.tcl \
+	  $(CHECKS_OPENROAD) scripts/check_spares.tcl)
+	$(call check_expect_failure,scan_shift_eco_flop_enable,1 chains wrong,$(SCAN_TOP_ECO_ENV) \
+	  SCAN_RUN=$(CHECK_CASE_LOGS)/scan_shift_eco_flop_enable SCAN_CASE=$(CHECK_CASES)/scan_shift_eco_flop_enable.tie \
+	  python3 scripts/check_scan_shift.py)

@@ -14,6 +14,7 @@ TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=4 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
 .PHONY: top-shift-hold top-reload top-views top-timing top-clock-report top-pin-order top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-report top-picture pictures top-check partition-check floorplan-check-cases
+.PHONY: floorplan-check-eco partition-check-eco top-check-eco floorplan-check-eco-cases
 
 top-pin-order:
 	tclsh flow/pin_order/make_pin_order.tcl rtl/dcs_pkg.sv flow/pin_order/south_edge.order
@@ -132,6 +133,35 @@ floorplan-check-cases: $(PARTITION_VARS) $(TOP_VARS)
 	  if [ -n "$$database" ]; then odb=$$database; fi; \
 	  log=$(TOP_BUILD)/check/$$(basename $$case .tcl).log; \
 	  if FLOORPLAN_LEVEL=$$level FLOORPLAN_ODB=$$odb FLOORPLAN_VARS=$$vars FLOORPLAN_CASE=$$case \
+	      $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	    echo "$$case: passed with a planted fault"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $$log || { echo "$$case: failed without '$$expected'"; cat $$log; exit 1; }; \
+	  echo "$$case: failed as expected: $$(grep -F -- "$$expected" $$log | head -1)"; \
+	done
+
+# FLOORPLAN CHECK OF THE CHANGE
+# The release 1.2.1 change leaves the placement as it was, so its final
+# databases are held to the same targets, with the lists of used spares
+# (CHECK_*_ECO_DB and CHECK_*_ECO_USED in flow/checks.mk).
+floorplan-check-eco: partition-check-eco top-check-eco floorplan-check-eco-cases
+
+partition-check-eco: $(PARTITION_VARS)
+	FLOORPLAN_LEVEL=partition FLOORPLAN_ODB=$(CHECK_PARTITION_ECO_DB) FLOORPLAN_VARS=$(PARTITION_VARS) \
+	  SPARES_USED=$(CHECK_PARTITION_ECO_USED) $(CHECK_FLOORPLAN)
+
+top-check-eco: $(TOP_VARS)
+	FLOORPLAN_LEVEL=top FLOORPLAN_ODB=$(CHECK_TOP_ECO_DB) FLOORPLAN_VARS=$(TOP_VARS) \
+	  SPARES_USED=$(CHECK_TOP_ECO_USED) $(CHECK_FLOORPLAN)
+
+floorplan-check-eco-cases: $(PARTITION_VARS) $(TOP_VARS)
+	@for case in tests/cases/floorplan_eco/*.tcl; do \
+	  level=$$(sed -n 's/^# level: //p' $$case); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  if [ $$level = top ]; then odb=$(CHECK_TOP_ECO_DB); vars=$(TOP_VARS); used=$(CHECK_TOP_ECO_USED); \
+	  else odb=$(CHECK_PARTITION_ECO_DB); vars=$(PARTITION_VARS); used=$(CHECK_PARTITION_ECO_USED); fi; \
+	  log=$(TOP_BUILD)/check/eco1_$$(basename $$case .tcl).log; \
+	  if FLOORPLAN_LEVEL=$$level FLOORPLAN_ODB=$$odb FLOORPLAN_VARS=$$vars SPARES_USED=$$used FLOORPLAN_CASE=$$case \
 	      $(CHECK_FLOORPLAN) > $$log 2>&1; then \
 	    echo "$$case: passed with a planted fault"; exit 1; \
 	  fi; \

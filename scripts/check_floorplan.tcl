@@ -1,4 +1,5 @@
 set failures 0
+source [file join [file dirname [info script]] spares_used.tcl]
 
 proc result {name ok detail} {
   global failures
@@ -119,9 +120,10 @@ if {[catch {
     }
   }
   close $handle
+  set used [read_spares_used [expr {[info exists ::env(SPARES_USED)] ? [string trim $::env(SPARES_USED)] : ""}]]
 
   # Bad inputs for this check's own tests are applied here, to the loaded
-  # database and settings.
+  # database, settings and list of used spares.
   if {[info exists ::env(FLOORPLAN_CASE)]} {
     source $::env(FLOORPLAN_CASE)
   }
@@ -226,8 +228,10 @@ if {[catch {
   }
 
   # UTILIZATION
+  # Fillers and decaps are left out, so that a routed database can be read.
   set cell_area 0.0
   foreach inst $cells {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set box [$inst getBBox]
     set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
   }
@@ -365,15 +369,29 @@ if {[catch {
 
   # SCAN
   # Spare flops are counted apart and must keep SI, SE and D on their
-  # cluster's tie net, off every chain.
+  # cluster's tie net, off every chain. A spare flop on the list of used
+  # spares is a scan flop instead, with SI, SE and D off its tie nets and SE
+  # on a net that drives SE of the other scan flops.
   set scan 0
   set spares 0
   set spares_untied {}
+  set used_flops {}
+  set used_tied {}
+  set enable_nets {}
   set lockups 0
   set plain {}
   foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+    if {[string match SDF* $master] && [dict exists $used [$inst getName]]} {
+      incr scan
+      lappend used_flops $inst
+      foreach pin {SI SE D} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [string match spare_*_tie_* [$net getName]]} {
+          lappend used_tied "[$inst getName]/$pin"
+        }
+      }
+    } elseif {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
       incr spares
       regexp {^(spare_.*)_sdfh_[0-9]+$} [$inst getName] -> cluster
       foreach pin {SI SE D} {
@@ -384,6 +402,7 @@ if {[catch {
       }
     } elseif {[string match SDF* $master]} {
       incr scan
+      lappend enable_nets [[$inst findITerm SE] getNet]
     } elseif {[info exists ::env(SCAN_LOCKUP_CELL)] && $master eq $::env(SCAN_LOCKUP_CELL)} {
       incr lockups
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
@@ -409,6 +428,15 @@ if {[catch {
   }
   result scan [expr {![llength $spares_untied]}] \
     "$spares spare flops apart from the chains, [llength $spares_untied] scan or data pins off their tie net [lrange $spares_untied 0 4]"
+  if {[llength $used_flops]} {
+    set enable_nets [lsort -unique $enable_nets]
+    set stray_enables [lmap inst $used_flops {
+      if {[[$inst findITerm SE] getNet] in $enable_nets} continue
+      $inst getName
+    }]
+    result scan [expr {![llength $used_tied] && ![llength $stray_enables]}] \
+      "[llength $used_flops] used spare flops among the scan flops, [llength $used_tied] scan or data pins on a tie net [lrange $used_tied 0 4], [llength $stray_enables] with SE off the scan enable [lrange $stray_enables 0 4]"
+  }
   result scan [expr {![llength $unexpected] && !$synchronizers_scanned}] \
     "$scan scan flops, $lockups lockup latches, [llength $plain] plain, [llength $unexpected] plain outside the synchronizers [lrange $unexpected 0 4], $synchronizers_scanned synchronizer flops scanned"
 
@@ -426,6 +454,7 @@ if {[catch {
   set lengths {}
   set open 0
   set unlatched {}
+  set chained [dict create]
   foreach bterm [$block getBTerms] {
     if {![string match {scan_out\[*} [$bterm getName]]} continue
     set net [$bterm getNet]
@@ -447,6 +476,7 @@ if {[catch {
       }
       if {[string match SDF* [[$inst getMaster] getName]]} {
         incr length
+        dict set chained [$inst getName] 1
         set tree [clock_tree [[$inst findITerm CLK] getNet]]
         if {$length > 1 && $tree ne $next_tree && !$latched} {
           lappend unlatched "[$inst getName] ($tree to $next_tree)"
@@ -484,6 +514,14 @@ if {[catch {
       "chains of $shortest to $longest flops, $chain_max at most, balanced within 10%"
     result scan [expr {![llength $unlatched]}] \
       "[llength $unlatched] hops between clock trees without a lockup latch [lrange $unlatched 0 2]"
+    if {[llength $used_flops]} {
+      set unchained [lmap inst $used_flops {
+        if {[dict exists $chained [$inst getName]]} continue
+        $inst getName
+      }]
+      result scan [expr {![llength $unchained]}] \
+        "[expr {[llength $used_flops] - [llength $unchained]}] of [llength $used_flops] used spare flops on a chain, [llength $unchained] on none [lrange $unchained 0 4]"
+    }
   }
 
   # ROUTING LAYERS

@@ -6,6 +6,7 @@ set cluster_contents {
   register {inv 2 buf 2 nand2 4 nor2 4 aoi22 2 oai22 2 xor2 1 sdfh 3 tielo 1 tiehi 1}
 }
 set faults [dict create]
+source [file join [file dirname [info script]] spares_used.tcl]
 
 proc fault {group detail} {
   global faults
@@ -104,7 +105,8 @@ if {[catch {
     }
   }
   # A run that stops early must leave no list behind for the hand-off.
-  file delete $::env(SPARES_LIST)
+  set used_list [file rootname $::env(SPARES_LIST)]_used[file extension $::env(SPARES_LIST)]
+  file delete $::env(SPARES_LIST) $used_list
   if {![file readable $::env(SPARES_ODB)]} {
     error "cannot read the database $::env(SPARES_ODB)"
   }
@@ -113,6 +115,7 @@ if {[catch {
   if {$block eq "NULL" || [$block getName] ne $::env(SPARES_LEVEL)} {
     error "$::env(SPARES_ODB) does not hold $::env(SPARES_LEVEL)"
   }
+  set used [read_spares_used [expr {[info exists ::env(SPARES_USED)] ? [string trim $::env(SPARES_USED)] : ""}]]
   if {[info exists ::env(SPARES_CASE)] && $::env(SPARES_CASE) ne ""} {
     source $::env(SPARES_CASE)
   }
@@ -173,11 +176,14 @@ foreach name [lrange $unplaced 0 4] {
 result "standard cells" "[llength $cells] with a signal pin, [llength $unplaced] not placed"
 
 # NAMES AND CONTENTS
+# Used spares keep their names and count in their cluster's contents, but
+# only free spares go into the reach figure and the free list.
 set clusters [dict create]
 set members [dict create]
 set counts [dict create]
 set points [dict create]
 set rows {}
+set used_rows {}
 set area 0
 foreach inst $spares {
   set name [plain_name $inst]
@@ -192,12 +198,21 @@ foreach inst $spares {
   dict set clusters $cluster $kind
   dict lappend members $cluster $inst
   dict incr counts $cluster/$word
+  set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  lassign [centre $inst] x y
+  set row [format "%s,%s,%s,%.3f,%.3f" $name $master $cluster [um $x] [um $y]]
+  if {[dict exists $used $name]} {
+    set role [lindex [dict get $used $name] 2]
+    if {[regexp {[,"]} $role]} {
+      set role "\"[string map {\" \"\"} $role]\""
+    }
+    lappend used_rows $row,$role
+    continue
+  }
   if {$word in $reach_kinds} {
     dict lappend points $word [concat [centre $inst] [list $name]]
   }
-  lassign [centre $inst] x y
-  lappend rows [format "%s,%s,%s,%.3f,%.3f" $name $master $cluster [um $x] [um $y]]
-  set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  lappend rows $row
 }
 result names "[llength $spares] spare instances"
 
@@ -205,6 +220,32 @@ set list_file [open $::env(SPARES_LIST) w]
 puts $list_file "instance,master,cluster,x_um,y_um"
 puts $list_file [join [lsort -dictionary $rows] "\n"]
 close $list_file
+
+# USED SPARES
+# Every listed cell must be a spare of this level, of the listed master and
+# cluster, and taken into use (checked with its pins below).
+set listed [expr {[info exists ::env(SPARES_USED)] && [string trim $::env(SPARES_USED)] ne ""}]
+if {$listed} {
+  set list_file [open $used_list w]
+  puts $list_file "instance,master,cluster,x_um,y_um,role"
+  if {[llength $used_rows]} {
+    puts $list_file [join [lsort -dictionary $used_rows] "\n"]
+  }
+  close $list_file
+}
+dict for {name entry} $used {
+  lassign $entry master cluster role
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault used "$name: listed as used, but no such instance"
+  } elseif {![string match spare_* $name]} {
+    fault used "$name: listed as used, but not a spare"
+  } elseif {[[$inst getMaster] getName] ne $master} {
+    fault used "$name: listed as $master, but is [[$inst getMaster] getName]"
+  } elseif {![string match ${cluster}_* $name]} {
+    fault used "$name: listed in $cluster, but is not of that cluster"
+  }
+}
 
 set register_count 0
 dict for {cluster kind} $clusters {
@@ -226,7 +267,8 @@ result contents "[dict size $clusters] clusters, $register_count of them registe
 
 # TIE NETS
 # Each tie net carries pins of its own cluster only, and exactly one
-# driver, the cluster's tie cell.
+# driver, the cluster's tie cell. A tie cell that a change has used may
+# drive pins outside its cluster.
 set tie_net_count 0
 dict for {cluster kind} $clusters {
   set tie_nets [list ${cluster}_tie_low TIELO]
@@ -241,6 +283,7 @@ dict for {cluster kind} $clusters {
     }
     incr tie_net_count
     set drivers 0
+    set driver_used 0
     set strangers {}
     foreach iterm [$net getITerms] {
       set inst_name [plain_name [$iterm getInst]]
@@ -248,12 +291,13 @@ dict for {cluster kind} $clusters {
         lappend strangers $inst_name/[[$iterm getMTerm] getName]
       } elseif {[$iterm isOutputSignal] && [string match $tie_master* [[[$iterm getInst] getMaster] getName]]} {
         incr drivers
+        set driver_used [dict exists $used $inst_name]
       }
     }
     foreach bterm [$net getBTerms] {
       lappend strangers "port [$bterm getName]"
     }
-    if {[llength $strangers]} {
+    if {[llength $strangers] && !$driver_used} {
       fault ties "$net_name: reaches [join $strangers {, }] outside the cluster"
     }
     if {$drivers != 1} {
@@ -264,10 +308,16 @@ dict for {cluster kind} $clusters {
 
 # SPARE PINS
 # Each flop's clock root is that of the first entry of SPARES_ROOTS
-# (cluster pattern:root) whose pattern matches its cluster.
+# (cluster pattern:root) whose pattern matches its cluster. A used spare
+# keeps its clock and placement tests. It is in use where an input other
+# than the clock is off its cluster's tie nets, or, for a tie cell, where
+# its net reaches a pin of no free spare.
 set tied_count 0
 set flop_count 0
+set free_count 0
+set free_flop_count 0
 set kept_count 0
+set used_count 0
 dict for {cluster kind} $clusters {
   set tie_names [list ${cluster}_tie_low ${cluster}_tie_high]
   set root ""
@@ -280,12 +330,36 @@ dict for {cluster kind} $clusters {
   foreach inst [dict get $members $cluster] {
     set name [plain_name $inst]
     set flop [string match SDF* [[$inst getMaster] getName]]
+    set in_use [dict exists $used $name]
+    set idle 1
+    if {!$in_use} {
+      incr free_count
+      incr free_flop_count $flop
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
       set pin [$mterm getName]
       set net [$iterm getNet]
       set net_name [expr {$net eq "NULL" ? "no net" : [plain_name $net]}]
+      if {$in_use && !($flop && $pin eq "CLK")} {
+        set tie_cell [string match TIE* [[$inst getMaster] getName]]
+        if {[$mterm getIoType] ne "INPUT" && !$tie_cell} continue
+        if {$net_name ni $tie_names} {
+          set idle 0
+        } elseif {$tie_cell} {
+          foreach other [$net getITerms] {
+            set other_name [plain_name [$other getInst]]
+            if {$other_name ne $name && (![string match ${cluster}_* $other_name] || [dict exists $used $other_name])} {
+              set idle 0
+            }
+          }
+          if {[llength [$net getBTerms]]} {
+            set idle 0
+          }
+        }
+        continue
+      }
       if {$flop && $pin eq "CLK"} {
         incr flop_count
         if {$root eq ""} {
@@ -310,7 +384,12 @@ dict for {cluster kind} $clusters {
       }
     }
 
-    if {!$flop} {
+    if {$in_use} {
+      incr used_count
+      if {$idle} {
+        fault used "$name: listed as used, but every pin is still on its tie net"
+      }
+    } elseif {!$flop} {
       incr kept_count
       if {![$inst isDoNotTouch]} {
         fault dont_touch "$name: not set"
@@ -331,10 +410,13 @@ if {!$flop_count} {
   fault clock "no spare flop"
 }
 result ties "$tie_net_count tie nets, $tied_count inputs"
-result outputs "[expr {[llength $spares] - $flop_count}] gates and ties, $flop_count flops"
+result outputs "[expr {$free_count - $free_flop_count}] gates and ties, $free_flop_count flops"
 result dont_touch "$kept_count gates and ties"
 result clock "$flop_count flop clock pins traced"
 result place "[llength $spares] spares in the core area"
+if {$listed} {
+  result used "[dict size $used] listed in $::env(SPARES_USED), $used_count of them spares of [$block getName] in use"
+}
 
 # REACH
 # Manhattan distance from the centre of each standard cell to the centre of
@@ -377,7 +459,11 @@ foreach word $reach_kinds {
 }
 
 set failures [tcl::mathop::+ 0 {*}[dict values $faults]]
+set lists $::env(SPARES_LIST)
+if {$listed} {
+  set lists "$::env(SPARES_LIST), [dict size $used] used in $used_list"
+}
 puts [format "spare cells %s: %s, %d clusters (%d register), %d cells, %.2f um2, worst reach in um %s, %d faults, list %s" \
   [expr {$failures ? "FAIL" : "pass"}] [$block getName] [dict size $clusters] $register_count [llength $spares] \
-  [expr {double($area) / $dbu / $dbu}] [join $summary {, }] $failures $::env(SPARES_LIST)]
+  [expr {double($area) / $dbu / $dbu}] [join $summary {, }] $failures $lists]
 exit [expr {$failures > 0}]
