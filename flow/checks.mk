@@ -21,6 +21,7 @@ CHECK_PARTITION_ECO_NETLIST ?= build/dcs_partition_eco1/results/6_final.v
 CHECK_TOP_ECO_NETLIST ?= build/havelock_dcs_eco1/results/6_final.v
 CHECK_PARTITION_ECO_USED ?= build/dcs_partition_eco1/results/spares_used.tsv
 CHECK_TOP_ECO_USED ?= build/havelock_dcs_eco1/results/spares_used.tsv
+CHECK_XSTATE_RTL ?=
 CHECK_XSTATE_NETLISTS ?= $(firstword $(wildcard build/havelock_dcs/results/6_final.v) build/havelock_dcs/results/1_2_yosys.v) \
   $(firstword $(wildcard build/dcs_partition/results/6_final.v) build/dcs_partition/results/1_2_yosys.v) \
   models/fakeregfile_128x64.v
@@ -63,8 +64,11 @@ check-scan-shift:
 	$(SCAN_PARTITION_ENV) SCAN_RUN=$(CHECKS_BUILD)/scan_shift_dcs_partition python3 scripts/check_scan_shift.py
 	$(SCAN_TOP_ENV) SCAN_RUN=$(CHECKS_BUILD)/scan_shift_havelock_dcs python3 scripts/check_scan_shift.py
 
+# The RTL's own run reads the design's file list unless CHECK_XSTATE_RTL
+# names other sources.
 check-reset-xstate:
-	FLOW_HOME=$(FLOW_HOME) XSTATE_RUN=$(CHECKS_BUILD)/reset_xstate python3 scripts/check_reset_xstate.py
+	FLOW_HOME=$(FLOW_HOME) XSTATE_RUN=$(CHECKS_BUILD)/reset_xstate XSTATE_SOURCES="$(CHECK_XSTATE_RTL)" \
+	  python3 scripts/check_reset_xstate.py
 
 check-reset-xstate-netlist:
 	FLOW_HOME=$(FLOW_HOME) XSTATE_RUN=$(CHECKS_BUILD)/reset_xstate_netlist XSTATE_SOURCES="$(CHECK_XSTATE_NETLISTS)" \

@@ -65,3 +65,140 @@ ECO_TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco-synth: eco-sources
 	$(ECO_PARTITION_FLOW) $(ECO_PARTITION_BUILD)/results/1_2_yosys.v
 	$(ECO_TOP_FLOW) $(ECO_TOP_BUILD)/results/1_2_yosys.v
+
+# CHANGE IN METAL
+# Each level's change starts from that level's final database of release
+# 1.2. The logic step rewires spares and leaves the changed nets without
+# wiring, the route step lays only those nets, and the flow's own final
+# report and GDS merge then run on the result as they do on the base.
+ECO_PARTITION_RESULTS = $(ECO_PARTITION_BUILD)/results
+ECO_TOP_RESULTS = $(ECO_TOP_BUILD)/results
+ECO_ROUTE_THREADS ?= 4
+
+.PHONY: eco eco-partition eco-top eco-partition-logic eco-top-logic eco-partition-route eco-top-route \
+  eco-partition-final eco-top-final eco-partition-views eco-top-views
+
+eco: eco-partition eco-top
+
+eco-partition: eco-synth eco-partition-views
+eco-top: eco-synth eco-top-views
+
+# name of the level, its flow command, the base database, the change script
+define eco_logic
+	mkdir -p $(2)/results $(2)/logs
+	$(3) run ECO_BASE_ODB=$(4) RUN_SCRIPT=$(CURDIR)/$(5) ECO_KEEP_LEVEL=5 \
+	  ECO_NETS=$(2)/results/eco_nets.txt ECO_SPARES_USED=$(2)/results/spares_used.tsv \
+	  ECO_LOG=$(2)/reports/eco1_logic.rpt ECO_PATCHED_ODB=$(2)/results/6_eco1_patched.odb \
+	  RUN_LOG_NAME_STEM=6_eco1_logic
+endef
+
+define eco_route
+	$(1) run ECO_ROUTE_IN=$(2)/results/6_eco1_patched.odb ECO_ROUTE_NETS=$(2)/results/eco_nets.txt \
+	  ECO_ROUTE_OUT=$(2)/results/6_eco1_routed.odb ECO_ROUTE_LOG=$(2)/reports/eco1_route.rpt \
+	  ECO_ROUTE_TOP_LAYER=$(3) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco1_route
+endef
+
+# The routed change stands in for the base's filled database, with the
+# base's constraints, and the flow's final report and GDS merge follow.
+define eco_final
+	cp $(2)/results/6_eco1_routed.odb $(2)/results/6_1_fill.odb
+	cp $(3)/6_1_fill.sdc $(2)/results/6_1_fill.sdc
+	cp $(3)/6_1_fill.sdc $(2)/results/6_final.sdc
+	$(1) do-6_report do-gds
+endef
+
+eco-partition-logic: eco-sources
+	$(call eco_logic,dcs_partition,$(ECO_PARTITION_BUILD),$(ECO_PARTITION_FLOW),$(PARTITION_RESULTS)/6_final.odb,flow/dcs_partition/eco1.tcl)
+
+# The change routes on the lowest layers that reach: M2 and M3 at the top.
+# In the partition M2 and M3 left 30 violations after 20 passes of the
+# detailed router, so M4 is open there too, which the change alters anyway
+# where it reroutes nets that ran on M4.
+eco-partition-route: eco-partition-logic
+	$(call eco_route,$(ECO_PARTITION_FLOW),$(ECO_PARTITION_BUILD),M4)
+
+eco-partition-final: eco-partition-route
+	$(call eco_final,$(ECO_PARTITION_FLOW),$(ECO_PARTITION_BUILD),$(PARTITION_RESULTS))
+
+# The partition's views of the change, each corner in a session of its own
+eco-partition-views: eco-partition-final
+	$(ECO_PARTITION_FLOW) run CORNERS=slow VIEW_SOURCE=6_final \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(ECO_PARTITION_FLOW) run CORNERS=fast VIEW_SOURCE=6_final \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast
+	$(ECO_PARTITION_FLOW) run CORNERS=typical VIEW_SOURCE=6_final \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typical
+
+# The top's change reads the changed partition's views and GDS.
+ECO_TOP_FLOW_PARTITION = $(ECO_TOP_FLOW) PARTITION_RESULTS=$(ECO_PARTITION_RESULTS)
+
+eco-top-logic: eco-sources
+	$(call eco_logic,havelock_dcs,$(ECO_TOP_BUILD),$(ECO_TOP_FLOW_PARTITION),$(TOP_RESULTS)/6_final.odb,flow/havelock_dcs/eco1.tcl)
+
+eco-top-route: eco-top-logic eco-partition-views
+	$(call eco_route,$(ECO_TOP_FLOW_PARTITION),$(ECO_TOP_BUILD),M3)
+
+eco-top-final: eco-top-route eco-partition-views
+	$(call eco_final,$(ECO_TOP_FLOW_PARTITION),$(ECO_TOP_BUILD),$(TOP_RESULTS))
+
+eco-top-views: eco-top-final
+	$(MAKE) --no-print-directory top-views TOP_BUILD=$(ECO_TOP_BUILD) \
+	  TOP_FLOW="$(ECO_TOP_FLOW_PARTITION)"
+
+# SIGN-OFF OF THE CHANGE
+# Both grades of a level run even where the first fails. The top's names
+# read the changed partition's run at the same grade.
+.PHONY: eco-signoff eco-partition-signoff-run eco-top-signoff-run eco-checks eco-flat eco-handoff
+
+eco-partition-signoff-run:
+	failed=""; \
+	$(call signoff_run,dcs_partition_eco1,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,dcs_partition_eco1_900,$(SIGNOFF_FLAGS_900)); \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+eco-top-signoff-run:
+	failed=""; \
+	$(call signoff_run,havelock_dcs_eco1,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,havelock_dcs_eco1_900,$(SIGNOFF_FLAGS_900)); \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+# The project's own checks on the changed layouts: the spare, scan and
+# floorplan checks with each level's list of used spares, and the rest as
+# on the base, pointed at the change's databases, reports and sources.
+ECO_CHECKS_BUILD = $(CURDIR)/build/checks_eco1
+ECO_CHECK_VARS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+  CHECK_PARTITION_DB=$(ECO_PARTITION_RESULTS)/6_final.odb CHECK_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb \
+  CHECK_PARTITION_NETLIST=$(ECO_PARTITION_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
+  CHECK_ROUTED_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb \
+  CHECK_PARTITION_REPORT=build/signoff/dcs_partition_eco1/report.json CHECK_TOP_REPORT=build/signoff/havelock_dcs_eco1/report.json \
+  CHECK_PARTITION_900_REPORT=build/signoff/dcs_partition_eco1_900/report.json \
+  CHECK_TOP_900_REPORT=build/signoff/havelock_dcs_eco1_900/report.json \
+  CHECK_XSTATE_RTL='$(ECO_TOP_FILES)' \
+  CHECK_XSTATE_NETLISTS='$(ECO_TOP_RESULTS)/6_final.v $(ECO_PARTITION_RESULTS)/6_final.v models/fakeregfile_128x64.v'
+
+eco-checks: eco-sources
+	status=0; \
+	$(MAKE) --no-print-directory -k CHECKS_BUILD=$(ECO_CHECKS_BUILD) check-spares-eco check-scan-shift-eco \
+	  floorplan-check-eco checks-eco-cases || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-reset-xstate check-reset-xstate-netlist check-slvt \
+	  check-channels check-south-order check-read-latency check-ir-sum || status=1; \
+	exit $$status
+
+ECO_FLAT_VARS = FLAT_BUILD=$(CURDIR)/build/flat_eco1 \
+  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+  FLAT_PARTITION_NETLIST=$(ECO_PARTITION_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(ECO_PARTITION_RESULTS)/6_final.spef
+
+eco-flat:
+	$(MAKE) --no-print-directory -k flat-timing check-port-budgets $(ECO_FLAT_VARS)
+
+eco-handoff:
+	python3 scripts/handoff.py --spec flow/handoff_eco1.tsv --out build/handoff_eco1 --run $(HANDOFF_RUN)
+
+eco-signoff: eco-synth
+	status=0; \
+	$(MAKE) --no-print-directory eco-partition-views || status=1; \
+	$(MAKE) --no-print-directory -k -j2 eco-partition-signoff-run eco-top-views || status=1; \
+	$(MAKE) --no-print-directory eco-top-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-flat eco-handoff || status=1; \
+	exit $$status

@@ -1,20 +1,22 @@
 read_db $::env(ECO_BASE_ODB)
 source $::env(SHARED_SCRIPTS)/eco_spares.tcl
 
+eco_pool spare_register_u_regs
+
 # REGISTER BUS INPUTS
 # The port registers of the register bus give the decode through their QN
-# pins, so an address bit that must be 0 reads 1 there.
-set request_n [eco_net_of [eco_inst {u_ingress/reg_req$_DFF_P_}] QN]
-set write_n [eco_net_of [eco_inst {u_ingress/reg_write$_DFF_P_}] QN]
+# pins, so an address bit that must be 0 reads 1 there. Each tap is the
+# copy of the signal nearest the cluster that is routed below M5.
+set request_n [eco_nearest_copy [eco_net_of [eco_inst {u_ingress/reg_req$_DFF_P_}] QN] $::eco_anchor 5]
+set write_n [eco_nearest_copy [eco_net_of [eco_inst {u_ingress/reg_write$_DFF_P_}] QN] $::eco_anchor 5]
 for {set bit 0} {$bit < 10} {incr bit} {
-  set address_n($bit) [eco_net_of [eco_inst "u_ingress/reg_addr\[$bit\]\$_DFF_P_"] QN]
+  set flop [eco_inst "u_ingress/reg_addr\[$bit\]\$_DFF_P_"]
+  set address_n($bit) [eco_nearest_copy [eco_net_of $flop QN] $::eco_anchor 5]
 }
 
 # RING_HWM WRITE DECODE
 # A write at word b x 0x40 + 0x04: bits 9:7, 5:3 and 1:0 low, bit 2 high,
-# bit 6 the bucket. NAND2s of this cluster keep their second input on the
-# tie-high net, which makes the last one an inverter.
-eco_pool spare_register_u_regs
+# bit 6 the bucket.
 set zero_98 [eco_gate nand2 hwm_zero_98_n Y [list A $address_n(9) B $address_n(8)] {}]
 set zero_75 [eco_gate nand2 hwm_zero_75_n Y [list A $address_n(7) B $address_n(5)] {}]
 set zero_43 [eco_gate nand2 hwm_zero_43_n Y [list A $address_n(4) B $address_n(3)] {}]

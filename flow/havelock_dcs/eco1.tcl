@@ -99,7 +99,7 @@ foreach entry [lsort -integer -index 0 $ranked] {
 }
 if {$previous eq ""} { eco_fail "no chain flop found for MORE" }
 set previous_qn [eco_net_of $previous QN]
-set scan_enable [eco_net_of $previous SE]
+set scan_enable [eco_nearest_copy [eco_net_of $previous SE] $more_centre 5]
 eco_connect $following SI $more_n
 eco_connect $more_flop SI $previous_qn
 eco_connect $more_flop SE $scan_enable

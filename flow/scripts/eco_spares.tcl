@@ -88,23 +88,47 @@ proc eco_um {value} {
   return [format %.1f [expr {double($value) / $::eco_dbu}]]
 }
 
+# Metal layers of a net's routing, by number, for the record and for the
+# choice of taps below.
+proc eco_wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $layers }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      lappend layers [$layer getRoutingLevel]
+    }
+  }
+  return [lsort -integer -unique $layers]
+}
+
+proc eco_is_buffer {inst} {
+  return [string match {[BH][UB]*} [[$inst getMaster] getName]]
+}
+
 # A net in the buffer tree of the given net, of the same polarity, whose
 # pins lie nearest the point in a small box, so that the new load
-# lengthens no long branch.
-proc eco_nearest_copy {net point} {
+# lengthens no long branch. Its routing must stay below the given level,
+# since the change reroutes every net it touches and the layers above that
+# level are held unchanged.
+proc eco_nearest_copy {net point {below 99}} {
   set root $net
   while {1} {
-    set driver [eco_driver $root]
-    if {![string match BUFx* [[$driver getMaster] getName]]} break
+    set driver [$root getFirstDriverInst]
+    if {$driver eq "NULL" || ![eco_is_buffer $driver]} break
     set root [eco_net_of $driver A]
   }
-  set best $root
+  set best ""
   set best_distance -1
   set pending [list $root]
   while {[llength $pending]} {
     set pending [lassign $pending current]
     set box [$current getTermBBox]
-    if {$box ne "NULL"} {
+    set layers [eco_wire_layers $current]
+    if {$box ne "NULL" && ([llength $layers] == 0 || [lindex $layers end] < $below)} {
       set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       set distance [expr {[eco_distance $centre $point] + ([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 2}]
       if {$best_distance < 0 || $distance < $best_distance} {
@@ -115,11 +139,12 @@ proc eco_nearest_copy {net point} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
-      if {[string match BUFx* [[$load getMaster] getName]]} {
+      if {[eco_is_buffer $load]} {
         lappend pending [eco_net_of $load Y]
       }
     }
   }
+  if {$best eq ""} { eco_fail "no copy of [$net getName] routed below level $below" }
   return $best
 }
 
@@ -241,8 +266,20 @@ proc eco_break {inst pin net} {
 # again. The used spares, their roles and the changed nets are written for
 # the route step and the checks.
 proc eco_finish {} {
+  set all_layers {}
   foreach name [lsort [dict keys $::eco_changed]] {
     set net [dict get $::eco_changed $name]
+    set layers [eco_wire_layers $net]
+    set all_layers [lsort -integer -unique [concat $all_layers $layers]]
+    set pins [llength [$net getITerms]]
+    if {[llength $layers]} {
+      eco_note [format "changed %-44s %3d pins, released wiring on M%s" [$net getName] $pins [join $layers ,M]]
+    } else {
+      eco_note [format "changed %-44s %3d pins, new" [$net getName] $pins]
+    }
+    if {[llength $layers] && [lindex $layers end] >= $::env(ECO_KEEP_LEVEL)} {
+      eco_fail "[$net getName] has released wiring on M[lindex $layers end], a held layer"
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
@@ -258,7 +295,7 @@ proc eco_finish {} {
 
   set file [open $::env(ECO_LOG) w]
   foreach line $::eco_log { puts $file $line }
-  puts $file "[llength $::eco_roles] spares used, [dict size $::eco_changed] nets changed"
+  puts $file "[llength $::eco_roles] spares used, [dict size $::eco_changed] nets changed, released wiring on M[join $all_layers ,M]"
   close $file
 
   write_db $::env(ECO_PATCHED_ODB)
