@@ -1006,6 +1006,112 @@ The flow is set for these margins as follows.
   the flow's 22 ps then stands 20 ps over its budget minimum: 10 ps for the
   change and 10 ps for routing and extraction.
 
+Metal-only change (release 1.2.1)
+---------------------------------
+
+Release 1.2.1 makes two register fixes on the layout of release 1.2 in
+metal only, from its spares. Software asked for both (see the interface
+note, sections "Error capture" and "Ring high-water mark").
+
+- ``ERROR_INFO`` (spine, ``dcs_regs``): ``VALID`` and a new bit 28
+  ``MORE`` are write-1-to-clear, and ``MORE`` marks a drop that was not
+  captured. This is a change of the clear path, the capture condition, one
+  new flop and bit 28 of the read multiplexer.
+- ``RING_HWM`` (each partition, each bucket): a write loads the ring's
+  present occupancy. This is a write decode of the two ``RING_HWM`` words in
+  the area of ``dcs_part_regs`` and one more term in the enable of each
+  bucket's high-water-mark clock gate, whose data is already the occupancy.
+  The spine already forwards writes at every bucket statistics offset, so
+  no port of the partition changes and the four copies share one changed
+  partition.
+
+The base's RTL, scripts and databases stay those of release 1.2. The RTL
+and the testbench change through the patches in ``eco/``, which make
+applies to a copy under ``build/eco1``. The patched RTL is synthesized with
+each level's own synthesis settings, and that netlist is what sign-off's
+``equiv`` compares the changed layout with.
+
+Method
+~~~~~~
+
+Each level's change is two scripted steps on that level's final database
+of release 1.2.
+
+- The logic step (``flow/dcs_partition/eco1.tcl``,
+  ``flow/havelock_dcs/eco1.tcl``, with ``flow/scripts/eco_spares.tcl``)
+  finds the existing logic by query from named registers and clock gates,
+  takes spares from the register cluster beside the changed logic and then
+  from the plain clusters nearest it, cuts each used input from its tie
+  net, connects it, and moves the pins where the new logic enters (the
+  mark gates' enables, one input of the capture AOI21, one input of the bit
+  28 result mux) to the new nets. An input left on its tie net sets the
+  gate's function: in a register cluster the NAND2 and AOI22 inputs hang on
+  the tie-high cell, so a NAND2 with one input left there is an inverter,
+  and an OAI22 with one input of each pair left on tie-low is a NAND2. No
+  cell is added, removed, moved or resized. The step writes the list of
+  changed nets and the list of used spares, and removes the changed nets'
+  wiring.
+- The route step (``flow/scripts/eco_route.tcl``) reads the patched design
+  from DEF in a scratch session, turns every other net into a special net
+  with its wiring as special wires, so that the detailed router moves
+  nothing of it, routes the changed nets on M2 and M3 (M2 to M4 in the
+  partition, where M2 and M3 left 30 violations after 20 passes), checks
+  antennas and DRC, and writes the changed nets' wiring back into the
+  patched database. Every held net is then compared with its released
+  wiring, shape by shape.
+- The flow's own final report and GDS merge run on the result, and the
+  views are written from it as on the base.
+
+A tapped net is rerouted whole, including branches that ran on M4 in the
+base, so the change alters M1 to M4 and V1 to V3 in both levels. Each tap
+is the copy of its signal nearest the cluster that runs below M5 (for
+example a hold buffer's output in place of a flop's QN), so that M5 and
+every layer above it stay as released. The frozen tables of the four change
+names hold those layers unchanged: M5, M6, V4 and V5 in the partition, and
+M5 to M9 with V4 to V8 at the top.
+
+``MORE`` is the first spare flop of the ``dcs_regs`` register cluster. Its
+clock pin is already a sink of the ungated tree, and its reset is
+synchronous, through its data logic. It is stitched into the spine chain of
+the nearest chain flop whose QN drives the next flop's SI directly: SI from
+that flop through two spare buffers, SE from the nearest ``scan_en`` net,
+and QN on to the next flop's SI. That chain grows by one flop. With a direct
+wire the SI pin missed hold at FF by 0.9 ps, because the flop before it
+sits on a gated branch that arrives later than ``MORE``'s clock.
+
+Spares used
+~~~~~~~~~~~
+
+.. list-table:: Spares used by the change
+   :header-rows: 1
+
+   * - level
+     - cluster
+     - cells
+     - function
+   * - ``dcs_partition``
+     - ``spare_register_u_regs``
+     - 4 NAND2, 4 NOR2, 2 OAI22, 1 INV
+     - write decode of word b x 0x40 + 0x04 from the register bus input
+       registers
+   * - ``dcs_partition``
+     - ``spare_register_u_bucket0_u_stats``, ``..._u_bucket1_u_stats``
+     - 1 INV and 1 OAI22 each
+     - the load as one more term of the mark gate's enable
+   * - ``havelock_dcs``
+     - ``spare_register_u_regs``
+     - 1 SDFH, 4 NAND2, 4 NOR2, 2 OAI22, 2 INV, 2 BUF
+     - ``MORE`` and its next state, the clear qualified by data bits 31
+       and 28, the ``ERROR_INFO`` word decode, scan data delay
+   * - ``havelock_dcs``
+     - ``spare_plain_grid_8_1``
+     - 1 OAI22, 1 INV
+     - ``MORE`` into bit 28 of the top word mux
+
+The partition uses 15 spares and the spine 17, which leaves every kind
+within reach of every cell (see the checks note for the reach on the
+changed layouts).
+
 RTL freeze
 ----------
 

@@ -80,8 +80,11 @@ ECO_ROUTE_THREADS ?= 4
 
 eco: eco-partition eco-top
 
-eco-partition: eco-synth eco-partition-views
-eco-top: eco-synth eco-top-views
+eco-partition: eco-sources eco-synth
+	$(MAKE) --no-print-directory eco-partition-views
+
+eco-top: eco-partition
+	$(MAKE) --no-print-directory eco-top-views
 
 # name of the level, its flow command, the base database, the change script
 define eco_logic
@@ -108,21 +111,41 @@ define eco_final
 	$(1) do-6_report do-gds
 endef
 
-eco-partition-logic: eco-sources
+# Each stage is a file, so that a later make goes on from the stage whose
+# inputs changed.
+ECO_PARTITION_LOGIC = $(ECO_PARTITION_RESULTS)/6_eco1_patched.odb
+ECO_PARTITION_ROUTED = $(ECO_PARTITION_RESULTS)/6_eco1_routed.odb
+ECO_PARTITION_FINAL = $(ECO_PARTITION_RESULTS)/6_final.odb
+ECO_PARTITION_VIEWS = $(ECO_PARTITION_RESULTS)/dcs_partition.lef
+ECO_TOP_LOGIC = $(ECO_TOP_RESULTS)/6_eco1_patched.odb
+ECO_TOP_ROUTED = $(ECO_TOP_RESULTS)/6_eco1_routed.odb
+ECO_TOP_FINAL = $(ECO_TOP_RESULTS)/6_final.odb
+ECO_TOP_VIEWS = $(ECO_TOP_RESULTS)/havelock_dcs.lef
+
+eco-partition-logic: $(ECO_PARTITION_LOGIC)
+eco-partition-route: $(ECO_PARTITION_ROUTED)
+eco-partition-final: $(ECO_PARTITION_FINAL)
+eco-partition-views: $(ECO_PARTITION_VIEWS)
+eco-top-logic: $(ECO_TOP_LOGIC)
+eco-top-route: $(ECO_TOP_ROUTED)
+eco-top-final: $(ECO_TOP_FINAL)
+eco-top-views: $(ECO_TOP_VIEWS)
+
+$(ECO_PARTITION_LOGIC): $(PARTITION_RESULTS)/6_final.odb flow/dcs_partition/eco1.tcl flow/scripts/eco_spares.tcl
 	$(call eco_logic,dcs_partition,$(ECO_PARTITION_BUILD),$(ECO_PARTITION_FLOW),$(PARTITION_RESULTS)/6_final.odb,flow/dcs_partition/eco1.tcl)
 
 # The change routes on the lowest layers that reach: M2 and M3 at the top.
 # In the partition M2 and M3 left 30 violations after 20 passes of the
 # detailed router, so M4 is open there too, which the change alters anyway
 # where it reroutes nets that ran on M4.
-eco-partition-route: eco-partition-logic
+$(ECO_PARTITION_ROUTED): $(ECO_PARTITION_LOGIC) flow/scripts/eco_route.tcl
 	$(call eco_route,$(ECO_PARTITION_FLOW),$(ECO_PARTITION_BUILD),M4)
 
-eco-partition-final: eco-partition-route
+$(ECO_PARTITION_FINAL): $(ECO_PARTITION_ROUTED)
 	$(call eco_final,$(ECO_PARTITION_FLOW),$(ECO_PARTITION_BUILD),$(PARTITION_RESULTS))
 
 # The partition's views of the change, each corner in a session of its own
-eco-partition-views: eco-partition-final
+$(ECO_PARTITION_VIEWS): $(ECO_PARTITION_FINAL)
 	$(ECO_PARTITION_FLOW) run CORNERS=slow VIEW_SOURCE=6_final \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
 	$(ECO_PARTITION_FLOW) run CORNERS=fast VIEW_SOURCE=6_final \
@@ -133,18 +156,17 @@ eco-partition-views: eco-partition-final
 # The top's change reads the changed partition's views and GDS.
 ECO_TOP_FLOW_PARTITION = $(ECO_TOP_FLOW) PARTITION_RESULTS=$(ECO_PARTITION_RESULTS)
 
-eco-top-logic: eco-sources
+$(ECO_TOP_LOGIC): $(TOP_RESULTS)/6_final.odb flow/havelock_dcs/eco1.tcl flow/scripts/eco_spares.tcl
 	$(call eco_logic,havelock_dcs,$(ECO_TOP_BUILD),$(ECO_TOP_FLOW_PARTITION),$(TOP_RESULTS)/6_final.odb,flow/havelock_dcs/eco1.tcl)
 
-eco-top-route: eco-top-logic eco-partition-views
+$(ECO_TOP_ROUTED): $(ECO_TOP_LOGIC) $(ECO_PARTITION_VIEWS) flow/scripts/eco_route.tcl
 	$(call eco_route,$(ECO_TOP_FLOW_PARTITION),$(ECO_TOP_BUILD),M3)
 
-eco-top-final: eco-top-route eco-partition-views
+$(ECO_TOP_FINAL): $(ECO_TOP_ROUTED) $(ECO_PARTITION_FINAL)
 	$(call eco_final,$(ECO_TOP_FLOW_PARTITION),$(ECO_TOP_BUILD),$(TOP_RESULTS))
 
-eco-top-views: eco-top-final
-	$(MAKE) --no-print-directory top-views TOP_BUILD=$(ECO_TOP_BUILD) \
-	  TOP_FLOW="$(ECO_TOP_FLOW_PARTITION)"
+$(ECO_TOP_VIEWS): $(ECO_TOP_FINAL)
+	$(MAKE) --no-print-directory top-views TOP_BUILD=$(ECO_TOP_BUILD) TOP_FLOW="$(ECO_TOP_FLOW_PARTITION)"
 
 # SIGN-OFF OF THE CHANGE
 # Both grades of a level run even where the first fails. The top's names
@@ -202,3 +224,38 @@ eco-signoff: eco-synth
 	$(MAKE) --no-print-directory eco-top-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks eco-flat eco-handoff || status=1; \
 	exit $$status
+
+# SLACK AGAINST THE BASE
+# Every endpoint's setup and hold slack in func at both grades and corners,
+# on the base and on the change, each in a session of its own. Endpoints in
+# the fanout of a changed net are listed with their slack, and for all the
+# others the largest move is given, against the 7 ps that the base's margins
+# allow for. A session that fails leaves its table out, and the comparison
+# then fails on it.
+ECO_SLACK_BUILD = $(CURDIR)/build/slack_eco1
+ECO_SLACK_CORNERS = slow fast
+ECO_SLACK_GRADES = 850 900
+
+# flow command, level, version, results folder, changed nets (empty on the base)
+eco_slack_session = $(1) run CORNERS=$$corner GRADE=$$grade \
+  WORK_HOME=$(ECO_SLACK_BUILD)/$(2)_$(3) LOG_DIR=$(ECO_SLACK_BUILD)/$(2)_$(3) \
+  REPORTS_DIR=$(ECO_SLACK_BUILD)/$(2)_$(3) OBJECTS_DIR=$(ECO_SLACK_BUILD)/$(2)_$(3) \
+  SLACK_ODB=$(4)/6_final.odb SLACK_SPEF=$(4)/6_final.spef SLACK_SDC=$(CURDIR)/constraints/$(2).func.sdc \
+  SLACK_OUT=$(ECO_SLACK_BUILD)/$(2)_$(3)_$${grade}_$${corner}.tsv SLACK_CHANGED=$(5) \
+  RUN_SCRIPT=$(CURDIR)/scripts/endpoint_slack.tcl RUN_LOG_NAME_STEM=slack_$${grade}_$${corner} \
+  > $(ECO_SLACK_BUILD)/$(2)_$(3)_$${grade}_$${corner}.log 2>&1
+
+.PHONY: eco-slack
+eco-slack:
+	mkdir -p $(ECO_SLACK_BUILD)
+	for grade in $(ECO_SLACK_GRADES); do for corner in $(ECO_SLACK_CORNERS); do \
+	  $(call eco_slack_session,$(ECO_PARTITION_FLOW) NUM_CORES=2,dcs_partition,base,$(PARTITION_RESULTS),) & \
+	  $(call eco_slack_session,$(ECO_PARTITION_FLOW) NUM_CORES=2,dcs_partition,eco1,$(ECO_PARTITION_RESULTS),$(ECO_PARTITION_RESULTS)/eco_nets.txt) & \
+	  $(call eco_slack_session,$(TOP_FLOW) NUM_CORES=2,havelock_dcs,base,$(TOP_RESULTS),) & \
+	  $(call eco_slack_session,$(ECO_TOP_FLOW_PARTITION) NUM_CORES=2,havelock_dcs,eco1,$(ECO_TOP_RESULTS),$(ECO_TOP_RESULTS)/eco_nets.txt) & \
+	  wait; \
+	done; done
+	pairs=""; for level in dcs_partition havelock_dcs; do for grade in $(ECO_SLACK_GRADES); do for corner in $(ECO_SLACK_CORNERS); do \
+	  pairs="$$pairs $(ECO_SLACK_BUILD)/$${level}_base_$${grade}_$$corner.tsv $(ECO_SLACK_BUILD)/$${level}_eco1_$${grade}_$$corner.tsv"; \
+	done; done; done; \
+	python3 scripts/compare_slack.py $(ECO_SLACK_BUILD)/summary.tsv $$pairs

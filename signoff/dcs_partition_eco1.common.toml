@@ -44,13 +44,13 @@ min = 0.010
 
 # METAL-ONLY CHANGE
 # The change is made from spares on the final database of release 1.2, so
-# every cell keeps its master and place and only signal wiring on the lower
-# layers differs. The layers named here must be unchanged, which holds the
-# power straps and every layer above the change's wiring.
+# every cell keeps its master and place and only signal wiring differs. It
+# reroutes its nets on M1 to M4, and the layers named here must be
+# unchanged: the M5 and M6 straps and the vias up to them.
 [frozen]
 start = "build/dcs_partition/results/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M4", "M5", "M6", "V4", "V5"]
+layers = ["M5", "M6", "V4", "V5"]
 reason = "release 1.2.1 is a metal-only change of release 1.2"
 
 [[goal]]

@@ -140,12 +140,13 @@ min = 0.010
 # METAL-ONLY CHANGE
 # The spine's change is made from spares on the final database of release
 # 1.2, and the four partitions take the changed partition's views, whose
-# pins and obstructions are those of release 1.2. The layers named here must
-# be unchanged: the power mesh and every layer above the change's wiring.
+# pins and obstructions are those of release 1.2. The change routes on M1
+# to M3, and the nets it reroutes ran on M4 too. The layers named here must
+# be unchanged: M5 and M6, the power mesh on M7 to M9, and their vias.
 [frozen]
 start = "build/havelock_dcs/results/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.2.1 is a metal-only change of release 1.2"
 
 [[goal]]

@@ -101,8 +101,14 @@ if {$previous eq ""} { eco_fail "no chain flop found for MORE" }
 set previous_qn [eco_net_of $previous QN]
 set scan_enable [eco_nearest_copy [eco_net_of $previous SE] $more_centre 5]
 eco_connect $following SI $more_n
-eco_connect $more_flop SI $previous_qn
 eco_connect $more_flop SE $scan_enable
+
+# The chain flop before MORE sits on a gated branch that arrives later than
+# MORE's own clock, and a direct wire missed hold at FF by 0.9 ps. Two spare
+# buffers of the cluster delay the scan data instead.
+set scan_delayed [eco_gate buf more_scan_in0 Y [list A $previous_qn] {}]
+set scan_in [eco_gate buf more_scan_in1 Y [list A $scan_delayed] {}]
+eco_connect $more_flop SI $scan_in
 eco_note "stitch [$previous getName] -> [$more_flop getName] -> [$following getName], SE on [$scan_enable getName]"
 
 eco_finish
