@@ -241,7 +241,7 @@ diff -ruN a/tb/havelock_dcs_tb.sv b/tb/havelock_dcs_tb.sv
    // DIRECTED SCRIPTS
    function automatic void step_upd(int wait_cycles, int lane, int seq_abs, logic [KEY_W-1:0] key, logic [OP_W-1:0] op,
                                     logic [31:0] operand);
-@@ -1645,6 +1661,8 @@
+@@ -1645,8 +1661,20 @@
        "reset_xfer": test_reset_xfer();
        "phase": test_phase();
        "test_mode": test_test_mode();
@@ -249,7 +249,19 @@ diff -ruN a/tb/havelock_dcs_tb.sv b/tb/havelock_dcs_tb.sv
 +      "ring_hwm": test_ring_hwm();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
++
++    // A second test can follow in the same run, because the bench keeps to twelve runs
++    if ($value$plusargs("then=%s", test_name)) begin
++      $display("test %s", test_name);
++      case (test_name)
++        "error_info": test_error_info();
++        "ring_hwm": test_ring_hwm();
++        default: fail($sformatf("unknown test %s", test_name));
++      endcase
++    end
      if (unchecked_reads > 0) note($sformatf("%0d reads of keys with an undecided update were not checked", unchecked_reads));
+     $display("run %s: %0d updates, %0d reads, %0d AXI accesses, %0d core and %0d AXI resets", test_name,
+              update_transfers[0] + update_transfers[1], read_returns, axi_transfers, core_resets_seen, axi_resets_seen);
 diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
 --- a/tb/havelock_dcs_tests.svh
 +++ b/tb/havelock_dcs_tests.svh
