@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test bench mutants model early ci ci-function ci-flow signoff partition-views partition-signoff partition-signoff-run top-signoff-run handoff clean
+.PHONY: all test bench mutants model early ci ci-function ci-flow signoff base-checks partition-views partition-signoff partition-signoff-run top-signoff-run handoff clean
 
 all: test
 
@@ -78,14 +78,20 @@ SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 SIGNOFF_FLAGS_900 = $(if $(GRADE_900_OPEN),,$(SIGNOFF_FLAGS))
 HANDOFF_RUN = $(RUN_NAME)
 
+# The release 1.2.1 change is built on the base's final databases while
+# the top's sign-off runs, and signed off while the base's own checks run.
 signoff:
 	$(MAKE) --no-print-directory partition-views
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 partition-signoff-run top-final || status=1; \
-	$(MAKE) --no-print-directory top-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks flat-timing flat-cases check-port-budgets top-views check-views handoff-cases \
-	  stage-digests handoff || status=1; \
+	$(MAKE) --no-print-directory -k -j2 top-signoff-run eco-layouts || status=1; \
+	$(MAKE) --no-print-directory -k -j2 base-checks eco-signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-flat eco-slack eco-views-compare eco-cases eco-handoff || status=1; \
 	exit $$status
+
+base-checks:
+	$(MAKE) --no-print-directory -k checks flat-timing flat-cases check-port-budgets top-views check-views handoff-cases \
+	  stage-digests handoff
 
 partition-views: partition-final
 	$(MAKE) --no-print-directory partition-abstract PARTITION_VIEW_SOURCE=6_final

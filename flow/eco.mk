@@ -218,12 +218,37 @@ eco-flat:
 eco-handoff:
 	python3 scripts/handoff.py --spec flow/handoff_eco1.tsv --out build/handoff_eco1 --run $(HANDOFF_RUN)
 
-eco-signoff: eco-synth
+# Layouts, views and sign-off of the change, each stage after the one it
+# reads. make signoff runs these beside the base's own steps.
+.PHONY: eco-layouts eco-signoff-runs eco-views-compare
+eco-layouts: eco-top
+
+eco-signoff-runs:
 	status=0; \
-	$(MAKE) --no-print-directory eco-partition-views || status=1; \
-	$(MAKE) --no-print-directory -k -j2 eco-partition-signoff-run eco-top-views || status=1; \
+	$(MAKE) --no-print-directory eco-partition-signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco-top-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-flat eco-handoff || status=1; \
+	exit $$status
+
+eco-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory eco-layouts || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-flat eco-slack eco-views-compare eco-cases eco-handoff || status=1; \
+	exit $$status
+
+# THE CHANGE'S ABSTRACTS
+# A metal-only change leaves the pins and obstructions of both levels as
+# they were, so each LEF must equal release 1.2's byte for byte.
+ECO_VIEW_PAIRS ?= $(PARTITION_RESULTS)/dcs_partition.lef:$(ECO_PARTITION_RESULTS)/dcs_partition.lef \
+  $(TOP_RESULTS)/havelock_dcs.lef:$(ECO_TOP_RESULTS)/havelock_dcs.lef
+
+eco-views-compare:
+	status=0; \
+	for pair in $(ECO_VIEW_PAIRS); do \
+	  base=$${pair%%:*}; change=$${pair##*:}; \
+	  if cmp $$base $$change; then echo "views: $$change equals $$base"; \
+	  else echo "VIEWS FAIL: $$change differs from $$base"; status=1; fi; \
+	done; \
 	exit $$status
 
 # SLACK AGAINST THE BASE
@@ -260,3 +285,16 @@ eco-slack:
 	  pairs="$$pairs $(ECO_SLACK_BUILD)/$${level}_base_$${grade}_$$corner.tsv $(ECO_SLACK_BUILD)/$${level}_eco1_$${grade}_$$corner.tsv"; \
 	done; done; done; \
 	python3 scripts/compare_slack.py $(ECO_SLACK_BUILD)/summary.tsv $$pairs
+
+# BAD INPUTS
+# A LEF with one pin cut from it, and a slack table that is not there.
+ECO_CASES = $(CURDIR)/build/eco1/cases
+
+.PHONY: eco-cases
+eco-cases:
+	mkdir -p $(ECO_CASES)
+	awk -f tests/cases/checks/views_drop_lef_pin.awk $(TOP_RESULTS)/havelock_dcs.lef > $(ECO_CASES)/havelock_dcs.lef
+	$(call check_expect_failure,eco_views_pin_cut,havelock_dcs.lef differs from,$(MAKE) --no-print-directory eco-views-compare \
+	  ECO_VIEW_PAIRS=$(TOP_RESULTS)/havelock_dcs.lef:$(ECO_CASES)/havelock_dcs.lef)
+	$(call check_expect_failure,eco_slack_missing,absent.tsv,python3 scripts/compare_slack.py \
+	  $(ECO_CASES)/slack.tsv $(ECO_SLACK_BUILD)/dcs_partition_base_850_slow.tsv $(ECO_CASES)/absent.tsv)
