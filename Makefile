@@ -33,12 +33,13 @@ model:
 -include flow/eco.mk
 
 # CONTINUOUS INTEGRATION
-# Function checks at both levels, the partition flow through global
-# placement, the early constraint checks of both levels at both grades and
-# the floorplan check with its planted faults.
+# Function checks at both levels and the release 1.2.1 change's bench, the
+# partition flow through global placement, the early constraint checks of
+# both levels at both grades and the floorplan check with its planted
+# faults.
 ci: ci-function ci-flow
 
-ci-function: test check-reset-xstate
+ci-function: test check-reset-xstate eco-bench
 
 ci-flow: partition-place partition-abstract top-place early floorplan-check checks-cases
 
