@@ -280,3 +280,60 @@ its budgets and limits. Each row is fixed in the plan.
        kind, on a grid of about 16 um. Register clusters hold twice the
        gates, three flops and a tie-high.
      - reach check in run M6 (worst 16.9 um)
+
+The metal-only change of release 1.2.1 (``ERROR_INFO`` write-1-to-clear
+with ``MORE``, ``RING_HWM`` reload) was reviewed in the same way, at limits,
+on errors and at mode changes, against the plan, the specification, the
+spare and scan scripts and the sign-off notes on ECOs. Each row is fixed in
+the plan and the specification.
+
+.. list-table:: Review of the metal-only change
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The frozen table's ``layers`` named the layers that the change routes
+       on. The check holds what it names unchanged, so the decode's M2 and M3
+       wires, its V1 and V2 cuts and the cut tie pieces fail ``frozen`` on
+       all four change names by construction, and held nets left as special
+       wires would read as changed on any frozen layer.
+     - high
+     - ``layers`` names what the change leaves alone: M5, M6, V4 and V5 in
+       the partition, M5 to M9 and V4 to V8 at the top. Held nets are
+       special only in the route step's scratch session, and the changed
+       wiring is written back into the patched database.
+     - ``frozen`` in sign-off of the four change names (M7)
+   * - C2
+     - Used spares keep their ``spare_*`` names, so on the changed database
+       the spare check fails every used input, output and lifted
+       ``dont_touch``, and the scan check fails ``MORE`` (SI, SE and D off
+       the tie net, one flop more on its chain than it counts). Run on the
+       base instead, the hand-off list would offer the used cells again.
+     - medium
+     - The change step writes the list of used spares. The spare and
+       floorplan checks read it, count a used flop as a scan flop on its
+       chain, skip the tie, output and ``dont_touch`` tests for used cells,
+       and leave them out of the reach figure and the free list.
+     - the spare and floorplan checks on the changed layouts, with their bad
+       cases (a used spare left off the list, a used flop off its chain)
+   * - C3
+     - "Both writes complete OKAY" contradicted the specification, which
+       answers a core-side write during core reset or with a byte strobe
+       low with SLVERR and no effect. A bench test of a clearing write
+       during core reset written from the plan would expect OKAY and fail.
+     - low
+     - Both writes respond as every other core-side write does.
+     - ``error_info`` and ``ring_hwm`` bench tests (writes during core
+       reset and with a strobe low)
+   * - C4
+     - "Writing back the value read clears exactly what was read" fails
+       across a core reset: capture A is read, core reset clears it, drop B
+       is captured with ``MORE`` 0, and the write-back clears B unseen.
+     - low
+     - The specification gives the exception and what software does about
+       it (read again after a core reset).
+     - ``error_info`` bench test (write-back across a core reset)
