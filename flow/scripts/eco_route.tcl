@@ -18,6 +18,7 @@ set top_layer [env_value ECO_ROUTE_TOP_LAYER M3]
 set threads [env_value ECO_ROUTE_THREADS 4]
 set drt_iterations [env_value ECO_ROUTE_DRT_ITERATIONS 20]
 set repair_rounds [env_value ECO_ROUTE_ROUNDS 4]
+set check_rounds [env_value ECO_ROUTE_CHECK_ROUNDS 6]
 set_thread_count $threads
 
 proc log_line {text} {
@@ -106,16 +107,17 @@ foreach name $changed_nets {
 
 file mkdir $work_dir
 set patched_def $work_dir/patched.def
-set routed_def $work_dir/routed.def
 set splice_def $work_dir/changed_nets.def
+set check_round [env_value ECO_ROUTE_CHECK_ROUND 0]
+set routed_def $work_dir/routed_$check_round.def
 
 if { $stage eq "route" } {
   # PATCHED DESIGN TO DEF
   # The router works on a scratch copy read from DEF, because the detailed
   # router has crashed on held nets in a session read from .odb.
-  file delete $log_file
+  file delete $log_file $output_odb
   log_line "eco_route: $input_odb -> $output_odb"
-  log_line "layers $bottom_layer to $top_layer, $threads threads, detailed route to $drt_iterations iterations, $repair_rounds repair rounds"
+  log_line "layers $bottom_layer to $top_layer, $threads threads, detailed route to $drt_iterations iterations, $repair_rounds repair rounds, $check_rounds check rounds"
   set patched_db [odb::dbDatabase_create]
   odb::read_db $patched_db $input_odb
   set patched_block [[$patched_db getChip] getBlock]
@@ -127,76 +129,152 @@ if { $stage eq "route" } {
   odb::write_def $patched_block $patched_def
   odb::dbDatabase_destroy $patched_db
 
+  # ROUTE, SPLICE AND CHECK ROUNDS
+  # Each round routes in a scratch session and splices and checks in a
+  # second one. The detailed router reads obstructions only once a session,
+  # so a round that adds keep-outs needs a session of its own.
+  set openroad [env_value OPENROAD_EXE openroad]
+  set start_time [clock seconds]
+  for { set check_round 0 } { 1 } { incr check_round } {
+    set ::env(ECO_ROUTE_CHECK_ROUND) $check_round
+    set ::env(ECO_ROUTE_STAGE) scratch
+    if { [catch {exec $openroad -exit -no_init -no_splash -threads $threads $script_file \
+        >@ stdout 2>@ stderr}] } {
+      exit 1
+    }
+    set ::env(ECO_ROUTE_STAGE) splice
+    set status [catch {exec $openroad -exit -no_init -no_splash -threads $threads $script_file \
+      >@ stdout 2>@ stderr} result options]
+    log_line "round $check_round done after [expr {[clock seconds] - $start_time}] s"
+    if { $status == 0 } {
+      exit 0
+    }
+    set error_code [dict get $options -errorcode]
+    if { [lindex $error_code 0] ne "CHILDSTATUS" || [lindex $error_code 2] != 3 } {
+      exit 1
+    }
+    if { $check_round >= $check_rounds } {
+      fail "violations on changed nets left after $check_rounds check rounds (see $work_dir)"
+    }
+  }
+}
+
+if { $stage eq "scratch" } {
   # SCRATCH SESSION
+  # The first round starts from the patched design. Later rounds start from
+  # the round before, whose held nets are already special.
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef [env_value ADDITIONAL_LEFS {}] {
     read_lef $lef
   }
-  read_def $patched_def
+  if { $check_round == 0 } {
+    read_def $patched_def
+  } else {
+    read_def $work_dir/routed_[expr {$check_round - 1}].def
+  }
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
 
-  log_line "changed nets ([llength $changed_nets]):"
-  foreach name $changed_nets {
-    set net [$block findNet $name]
-    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    log_line "  $name ($terms pins)"
-    if { [$net getWire] ne "NULL" } {
-      log_line "  $name still had wiring, which is removed"
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-
-  # HOLD EVERY OTHER NET
-  # Each unchanged net becomes special, its wiring copied into special
-  # wires, so that the detailed router sees fixed shapes and moves nothing.
-  set held_count 0
-  set held_shapes 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [info exists changed([$net getName])] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      set swire [odb::dbSWire_create $net ROUTED]
-      foreach shape [wire_shapes $wire] {
-        if { [lindex $shape 0] eq "via" } {
-          lassign $shape kind name x y
-          set via [$tech findVia $name]
-          if { $via eq "NULL" } {
-            set via [$block findVia $name]
-          }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          lassign $shape kind layer x1 y1 x2 y2
-          odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
-        }
-        incr held_shapes
+  if { $check_round == 0 } {
+    log_line "changed nets ([llength $changed_nets]):"
+    foreach name $changed_nets {
+      set net [$block findNet $name]
+      set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      log_line "  $name ($terms pins)"
+      if { [$net getWire] ne "NULL" } {
+        log_line "  $name still had wiring, which is removed"
+        odb::dbWire_destroy [$net getWire]
       }
-      odb::dbWire_destroy $wire
     }
-    $net setSpecial
-    incr held_count
+
+    # HOLD EVERY OTHER NET
+    # Each unchanged net becomes special, its wiring copied into special
+    # wires, so that the detailed router sees fixed shapes and moves nothing.
+    set held_count 0
+    set held_shapes 0
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [info exists changed([$net getName])] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape [wire_shapes $wire] {
+          if { [lindex $shape 0] eq "via" } {
+            lassign $shape kind name x y
+            set via [$tech findVia $name]
+            if { $via eq "NULL" } {
+              set via [$block findVia $name]
+            }
+            odb::dbSBox_create $swire $via $x $y NONE
+          } else {
+            lassign $shape kind layer x1 y1 x2 y2
+            odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+          }
+          incr held_shapes
+        }
+        odb::dbWire_destroy $wire
+      }
+      $net setSpecial
+      incr held_count
+    }
+    log_line "held nets: $held_count with $held_shapes shapes"
+  } else {
+    # KEEP-OUTS AT THE VIOLATIONS
+    # The detailed router applies neither corner spacing nor the end-of-line
+    # rules to a special wire's corners and ends, so each violation that the
+    # check after the splice found becomes an obstruction on its layer, at
+    # least one wire width across and grown by the layer's spacing. Grown by
+    # a pitch, obstructions covered pin access points and left shorts in the
+    # scratch session. The changed nets that a marker names are routed again,
+    # and the others keep their wiring.
+    set channel [open $work_dir/markers_[expr {$check_round - 1}].txt r]
+    set reroute {}
+    set obstruction_count 0
+    while { [gets $channel line] >= 0 } {
+      lassign $line rule layer_name x1 y1 x2 y2 nets
+      set layer [$tech findLayer $layer_name]
+      set width [$layer getWidth]
+      set spacing [$layer getSpacing]
+      set grow_x [expr {max($width - ($x2 - $x1), 0) / 2 + $spacing}]
+      set grow_y [expr {max($width - ($y2 - $y1), 0) / 2 + $spacing}]
+      odb::dbObstruction_create $block $layer [expr {$x1 - $grow_x}] [expr {$y1 - $grow_y}] \
+        [expr {$x2 + $grow_x}] [expr {$y2 + $grow_y}]
+      incr obstruction_count
+      foreach name $nets {
+        if { [info exists changed($name)] } {
+          lappend reroute $name
+        }
+      }
+    }
+    close $channel
+    set reroute [lsort -unique $reroute]
+    log_line "round $check_round: $obstruction_count new obstructions, [llength [$block getObstructions]] in all, rerouting [llength $reroute] nets: $reroute"
+    foreach name $reroute {
+      set wire [[$block findNet $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
   }
-  log_line "held nets: $held_count with $held_shapes shapes"
 
   # GLOBAL ROUTE
   # Congestion is allowed, because the held wiring takes most of the
   # capacity and the guides only steer the detailed router.
   set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-  global_route -allow_congestion -congestion_report_file $work_dir/congestion.rpt
+  global_route -allow_congestion -congestion_report_file $work_dir/congestion_$check_round.rpt
 
   # DETAILED ROUTE, ANTENNAS AND DRC
   set route_args [list -droute_end_iter $drt_iterations -verbose 1]
   suppress_message ANT 14
   set round 0
   while { 1 } {
-    detailed_route -output_drc $work_dir/drc_$round.rpt {*}$route_args
+    detailed_route -output_drc $work_dir/drc_$check_round.$round.rpt {*}$route_args
     set drc_count [drt::detailed_route_num_drvs]
-    check_antennas -report_file $work_dir/antenna_$round.rpt
+    check_antennas -report_file $work_dir/antenna_$check_round.$round.rpt
     set antenna_count [ant::antenna_violation_count]
-    log_line "round $round: $drc_count DRC violations, $antenna_count antenna violations"
+    log_line "route $check_round.$round: $drc_count DRC violations, $antenna_count antenna violations"
     if { $drc_count == 0 && $antenna_count == 0 } {
       break
     }
@@ -274,16 +352,6 @@ if { $stage eq "route" } {
     puts $channel [list $name [expr {$wire eq "NULL" ? {} : [lsort [wire_shapes $wire]]}]]
   }
   close $channel
-
-  # SPLICE
-  # The splice reads the patched .odb in a second session, because this
-  # one already holds the scratch design.
-  set openroad [env_value OPENROAD_EXE openroad]
-  set ::env(ECO_ROUTE_STAGE) splice
-  if { [catch {exec $openroad -exit -no_init -no_splash -threads $threads $script_file \
-      >@ stdout 2>@ stderr}] } {
-    exit 1
-  }
   exit 0
 }
 
@@ -594,5 +662,147 @@ if { [llength $differ] > 0 } {
   fail "held nets differ from the input: [lrange $differ 0 19]"
 }
 
-write_db $output_odb
+# DRC WITH EVERY NET REGULAR
+# The spliced design is written first and checked after, so that nothing the
+# checker leaves in the database reaches the output. The check covers the
+# changed nets' wiring grown by 2 um. Markers between held nets alone are the
+# base's and only counted.
+set spliced_odb $work_dir/spliced.odb
+write_db $spliced_odb
+
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set box {}
+foreach name $changed_nets {
+  set wire [[$block findNet $name] getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  foreach shape [wire_shapes $wire] {
+    if { [lindex $shape 0] eq "via" } {
+      lassign $shape kind via_name x1 y1
+      set x2 $x1
+      set y2 $y1
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+    }
+    if { $box eq {} } {
+      set box [list $x1 $y1 $x2 $y2]
+    }
+    lassign $box left bottom right top
+    set box [list [expr {min($left, $x1)}] [expr {min($bottom, $y1)}] \
+      [expr {max($right, $x2)}] [expr {max($top, $y2)}]]
+  }
+}
+lassign $box left bottom right top
+set die [$block getDieArea]
+set box [list [expr {max($left - $margin, [$die xMin])}] [expr {max($bottom - $margin, [$die yMin])}] \
+  [expr {min($right + $margin, [$die xMax])}] [expr {min($top + $margin, [$die yMax])}]]
+
+# The checker works on the global router's cells. A database without them
+# gets a grid of 15 M2 pitches.
+if { [$block getGCellGrid] eq "NULL" } {
+  set grid [odb::dbGCellGrid_create $block]
+  set step [expr {15 * [[$tech findLayer M2] getPitch]}]
+  set die_width [expr {[$die xMax] - [$die xMin]}]
+  set die_height [expr {[$die yMax] - [$die yMin]}]
+  $grid addGridPatternX [$die xMin] [expr {($die_width + $step - 1) / $step}] $step
+  $grid addGridPatternY [$die yMin] [expr {($die_height + $step - 1) / $step}] $step
+}
+set check_report $work_dir/check_$check_round.rpt
+drt::check_drc -box $box -output_file $check_report -marker_name ECO_ROUTE_CHECK
+
+foreach name $changed_nets {
+  set changed_name([string map {\\ {}} $name]) $name
+}
+set changed_markers {}
+set held_markers {}
+set channel [open $check_report r]
+while { [gets $channel line] >= 0 } {
+  if { [regexp {^violation type: (.*)$} $line -> rule] } {
+    set nets {}
+    set sources {}
+  } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+    foreach source $sources {
+      set separator [string first : $source]
+      set kind [string range $source 0 [expr {$separator - 1}]]
+      set object_name [string range $source [expr {$separator + 1}] end]
+      # The report escapes bus brackets that a port net's name lacks.
+      set net NULL
+      foreach lookup_name [list $object_name [string map {\\ {}} $object_name]] {
+        switch -- $kind {
+          net { set object [$block findNet $lookup_name] }
+          iterm { set object [$block findITerm $lookup_name] }
+          bterm { set object [$block findBTerm $lookup_name] }
+          default { set object NULL }
+        }
+        if { $object ne "NULL" } {
+          set net [expr {$kind eq "net" ? $object : [$object getNet]}]
+          break
+        }
+      }
+      if { $net ne "NULL" } {
+        lappend nets [$net getName]
+      } else {
+        lappend nets $source
+      }
+    }
+  } elseif { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      $line -> x1 y1 x2 y2 layer] } {
+    set corners [lmap value [list $x1 $y1 $x2 $y2] {
+      expr {round($value * [$block getDbUnitsPerMicron])}
+    }]
+    set on_changed 0
+    set marker_nets {}
+    foreach name $nets {
+      set plain_name [string map {\\ {}} $name]
+      if { [info exists changed_name($plain_name)] } {
+        set name $changed_name($plain_name)
+        set on_changed 1
+      }
+      lappend marker_nets $name
+    }
+    set marker [list $rule $layer {*}$corners [lsort -unique $marker_nets]]
+    if { $on_changed } {
+      lappend changed_markers $marker
+    } else {
+      lappend held_markers $marker
+    }
+  }
+}
+close $channel
+
+proc count_by_rule {markers} {
+  array set count {}
+  foreach marker $markers {
+    incr count([lindex $marker 0]/[lindex $marker 1])
+  }
+  return [lmap key [lsort [array names count]] {format "%s %d" $key $count($key)}]
+}
+
+log_line [format "check %d: box %.2f %.2f %.2f %.2f um, %d markers on changed nets, %d between held nets" \
+  $check_round {*}[lmap value $box {expr {$value / double([$block getDbUnitsPerMicron])}}] \
+  [llength $changed_markers] [llength $held_markers]]
+foreach entry [count_by_rule $changed_markers] {
+  log_line "  changed: $entry"
+}
+foreach entry [count_by_rule $held_markers] {
+  log_line "  held: $entry"
+}
+foreach marker $changed_markers {
+  lassign $marker rule layer x1 y1 x2 y2 nets
+  log_line [format "  %s/%s: %s at %.3f %.3f um" $rule $layer [join $nets " and "] \
+    [expr {($x1 + $x2) / 2.0 / [$block getDbUnitsPerMicron]}] \
+    [expr {($y1 + $y2) / 2.0 / [$block getDbUnitsPerMicron]}]]
+}
+
+if { [llength $changed_markers] > 0 } {
+  set channel [open $work_dir/markers_$check_round.txt w]
+  foreach marker $changed_markers {
+    puts $channel $marker
+  }
+  close $channel
+  exit 3
+}
+
+file rename -force $spliced_odb $output_odb
 log_line "written $output_odb"
