@@ -722,7 +722,7 @@ while { [gets $channel line] >= 0 } {
     set nets {}
     set sources {}
   } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       set separator [string first : $source]
       set kind [string range $source 0 [expr {$separator - 1}]]
       set object_name [string range $source [expr {$separator + 1}] end]
