@@ -1058,7 +1058,13 @@ of release 1.2.
   partition, where M2 and M3 left 30 violations after 20 passes), checks
   antennas and DRC, and writes the changed nets' wiring back into the
   patched database. Every held net is then compared with its released
-  wiring, shape by shape.
+  wiring, shape by shape. The detailed router applies neither corner
+  spacing nor the end-of-line rules against special wires, so the spliced
+  design is checked again with every net regular (``drt::check_drc`` over
+  the changed nets' area). Each marker on a changed net becomes a routing
+  obstruction in a new scratch session, and only the nets it names are
+  routed again, until no marker is left on a changed net. Markers between
+  two held nets are the base's and are only counted.
 - The flow's own final report and GDS merge run on the result, and the
   views are written from it as on the base.
 
