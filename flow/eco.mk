@@ -96,10 +96,12 @@ define eco_logic
 	  RUN_LOG_NAME_STEM=6_eco1_logic
 endef
 
+# The partition's change came clean after five check rounds, so ten leave
+# room for a router that takes another path.
 define eco_route
 	$(1) run ECO_ROUTE_IN=$(2)/results/6_eco1_patched.odb ECO_ROUTE_NETS=$(2)/results/eco_nets.txt \
 	  ECO_ROUTE_OUT=$(2)/results/6_eco1_routed.odb ECO_ROUTE_LOG=$(2)/reports/eco1_route.rpt \
-	  ECO_ROUTE_TOP_LAYER=$(3) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  ECO_ROUTE_TOP_LAYER=$(3) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_CHECK_ROUNDS=10 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco1_route
 endef
 
