@@ -341,6 +341,12 @@ Core-side registers are reached over a register bus on ``clk``. Writes to
 read-only registers have no effect and complete OKAY. Statistics count
 modulo 2^32 and clear at core reset.
 
+With the slave idle and the core ready, the core side takes a write in
+cycle 3 after the edge at which the write transfers, and the write takes
+effect at the edge that ends cycle 3. A partition takes the write two
+cycles later, in cycle 5, because the register bus passes a register in the
+spine and the partition's input register.
+
 .. list-table:: Core-side registers of the spine
    :header-rows: 1
 
@@ -448,8 +454,9 @@ data bit is 0 is left alone. Reading ``ERROR_INFO`` and writing the value
 back therefore clears exactly what was read.
 
 In each cycle the input checks drop zero, one or two updates, and the
-register takes the outcome below at the next edge. A clearing write counts
-in the cycle in which the core side takes it from the AXI4-Lite slave.
+register takes the outcome below at the next edge. A drop counts in cycle 2
+after its update's transfer, and a clearing write counts in the cycle in
+which the core side takes it from the AXI4-Lite slave.
 
 .. list-table:: Outcome of one cycle
    :header-rows: 1
@@ -516,6 +523,11 @@ The occupancy is registered, so a change of occupancy in the cycle of the
 write reaches the mark one cycle later, and the mark never misses a peak.
 A write during core reset ends with SLVERR and loads nothing, and core reset
 clears the mark.
+
+When ``ord_horizon`` first passes a bucket's held updates in cycle 0, and
+the bucket has no read or counter command in progress, the bucket commits
+one of them a cycle and its occupancy falls by one in each cycle from
+cycle 7 on.
 
 Release 1.2 took a write to ``RING_HWM`` with OKAY and no effect, and the
 mark counted only from core reset.
