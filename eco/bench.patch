@@ -160,11 +160,22 @@ diff -ruN a/tb/dcs_ref_model.sv b/tb/dcs_ref_model.sv
 diff -ruN a/tb/havelock_dcs_tb.sv b/tb/havelock_dcs_tb.sv
 --- a/tb/havelock_dcs_tb.sv
 +++ b/tb/havelock_dcs_tb.sv
-@@ -228,6 +228,15 @@
+@@ -32,6 +32,10 @@
+   localparam int CORE_RESET_MIN = 16;
+   localparam int AXI_RESET_MIN = 8;
+   localparam int AXI_TIMEOUT = 600;      // axi_clk cycles
++  localparam int WRITE_TAKEN = 3;        // core-side cycle of a write, counted from its AXI transfer
++  localparam int HWM_LOADED = 5;         // cycle whose ring occupancy a RING_HWM write loads
++  localparam int DROP_COUNTS = 2;        // cycle of a drop, counted from its lane transfer
++  localparam int DRAIN_START = 7;        // first cycle of a lower occupancy after the horizon frees held updates
+ 
+   // CORE STATES, BY CYCLE
+   localparam logic [1:0] STATE_NORMAL = 2'd0;
+@@ -228,6 +232,15 @@
    transfer_t fresh [$];
    read_t     reads_open [$];
  
-+  // Input check drops by the edge that takes them into ERROR_INFO
++  // Input check drops by the cycle in which they count
 +  typedef struct {
 +    int    cycle;
 +    drop_t drop;
@@ -176,7 +187,7 @@ diff -ruN a/tb/havelock_dcs_tb.sv b/tb/havelock_dcs_tb.sv
    function automatic bit core_in_reset();
      return !core_sync[1];
    endfunction
-@@ -281,14 +290,11 @@
+@@ -281,14 +294,11 @@
    function automatic void classify_updates(logic [SEQ_W-1:0] committed);
      outcome_t outcome;
      int       seq_abs;
@@ -189,11 +200,11 @@ diff -ruN a/tb/havelock_dcs_tb.sv b/tb/havelock_dcs_tb.sv
 +      outcome = model.post_update(fresh[index].lane, fresh[index].word, committed, c_abs, fresh[index].horizon_abs, seq_abs);
        outcome_count[int'(outcome)]++;
 -      if (fresh[index].lane == 0) lane0_dropped = (outcome == DROP_WINDOW || outcome == DROP_OPCODE);
-+      if (drop_logging && (outcome == DROP_WINDOW || outcome == DROP_OPCODE)) drop_log.push_back('{cycle, model.last_drop});
++      if (drop_logging && (outcome == DROP_WINDOW || outcome == DROP_OPCODE)) drop_log.push_back('{fresh[index].cycle + DROP_COUNTS, model.last_drop});
        if (outcome == COMMIT || outcome == UNDECIDED || outcome == DROP_BUCKET) begin
          if (seq_abs > posted_max_abs) posted_max_abs = seq_abs;
          model.fold(fresh[index].word[22:12], fold_bound());
-@@ -1335,25 +1341,35 @@
+@@ -1335,25 +1345,35 @@
      expect_read(ADDR_LANE1_DROPS, model.lane_drops[1]);
    endtask
  
@@ -241,7 +252,76 @@ diff -ruN a/tb/havelock_dcs_tb.sv b/tb/havelock_dcs_tb.sv
    // DIRECTED SCRIPTS
    function automatic void step_upd(int wait_cycles, int lane, int seq_abs, logic [KEY_W-1:0] key, logic [OP_W-1:0] op,
                                     logic [31:0] operand);
-@@ -1645,8 +1661,20 @@
+@@ -1579,15 +1599,22 @@
+   endtask
+ 
+   // START-UP
++  bit started = 1'b0;
++
+   task automatic start_up(int horizon_start);
+-    h_abs = horizon_start;
+-    next_seq = horizon_start;
+-    posted_max_abs = horizon_start;
+-    for (int index = 0; index < 64; index++) begin
+-      h_abs_hist[index] = horizon_start;
+-      c_abs_hist[index] = horizon_start;
++    if (started) begin
++      restart(horizon_start);
++    end else begin
++      h_abs = horizon_start;
++      next_seq = horizon_start;
++      posted_max_abs = horizon_start;
++      for (int index = 0; index < 64; index++) begin
++        h_abs_hist[index] = horizon_start;
++        c_abs_hist[index] = horizon_start;
++      end
++      for (int index = 0; index < 4096; index++) core_state[index] = STATE_RESET;
+     end
+-    for (int index = 0; index < 4096; index++) core_state[index] = STATE_RESET;
++    started = 1'b1;
+     for (int key = 0; key < KEYS; key++) key_locked[key] = 1'b0;
+     align_every = 1'b1;
+     wait_cycles(5);
+@@ -1606,6 +1633,38 @@
+     wait_core_ready();
+   endtask
+ 
++  // A test that follows another in the same run starts from both resets asserted with the checks on,
++  // as at power-up. The horizon never falls, so it walks on to the next value with the same low 12 bits
++  // as the test's own start.
++  task automatic restart(int horizon_start);
++    quiet_axi();
++    if (gen_on) drain();
++    settle();
++    @(posedge clk);
++    #(period_ns * random_fraction());
++    rst_n = 1'b0;
++    rst_axi_n = 1'b0;
++    wait_core_effect();
++
++    // bench settings of power-up
++    traffic_defaults();
++    gen_allocate = 1'b1;
++    lane_one_first = 1'b0;
++    background_counters = 1'b0;
++    background_gap = 40;
++    pool.delete();
++    lag_line.delete();
++    script.delete();
++    final_checks.delete();
++    read_requests.delete();
++    take_horizon = -1;
++    drop_logging = 1'b0;
++    drop_log.delete();
++
++    walk_horizon(((h_abs + 4095) / 4096) * 4096 + horizon_start);
++    posted_max_abs = h_abs;
++  endtask
++
+   // Rates below the stated throughput fail the run as well as the goal.
+   task automatic report_rates(int window_cycles, int updates, int reads);
+     real update_rate;
+@@ -1645,8 +1704,20 @@
        "reset_xfer": test_reset_xfer();
        "phase": test_phase();
        "test_mode": test_test_mode();
@@ -286,7 +366,7 @@ diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
      check_error_capture();
      step_upd(0, 0, base + 130, key_other, OP_ADD, 32'd1);
      step_upd(0, 1, base + 5, key_other, 3'd5, 32'd1);
-@@ -1262,3 +1260,408 @@
+@@ -1262,3 +1260,399 @@
      drain();
      check_statistics(1'b1);
    endtask
@@ -340,10 +420,8 @@ diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
 +    return state;
 +  endfunction
 +
-+  // The cycle in which the core side takes a write is not seen at the pins, so each meeting keeps
-+  // the latencies from the AXI edge that fit it, and exactly one must fit them all.
-+  localparam int MEET_LATENCY = 24;
-+  bit meet_fits [MEET_LATENCY];
++  // Meetings of a drop with the write in its own cycle and in the cycles either side
++  int meet_count [3];
 +
 +  // A clearing write and one or two drops, offset cycles apart (drops first when negative)
 +  task automatic meet_write(int offset, logic [31:0] data, bit more_before, bit two_drops);
@@ -353,7 +431,7 @@ diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
 +    logic [31:0] info;
 +    logic [31:0] key;
 +    bit          ok;
-+    bit          matched;
++    int          distance;
 +
 +    error_write(32'h9000_0000);
 +    drop_now(1'b1, 1'b0);
@@ -378,19 +456,13 @@ diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
 +    read_capture(info, key, ok);
 +    if (!ok) return;
 +
-+    matched = 1'b0;
-+    for (int latency = 0; latency < MEET_LATENCY; latency++) begin
-+      outcome = replay(start, data, result.request_cycle + latency);
-+      if (capture_matches(outcome, info, key)) begin
-+        model.capture = outcome;
-+        matched = 1'b1;
-+      end else begin
-+        meet_fits[latency] = 1'b0;
-+      end
-+    end
-+    if (!matched) begin
-+      fail($sformatf("write %h with drops %0d cycles after it: ERROR_INFO %h ERROR_KEY %h fits no cycle of the write",
-+                     data, drop_log[0].cycle - result.request_cycle, info, key));
++    outcome = replay(start, data, result.request_cycle + WRITE_TAKEN);
++    model.capture = outcome;
++    distance = drop_log[0].cycle - (result.request_cycle + WRITE_TAKEN);
++    if (distance >= -1 && distance <= 1) meet_count[distance + 1]++;
++    if (!capture_matches(outcome, info, key)) begin
++      fail($sformatf("write %h with drops %0d cycles after its own: ERROR_INFO %h ERROR_KEY %h, expected %h %h", data, distance,
++                     info, key, capture_info(outcome), capture_key(outcome)));
 +    end
 +  endtask
 +
@@ -402,8 +474,6 @@ diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
 +    logic [31:0] info;
 +    logic [31:0] key;
 +    bit          ok;
-+    int          fits;
-+    int          latency;
 +
 +    start_up(0);
 +    drop_logging = 1'b1;
@@ -450,26 +520,15 @@ diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
 +    expect_capture(1'b0, 1'b0);
 +
 +    // DROPS MEETING A CLEARING WRITE
-+    foreach (meet_fits[index]) meet_fits[index] = 1'b1;
++    foreach (meet_count[index]) meet_count[index] = 0;
 +    for (int offset = -4; offset <= 12; offset++) begin
 +      meet_write(offset, 32'h8000_0000, 1'b0, 1'b0);
 +      meet_write(offset, 32'h1000_0000, 1'b1, 1'b0);
 +      meet_write(offset, 32'h9000_0000, 1'b1, 1'b1);
 +    end
-+    fits = 0;
-+    latency = -1;
-+    foreach (meet_fits[index]) begin
-+      if (meet_fits[index]) begin
-+        fits++;
-+        latency = index;
-+      end
-+    end
-+    if (fits == 0) begin
-+      fail("no one cycle of the clearing write fits every meeting with drops");
-+    end else if (fits > 1) begin
-+      fail($sformatf("%0d cycles of the clearing write fit, so no drop met it in its own cycle", fits));
-+    end else begin
-+      $display("a clearing write acts on ERROR_INFO %0d cycles after the AXI edge that takes it", latency);
++    if (meet_count[0] == 0 || meet_count[1] == 0 || meet_count[2] == 0) begin
++      fail($sformatf("drops met a clearing write %0d, %0d and %0d times a cycle before, in and after its own cycle",
++                     meet_count[0], meet_count[1], meet_count[2]));
 +    end
 +    check_error_capture();
 +
@@ -550,6 +609,13 @@ diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
 +    wait_cycles(12);
 +  endtask
 +
++  // Free every held update and give the cycle in which ord_horizon first shows it
++  task automatic free_held(output int shown);
++    move_horizon(hold_next);
++    do @(posedge clk); while (ord_horizon != SEQ_W'(hold_next));
++    shown = cycle;
++  endtask
++
 +  task automatic release_held();
 +    if (hold_next > h_abs) move_horizon(hold_next);
 +    settle();
@@ -566,8 +632,10 @@ diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
 +    bit          valid;
 +    int          occupancy;
 +    int          commits_before;
-+    int          last;
 +    int          partial;
++    int          target;
++    int          freed;
++    int          drained;
 +    axi_result_t result;
 +
 +    start_up(0);
@@ -645,32 +713,35 @@ diff -ruN a/tb/havelock_dcs_tests.svh b/tb/havelock_dcs_tests.svh
 +    release_held();
 +
 +    // OCCUPANCY FALLING IN THE CYCLE OF THE WRITE
-+    // The ring drains from 24 while the write moves later, so the mark loaded can only fall.
++    // The ring drains one update a cycle from 24 while the write moves later, in two partitions. The
++    // mark loads the occupancy of its own cycle, and the occupancy only falls after it.
++    reg_write(hwm_register(3), 32'h0);
 +    reg_write(hwm_register(4), 32'h0);
-+    expect_read(hwm_register(4), 32'd0);
-+    last = 24;
 +    partial = 0;
-+    for (int delay = 0; delay <= 20; delay++) begin
-+      hold_updates(4, 24);
-+      expect_read(hwm_register(4), 32'd24);
++    for (int delay = 0; delay <= 30; delay++) begin
++      target = (delay % 2 == 0) ? 4 : 3;
++      hold_updates(target, 24);
++      expect_read(hwm_register(target), 32'd24);
 +      @(posedge axi_edge);
 +      fork
 +        begin
 +          wait_cycles(delay);
-+          reg_write(hwm_register(4), ~32'(delay));
++          axi_write(hwm_register(target), ~32'(delay), 4'hF, result);
 +        end
 +        begin
 +          wait_cycles(4);
-+          move_horizon(hold_next);
++          free_held(freed);
 +        end
 +      join
 +      settle();
-+      reg_read(hwm_register(4), data, valid);
-+      if (valid && int'(data) > last) fail($sformatf("RING_HWM %0d with the write %0d cycles later, after %0d", data, delay, last));
-+      if (valid) last = int'(data);
-+      if (valid && data > 0 && data < 24) partial++;
++      if (judge("write", hwm_register(target), result, RESP_OKAY)) begin
++        drained = result.request_cycle + HWM_LOADED - (freed + DRAIN_START) + 1;
++        occupancy = 24 - ((drained < 0) ? 0 : ((drained > 24) ? 24 : drained));
++        expect_read(hwm_register(target), 32'(occupancy));
++        if (occupancy > 0 && occupancy < 24) partial++;
++      end
 +    end
-+    if (partial == 0) fail("no RING_HWM write met the ring while it drained");
++    if (partial < 16) fail($sformatf("only %0d RING_HWM writes met the ring while it drained", partial));
 +
 +    // CORE RESET
 +    fork
