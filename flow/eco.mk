@@ -264,8 +264,9 @@ ECO_SLACK_BUILD = $(CURDIR)/build/slack_eco1
 ECO_SLACK_CORNERS = slow fast
 ECO_SLACK_GRADES = 850 900
 
-# flow command, level, version, results folder, changed nets (empty on the base)
-eco_slack_session = $(1) run CORNERS=$$corner GRADE=$$grade \
+# flow command, level, version, results folder, changed nets (empty on the
+# base), changed partition outputs
+eco_slack_session = $(1) run CORNERS=$$corner GRADE=$$grade SLACK_CHANGED_PORTS=$(6) \
   WORK_HOME=$(ECO_SLACK_BUILD)/$(2)_$(3) LOG_DIR=$(ECO_SLACK_BUILD)/$(2)_$(3) \
   REPORTS_DIR=$(ECO_SLACK_BUILD)/$(2)_$(3) OBJECTS_DIR=$(ECO_SLACK_BUILD)/$(2)_$(3) \
   SLACK_ODB=$(4)/6_final.odb SLACK_SPEF=$(4)/6_final.spef SLACK_SDC=$(CURDIR)/constraints/$(2).func.sdc \
@@ -277,10 +278,15 @@ eco_slack_session = $(1) run CORNERS=$$corner GRADE=$$grade \
 eco-slack:
 	mkdir -p $(ECO_SLACK_BUILD)
 	for grade in $(ECO_SLACK_GRADES); do for corner in $(ECO_SLACK_CORNERS); do \
-	  $(call eco_slack_session,$(ECO_PARTITION_FLOW) NUM_CORES=2,dcs_partition,base,$(PARTITION_RESULTS),) & \
-	  $(call eco_slack_session,$(ECO_PARTITION_FLOW) NUM_CORES=2,dcs_partition,eco1,$(ECO_PARTITION_RESULTS),$(ECO_PARTITION_RESULTS)/eco_nets.txt) & \
-	  $(call eco_slack_session,$(TOP_FLOW) NUM_CORES=2,havelock_dcs,base,$(TOP_RESULTS),) & \
-	  $(call eco_slack_session,$(ECO_TOP_FLOW_PARTITION) NUM_CORES=2,havelock_dcs,eco1,$(ECO_TOP_RESULTS),$(ECO_TOP_RESULTS)/eco_nets.txt) & \
+	  $(call eco_slack_session,$(ECO_PARTITION_FLOW) NUM_CORES=2,dcs_partition,base,$(PARTITION_RESULTS),,) & \
+	  $(call eco_slack_session,$(ECO_PARTITION_FLOW) NUM_CORES=2,dcs_partition,eco1,$(ECO_PARTITION_RESULTS),$(ECO_PARTITION_RESULTS)/eco_nets.txt,) & \
+	  wait; \
+	done; done
+	awk -F '\t' 'NR > 1 && $$4 == 1 && $$1 !~ /\// { print $$1 }' $(ECO_SLACK_BUILD)/dcs_partition_eco1_*.tsv | sort -u \
+	  > $(ECO_SLACK_BUILD)/partition_changed_ports.txt
+	for grade in $(ECO_SLACK_GRADES); do for corner in $(ECO_SLACK_CORNERS); do \
+	  $(call eco_slack_session,$(TOP_FLOW) NUM_CORES=2,havelock_dcs,base,$(TOP_RESULTS),,) & \
+	  $(call eco_slack_session,$(ECO_TOP_FLOW_PARTITION) NUM_CORES=2,havelock_dcs,eco1,$(ECO_TOP_RESULTS),$(ECO_TOP_RESULTS)/eco_nets.txt,$(ECO_SLACK_BUILD)/partition_changed_ports.txt) & \
 	  wait; \
 	done; done
 	pairs=""; for level in dcs_partition havelock_dcs; do for grade in $(ECO_SLACK_GRADES); do for corner in $(ECO_SLACK_CORNERS); do \

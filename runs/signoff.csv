@@ -33,6 +33,40 @@ dcs_partition_900,setup_slack_ns,0.023873
 dcs_partition_900,synth_cells,27703
 dcs_partition_900,timed_endpoints,18398
 dcs_partition_900,wire_length_um,199655
+dcs_partition_eco1,bench_cycles,2872
+dcs_partition_eco1,bench_hot_commit_rate,1
+dcs_partition_eco1,bench_read_latency_max,8
+dcs_partition_eco1,bench_read_rate,1
+dcs_partition_eco1,bench_update_rate,2
+dcs_partition_eco1,cell_area_um2,4143.53
+dcs_partition_eco1,core_area_um2,9381.01
+dcs_partition_eco1,die_area_um2,9426.99
+dcs_partition_eco1,excepted_endpoints,0
+dcs_partition_eco1,exceptions,1
+dcs_partition_eco1,hold_slack_ns,0.013028
+dcs_partition_eco1,period_ns,1.1765
+dcs_partition_eco1,power_mw,51.5626
+dcs_partition_eco1,setup_slack_ns,0.065275
+dcs_partition_eco1,synth_cells,28119
+dcs_partition_eco1,timed_endpoints,18398
+dcs_partition_eco1,wire_length_um,200206
+dcs_partition_eco1_900,bench_cycles,2872
+dcs_partition_eco1_900,bench_hot_commit_rate,1
+dcs_partition_eco1_900,bench_read_latency_max,8
+dcs_partition_eco1_900,bench_read_rate,1
+dcs_partition_eco1_900,bench_update_rate,2
+dcs_partition_eco1_900,cell_area_um2,4143.53
+dcs_partition_eco1_900,core_area_um2,9381.01
+dcs_partition_eco1_900,die_area_um2,9426.99
+dcs_partition_eco1_900,excepted_endpoints,0
+dcs_partition_eco1_900,exceptions,1
+dcs_partition_eco1_900,hold_slack_ns,0.013028
+dcs_partition_eco1_900,period_ns,1.1111
+dcs_partition_eco1_900,power_mw,53.4448
+dcs_partition_eco1_900,setup_slack_ns,0.023875
+dcs_partition_eco1_900,synth_cells,28119
+dcs_partition_eco1_900,timed_endpoints,18398
+dcs_partition_eco1_900,wire_length_um,200206
 havelock_dcs,bench_cycles,2872
 havelock_dcs,bench_hot_commit_rate,1
 havelock_dcs,bench_read_latency_max,8
@@ -69,3 +103,39 @@ havelock_dcs_900,setup_slack_ns,0.132029
 havelock_dcs_900,synth_cells,6553
 havelock_dcs_900,timed_endpoints,11166
 havelock_dcs_900,wire_length_um,126699
+havelock_dcs_eco1,bench_cycles,2872
+havelock_dcs_eco1,bench_hot_commit_rate,1
+havelock_dcs_eco1,bench_read_latency_max,8
+havelock_dcs_eco1,bench_read_rate,1
+havelock_dcs_eco1,bench_update_rate,2
+havelock_dcs_eco1,cell_area_um2,1651.84
+havelock_dcs_eco1,core_area_um2,46032.1
+havelock_dcs_eco1,die_area_um2,46032.1
+havelock_dcs_eco1,excepted_endpoints,8
+havelock_dcs_eco1,exceptions,5
+havelock_dcs_eco1,hold_slack_ns,0.014432
+havelock_dcs_eco1,max_delays_ns,1.1765
+havelock_dcs_eco1,period_ns,1.1765
+havelock_dcs_eco1,power_mw,210.274
+havelock_dcs_eco1,setup_slack_ns,0.161105
+havelock_dcs_eco1,synth_cells,6511
+havelock_dcs_eco1,timed_endpoints,11171
+havelock_dcs_eco1,wire_length_um,127277
+havelock_dcs_eco1_900,bench_cycles,2872
+havelock_dcs_eco1_900,bench_hot_commit_rate,1
+havelock_dcs_eco1_900,bench_read_latency_max,8
+havelock_dcs_eco1_900,bench_read_rate,1
+havelock_dcs_eco1_900,bench_update_rate,2
+havelock_dcs_eco1_900,cell_area_um2,1651.84
+havelock_dcs_eco1_900,core_area_um2,46032.1
+havelock_dcs_eco1_900,die_area_um2,46032.1
+havelock_dcs_eco1_900,excepted_endpoints,8
+havelock_dcs_eco1_900,exceptions,5
+havelock_dcs_eco1_900,hold_slack_ns,0.014432
+havelock_dcs_eco1_900,max_delays_ns,1.1111
+havelock_dcs_eco1_900,period_ns,1.1111
+havelock_dcs_eco1_900,power_mw,218.034
+havelock_dcs_eco1_900,setup_slack_ns,0.127705
+havelock_dcs_eco1_900,synth_cells,6511
+havelock_dcs_eco1_900,timed_endpoints,11171
+havelock_dcs_eco1_900,wire_length_um,127277

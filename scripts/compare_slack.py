@@ -5,7 +5,8 @@ Each argument after the output is a pair of tables written by
 scripts/endpoint_slack.tcl for one level, mode, grade and corner: the base's
 and the change's, with the change's endpoints in the fanout of a changed net
 marked. The summary gives, for each pair, the largest move of setup and hold
-slack at the other endpoints and the slack of every changed endpoint.
+slack at the other endpoints, also among those with less than 100 ps of
+slack in the base, and the slack of every changed endpoint.
 """
 
 import csv
@@ -56,8 +57,13 @@ def main():
                 move = after - before
                 if side not in worst or abs(move) > abs(worst[side][0]):
                     worst[side] = (move, endpoint, before, after)
+                near = side + " under 100 ps"
+                if before < 100 and (near not in worst or abs(move) > abs(worst[near][0])):
+                    worst[near] = (move, endpoint, before, after)
         changed = sum(1 for endpoint, row in change.items() if row["changed"] == "1" or endpoint not in base)
-        for side in ("setup", "hold"):
+        for side in ("setup", "hold", "setup under 100 ps", "hold under 100 ps"):
+            if side not in worst:
+                continue
             move, endpoint, before, after = worst[side]
             lines.append(f"{name}\t{side}\t{len(change) - changed}\t{move:+.1f}\t{endpoint}\t{before:.1f}\t{after:.1f}")
     with open(output, "w", encoding="utf-8") as handle:

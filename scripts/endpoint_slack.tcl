@@ -39,6 +39,19 @@ if {[info exists ::env(SLACK_CHANGED)] && $::env(SLACK_CHANGED) ne ""} {
       }
     }
   }
+  # Output pins of a changed partition whose arcs the change reaches drive
+  # changed paths at the top too.
+  if {[info exists ::env(SLACK_CHANGED_PORTS)] && $::env(SLACK_CHANGED_PORTS) ne ""} {
+    set ports [split [string trim [read [open $::env(SLACK_CHANGED_PORTS)]]] \n]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach port $ports {
+        set pin [get_pins -quiet [$inst getName]/$port]
+        if {$pin eq ""} { fail "no pin $port on [$inst getName]" }
+        lappend drivers $pin
+      }
+    }
+  }
   foreach pin [get_fanout -from [concat {*}$drivers] -endpoints_only -flat] {
     dict set touched [get_full_name $pin] 1
   }
