@@ -16,7 +16,8 @@ for {set bit 0} {$bit < 10} {incr bit} {
 
 # RING_HWM WRITE DECODE
 # A write at word b x 0x40 + 0x04: bits 9:7, 5:3 and 1:0 low, bit 2 high,
-# bit 6 the bucket.
+# bit 6 the bucket. An AOI22 with its inputs in pairs is a NAND2, and an
+# OAI22 with one input of each pair on tie-low is a NAND2 too.
 set zero_98 [eco_gate nand2 hwm_zero_98_n Y [list A $address_n(9) B $address_n(8)] {}]
 set zero_75 [eco_gate nand2 hwm_zero_75_n Y [list A $address_n(7) B $address_n(5)] {}]
 set zero_43 [eco_gate nand2 hwm_zero_43_n Y [list A $address_n(4) B $address_n(3)] {}]
@@ -26,7 +27,7 @@ set zero_low [eco_gate nor2 hwm_zero_low Y [list A $zero_43 B $zero_10] {}]
 set zero_n [eco_gate oai22 hwm_zero_n Y [list A1 $zero_high B1 $zero_low] {A2 low B2 low}]
 set offset [eco_gate nor2 hwm_offset Y [list A $zero_n B $address_n(2)] {}]
 set access [eco_gate nor2 hwm_write_access Y [list A $request_n B $write_n] {}]
-set load_n [eco_gate oai22 hwm_load_n Y [list A1 $offset B1 $access] {A2 low B2 low}]
+set load_n [eco_gate aoi22 hwm_load_n Y [list A1 $offset A2 $access B1 $offset B2 $access] {}]
 set bucket1 [eco_gate inv hwm_bucket1 Y [list A $address_n(6)] {}]
 
 # HIGH-WATER MARK ENABLES

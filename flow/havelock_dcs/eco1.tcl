@@ -58,7 +58,7 @@ set drop_both [eco_gate nor2 drop_both Y [list A $drop0_n B $drop1_n] {}]
 set lost_n [eco_gate nand2 drop_lost_n Y [list A $drop_any B $kept_valid] {}]
 set clear_n [eco_gate nand2 clear_n Y [list A $clear_region B $clear_access] {}]
 set more [eco_gate inv more Y [list A $more_n] {}]
-set hold_n [eco_gate oai22 more_hold_n Y [list A1 $clear_n A2 $wdata28_n B1 $more] {B2 low}]
+set hold_n [eco_gate aoi22 more_hold_n Y [list A1 $more A2 $clear_n B1 $more B2 $wdata28_n] {}]
 set lost_or_hold [eco_gate nand2 more_lost_or_hold Y [list A $lost_n B $hold_n] {}]
 set reset_copy [eco_nearest_copy $reset_n $::eco_anchor]
 set next_n [eco_gate oai22 more_next_n Y [list A1 $drop_both A2 $lost_or_hold B1 $reset_copy] {B2 low}]
@@ -67,11 +67,13 @@ eco_connect $more_flop D $next
 
 # READ DATA BIT 28
 # MORE enters the top word mux of bit 28 where words 0 and 1 do, gated by
-# the ERROR_INFO word (address bits 4:2 = 2).
+# the ERROR_INFO word (address bits 4:2 = 2). The term is built from
+# two-input gates, since every cluster keeps its last AOI22 and OAI22.
 set word2_low [eco_gate nor2 word2_low Y [list A $address4 B $address2] {}]
 set word2_n [eco_gate nand2 word2_n Y [list A $word2_low B $address3] {}]
-set word_bit28_n [eco_gate oai22 word_bit28_n Y [list A1 $word2_n A2 $more_n B1 $words01_28] {B2 low}]
-set word_bit28 [eco_gate inv word_bit28 Y [list A $word_bit28_n] {}]
+set word2_more [eco_gate nor2 word2_more Y [list A $word2_n B $more_n] {}]
+set words01_n [eco_gate inv words01_28_n Y [list A $words01_28] {}]
+set word_bit28 [eco_gate nor2 word_bit28 Y [list A $words01_n B $word2_more] {}]
 eco_break $result28_mux B2 $word_bit28
 
 # SCAN STITCH

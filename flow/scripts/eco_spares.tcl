@@ -199,11 +199,27 @@ proc eco_tie_level {net} {
   return ""
 }
 
+# Free spares of an instance's kind in its cluster. A cluster keeps its
+# last spare of each kind, so that every cell stays within reach of a free
+# spare of each kind for the next change.
+proc eco_free_in_cluster {inst} {
+  set cluster [eco_cluster_of $inst]
+  set kind [eco_kind_of $inst]
+  set free 0
+  foreach other $::eco_pool {
+    if {[eco_cluster_of $other] eq $cluster && [eco_kind_of $other] eq $kind && [$other getName] ni $::eco_used} {
+      incr free
+    }
+  }
+  return $free
+}
+
 # Takes the first free spare of a kind whose pins left on their tie net sit
 # at the level that the gate's function needs.
 proc eco_take {kind ties} {
   foreach inst $::eco_pool {
     if {[eco_kind_of $inst] ne $kind || [$inst getName] in $::eco_used} continue
+    if {[eco_free_in_cluster $inst] < 2} continue
     set fits 1
     foreach {pin level} $ties {
       if {[eco_tie_level [eco_net_of $inst $pin]] ne $level} { set fits 0 }
