@@ -88,10 +88,13 @@ check-read-latency:
 
 # Power, and so the drop, rises with the clock, so each grade is summed from
 # its own pair of reports.
+CHECK_IR_NAMES ?= dcs_partition havelock_dcs
+CHECK_IR_NAMES_900 ?= dcs_partition_900 havelock_dcs_900
+
 check-ir-sum:
 	status=0; \
-	python3 scripts/check_ir_sum.py $(CHECK_PARTITION_REPORT) $(CHECK_TOP_REPORT) || status=1; \
-	python3 scripts/check_ir_sum.py --names dcs_partition_900 havelock_dcs_900 \
+	python3 scripts/check_ir_sum.py --names $(CHECK_IR_NAMES) $(CHECK_PARTITION_REPORT) $(CHECK_TOP_REPORT) || status=1; \
+	python3 scripts/check_ir_sum.py --names $(CHECK_IR_NAMES_900) \
 	  $(CHECK_PARTITION_900_REPORT) $(CHECK_TOP_900_REPORT) || status=1; \
 	exit $$status
 

@@ -199,6 +199,7 @@ ECO_CHECK_VARS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
   CHECK_PARTITION_REPORT=build/signoff/dcs_partition_eco1/report.json CHECK_TOP_REPORT=build/signoff/havelock_dcs_eco1/report.json \
   CHECK_PARTITION_900_REPORT=build/signoff/dcs_partition_eco1_900/report.json \
   CHECK_TOP_900_REPORT=build/signoff/havelock_dcs_eco1_900/report.json \
+  CHECK_IR_NAMES='dcs_partition_eco1 havelock_dcs_eco1' CHECK_IR_NAMES_900='dcs_partition_eco1_900 havelock_dcs_eco1_900' \
   CHECK_XSTATE_RTL='$(ECO_TOP_FILES)' \
   CHECK_XSTATE_NETLISTS='$(ECO_TOP_RESULTS)/6_final.v $(ECO_PARTITION_RESULTS)/6_final.v models/fakeregfile_128x64.v'
 
