@@ -285,6 +285,32 @@ if { $stage eq "scratch" } {
     if { $antenna_count > 0 } {
       repair_antennas -jumper_only
     }
+
+    # A changed net that kept its wiring from the round before can meet a
+    # held net in a violation that the router does not mend, because it
+    # leaves that wiring alone. Such a net loses its wiring and is routed
+    # again with the rest.
+    set kept {}
+    set channel [open $work_dir/drc_$check_round.[expr {$round - 1}].rpt r]
+    while { [gets $channel line] >= 0 } {
+      if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } continue
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { ![string match net:* $source] } continue
+        set name [string range $source 4 end]
+        if { [info exists changed($name)] && [[$block findNet $name] getWire] ne "NULL" } {
+          lappend kept $name
+        }
+      }
+    }
+    close $channel
+    set kept [lsort -unique $kept]
+    if { [llength $kept] } {
+      log_line "route $check_round.$round: routing again [llength $kept] changed nets that kept their wiring: $kept"
+      foreach name $kept {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+      }
+      global_route -allow_congestion -congestion_report_file $work_dir/congestion_$check_round.$round.rpt
+    }
   }
 
   foreach name $changed_nets {
