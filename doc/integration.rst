@@ -328,6 +328,59 @@ at the position of its copy's placement and orientation. A new register
 word of a partition is a change at both levels, since the spine's decode
 must accept it too.
 
+Release 1.2.1 (in work)
+-----------------------
+
+Release 1.2.1 changes ``ERROR_INFO`` and ``RING_HWM`` in metal only, at
+both levels, from the spares of release 1.2. It is not released yet, and
+the views below are those of run E2. Cells, places, outlines, pins,
+the south pin order and the read latency stay those of release 1.2, and so
+do M5 and every layer above it.
+
+.. list-table:: Views of release 1.2.1
+   :header-rows: 1
+
+   * - view
+     - ``dcs_partition``
+     - ``havelock_dcs``
+   * - LEF
+     - still valid: byte-equal to release 1.2's
+     - still valid: byte-equal to release 1.2's
+   * - GDS
+     - issued again (M1 to M4 and V1 to V3 changed)
+     - issued again (M1 to M4 and V1 to V3 changed, the changed partition
+       merged)
+   * - netlist, SPEF
+     - issued again
+     - issued again
+   * - Liberty
+     - issued again: same pins and arcs, values within about 1 ps of
+       release 1.2's, from the new parasitics
+     - issued again at both grades, same pins and arcs
+   * - SDC, port budgets, south pin order
+     - unchanged
+     - unchanged
+   * - spare lists
+     - issued again: free spares, and the 15 used ones apart
+     - issued again: free spares, and the 18 used ones apart
+
+A chip that was built with release 1.2 takes the new GDS and netlists of
+both levels, and times again with the new Liberty and SPEF. Its
+floorplan, power grid, bumps and routing above the block stay as they are.
+
+Software sees two changes, both in the interface note:
+
+- ``ERROR_INFO`` bits 31 (``VALID``) and 28 (``MORE``) are write-1-to-clear.
+  Read ``ERROR_INFO`` and ``ERROR_KEY``, then write back the value read:
+  that clears exactly what was read, and a drop captured in between stays.
+  ``MORE`` set means at least one drop was not captured. Software that
+  sees a core reset in ``STATUS`` (bit 0) between its read and its
+  write-back reads again, because the write-back could clear a capture made
+  after the reset. Release 1.2 cleared the capture on any write.
+- A write of any value to ``RING_HWM`` loads the bucket's present ring
+  occupancy, so a later read gives the peak since that write. Release 1.2
+  ignored the write.
+
 Estimates and what was not checked
 ----------------------------------
 

@@ -1097,26 +1097,35 @@ Spares used
      - function
    * - ``dcs_partition``
      - ``spare_register_u_regs``
-     - 4 NAND2, 4 NOR2, 2 OAI22, 1 INV
+     - 3 NAND2, 3 NOR2, 1 AOI22, 1 OAI22, 1 INV
      - write decode of word b x 0x40 + 0x04 from the register bus input
        registers
+   * - ``dcs_partition``
+     - ``spare_plain_grid_5_3``
+     - 1 NAND2, 1 NOR2
+     - the rest of the decode
    * - ``dcs_partition``
      - ``spare_register_u_bucket0_u_stats``, ``..._u_bucket1_u_stats``
      - 1 INV and 1 OAI22 each
      - the load as one more term of the mark gate's enable
    * - ``havelock_dcs``
      - ``spare_register_u_regs``
-     - 1 SDFH, 4 NAND2, 4 NOR2, 2 OAI22, 2 INV, 2 BUF
+     - 1 SDFH, 3 NAND2, 3 NOR2, 1 AOI22, 1 OAI22, 1 INV, 1 BUF
      - ``MORE`` and its next state, the clear qualified by data bits 31
-       and 28, the ``ERROR_INFO`` word decode, scan data delay
+       and 28, scan data delay
    * - ``havelock_dcs``
-     - ``spare_plain_grid_8_1``
-     - 1 OAI22, 1 INV
-     - ``MORE`` into bit 28 of the top word mux
+     - ``spare_plain_grid_8_1``, ``_8_0``, ``_7_1``
+     - 2 INV, 3 NOR2, 1 NAND2, 1 BUF
+     - the ``ERROR_INFO`` word decode, ``MORE`` into bit 28 of the top
+       word mux, scan data delay
 
-The partition uses 15 spares and the spine 17, which leaves every kind
-within reach of every cell (see the checks note for the reach on the
-changed layouts).
+The partition uses 15 spares and the spine 18. A cluster gives up its last
+spare of a kind to no change, so that every cell stays within reach of a
+free spare of each kind for the next one. The first record run (E2) took
+every NAND2, NOR2 and OAI22 of the partition's ``dcs_part_regs`` cluster,
+whose plain neighbours the grid had thinned, and the reach of those kinds
+grew to 22.0 um there (20.4 um for OAI22 in the spine). With the rule the
+worst reach of every kind is that of release 1.2 (see the checks note).
 
 RTL freeze
 ----------

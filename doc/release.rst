@@ -1,5 +1,122 @@
-Havelock-DCS release 1.2
-========================
+Havelock-DCS releases
+=====================
+
+Release 1.2.1 (in work)
+-----------------------
+
+Release 1.2.1 of ``havelock_dcs`` will be release 1.2 with two register
+fixes made in metal only, from the spares of release 1.2, at both levels.
+It is not declared yet: the release run M7, one uninterrupted
+``make signoff RELEASE=1`` from a clean clone, which builds release 1.2 and
+then the change, has not been made. Run E2 built the change on the final
+databases of run M6, where the four change names (``dcs_partition_eco1``,
+``dcs_partition_eco1_900``, ``havelock_dcs_eco1``,
+``havelock_dcs_eco1_900``) gave SIGNOFF PASS with ``frozen``, ``equiv`` and
+``rtl`` among the checks, and flat timing and the port budgets passed. Its
+spare check failed on the reach of the spares left (see below), and run E3
+builds the change again with every cluster keeping its last spare of a
+kind.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- ``ERROR_INFO``: ``VALID`` (bit 31) and a new ``MORE`` (bit 28) are
+  write-1-to-clear, and ``MORE`` marks a drop that was not captured. The
+  reason: software that read the capture and then cleared it lost a drop
+  captured between the two, and a drop that was not captured left no mark.
+- ``RING_HWM``: a write of any value loads the bucket's ring occupancy. The
+  reason: software can measure the peak of an interval without a core
+  reset.
+- The RTL and testbench change through ``eco/rtl.patch`` and
+  ``eco/bench.patch``, applied by ``make eco-sources`` to a copy under
+  ``build/eco1``. ``rtl/``, ``tb/`` and ``tests/cases/`` stay those of
+  release 1.2, so ``make`` still builds release 1.2.
+- The change in metal: ``make eco`` rewires spares on each level's final
+  database of release 1.2 (``flow/*/eco1.tcl``), routes only the changed
+  nets with every other net held (``flow/scripts/eco_route.tcl``), and
+  runs the flow's final report, GDS merge and views on the result. No cell
+  is added, removed, moved or resized.
+- The spare and floorplan checks read each level's list of used spares,
+  which they count as used and leave out of the free list and the reach
+  figure, and the hand-off set gives the used spares apart.
+
+Spares used and layers changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition uses 15 spares and the spine 18 (plan, section "Spares
+used"), each cluster keeping its last spare of a kind. ``MORE`` is a spare
+flop of the ``dcs_regs`` register cluster, stitched into the spine chain
+after ``u_regs/lane_drops[60]`` through two spare buffers, so that chain
+grows by one flop.
+
+.. list-table:: Layers of the change
+   :header-rows: 1
+
+   * - level
+     - routed on
+     - changed
+     - held unchanged (frozen table)
+   * - ``dcs_partition``
+     - M1 to M4
+     - M1 to M4, V1 to V3
+     - M5, M6, V4, V5
+   * - ``havelock_dcs``
+     - M1 to M3
+     - M1 to M4, V1 to V3 (M4 where rerouted nets ran before)
+     - M5 to M9, V4 to V8
+
+Both LEF files are byte-equal to release 1.2's, so pins and obstructions
+are as the other level uses them.
+
+Margins
+~~~~~~~
+
+.. list-table:: Margins of the change (run E2, ps)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (M6)
+     - change (E2)
+   * - partition setup, 850 / 900 MHz; hold
+     - +65.3 / +23.9, +13.0
+     - +65.3 / +23.9, +13.0
+   * - top setup, 850 / 900 MHz; hold
+     - +163.2 / +132.0, +14.4
+     - +161.1 / +127.7, +14.4
+   * - flat ``func`` setup at SS, 850 / 900 MHz; hold
+     - +95.2 / +29.8, +13.0
+     - +95.2 / +29.8, +13.0
+   * - partition pins over their budget minimum
+     - +28.0 (scan), +33.3 (functional)
+     - +28.0 (scan), +33.4 (functional)
+   * - largest move of an untouched endpoint, partition
+     -
+     - -4.9 setup, +3.1 hold
+   * - largest move of an untouched endpoint, top
+     -
+     - -11.8 setup (417 ps left), +5.8 hold
+
+Where the base had under 100 ps of slack, no untouched endpoint moved by
+more than 2.5 ps. The top's largest move lies on a path with 417 ps to
+spare, beside a rerouted net.
+
+Known weaknesses of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A tapped net is rerouted whole, so the change alters M4 and V3 where the
+  tapped nets ran in release 1.2, although its own wiring stays on M1 to M3
+  at the top. M5 and everything above stay as released.
+- The route step keeps the changed nets clear of violations that the
+  detailed router does not see against held wires (corner spacing and
+  end-of-line rules) by checking the spliced design with every net regular
+  and routing again around each marker. It converged after five rounds in
+  the partition and three at the top (run E2) and has not been tried on a
+  larger change.
+- Both fixes have no new register field beyond ``MORE``. ``MORE`` is on
+  the ungated clock, so it draws clock power in every cycle.
+
+Release 1.2
+-----------
 
 Release 1.2 of ``havelock_dcs`` is the design at commit 914d1b7 as built and
 signed off by run M6, one uninterrupted ``make signoff RELEASE=1`` from a
@@ -16,7 +133,7 @@ budgets, the reading of the views and the hand-off set pass at both grades
 on the same outputs. The figures are in the README and the run records.
 
 Changes since 1.1
------------------
+~~~~~~~~~~~~~~~~~
 
 - Spare clusters at both levels, made after global placement and after the
   scan stitch by ``flow/scripts/place_spares.tcl``: a plain cluster of 13
@@ -69,7 +186,7 @@ Changes since 1.1
   cells, pin bands, spare clusters and power straps, and the partition.
 
 Cost of the spares
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Spare cells (run M6)
    :header-rows: 1
@@ -125,7 +242,7 @@ each register file counted with its Liberty power plus 3 mW.
      - +28.0 (scan input), +33.3 (functional input), +41.6 (output)
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` gathers the set under ``build/handoff`` with a manifest
 that names each file, its level, run M6 and commit 914d1b7:
@@ -146,7 +263,7 @@ clock is modelled in the timing views, how the copies are placed, and what
 a later metal-only change keeps.
 
 Assumptions
------------
+~~~~~~~~~~~
 
 - The register files have a typical view only, used at every corner with a
   10% derate each way on arcs and checks. Every timing figure and every arc
@@ -159,7 +276,7 @@ Assumptions
   A change that reroutes much more than its own nets can move more.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The partition keeps the least hold margin, +13.0 ps at FF between two
   registers of the forwarding window on two leaves of one gated tree. A

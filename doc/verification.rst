@@ -408,3 +408,62 @@ Not covered
 - The bench's gate-level runs and coverage run in sign-off at both levels,
   and the AXI ports are timed in flat timing (run M2). The bench itself
   does not check timing at the AXI ports.
+
+Release 1.2.1 bench
+-------------------
+
+The change's bench is the base bench with ``eco/bench.patch`` applied, on
+the RTL with ``eco/rtl.patch`` applied, both copied under ``build/eco1`` by
+``make eco-sources``. The base files stay locked. The patch changes the
+bench only where the function changed:
+
+- The reference model holds ``VALID``, ``MORE`` and the captured drop. A
+  clearing write counts ahead of the drops of its own cycle, and of two
+  drops in one cycle lane 0's is captured.
+- The capture check also compares ``MORE`` and the fields that read 0
+  while ``VALID`` is 0.
+- In ``errors`` a write of 0 now clears nothing, and a write of all ones
+  clears both bits.
+
+Sign-off allows twelve runs, and the base has twelve, so each new test
+follows an existing one in the same run (``+test=errors +then=error_info``
+and ``+test=axi +then=ring_hwm``). Before the second test the bench stops
+its traffic, lets every posted update commit, asserts both resets for 31
+and 28 cycles (minimums 16 and 8), returns its own state to that of
+power-up and walks the horizon on, since it never decreases. Every check
+stays on through that restart.
+
+.. list-table:: New tests
+   :header-rows: 1
+
+   * - test
+     - what it checks
+   * - ``error_info``
+     - each of ``VALID`` and ``MORE`` cleared alone and together, and by a
+       write-back of the value read; writes of 0 and of 0x6FFF_FFFF clear
+       nothing; writes with a byte strobe low answer SLVERR; ``MORE`` from
+       two drops in one cycle with ``VALID`` 0 and 1, and from a drop while
+       ``VALID`` is set; drops meeting a clearing write a cycle before, in
+       and after the write's own cycle, against the cycles the interface
+       note gives; a clearing write during core reset (SLVERR) and in the
+       first cycle after it; a write-back across a core reset, which clears
+       the unseen capture
+   * - ``ring_hwm``
+     - each of the eight marks written while idle with the other seven
+       busy, which keep their marks; the mark rising again after the write;
+       a write under spread traffic; writes while the occupancy rises at
+       the write and while the ring drains, swept over 31 positions and
+       each read equal to the occupancy of the write's cycle 5; a write
+       with a strobe low, during core reset and in the first cycle after it
+
+Results of ``make eco-bench`` and ``make eco-mutants``: every run passes
+(lock, design, bench), and mutants and coverage pass at both levels with the
+same figures and survivors as the base (partition 29 of 30, top 28 of 30,
+every control mutant; lines 99.6 % and 99.8 %, branches 98.0 % and 99.0 %).
+The draw put four mutants into the new logic, and each was caught. Hand-made
+mutants of the new logic, applied to a scratch copy only, were caught too,
+among them a mark that loads 0 and rises a cycle later, and a load whose
+enable also runs in the next cycle. One hand mutant, a fall of the
+occupancy ignored in the cycle after a load, cannot change any output,
+because the mark's clock only fires in that cycle on another load, a rise
+or a reset, none of which the register bus allows in that cycle.

@@ -12,7 +12,8 @@ and H1a to Z5 are builds of the top under changed host conditions, recorded
 under top-12 in ``havelock_dcs.rst``. B1, P24, top-13 and S10 are the
 900 MHz grade's (``grade_900.rst``), C1 to C4 time the scan capture
 cycle (``capture.rst``), and P25 to P31, top-15 to top-18 and S11 to S14
-are release 1.2's (``eco_readiness.rst``). WNS and TNS are setup at SS in ``func``; hold is the worst over the
+are release 1.2's (``eco_readiness.rst``). E1 to E3 make the metal-only
+change of release 1.2.1 on M6's databases (``metal_change.rst``). WNS and TNS are setup at SS in ``func``; hold is the worst over the
 corners that the run judged. Placement figures use placement parasitics and
 ideal clocks, global route figures global-route parasitics, and sign-off
 figures extracted parasitics.
@@ -509,6 +510,30 @@ figures extracted parasitics.
      - 0
      - 0
      - as S14
+   * - E1
+     - release 1.2.1 change from spares on M6's databases, changed nets routed with the rest held; sign-off of the change names failed routing (21 partition, 4 top), partition DRC (8) and top hold at ``MORE``'s scan input
+     - +65.3 (partition), +163.0 (top)
+     - 0
+     - +13.0 (partition), -0.9 (top)
+     - 0
+     - 21 and 4 (routing), 8 (DRC deck)
+     - 15 and 15 spares, no cell added
+   * - E2
+     - the change with check rounds in the route step and two scan buffers; all four change names SIGNOFF PASS with ``--record``, flat timing and budgets pass; the spare reach failed (22.0 um partition, 20.4 um spine) and the IR sum read the wrong names
+     - +65.3 / +23.9 (partition), +161.1 / +127.7 (top), +29.8 / +95.2 (flat, 900 / 850 MHz)
+     - 0
+     - +13.0 (partition, flat), +14.4 (top)
+     - 0
+     - 0
+     - 15 and 17 spares, no cell added
+   * - E3
+     - the change with every cluster keeping its last spare of a kind; spare reach as in release 1.2 on the patched databases; in work
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 
 M1: make signoff

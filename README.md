@@ -18,6 +18,24 @@ own logic (`havelock_dcs`).
 
 ## Status
 
+Release 1.2.1 is in work and not released. It changes two registers in
+metal only, from the spares of release 1.2 (`ERROR_INFO` write-1-to-clear
+with a new `MORE` bit, and `RING_HWM` reloaded by a write), at both
+levels. In run E2 (commit 040d42f, the change's steps on the final
+databases of run M6) the four change names gave SIGNOFF PASS with
+`--record`, with `frozen`, `equiv` and `rtl` among the checks and no cell
+added, removed, moved or resized: `dcs_partition_eco1`,
+`dcs_partition_eco1_900`, `havelock_dcs_eco1` and `havelock_dcs_eco1_900`.
+Flat timing at both grades and the port budgets in all four placements
+passed on the changed layouts, and both LEF files equal release 1.2's byte
+for byte. The spare check failed in E2: the change had used the last NAND2,
+NOR2 and OAI22 of a register cluster, and the reach of those kinds grew to
+22.0 um against 20 um. The change now leaves every cluster its last spare
+of each kind, which gives the reach of release 1.2 on the patched
+databases. The layout with that rule (run E3) and the release run M7 have
+not been completed. The section "Release 1.2.1" below gives E2's figures
+and what is open.
+
 Release 1.2, commit 914d1b7, run M6, is the current release. Both levels
 give SIGNOFF PASS under the release bars at both grades, with nothing
 open: `dcs_partition` and `havelock_dcs` at 850 MHz, `dcs_partition_900`
@@ -71,6 +89,53 @@ Open:
   figures rest on an assumed bump map, figures through the register files
   rest on their typical-only view, and repeatability was shown on machines
   of one kind only.
+
+### Release 1.2.1 (in work, run E2)
+
+What changed (release note `doc/release.rst`, plan section "Metal-only
+change (release 1.2.1)"):
+
+- `ERROR_INFO` bits 31 (`VALID`) and 28 (`MORE`) are write-1-to-clear;
+  `MORE` marks a drop that was not captured. A write of any value to
+  `RING_HWM` loads the bucket's ring occupancy. The interface note gives
+  every same-cycle meeting and what release 1.2 did.
+- RTL, reference model and testbench change only through `eco/rtl.patch`
+  and `eco/bench.patch`, which make applies to a copy under `build/eco1`.
+  The bench runs the two new tests after `errors` and `axi` in the same
+  runs, since sign-off allows twelve runs.
+- `make eco`: spares rewired on each level's released database
+  (`flow/*/eco1.tcl`), only the changed nets routed with every other net
+  held (`flow/scripts/eco_route.tcl`), then the flow's final report, GDS
+  and views. `make signoff` builds the base and then the change.
+- Spares used: 15 in the partition and 18 in the spine, from the register
+  clusters beside the changed logic and the nearest plain clusters, each
+  cluster keeping its last spare of a kind; `MORE` is a spare flop
+  stitched into a spine chain. Layers changed: M1 to M4 and V1 to V3 at both levels (the change
+  routes on M1 to M4 in the partition and M1 to M3 at the top, and the
+  nets it reroutes ran on M4 before); M5 and everything above as released.
+
+| figure | release 1.2 (M6) | release 1.2.1 (E2) |
+|---|---|---|
+| partition setup, 850 / 900 MHz; hold | +65.3 / +23.9, +13.0 ps | +65.3 / +23.9, +13.0 ps |
+| top setup, 850 / 900 MHz; hold | +163.2 / +132.0, +14.4 ps | +161.1 / +127.7, +14.4 ps |
+| flat `func` setup SS, 850 / 900 MHz; hold | +95.2 / +29.8, +13.0 ps | +95.2 / +29.8, +13.0 ps |
+| worst partition pin over its budget minimum | +28.0 ps (scan), +33.3 ps (func) | +28.0 ps (scan), +33.4 ps (func) |
+| largest move of an untouched endpoint, setup / hold | | partition -4.9 / +3.1 ps; top -11.8 / +5.8 ps (at most 2.5 ps where the base had under 100 ps of slack) |
+| cells added, removed, moved, resized; nets rerouted | | 0, 0, 0, 0; partition 33, top 35 |
+| block power, 850 MHz | 210.3 mW | 210.3 mW |
+
+Open:
+
+- Run E3 (the layout with every cluster keeping its last spare of a kind)
+  with sign-off of the four change names and the change's own checks, then
+  the release run M7 and CI on its commit, the README targets and the
+  hand-off manifest from M7.
+- The largest move of an untouched endpoint at the top, -11.8 ps of setup
+  at `u_regs/core_resp[1]` (417 ps of slack left), is more than the 7 ps
+  that the base's margins assume. Every endpoint still keeps over 10 ps.
+- The frozen tables hold M5 and every layer above unchanged. M1 to M4
+  change, because the change reroutes each tapped net whole rather than
+  adding a branch to it.
 
 Closed in earlier releases and unchanged since:
 
@@ -137,13 +202,15 @@ register file with its Liberty power plus 3 mW.
 - `doc/interface.rst`: ports and registers, fully enough to verify from.
 - `doc/integration.rst`: views, placing the copies, clocking of the AXI
   master, resets, budgets, scan and power for the chip team.
-- `doc/release.rst`: release 1.2, what changed since 1.1, the cost of the
-  spares, its hand-off set, assumptions and known weaknesses.
+- `doc/release.rst`: release 1.2.1 (the metal-only change) and release
+  1.2, what changed, the cost of the spares, the hand-off sets,
+  assumptions and known weaknesses.
 - `doc/design_review.rst`: the review table and the test or run of each row.
 - `doc/verification.rst`: the testbench, its runs and what each covers.
 - `doc/models.rst`: the protocol models.
 - `doc/checks.rst`: the project's own checks and their results.
-- `runs/`: the run table and records.
+- `runs/`: the run table and records (`runs/metal_change.rst` for release
+  1.2.1).
 
 ## Tools
 
@@ -166,6 +233,9 @@ make handoff      # the hand-off set and its manifest under build/handoff, after
 make stage-digests   # SHA-256 of each stage's DEF at both levels, build/digests/stages.tsv
 make pictures     # runs/havelock_dcs.png and runs/dcs_partition.png from both final databases
 make check-spares # spare reach, ties and clock sinks of both levels, and their spare lists
+make eco-bench    # the release 1.2.1 change's bench (patched RTL and bench under build/eco1)
+make eco          # the change in metal on both levels' final databases, with its views
+make eco-signoff  # the change's layouts, sign-off of its four names, own checks, flat timing, slack against the base, hand-off
 ```
 
 The test command is `make test`. CI (`.ci/run`) runs `make ci-function` and
