@@ -280,7 +280,14 @@ if { $stage eq "scratch" } {
     }
     incr round
     if { $round > $repair_rounds } {
-      fail "DRC or antenna violations left after $repair_rounds repair rounds (see $work_dir)"
+      if { $antenna_count > 0 } {
+        fail "antenna violations left after $repair_rounds repair rounds (see $work_dir)"
+      }
+      # The router counts held nets as special wires here. What it leaves
+      # goes to the check of the spliced design with every net regular,
+      # which decides, and a real violation comes back as an obstruction.
+      log_line "route $check_round.$round: $drc_count DRC violations left to the check with every net regular"
+      break
     }
     if { $antenna_count > 0 } {
       repair_antennas -jumper_only
