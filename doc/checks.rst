@@ -488,7 +488,8 @@ cluster's tie nets (a tie cell counts as used where its net reaches a pin of
 no free spare). Used cells keep the clock and placement tests and skip the
 tie, open-output and ``dont_touch`` tests. A used tie cell's net may leave
 the cluster. Reach is measured to free spares only. The free list keeps its
-name and columns (``build/checks/spares_<level>_eco1.csv``), and the used
+name and columns (``build/checks_eco1/spares_<level>_eco1.csv`` under
+``make eco-checks``), and the used
 spares go to a separate file beside it
 (``spares_<level>_eco1_used.csv``), with the role as a sixth column. A spare
 that is off its tie net but not on the list still fails as before.
@@ -576,3 +577,36 @@ spare flop was stitched between ``u_regs/lane_drops[59]`` and
      - pass
 
 Every bad input above failed as expected on the same copies.
+
+On the changed layouts of run E3 (``make eco-checks``), with each level's
+list of used spares:
+
+.. list-table:: The change's checks in run E3
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - check
+     - result
+     - status
+   * - spares, partition
+     - 15 used, 480 free; worst reach 16.9 um (OAI22), as in release 1.2
+     - pass
+   * - spares, top
+     - 18 used, 416 free; worst reach 15.7 um (XOR2), as in release 1.2
+     - pass
+   * - floorplan, top
+     - 1,829 scan flops on 6 chains of 304 to 306 with ``MORE``, 1 of 1
+       used spare flops on a chain, no hop between clock trees without a
+       lockup latch
+     - pass
+   * - scan shift, both levels
+     - 8 partition chains and 38 block chains, no wrong bit
+     - pass
+   * - bad inputs of the change
+     - the eight cases above, each failing with its line
+     - pass
+
+Before the rule that a cluster keeps its last spare of each kind, the
+check failed on run E2's layouts, where the change had taken every NAND2,
+NOR2 and OAI22 of the partition's ``dcs_part_regs`` cluster (worst reach
+22.0 um) and the spine's last OAI22 near ``dcs_regs`` (20.4 um).

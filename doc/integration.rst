@@ -328,12 +328,12 @@ at the position of its copy's placement and orientation. A new register
 word of a partition is a change at both levels, since the spine's decode
 must accept it too.
 
-Release 1.2.1 (in work)
------------------------
+Release 1.2.1 (not declared)
+----------------------------
 
 Release 1.2.1 changes ``ERROR_INFO`` and ``RING_HWM`` in metal only, at
-both levels, from the spares of release 1.2. It is not released yet, and
-the views below are those of run E2. Cells, places, outlines, pins,
+both levels, from the spares of release 1.2. It is not declared yet, and
+the views below are those of run E3. Cells, places, outlines, pins,
 the south pin order and the read latency stay those of release 1.2, and so
 do M5 and every layer above it.
 

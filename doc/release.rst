@@ -1,21 +1,20 @@
 Havelock-DCS releases
 =====================
 
-Release 1.2.1 (in work)
------------------------
+Release 1.2.1 (not declared)
+----------------------------
 
-Release 1.2.1 of ``havelock_dcs`` will be release 1.2 with two register
-fixes made in metal only, from the spares of release 1.2, at both levels.
-It is not declared yet: the release run M7, one uninterrupted
-``make signoff RELEASE=1`` from a clean clone, which builds release 1.2 and
-then the change, has not been made. Run E2 built the change on the final
-databases of run M6, where the four change names (``dcs_partition_eco1``,
-``dcs_partition_eco1_900``, ``havelock_dcs_eco1``,
-``havelock_dcs_eco1_900``) gave SIGNOFF PASS with ``frozen``, ``equiv`` and
-``rtl`` among the checks, and flat timing and the port budgets passed. Its
-spare check failed on the reach of the spares left (see below), and run E3
-builds the change again with every cluster keeping its last spare of a
-kind.
+Release 1.2.1 of ``havelock_dcs`` is release 1.2 with two register fixes
+made in metal only, from the spares of release 1.2, at both levels. It is
+built and signed off, but not declared: the release run M7, one
+uninterrupted ``make signoff RELEASE=1`` from a clean clone, which builds
+release 1.2 and then the change, has not been made. In run E3, the change's
+steps on the final databases of run M6, the four change names
+(``dcs_partition_eco1``, ``dcs_partition_eco1_900``,
+``havelock_dcs_eco1``, ``havelock_dcs_eco1_900``) give SIGNOFF PASS with
+``frozen``, ``equiv`` and ``rtl`` among the checks, and the project's own
+checks, flat timing and the port budgets pass on the changed layouts at
+both grades.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -71,33 +70,36 @@ are as the other level uses them.
 Margins
 ~~~~~~~
 
-.. list-table:: Margins of the change (run E2, ps)
+.. list-table:: Margins of the change (run E3, ps)
    :header-rows: 1
 
    * - figure
      - release 1.2 (M6)
-     - change (E2)
+     - change (E3)
    * - partition setup, 850 / 900 MHz; hold
      - +65.3 / +23.9, +13.0
      - +65.3 / +23.9, +13.0
    * - top setup, 850 / 900 MHz; hold
      - +163.2 / +132.0, +14.4
-     - +161.1 / +127.7, +14.4
+     - +159.3 / +125.9, +14.4
    * - flat ``func`` setup at SS, 850 / 900 MHz; hold
      - +95.2 / +29.8, +13.0
      - +95.2 / +29.8, +13.0
    * - partition pins over their budget minimum
      - +28.0 (scan), +33.3 (functional)
-     - +28.0 (scan), +33.4 (functional)
+     - +28.1 (scan), +33.4 (functional)
    * - largest move of an untouched endpoint, partition
      -
-     - -4.9 setup, +3.1 hold
+     - -5.9 setup, +4.3 hold
    * - largest move of an untouched endpoint, top
      -
-     - -11.8 setup (417 ps left), +5.8 hold
+     - -11.9 setup (417 ps left), +5.4 hold
+   * - worst changed endpoint, setup at SS 900 MHz / hold at FF
+     -
+     - partition +227.7 / +27.0, top +118.3 / +22.1
 
 Where the base had under 100 ps of slack, no untouched endpoint moved by
-more than 2.5 ps. The top's largest move lies on a path with 417 ps to
+more than 3.2 ps. The top's largest move lies on a path with 417 ps to
 spare, beside a rerouted net.
 
 Known weaknesses of the change
@@ -109,9 +111,8 @@ Known weaknesses of the change
 - The route step keeps the changed nets clear of violations that the
   detailed router does not see against held wires (corner spacing and
   end-of-line rules) by checking the spliced design with every net regular
-  and routing again around each marker. It converged after five rounds in
-  the partition and three at the top (run E2) and has not been tried on a
-  larger change.
+  and routing again around each marker. It converged after three rounds at
+  each level (run E3) and has not been tried on a larger change.
 - Both fixes have no new register field beyond ``MORE``. ``MORE`` is on
   the ungated clock, so it draws clock power in every cycle.
 

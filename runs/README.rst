@@ -527,13 +527,13 @@ figures extracted parasitics.
      - 0
      - 15 and 17 spares, no cell added
    * - E3
-     - the change with every cluster keeping its last spare of a kind; spare reach as in release 1.2 on the patched databases; in work
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - the change with every cluster keeping its last spare of a kind, record of the four change names: all SIGNOFF PASS, every own check of the change passes (spare reach 16.9 / 15.7 um as in release 1.2), flat timing and budgets pass
+     - +65.3 / +23.9 (partition), +159.3 / +125.9 (top), +95.2 / +29.8 (flat, 850 / 900 MHz)
+     - 0
+     - +13.0 (partition, flat), +14.4 (top)
+     - 0
+     - 0
+     - 15 and 18 spares, no cell added
 
 
 M1: make signoff

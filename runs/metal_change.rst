@@ -100,19 +100,112 @@ is an AOI22 with its inputs in pairs, the spine's OAI22 terms are an AOI22
 and two-input gates from three plain clusters, and the IR sum takes its
 reports' names.
 
-E3: the change as released (record run)
----------------------------------------
+E3: the change with every cluster keeping its last spare (record run)
+---------------------------------------------------------------------
 
 The logic step with the rule that a cluster keeps its last spare of each
-kind takes 15 spares in the partition and 18 in the spine. On the patched
-databases the spare check gives the worst reach of release 1.2 for every
-kind (partition 16.9 um for OAI22, spine 15.7 um). In the partition's
-second round the router left three end-of-line violations between a held
-net and a changed tie net that had kept its wiring from the round before,
-and the step failed after its repair rounds::
+kind took 15 spares in the partition and 18 in the spine, with 34 and 38
+changed nets. In the partition's second round the router left three
+end-of-line violations between a held net and a changed tie net that had
+kept its wiring from the round before, and the first attempt failed after
+its repair rounds::
 
     route 1.4: 15 DRC violations, 0 antenna violations
     FAILED: DRC or antenna violations left after 4 repair rounds
 
-The step now routes such a changed net again with the rest. The run is in
-work.
+The step now routes such a net again and, where the router still reports a
+violation against held special wires, leaves it to the check with every
+net regular, which decides. With that, the rounds were::
+
+    check 0: box 45.59 56.46 85.16 96.36 um, 22 markers on changed nets, 108 between held nets
+    route 1.5: 3 DRC violations left to the check with every net regular
+    check 1: box 45.59 56.46 85.16 96.36 um, 8 markers on changed nets, 108 between held nets
+    check 2: box 45.59 56.46 85.16 96.36 um, 3 markers on changed nets, 108 between held nets
+    check 3: box 45.59 56.46 85.16 96.36 um, 0 markers on changed nets, 108 between held nets
+
+in the partition (33 obstructions, 26 minutes, most of it in the repair
+rounds of round 1), and 3, 1, 1 and 0 markers at the top (5 obstructions,
+13 minutes). Sign-off of the four names with ``--record``::
+
+    SIGNOFF PASS dcs_partition_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dcs_partition_eco1_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS havelock_dcs_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS havelock_dcs_eco1_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+    spare cells pass: dcs_partition, 36 clusters (3 register), 495 cells, 57.78 um2, worst reach in um ... oai22 16.9 ...
+    spare cells pass: havelock_dcs, 32 clusters (2 register), 434 cells, 50.42 um2, worst reach in um ... oai22 15.6 ...
+    pass  scan: 1 of 1 used spare flops on a chain, 0 on none
+
+.. list-table:: Run E3 against release 1.2 (M6), ps unless given
+   :header-rows: 1
+
+   * - figure
+     - M6
+     - E3
+   * - partition setup 850 / 900 MHz, hold
+     - +65.3 / +23.9, +13.0
+     - +65.3 / +23.9, +13.0
+   * - top setup 850 / 900 MHz, hold
+     - +163.2 / +132.0, +14.4
+     - +159.3 / +125.9, +14.4
+   * - flat func SS 850 / 900 MHz, hold (FF)
+     - +95.2 / +29.8, +13.0
+     - +95.2 / +29.8, +13.0
+   * - partition pins over their minimum, scan / functional
+     - +28.0 / +33.3
+     - +28.1 / +33.4
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted, partition / top
+     -
+     - 34 / 38
+   * - spare reach, worst kind, partition / spine
+     - 16.9 / 15.7 um
+     - 16.9 / 15.7 um
+   * - block power 850 MHz (sign-off, TT)
+     - 210.3 mW
+     - 210.3 mW
+
+The new paths, from ``make eco-slack`` (worst over both grades and
+corners; setup at SS, hold at FF):
+
+.. list-table:: New paths of the change
+   :header-rows: 1
+
+   * - endpoint
+     - setup
+     - hold
+   * - ``u_bucket0/u_stats/u_hwm_gate/u_icg/ENA``
+     - +275.5
+     - +129.3
+   * - ``u_bucket1/u_stats/u_hwm_gate/u_icg/ENA``
+     - +235.5
+     - +142.5
+   * - ``u_regs/error_valid`` D
+     - +339.6
+     - +74.8
+   * - ``u_regs/u_capture_gate/u_icg/ENA``
+     - +271.6
+     - +109.1
+   * - ``MORE`` (``spare_register_u_regs_sdfh_19``) D
+     - +365.2
+     - +38.8
+   * - ``MORE`` SI
+     - +847.0
+     - +37.1
+   * - ``u_regs/core_rdata[28]`` D
+     - +284.6
+     - +75.2
+
+Untouched endpoints moved by at most -5.9 ps of setup and +4.3 ps of hold
+in the partition, and -11.9 ps of setup and +5.4 ps of hold at the top, on
+``u_regs/core_resp[1]`` with 417 ps left, beside the rerouted nets of the
+``top_hit`` decode. Where the base had under 100 ps of slack, no untouched
+endpoint moved by more than 3.2 ps. The partition's ``scan_out[4]`` lost
+78 ps of setup (347 to 269 ps at SS), because one of the address taps is a
+hold buffer on the chain that ends there, and the top's ``scan_out`` ports
+fed by it count as changed.
+
+Not run in E3: the hand-off of the change was gathered, but stage digests
+of the change are not written; the change was not rebuilt from a clean
+clone (that is M7).

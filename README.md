@@ -18,23 +18,26 @@ own logic (`havelock_dcs`).
 
 ## Status
 
-Release 1.2.1 is in work and not released. It changes two registers in
-metal only, from the spares of release 1.2 (`ERROR_INFO` write-1-to-clear
-with a new `MORE` bit, and `RING_HWM` reloaded by a write), at both
-levels. In run E2 (commit 040d42f, the change's steps on the final
-databases of run M6) the four change names gave SIGNOFF PASS with
-`--record`, with `frozen`, `equiv` and `rtl` among the checks and no cell
+Release 1.2.1 is built and signed off, but not declared. It changes two
+registers in metal only, from the spares of release 1.2 (`ERROR_INFO`
+write-1-to-clear with a new `MORE` bit, and `RING_HWM` reloaded by a
+write), at both levels. In run E3 (the change's steps on the final
+databases of run M6, record at commit 076a92a) the four change names give
+SIGNOFF PASS, with `frozen`, `equiv` and `rtl` among the checks and no cell
 added, removed, moved or resized: `dcs_partition_eco1`,
 `dcs_partition_eco1_900`, `havelock_dcs_eco1` and `havelock_dcs_eco1_900`.
-Flat timing at both grades and the port budgets in all four placements
-passed on the changed layouts, and both LEF files equal release 1.2's byte
-for byte. The spare check failed in E2: the change had used the last NAND2,
-NOR2 and OAI22 of a register cluster, and the reach of those kinds grew to
-22.0 um against 20 um. The change now leaves every cluster its last spare
-of each kind, which gives the reach of release 1.2 on the patched
-databases. The layout with that rule (run E3) and the release run M7 have
-not been completed. The section "Release 1.2.1" below gives E2's figures
-and what is open.
+On the changed layouts the spare check (every cluster keeps its last spare
+of a kind, so the reach of release 1.2 stands), the floorplan and scan
+checks with the used spares, the scan shift runs, flat timing at both
+grades, the port budgets in all four placements and the project's other
+checks pass (IR sums 1.67% and 2.27% at 850 MHz, as in release 1.2), the
+change's hand-off set of 42 files is gathered with its manifest
+(`make eco-handoff`), and both LEF files equal release 1.2's byte for
+byte. The
+release run M7 (`make signoff RELEASE=1` from a clean clone, which builds
+release 1.2 and then the change) has not been made, so release 1.2.1 is
+not declared. The section "Release 1.2.1" below gives E3's figures and what
+is open.
 
 Release 1.2, commit 914d1b7, run M6, is the current release. Both levels
 give SIGNOFF PASS under the release bars at both grades, with nothing
@@ -90,7 +93,7 @@ Open:
   rest on their typical-only view, and repeatability was shown on machines
   of one kind only.
 
-### Release 1.2.1 (in work, run E2)
+### Release 1.2.1 (run E3, not declared)
 
 What changed (release note `doc/release.rst`, plan section "Metal-only
 change (release 1.2.1)"):
@@ -114,28 +117,33 @@ change (release 1.2.1)"):
   routes on M1 to M4 in the partition and M1 to M3 at the top, and the
   nets it reroutes ran on M4 before); M5 and everything above as released.
 
-| figure | release 1.2 (M6) | release 1.2.1 (E2) |
+| figure | release 1.2 (M6) | release 1.2.1 (E3) |
 |---|---|---|
 | partition setup, 850 / 900 MHz; hold | +65.3 / +23.9, +13.0 ps | +65.3 / +23.9, +13.0 ps |
-| top setup, 850 / 900 MHz; hold | +163.2 / +132.0, +14.4 ps | +161.1 / +127.7, +14.4 ps |
+| top setup, 850 / 900 MHz; hold | +163.2 / +132.0, +14.4 ps | +159.3 / +125.9, +14.4 ps |
 | flat `func` setup SS, 850 / 900 MHz; hold | +95.2 / +29.8, +13.0 ps | +95.2 / +29.8, +13.0 ps |
-| worst partition pin over its budget minimum | +28.0 ps (scan), +33.3 ps (func) | +28.0 ps (scan), +33.4 ps (func) |
-| largest move of an untouched endpoint, setup / hold | | partition -4.9 / +3.1 ps; top -11.8 / +5.8 ps (at most 2.5 ps where the base had under 100 ps of slack) |
-| cells added, removed, moved, resized; nets rerouted | | 0, 0, 0, 0; partition 33, top 35 |
+| worst partition pin over its budget minimum | +28.0 ps (scan), +33.3 ps (func) | +28.1 ps (scan), +33.4 ps (func) |
+| largest move of an untouched endpoint, setup / hold | | partition -5.9 / +4.3 ps; top -11.9 / +5.4 ps (at most 3.2 ps where the base had under 100 ps of slack) |
+| worst slack of a changed endpoint, setup (SS, 900 MHz) / hold (FF) | | partition +227.7 / +27.0 ps; top +118.3 / +22.1 ps |
+| spare reach after the change, worst kind | partition 16.9 um, spine 15.7 um | partition 16.9 um, spine 15.7 um |
+| cells added, removed, moved, resized; nets rerouted | | 0, 0, 0, 0; partition 34, top 38 |
 | block power, 850 MHz | 210.3 mW | 210.3 mW |
 
 Open:
 
-- Run E3 (the layout with every cluster keeping its last spare of a kind)
-  with sign-off of the four change names and the change's own checks, then
-  the release run M7 and CI on its commit, the README targets and the
-  hand-off manifest from M7.
-- The largest move of an untouched endpoint at the top, -11.8 ps of setup
+- The release run M7 and CI on its commit; then release 1.2.1 is declared,
+  with the README targets and the change's hand-off manifest from M7.
+- The largest move of an untouched endpoint at the top, -11.9 ps of setup
   at `u_regs/core_resp[1]` (417 ps of slack left), is more than the 7 ps
-  that the base's margins assume. Every endpoint still keeps over 10 ps.
+  that the base's margins assume. Where the base had under 100 ps of slack
+  no endpoint moved by more than 3.2 ps, and every endpoint keeps over
+  10 ps in sign-off.
 - The frozen tables hold M5 and every layer above unchanged. M1 to M4
   change, because the change reroutes each tapped net whole rather than
   adding a branch to it.
+- The partition's route step took three check rounds, one with the
+  router's repair rounds spent on violations that it reports only against
+  held special wires (26 minutes at 4 threads).
 
 Closed in earlier releases and unchanged since:
 
