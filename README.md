@@ -33,10 +33,9 @@ grades, the port budgets in all four placements and the project's other
 checks pass (IR sums 1.67% and 2.27% at 850 MHz, as in release 1.2), the
 change's hand-off set of 42 files is gathered with its manifest
 (`make eco-handoff`), and both LEF files equal release 1.2's byte for
-byte. The
-release run M7 (`make signoff RELEASE=1` from a clean clone, which builds
-release 1.2 and then the change) has not been made, so release 1.2.1 is
-not declared. The section "Release 1.2.1" below gives E3's figures and what
+byte. The release run M7 (`make signoff RELEASE=1` from a clean clone,
+which builds release 1.2 and then the change) has not been made, so
+release 1.2.1 is not declared. The section "Release 1.2.1" below gives E3's figures and what
 is open.
 
 Release 1.2, commit 914d1b7, run M6, is the current release. Both levels
@@ -113,9 +112,10 @@ change (release 1.2.1)"):
 - Spares used: 15 in the partition and 18 in the spine, from the register
   clusters beside the changed logic and the nearest plain clusters, each
   cluster keeping its last spare of a kind; `MORE` is a spare flop
-  stitched into a spine chain. Layers changed: M1 to M4 and V1 to V3 at both levels (the change
-  routes on M1 to M4 in the partition and M1 to M3 at the top, and the
-  nets it reroutes ran on M4 before); M5 and everything above as released.
+  stitched into a spine chain.
+- Layers changed: M1 to M4 and V1 to V3 at both levels (the change routes
+  on M1 to M4 in the partition and M1 to M3 at the top, and the nets it
+  reroutes ran on M4 before); M5 and everything above as released.
 
 | figure | release 1.2 (M6) | release 1.2.1 (E3) |
 |---|---|---|
