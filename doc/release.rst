@@ -115,6 +115,13 @@ Known weaknesses of the change
   each level (run E3) and has not been tried on a larger change.
 - Both fixes have no new register field beyond ``MORE``. ``MORE`` is on
   the ungated clock, so it draws clock power in every cycle.
+- The change's sign-off configurations repeat the settings of the base's
+  common files (power sources, scan, crossings, port budgets), because the
+  base's configurations stay as released and an included file cannot be
+  overridden.
+- The partition's ``scan_out[4]`` lost 78 ps of setup at SS (347 to 269
+  ps), because one address tap is a hold buffer on the chain that ends
+  there.
 
 Release 1.2
 -----------
