@@ -307,6 +307,9 @@ in turn.
      - waits for the clear to end, then as above
    * - ``CNT_COMMAND`` write of a value other than 1 or 2
      - SLVERR, no effect
+   * - counter access that needs a ``CNT_*`` register not loaded since core
+       reset (see the partition registers)
+     - SLVERR, no effect; reads return 0
    * - unmapped address, in the AXI or the core-side range
      - DECERR, no effect; reads return 0
 
@@ -441,7 +444,20 @@ within 16 cycles of the core being ready, and its write response is given
 once it has left the pipeline. A counter write is then an event of the key
 between two commits and is seen by later reads as such. A counter read
 returns the value after every commit that entered the pipeline before it.
-``CNT_*`` registers are reset by core reset.
+
+Core reset clears ``CNT_INDEX``, ``CNT_DATA_LO`` and ``CNT_DATA_HI`` and
+marks each of them not loaded. A write loads the register that it names,
+and a counter read loads both data registers when it completes. Until a
+register is loaded again, the accesses that need it end with SLVERR and
+have no effect:
+
+- a read of that register, which returns 0
+- a counter read (command 1) while ``CNT_INDEX`` is not loaded
+- a counter write (command 2) while any of the three is not loaded
+
+A counter access sequence split by a core reset therefore fails at its
+next access instead of acting on, or returning, what the reset left. Release
+1.2 answered these accesses OKAY with the cleared registers.
 
 Error capture
 -------------

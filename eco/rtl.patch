@@ -50,17 +50,87 @@ diff -ruN a/rtl/dcs_part_regs.sv b/rtl/dcs_part_regs.sv
  
    // COUNTER OPERATIONS
    output logic [1:0]                        op_valid,
-@@ -61,6 +62,10 @@
+@@ -40,6 +41,9 @@
+   logic [DATA_W-1:0]  cnt_data_hi;
+   logic               pending;
+   logic               pending_write;
++  logic               index_loaded;       // written since core reset
++  logic               lo_loaded;
++  logic               hi_loaded;
+ 
+   // ADDRESS DECODE
+   logic                  stat_space;
+@@ -50,6 +54,7 @@
+   logic                  write_hi;
+   logic                  write_command;
+   logic                  command_valid;
++  logic                  read_access;
+ 
+   assign stat_space = reg_addr < 2 * REG_BUCKET_STRIDE;
+   assign stat_bucket = reg_addr[STAT_SEL_W];
+@@ -60,12 +65,18 @@
+   assign write_hi = reg_req & reg_write & (reg_addr == REG_CNT_DATA_HI);
    assign write_command = reg_req & reg_write & (reg_addr == REG_CNT_COMMAND);
    assign command_valid = (reg_wdata == CNT_CMD_READ) | (reg_wdata == CNT_CMD_WRITE);
- 
++  assign read_access = reg_req & !reg_write;
++
 +  // A write of any value to RING_HWM loads the bucket's occupancy
 +  assign hwm_load[0] = reg_req & reg_write & (reg_addr == REG_RING_HWM);
 +  assign hwm_load[1] = reg_req & reg_write & (reg_addr == REG_BUCKET_STRIDE + REG_RING_HWM);
-+
+ 
    // COUNTER OPERATION
    logic bucket;
    logic done;
+   logic read_done;
+   logic [VALUE_W-1:0] read_value;
++  logic command_loaded;
+   logic command_start;
+   logic command_clk;
+ 
+@@ -73,7 +84,8 @@
+   assign done = pending & op_done[bucket];
+   assign read_done = done & !pending_write;
+   assign read_value = bucket ? op_rdata[1] : op_rdata[0];
+-  assign command_start = write_command & command_valid;
++  assign command_loaded = index_loaded & ((reg_wdata != CNT_CMD_WRITE) | (lo_loaded & hi_loaded));
++  assign command_start = write_command & command_valid & command_loaded;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -159,6 +171,22 @@
+     end
+   end
+ 
++  // LOADED FLAGS
++  // Core reset clears the access registers while the AXI side runs on, so a
++  // command or read that would use a register not written since then is
++  // refused.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      index_loaded <= 1'b0;
++      lo_loaded <= 1'b0;
++      hi_loaded <= 1'b0;
++    end else begin
++      index_loaded <= index_loaded | write_index;
++      lo_loaded <= lo_loaded | write_lo | read_done;
++      hi_loaded <= hi_loaded | write_hi | read_done;
++    end
++  end
++
+   // READ DATA
+   logic [DATA_W-1:0] stat_value;
+ 
+@@ -193,6 +221,9 @@
+   // A valid counter command is answered when its operation leaves the
+   // pipeline, every other access in the cycle after the request.
+   assign reg_ack = (reg_req & !command_start) | done;
+-  assign reg_err = write_command & !command_valid;
++  logic read_refused;
++
++  assign read_refused = read_access & (((reg_addr == REG_CNT_INDEX) & !index_loaded) | ((reg_addr == REG_CNT_DATA_LO) & !lo_loaded) | ((reg_addr == REG_CNT_DATA_HI) & !hi_loaded));
++  assign reg_err = (write_command & !(command_valid & command_loaded)) | read_refused;
+ 
+ endmodule
 diff -ruN a/rtl/dcs_partition.sv b/rtl/dcs_partition.sv
 --- a/rtl/dcs_partition.sv
 +++ b/rtl/dcs_partition.sv
