@@ -200,9 +200,8 @@ asynchronous clock domains inside the block.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously at the pin and released
-through a two-stage synchronizer in their own domain, so a reset pin may
-change at any time.
+Both resets are active low and may change at any time. Each passes a
+two-stage synchronizer in its own domain, for assertion and release alike.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -371,12 +370,14 @@ floorplan, power grid, bumps and routing above the block stay as they are.
 Software sees two changes, both in the interface note:
 
 - ``ERROR_INFO`` bits 31 (``VALID``) and 28 (``MORE``) are write-1-to-clear.
-  Read ``ERROR_INFO`` and ``ERROR_KEY``, then write back the value read:
-  that clears exactly what was read, and a drop captured in between stays.
-  ``MORE`` set means at least one drop was not captured. Software that
-  sees a core reset in ``STATUS`` (bit 0) between its read and its
-  write-back reads again, because the write-back could clear a capture made
-  after the reset. Release 1.2 cleared the capture on any write.
+  Read ``ERROR_INFO`` and ``ERROR_KEY``, then write back the value read,
+  which clears the bits set at the read. ``MORE`` set means at least one
+  drop was not captured. A drop in between that finds ``VALID`` set is left
+  unmarked when ``MORE`` was set at the read, and ``LANE0_DROPS`` and
+  ``LANE1_DROPS`` count every drop. Software that sees a core reset in
+  ``STATUS`` (bit 0) between its read and its write-back reads again,
+  because the write-back could clear a capture made after the reset.
+  Release 1.2 cleared the capture on any write.
 - A write of any value to ``RING_HWM`` loads the bucket's present ring
   occupancy, so a later read gives the peak since that write. Release 1.2
   ignored the write.

@@ -214,7 +214,8 @@ in ``ERROR_INFO`` bit 28 (see Error capture), and never holds back the
 horizon.
 
 A legal update is committed exactly once, after every legal update of its
-bucket with a lower sequence number, unless its bucket drops it:
+bucket with a lower sequence number, unless a core reset discards it or its
+bucket drops it:
 
 - A bucket drops an update whose sequence number is not in [P, P + 128) of
   its own commit pointer P, checked when the update enters the ring.
@@ -251,8 +252,8 @@ that no thread uses is never posted.
 
 ``ord_committed`` = C is the smallest of the eight buckets' pointers, where
 a bucket's pointer is the oldest sequence number whose result is not yet
-visible to reads. Every update below C that was not dropped has a result
-that a read can see. C never decreases.
+visible to reads. Every update below C that was not dropped or discarded
+by a core reset has a result that a read can see. C never decreases.
 
 While the core is in reset and while it clears its counters, every bucket
 pointer follows the horizon, so ``ord_committed`` shows ``ord_horizon``
@@ -281,14 +282,18 @@ free.
 
 ``rdq_ready`` is registered. After four reads transferred in four
 consecutive cycles to one state bank (the same key[3:0]), ``rdq_ready`` is
-low for one cycle, so that a commit to that bank waits four cycles at most.
+low for one cycle, cycle 1 after the fourth transfer, so that a commit to
+that bank waits four cycles at most.
 ``rdq_ready`` is low while the core is in reset or clearing its counters.
 
 Registers
 ---------
 
-The AXI4-Lite slave has a 16-bit byte address and 32-bit data. It handles
-one access at a time. A write needs both its address and its data, which it
+The AXI4-Lite slave has a 16-bit byte address and 32-bit data. Addresses
+0x0000 to 0x00FF are on the AXI side and the rest of the map is on the core
+side. Bits that a register table does not list read 0, and writes to them
+are ignored (for example ``CNT_INDEX`` bits 31:9). The slave handles one
+access at a time. A write needs both its address and its data, which it
 takes on one edge. When a read and a write are both waiting, they are taken
 in turn.
 
@@ -299,9 +304,10 @@ in turn.
      - response
    * - access to a mapped address
      - OKAY
-   * - write with a byte strobe low
+   * - write with a byte strobe low, at any address, unmapped ones included
      - SLVERR, no effect
-   * - core-side access while the core is in reset
+   * - access to a core-side address, mapped or not, while the core is in
+       reset
      - SLVERR, no effect
    * - core-side access while the counters are cleared
      - waits for the clear to end, then as above
@@ -369,9 +375,9 @@ spine and the partition's input register.
      - ``ERROR_INFO``
      - RW1C
      - captured drop: bit 31 ``VALID`` (write 1 to clear), bit 30 lane,
-       bit 29 reason (0 window, 1 opcode), bit 28 ``MORE`` (write 1 to
-       clear), bits 14:12 op, bits 11:0 seq. Bits 30, 29, 14:12 and 11:0
-       read 0 while ``VALID`` is 0.
+       bit 29 reason (0 window, 1 opcode, 0 when both checks fail), bit 28
+       ``MORE`` (write 1 to clear), bits 14:12 op, bits 11:0 seq. Bits 30,
+       29, 14:12 and 11:0 read 0 while ``VALID`` is 0.
    * - 0x010C
      - ``ERROR_KEY``
      - RO
@@ -399,11 +405,11 @@ has its statistics at offset b x 0x100.
    * - b x 0x100 + 0x00
      - ``COMMITS``
      - RO
-     - updates committed by bucket b
+     - updates committed by bucket b, counter commands not counted
    * - b x 0x100 + 0x04
      - ``READS``
      - RO
-     - reads served by bucket b
+     - read-lane requests served by bucket b, counter commands not counted
    * - b x 0x100 + 0x08
      - ``DROPS``
      - RO
@@ -411,7 +417,8 @@ has its statistics at offset b x 0x100.
    * - b x 0x100 + 0x0C
      - ``QUEUE_STALLS``
      - RO
-     - cycles in which an entry stayed in bucket b's queue
+     - cycles in which bucket b's queue holds two or more updates (the
+       queue passes one a cycle to the ring)
    * - b x 0x100 + 0x10
      - ``RING_HWM``
      - RW
@@ -437,7 +444,7 @@ has its statistics at offset b x 0x100.
      - ``CNT_COMMAND``
      - WO
      - 1 reads the counter into ``CNT_DATA_*``; 2 writes ``CNT_DATA_*`` into
-       the counter
+       the counter. A read returns 0.
 
 A counter command enters the bucket's commit pipeline between two commits,
 within 16 cycles of the core being ready, and its write response is given
@@ -467,7 +474,12 @@ Error capture
 write to ``ERROR_INFO`` clears ``VALID`` where write data bit 31 is 1 and
 ``MORE`` where bit 28 is 1. Every other data bit is ignored, and a bit whose
 data bit is 0 is left alone. Reading ``ERROR_INFO`` and writing the value
-back therefore clears exactly what was read.
+back therefore clears the bits that were set at the read. A drop between
+the read and the write-back that finds ``VALID`` set only sets ``MORE``.
+When ``MORE`` was already set at the read, the write-back clears it and
+leaves that drop unmarked, because a one-bit mark cannot tell a set before
+the read from one after it. ``LANE0_DROPS`` and ``LANE1_DROPS`` count every
+drop.
 
 In each cycle the input checks drop zero, one or two updates, and the
 register takes the outcome below at the next edge. A drop counts in cycle 2
@@ -513,10 +525,10 @@ which the core side takes it from the AXI4-Lite slave.
      - none, the old capture stays
      - set
 
-A set of ``MORE`` wins over a clear of ``MORE`` in the same cycle, so the
-register never loses a mark. ``MORE`` reads as set whatever ``VALID`` is.
-Core reset clears ``VALID``, ``MORE`` and the capture, and a write during
-core reset ends with SLVERR and clears nothing, like every core-side access.
+A set of ``MORE`` wins over a clear of ``MORE`` in the same cycle. ``MORE``
+reads as set whatever ``VALID`` is. Core reset clears ``VALID``, ``MORE``
+and the capture, and a write during core reset ends with SLVERR and clears
+nothing, like every core-side access.
 
 A write-back of a value read before a core reset can clear a capture made
 after the reset, because the reset cleared ``MORE`` too. Software that sees
@@ -524,7 +536,8 @@ after the reset, because the reset cleared ``MORE`` too. Software that sees
 read and its write-back reads ``ERROR_INFO`` again instead of writing back.
 
 Release 1.2 cleared ``VALID`` and the capture on any write to
-``ERROR_INFO``, whatever the data, and had no ``MORE`` bit (bit 28 read 0).
+``ERROR_INFO``, whatever the data, also captured a drop in the cycle of
+such a write, and had no ``MORE`` bit (bit 28 read 0).
 
 Ring high-water mark
 --------------------
@@ -558,7 +571,8 @@ second rising edge after the pin rises. At power-up ``axi_clk`` has no
 defined phase until ``div_align`` is first sampled high, so the AXI reset
 takes effect at the second rising edge of ``axi_clk`` after that. With
 ``div_align`` high at one of the first two edges of ``clk``, that is edge 6
-at the latest, and the AXI outputs are undefined before it.
+at the latest, and the AXI outputs are undefined before it. The core
+outputs are likewise undefined until the core reset first takes effect.
 
 .. list-table:: Resets
    :header-rows: 1
