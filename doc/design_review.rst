@@ -334,6 +334,6 @@ the plan and the specification.
        across a core reset: capture A is read, core reset clears it, drop B
        is captured with ``MORE`` 0, and the write-back clears B unseen.
      - low
-     - The specification gives this case and what software does about it
-       (read again after a core reset).
+     - The specification gives this case, and that only a ``CNT_*``
+       register loaded before the read shows such a reset afterwards.
      - ``error_info`` bench test (write-back across a core reset)

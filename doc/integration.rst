@@ -374,9 +374,10 @@ Software sees two changes, both in the interface note:
   which clears the bits set at the read. ``MORE`` set means at least one
   drop was not captured. A drop in between that finds ``VALID`` set is left
   unmarked when ``MORE`` was set at the read, and ``LANE0_DROPS`` and
-  ``LANE1_DROPS`` count every drop. Software that sees a core reset in
-  ``STATUS`` (bit 0) between its read and its write-back reads again,
-  because the write-back could clear a capture made after the reset.
+  ``LANE1_DROPS`` count every drop. A write-back can span a core reset that
+  ``STATUS`` no longer shows and clear a capture made after it. Software
+  that must know loads ``CNT_INDEX`` before its read and reads it back after
+  the write-back, which ends with SLVERR if a core reset came between.
   Release 1.2 cleared the capture on any write.
 - A write of any value to ``RING_HWM`` loads the bucket's present ring
   occupancy, so a later read gives the peak since that write. Release 1.2

@@ -531,9 +531,12 @@ and the capture, and a write during core reset ends with SLVERR and clears
 nothing, like every core-side access.
 
 A write-back of a value read before a core reset can clear a capture made
-after the reset, because the reset cleared ``MORE`` too. Software that sees
-``STATUS`` bit 0 or a fall of ``LANE0_DROPS`` or ``LANE1_DROPS`` between its
-read and its write-back reads ``ERROR_INFO`` again instead of writing back.
+after the reset, because the reset cleared ``MORE`` too, and the drop
+counters still count that drop. ``STATUS`` bit 0 is high only during the
+reset and the statistics start again from 0, so a write-back, or the
+difference of two reads of a statistic, can span a core reset that neither
+shows. A ``CNT_*`` register loaded before the read does show it, since a
+read of it then ends with SLVERR.
 
 Release 1.2 cleared ``VALID`` and the capture on any write to
 ``ERROR_INFO``, whatever the data, also captured a drop in the cycle of
