@@ -1009,9 +1009,13 @@ The flow is set for these margins as follows.
 Metal-only change (release 1.2.1)
 ---------------------------------
 
-Release 1.2.1 makes two register fixes on the layout of release 1.2 in
-metal only, from its spares. Software asked for both (see the interface
-note, sections "Error capture" and "Ring high-water mark").
+Release 1.2.1 makes three register fixes on the layout of release 1.2 in
+metal only, from its spares. Software asked for the first two (see the
+interface note, sections "Error capture" and "Ring high-water mark"). The
+third mends a fault of release 1.2: core reset cleared the counter access
+registers while the AXI side ran on, so a counter command after the reset
+acted on counter 0 of bucket 0, and a counter read split by the reset gave
+halves of two values.
 
 - ``ERROR_INFO`` (spine, ``dcs_regs``): ``VALID`` and a new bit 28
   ``MORE`` are write-1-to-clear, and ``MORE`` marks a drop that was not
@@ -1024,6 +1028,13 @@ note, sections "Error capture" and "Ring high-water mark").
   The spine already forwards writes at every bucket statistics offset, so
   no port of the partition changes and the four copies share one changed
   partition.
+- Counter access (each partition, ``dcs_part_regs``): a flag for each of
+  ``CNT_INDEX``, ``CNT_DATA_LO`` and ``CNT_DATA_HI`` says whether it was
+  loaded since core reset, and an access that needs an unloaded register
+  answers SLVERR with no effect. This is three new flops, their next state,
+  one more term in the command check and a read refusal into the error
+  port register. The partition already returns an error on reads, which the
+  spine passes on as SLVERR, so the spine does not change.
 
 The base's RTL, scripts and databases stay those of release 1.2. The RTL
 and the testbench change through the patches in ``eco/``, which make
@@ -1084,6 +1095,18 @@ that flop through two spare buffers, SE from the nearest ``scan_en`` net,
 and QN on to the next flop's SI. That chain grows by one flop. With a direct
 wire the SI pin missed hold at FF by 0.9 ps, because the flop before it
 sits on a gated branch that arrives later than ``MORE``'s clock.
+
+The partition's three counter access flags are the first two spare flops
+of the ``dcs_part_regs`` register cluster and the first of bucket 0's
+statistics cluster, since a cluster gives at most two. Each flag's next
+state is its own value or its register's clock gate enable, held low in
+reset, because each enable is already the register's load term or reset.
+The command check, whose net feeds the error port register's AND5 and the
+start term, is found by the port registers behind it and replaced at both
+loads, so that the start, the acknowledge and the error follow the flags
+together. Each flag is stitched like ``MORE``, into the chain of its
+nearest chain flop, so that three partition chains grow by one flop each
+or one chain by more.
 
 Spares used
 ~~~~~~~~~~~

@@ -51,8 +51,9 @@ flat-timing: flat-spef
 
 # PORT BUDGETS
 # The partition's functional pins are held to its functional budgets in
-# func, at each grade. The scan pins carry data only in shift, so they are
-# held to the shift budgets there, at the shift clock.
+# func, at each grade. The scan pins and scan_en carry data only in shift,
+# so they are held to the shift budgets there, at the shift clock, and each
+# scan_en pin gets a line of its own.
 FLAT_BUDGET_INPUT ?= 600
 FLAT_BUDGET_INPUT_MIN ?= -40
 FLAT_BUDGET_OUTPUT ?= 600
@@ -61,11 +62,12 @@ FLAT_BUDGET_OUTPUT_900 ?= 576
 FLAT_BUDGET_SCAN ?= 4000
 FLAT_BUDGET_SCAN_MIN ?= -10
 
-# name, mode, grade, limits, pins, pins left out, input, input minimum, output
+# name, mode, grade, limits, pins, pins left out, input, input minimum,
+# output, pins with a line of their own
 budget_session = reports=$(FLAT_BUILD)/budgets/$(1)_$$corner; mkdir -p $$reports; \
   $(FLAT_ENV) GRADE=$(3) FLAT_LIMITS=$(4) FLAT_NAME=$(1) FLAT_MODE=$(2) FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
     FLAT_SDC=constraints/havelock_dcs.$(2).sdc FLAT_BUDGET_PINS='$(5)' FLAT_BUDGET_SKIP='$(6)' \
-    FLAT_BUDGET_INPUT=$(7) FLAT_BUDGET_INPUT_MIN=$(8) FLAT_BUDGET_OUTPUT=$(9) \
+    FLAT_BUDGET_INPUT=$(7) FLAT_BUDGET_INPUT_MIN=$(8) FLAT_BUDGET_OUTPUT=$(9) FLAT_BUDGET_ROWS='$(10)' \
     $(FLAT_STA) scripts/check_port_budgets.tcl > $$reports/sta.log 2>&1 || failed="$$failed $(1)/$$corner"; \
   grep -E '^(budget |BUDGET |FLAT )' $$reports/sta.log
 
@@ -73,7 +75,7 @@ check-port-budgets: flat-spef
 	@failed=""; for corner in $(FLAT_CORNERS); do \
 	  $(call budget_session,func,func,850,$(FLAT_LIMITS),*,scan_*,$(FLAT_BUDGET_INPUT),$(FLAT_BUDGET_INPUT_MIN),$(FLAT_BUDGET_OUTPUT)); \
 	  $(call budget_session,func_900,func,900,$(FLAT_LIMITS_900),*,scan_*,$(FLAT_BUDGET_INPUT_900),$(FLAT_BUDGET_INPUT_MIN),$(FLAT_BUDGET_OUTPUT_900)); \
-	  $(call budget_session,shift,shift,850,$(FLAT_LIMITS),scan_in* scan_out*,,$(FLAT_BUDGET_SCAN),$(FLAT_BUDGET_SCAN_MIN),$(FLAT_BUDGET_SCAN)); \
+	  $(call budget_session,shift,shift,850,$(FLAT_LIMITS),scan_in* scan_out* scan_en,,$(FLAT_BUDGET_SCAN),$(FLAT_BUDGET_SCAN_MIN),$(FLAT_BUDGET_SCAN),scan_en); \
 	done; \
 	if [ -n "$$failed" ]; then echo "port budgets failed:$$failed"; exit 1; fi
 
@@ -110,6 +112,12 @@ flat-cases: flat-spef
 	  FLAT_BUDGET_PINS='*' FLAT_BUDGET_SKIP='scan_*' FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_INPUT_MIN) \
 	  $$(cat $(FLAT_CASES)/port_budgets_tight.env) GRADE=850 FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/port_budgets_tight FLAT_SDC=constraints/havelock_dcs.func.sdc \
+	  $(FLAT_STA) scripts/check_port_budgets.tcl)
+	$(call flat_expect_failure,port_budgets_scan_en,4 pin budgets missed,env $(FLAT_ENV) \
+	  FLAT_BUDGET_PINS='scan_en' FLAT_BUDGET_SKIP= FLAT_BUDGET_ROWS='scan_en' FLAT_BUDGET_INPUT=$(FLAT_BUDGET_SCAN) \
+	  FLAT_BUDGET_INPUT_MIN=$(FLAT_BUDGET_SCAN_MIN) FLAT_BUDGET_OUTPUT=$(FLAT_BUDGET_SCAN) \
+	  $$(cat $(FLAT_CASES)/port_budgets_scan_en.env) GRADE=850 FLAT_MODE=shift FLAT_CORNER=SS \
+	  FLAT_REPORTS=$(FLAT_CASE_LOGS)/port_budgets_scan_en FLAT_SDC=constraints/havelock_dcs.shift.sdc \
 	  $(FLAT_STA) scripts/check_port_budgets.tcl)
 	$(call flat_expect_failure,flat_margin_over_slack,under the 5000 ps margin,$(FLAT_ENV) \
 	  FLAT_MARGIN=5000 GRADE=850 FLAT_MODE=func FLAT_CORNER=FF FLAT_REPORTS=$(FLAT_CASE_LOGS)/flat_margin_over_slack \

@@ -7,6 +7,7 @@ set output_budget $::env(FLAT_BUDGET_OUTPUT)
 set budget_margin $::env(FLAT_BUDGET_MARGIN)
 set pin_patterns $::env(FLAT_BUDGET_PINS)
 set skip_patterns $::env(FLAT_BUDGET_SKIP)
+set row_patterns [expr {[info exists ::env(FLAT_BUDGET_ROWS)] ? $::env(FLAT_BUDGET_ROWS) : {}}]
 set period [get_property [get_clocks core_clk] period]
 
 proc pin_time {pin property} {
@@ -101,10 +102,15 @@ foreach partition $partitions {
       continue
     }
     incr counted
+    set row [format "budget %s %s %s" $name $run_label $corner]
     foreach {kind margin} $margins {
       puts $reports_channel [format "%-40s %-10s %8.1f" $name $kind $margin]
       if {$margin < [lindex [dict get $worst $kind] 0]} { dict set worst $kind [list $margin $name] }
       if {$margin < $budget_margin} { incr misses }
+      append row [format ", %s %.1f ps" $kind $margin]
+    }
+    foreach pattern $row_patterns {
+      if {[string match $pattern $port]} { puts $row }
     }
   }
 

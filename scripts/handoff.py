@@ -49,7 +49,8 @@ def budgets_table(folder, header):
         "# placements (u_part_nw, u_part_sw, u_part_ne, u_part_se). Each line gives the",
         "# mean clock arrival of the instance and the worst input and output times",
         "# against that mean, in ps; the verdict line gives the budgets. func is",
-        "# measured at both speed grades, each with its own budgets.",
+        "# measured at both speed grades, each with its own budgets. shift holds the",
+        "# scan pins and scan_en to the scan budgets, with a line for each scan_en pin.",
         "",
     ]
     for run, title in FLAT_RUNS:

@@ -77,40 +77,6 @@ set word_bit28 [eco_gate nor2 word_bit28 Y [list A $words01_n B $word2_more] {}]
 eco_break $result28_mux B2 $word_bit28
 
 # SCAN STITCH
-# MORE goes into the chain of the nearest scan flop whose QN drives the
-# next flop's SI directly: SI from that flop, its QN on to the next one.
-set more_centre [eco_centre $more_flop]
-set ranked {}
-foreach inst [$::eco_block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-  lappend ranked [list [eco_distance [eco_centre $inst] $more_centre] $inst]
-}
-set previous ""
-foreach entry [lsort -integer -index 0 $ranked] {
-  set candidate [lindex $entry 1]
-  set candidate_qn [[eco_iterm $candidate QN] getNet]
-  if {$candidate_qn eq "NULL"} continue
-  foreach iterm [$candidate_qn getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set previous $candidate
-      set following [$iterm getInst]
-      break
-    }
-  }
-  if {$previous ne ""} break
-}
-if {$previous eq ""} { eco_fail "no chain flop found for MORE" }
-set previous_qn [eco_net_of $previous QN]
-set scan_enable [eco_nearest_copy [eco_net_of $previous SE] $more_centre 5]
-eco_connect $following SI $more_n
-eco_connect $more_flop SE $scan_enable
-
-# The chain flop before MORE sits on a gated branch that arrives later than
-# MORE's own clock, and a direct wire missed hold at FF by 0.9 ps. Two spare
-# buffers of the cluster delay the scan data instead.
-set scan_delayed [eco_gate buf more_scan_in0 Y [list A $previous_qn] {}]
-set scan_in [eco_gate buf more_scan_in1 Y [list A $scan_delayed] {}]
-eco_connect $more_flop SI $scan_in
-eco_note "stitch [$previous getName] -> [$more_flop getName] -> [$following getName], SE on [$scan_enable getName]"
+eco_stitch $more_flop more
 
 eco_finish

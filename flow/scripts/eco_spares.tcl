@@ -109,33 +109,19 @@ proc eco_is_buffer {inst} {
   return [string match {[BH][UB]*} [[$inst getMaster] getName]]
 }
 
-# A net in the buffer tree of the given net, of the same polarity, whose
-# pins lie nearest the point in a small box, so that the new load
-# lengthens no long branch. Its routing must stay below the given level,
-# since the change reroutes every net it touches and the layers above that
-# level are held unchanged.
-proc eco_nearest_copy {net point {below 99}} {
+# The nets of a buffer tree, from the net that its first buffer reads
+proc eco_tree {net} {
   set root $net
   while {1} {
     set driver [$root getFirstDriverInst]
     if {$driver eq "NULL" || ![eco_is_buffer $driver]} break
     set root [eco_net_of $driver A]
   }
-  set best ""
-  set best_distance -1
+  set tree {}
   set pending [list $root]
   while {[llength $pending]} {
     set pending [lassign $pending current]
-    set box [$current getTermBBox]
-    set layers [eco_wire_layers $current]
-    if {$box ne "NULL" && ([llength $layers] == 0 || [lindex $layers end] < $below)} {
-      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set distance [expr {[eco_distance $centre $point] + ([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 2}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $current
-        set best_distance $distance
-      }
-    }
+    lappend tree $current
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
@@ -144,8 +130,69 @@ proc eco_nearest_copy {net point {below 99}} {
       }
     }
   }
-  if {$best eq ""} { eco_fail "no copy of [$net getName] routed below level $below" }
+  return $tree
+}
+
+# The net of a tree whose pins lie nearest the point in a small box, and
+# its distance, or nothing where every net routes at or above the level
+proc eco_best_in_tree {tree point below} {
+  set best {}
+  foreach current $tree {
+    set box [$current getTermBBox]
+    set layers [eco_wire_layers $current]
+    if {$box eq "NULL" || ([llength $layers] && [lindex $layers end] >= $below)} continue
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set distance [expr {[eco_distance $centre $point] + ([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 2}]
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $current $distance]
+    }
+  }
   return $best
+}
+
+# A net in the buffer tree of the given net, of the same polarity, whose
+# pins lie nearest the point in a small box, so that the new load
+# lengthens no long branch. Its routing must stay below the given level,
+# since the change reroutes every net it touches and the layers above that
+# level are held unchanged.
+proc eco_nearest_copy {net point {below 99}} {
+  set best [eco_best_in_tree [eco_tree $net] $point $below]
+  if {![llength $best]} { eco_fail "no copy of [$net getName] routed below level $below" }
+  return [lindex $best 0]
+}
+
+# The same for the opposite polarity, taken behind the inverters that the
+# net's tree already drives
+proc eco_nearest_inverse {net point {below 99}} {
+  set best {}
+  foreach current [eco_tree $net] {
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || ![string match INVx* [[[$iterm getInst] getMaster] getName]]} continue
+      set candidate [eco_best_in_tree [eco_tree [eco_net_of [$iterm getInst] Y]] $point $below]
+      if {[llength $candidate] && (![llength $best] || [lindex $candidate 1] < [lindex $best 1])} {
+        set best $candidate
+      }
+    }
+  }
+  if {![llength $best]} { eco_fail "no inverse of [$net getName] routed below level $below" }
+  return [lindex $best 0]
+}
+
+# Port registers whose outputs reach a net through logic, by plain name
+proc eco_cone_sources {net {depth 6}} {
+  set sources {}
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL"} { return $sources }
+  set master [[$driver getMaster] getName]
+  if {[string match SDF* $master] || [string match DFF* $master]} {
+    return [list [string map {\\ {}} [$driver getName]]]
+  }
+  if {$depth == 0} { return [list "deep"] }
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    lappend sources {*}[eco_cone_sources [$iterm getNet] [expr {$depth - 1}]]
+  }
+  return [lsort -unique $sources]
 }
 
 # SPARE POOL
@@ -275,6 +322,44 @@ proc eco_break {inst pin net} {
   set old [eco_net_of $inst $pin]
   eco_connect $inst $pin $net
   eco_note "break [$inst getName]/$pin: [$old getName] -> [$net getName]"
+}
+
+# SCAN STITCH
+# A new flop goes into the chain of the nearest scan flop whose QN drives
+# the next flop's SI directly: SI from that flop through two spare buffers,
+# its QN on to the next one. The chain flop before it may sit on a gated
+# branch that arrives later than the new flop's clock, and a direct wire
+# missed hold at FF by 0.9 ps, so the buffers delay the scan data.
+proc eco_stitch {flop role} {
+  set centre [eco_centre $flop]
+  set ranked {}
+  foreach inst [$::eco_block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    lappend ranked [list [eco_distance [eco_centre $inst] $centre] $inst]
+  }
+  set previous ""
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set candidate [lindex $entry 1]
+    set candidate_qn [[eco_iterm $candidate QN] getNet]
+    if {$candidate_qn eq "NULL"} continue
+    foreach iterm [$candidate_qn getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set previous $candidate
+        set following [$iterm getInst]
+        break
+      }
+    }
+    if {$previous ne ""} break
+  }
+  if {$previous eq ""} { eco_fail "no chain flop found for [$flop getName]" }
+  set previous_qn [eco_net_of $previous QN]
+  set scan_enable [eco_nearest_copy [eco_net_of $previous SE] $centre 5]
+  eco_connect $following SI [eco_net_of $flop QN]
+  eco_connect $flop SE $scan_enable
+  set scan_delayed [eco_gate buf ${role}_scan_in0 Y [list A $previous_qn] {}]
+  set scan_in [eco_gate buf ${role}_scan_in1 Y [list A $scan_delayed] {}]
+  eco_connect $flop SI $scan_in
+  eco_note "stitch [$previous getName] -> [$flop getName] -> [$following getName], SE on [$scan_enable getName]"
 }
 
 # OUTPUTS
