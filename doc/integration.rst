@@ -367,7 +367,7 @@ A chip that was built with release 1.2 takes the new GDS and netlists of
 both levels, and times again with the new Liberty and SPEF. Its
 floorplan, power grid, bumps and routing above the block stay as they are.
 
-Software sees two changes, both in the interface note:
+Software sees three changes, all in the interface note:
 
 - ``ERROR_INFO`` bits 31 (``VALID``) and 28 (``MORE``) are write-1-to-clear.
   Read ``ERROR_INFO`` and ``ERROR_KEY``, then write back the value read,
@@ -382,6 +382,11 @@ Software sees two changes, both in the interface note:
 - A write of any value to ``RING_HWM`` loads the bucket's present ring
   occupancy, so a later read gives the peak since that write. Release 1.2
   ignored the write.
+- After a core reset, ``CNT_INDEX``, ``CNT_DATA_LO`` and ``CNT_DATA_HI``
+  are not loaded until written, and a counter command or read that needs
+  one of them answers SLVERR with no effect. Software writes the registers
+  again and repeats the access. Release 1.2 answered OKAY and acted on the
+  cleared registers.
 
 Estimates and what was not checked
 ----------------------------------

@@ -26,6 +26,13 @@ Changes since 1.2
 - ``RING_HWM``: a write of any value loads the bucket's ring occupancy. The
   reason: software can measure the peak of an interval without a core
   reset.
+- Counter access: ``CNT_INDEX``, ``CNT_DATA_LO`` and ``CNT_DATA_HI`` each
+  carry a flag that core reset clears and a load sets, and a counter
+  command or a read that needs an unloaded register answers SLVERR with no
+  effect. This mends a fault of release 1.2, whose core reset cleared the
+  three registers while the AXI side ran on: a counter command after the
+  reset answered OKAY and acted on counter 0 of bucket 0 with cleared
+  data, and a counter read split by the reset gave halves of two values.
 - The RTL and testbench change through ``eco/rtl.patch`` and
   ``eco/bench.patch``, applied by ``make eco-sources`` to a copy under
   ``build/eco1``. ``rtl/``, ``tb/`` and ``tests/cases/`` stay those of
@@ -286,6 +293,15 @@ Assumptions
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
+- Counter access across a core reset is faulty. Core reset clears
+  ``CNT_INDEX``, ``CNT_DATA_LO`` and ``CNT_DATA_HI`` while the AXI side
+  runs on, and nothing tells software. A counter command after the reset
+  answers OKAY and acts on counter 0 of bucket 0 (a counter write writes
+  0 there), and a counter read split by the reset returns a high half of 0
+  with OKAY. Release 1.2.1 carries the mend. On release 1.2, software
+  must write ``CNT_INDEX`` and both data registers again after a core reset
+  before a command, and cannot tell a counter read split by a core reset
+  from a whole one.
 - The partition keeps the least hold margin, +13.0 ps at FF between two
   registers of the forwarding window on two leaves of one gated tree. A
   change there has 3 ps over the 10 ps that the plan sets aside.
