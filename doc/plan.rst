@@ -1033,8 +1033,9 @@ halves of two values.
   loaded since core reset, and an access that needs an unloaded register
   answers SLVERR with no effect. This is three new flops, their next state,
   one more term in the command check and a read refusal into the error
-  port register. The partition already returns an error on reads, which the
-  spine passes on as SLVERR, so the spine does not change.
+  port register. The spine passes a partition's error on any acknowledged
+  access, reads included, to the AXI response as SLVERR, so the spine does
+  not change.
 
 The base's RTL, scripts and databases stay those of release 1.2. The RTL
 and the testbench change through the patches in ``eco/``, which make
@@ -1093,8 +1094,8 @@ synchronous, through its data logic. It is stitched into the spine chain of
 the nearest chain flop whose QN drives the next flop's SI directly: SI from
 that flop through two spare buffers, SE from the nearest ``scan_en`` net,
 and QN on to the next flop's SI. That chain grows by one flop. With a direct
-wire the SI pin missed hold at FF by 0.9 ps, because the flop before it
-sits on a gated branch that arrives later than ``MORE``'s clock.
+wire the SI pin missed hold at FF by 0.9 ps, because ``MORE``'s clock
+arrives later than that of the flop before it.
 
 The partition's three counter access flags are the first two spare flops
 of the ``dcs_part_regs`` register cluster and the first of bucket 0's

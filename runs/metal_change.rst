@@ -54,9 +54,9 @@ miss::
 Cause: the detailed router holds special wires as fixed shapes but applies
 neither corner spacing nor the end-of-line rules against them, so the
 scratch session reported 0 where the design with every net regular has 21
-and 4. The hold miss is the scan hop into ``MORE``: the chain flop before it
-(``u_regs/lane_drops[60]``) is on a gated branch that arrives later than
-``MORE``'s ungated clock, and the new SI wire is short.
+and 4. The hold miss is the scan hop into ``MORE``: ``MORE``'s ungated clock
+arrives later than that of the chain flop before it
+(``u_regs/lane_drops[60]``), and the new SI wire is short.
 
 Fix: the route step checks the spliced design with every net regular
 (``drt::check_drc`` over the changed nets' area), turns each marker on a

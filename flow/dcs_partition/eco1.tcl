@@ -57,10 +57,11 @@ set flag_flop(lo) [eco_inst $::eco_last]
 eco_pool spare_register_u_bucket0_u_stats
 eco_gate sdfh hi_loaded_n QN {} {}
 set flag_flop(hi) [eco_inst $::eco_last]
-eco_pool spare_register_u_regs
 
-set in_reset [eco_nearest_copy [eco_net_of [eco_inst {u_ingress/rst_n$_DFF_P_}] QN] $::eco_anchor 5]
+# Each flag's gates come from around its own flop.
 foreach flag {index lo hi} {
+  eco_pool [eco_cluster_of $flag_flop($flag)]
+  set in_reset [eco_nearest_copy [eco_net_of [eco_inst {u_ingress/rst_n$_DFF_P_}] QN] $::eco_anchor 5]
   set loaded_n($flag) [eco_net_of $flag_flop($flag) QN]
   set loaded($flag) [eco_gate inv ${flag}_loaded Y [list A $loaded_n($flag)] {}]
   set enable [eco_nearest_copy [eco_net_of [eco_inst u_regs/u_${flag}_gate/u_icg] ENA] $::eco_anchor 5]
@@ -68,6 +69,8 @@ foreach flag {index lo hi} {
   set next [eco_gate nor2 ${flag}_next Y [list A $idle B $in_reset] {}]
   eco_connect $flag_flop($flag) D $next
 }
+
+eco_pool spare_register_u_regs
 
 # RESPONSE DECODE
 # The error port register's AND5 takes the request, the counter space
@@ -137,6 +140,7 @@ eco_break $error_register D $error
 
 # SCAN STITCH
 foreach flag {index lo hi} {
+  eco_pool [eco_cluster_of $flag_flop($flag)]
   eco_stitch $flag_flop($flag) ${flag}_loaded
 }
 

@@ -327,9 +327,9 @@ proc eco_break {inst pin net} {
 # SCAN STITCH
 # A new flop goes into the chain of the nearest scan flop whose QN drives
 # the next flop's SI directly: SI from that flop through two spare buffers,
-# its QN on to the next one. The chain flop before it may sit on a gated
-# branch that arrives later than the new flop's clock, and a direct wire
-# missed hold at FF by 0.9 ps, so the buffers delay the scan data.
+# its QN on to the next one. The new flop's ungated clock can arrive later
+# than that of the flop before it, and a direct wire missed hold at FF by
+# 0.9 ps, so the buffers delay the scan data.
 proc eco_stitch {flop role} {
   set centre [eco_centre $flop]
   set ranked {}
