@@ -109,7 +109,7 @@ foreach net [eco_tree $command_invalid] {
     if {[$iterm isInputSignal]} { lappend command_loads [list [$iterm getInst] [[$iterm getMTerm] getName]] }
   }
 }
-set wdata1 [eco_nearest_inverse [eco_net_of [eco_inst {u_ingress/reg_wdata[1]$_DFF_P_}] QN] $::eco_anchor 5]
+set wdata1 [eco_inverse [eco_net_of [eco_inst {u_ingress/reg_wdata[1]$_DFF_P_}] QN] wdata1]
 set command_index [eco_gate nor2 command_index Y [list A $command_invalid B $loaded_n(index)] {}]
 set data_loaded_n [eco_gate nand2 data_loaded_n Y [list A $loaded(lo) B $loaded(hi)] {}]
 set command_data [eco_gate nand2 command_data Y [list A $wdata1 B $data_loaded_n] {}]
@@ -121,8 +121,8 @@ foreach load $command_loads {
 # READ REFUSAL
 # Words 0 to 2 of the counter space answer SLVERR while their register is
 # not loaded: !a1 & ((!a0 & !index) | (a0 & !lo)) | (a1 & !a0 & !hi).
-set address(0) [eco_nearest_inverse $address_n(0) $::eco_anchor 5]
-set address(1) [eco_nearest_inverse $address_n(1) $::eco_anchor 5]
+set address(0) [eco_inverse $address_n(0) address0]
+set address(1) [eco_inverse $address_n(1) address1]
 set index_or_a0 [eco_gate nand2 read_index_or_a0 Y [list A $address_n(0) B $loaded_n(index)] {}]
 set lo_word_n [eco_gate nand2 read_lo_word_n Y [list A $address(0) B $loaded_n(lo)] {}]
 set low_words [eco_gate nand2 read_low_words Y [list A $index_or_a0 B $lo_word_n] {}]
@@ -130,7 +130,7 @@ set low_refused_n [eco_gate nand2 read_low_refused_n Y [list A $address_n(1) B $
 set hi_word [eco_gate nor2 read_hi_word Y [list A $address(0) B $loaded(hi)] {}]
 set hi_refused_n [eco_gate nand2 read_hi_refused_n Y [list A $address(1) B $hi_word] {}]
 set word_refused [eco_gate nand2 read_word_refused Y [list A $low_refused_n B $hi_refused_n] {}]
-set request [eco_nearest_inverse $request_n $::eco_anchor 5]
+set request [eco_inverse $request_n request]
 set read_access_n [eco_gate nand2 read_access_n Y [list A $request B $write_n] {}]
 set space_refused_n [eco_gate nand2 read_space_refused_n Y [list A $word_refused B $counter_space] {}]
 set read_refused [eco_gate nor2 read_refused Y [list A $space_refused_n B $read_access_n] {}]

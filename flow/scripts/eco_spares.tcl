@@ -162,7 +162,8 @@ proc eco_nearest_copy {net point {below 99}} {
 }
 
 # The same for the opposite polarity, taken behind the inverters that the
-# net's tree already drives
+# net's tree already drives, or nothing where each of them routes at or
+# above the level
 proc eco_nearest_inverse {net point {below 99}} {
   set best {}
   foreach current [eco_tree $net] {
@@ -174,8 +175,15 @@ proc eco_nearest_inverse {net point {below 99}} {
       }
     }
   }
-  if {![llength $best]} { eco_fail "no inverse of [$net getName] routed below level $below" }
   return [lindex $best 0]
+}
+
+# The opposite polarity of a net near the pool's anchor, from a spare
+# inverter where no existing one can be tapped below M5
+proc eco_inverse {net role} {
+  set inverse [eco_nearest_inverse $net $::eco_anchor 5]
+  if {$inverse ne ""} { return $inverse }
+  return [eco_gate inv $role Y [list A [eco_nearest_copy $net $::eco_anchor 5]] {}]
 }
 
 # Port registers whose outputs reach a net through logic, by plain name
