@@ -120,11 +120,12 @@ Checks
    * - ``check-port-budgets``
      - Measures each partition pin in the four placements in the flat
        design from the mean clock arrival over the instance's registers:
-       the functional pins in ``func`` at each grade, the scan pins in
-       ``shift``.
+       the functional pins in ``func`` at each grade, the scan pins and
+       ``scan_en`` in ``shift``, with a line for each ``scan_en`` pin.
      - the partition's budgets (plan, "Port budgets"): 600 ps in and out at
        850 MHz and 576 ps at 900 MHz, minimum -40 ps in and 0 out; 4.0 ns
-       on the scan pins, minimum -10 ps in; every pin at least 10 ps inside
+       on the scan pins and ``scan_en``, minimum -10 ps in; every pin at
+       least 10 ps inside
        each bound (``FLAT_BUDGET_MARGIN``)
    * - ``check-views``
      - Reads each level's hand-off LEF and each Liberty corner in OpenROAD
@@ -365,6 +366,9 @@ part of ``make signoff`` but not of CI.
    * - ``port_budgets_tight.env``
      - partition budgets of 300 ps in and out
      - pin budgets missed
+   * - ``port_budgets_scan_en.env``
+     - ``scan_en`` alone in ``shift`` against an input maximum of 1,000 ps
+     - 4 pin budgets missed
    * - (no file)
      - a slack margin of 5,000 ps at FF
      - under the 5000 ps margin

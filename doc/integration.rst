@@ -435,6 +435,7 @@ the worst setup and hold paths.
      - 10 ns
 
 ``make check-port-budgets`` measures the partition pins in the same flat
-design, ``func`` at both grades and the scan pins in ``shift``, and its
+design, ``func`` at both grades and the scan pins and ``scan_en`` in
+``shift``, and its
 lines are in ``block/budgets/port_budgets.txt``, a section for each run and
 corner.
