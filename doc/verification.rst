@@ -424,14 +424,20 @@ bench only where the function changed:
   while ``VALID`` is 0.
 - In ``errors`` a write of 0 now clears nothing, and a write of all ones
   clears both bits.
+- The reference model keeps, for each partition, whether ``CNT_INDEX``,
+  ``CNT_DATA_LO`` and ``CNT_DATA_HI`` have been loaded since core reset. The
+  response check expects SLVERR and read data 0 where the rule refuses an
+  access, so the reads of the three registers after the reset of minimum
+  length in ``reset_core`` now expect SLVERR. An access that a reset cuts
+  off leaves its registers unknown until a later response settles them.
 
 Sign-off allows twelve runs, and the base has twelve, so each new test
-follows an existing one in the same run (``+test=errors +then=error_info``
-and ``+test=axi +then=ring_hwm``). Before the second test the bench stops
-its traffic, lets every posted update commit, asserts both resets for 31
-and 28 cycles (minimums 16 and 8), returns its own state to that of
-power-up and walks the horizon on, since it never decreases. Every check
-stays on through that restart.
+follows an existing one in the same run (``+test=errors +then=error_info``,
+``+test=axi +then=ring_hwm`` and ``+test=reset_core +then=counter_access``).
+Before the second test the bench stops its traffic, lets every posted update
+commit, asserts both resets for 31 and 28 cycles (minimums 16 and 8),
+returns its own state to that of power-up and walks the horizon on, since it
+never decreases. Every check stays on through that restart.
 
 .. list-table:: New tests
    :header-rows: 1
@@ -455,6 +461,15 @@ stays on through that restart.
        the write and while the ring drains, swept over 31 positions and
        each read equal to the occupancy of the write's cycle 5; a write
        with a strobe low, during core reset and in the first cycle after it
+   * - ``counter_access``
+     - in every partition, a counter write and a counter read set up before a
+       core reset of 16 cycles and issued after it, and a counter read split
+       by the reset, each refused with SLVERR and no effect, with counter 0
+       of bucket 0 and the named counter read back on the read lane and by
+       counter reads; each register loaded alone, both data registers loaded
+       by a counter read, and commands refused until every register they
+       need is loaded; a write during core reset and one in the first cycle
+       after it; the loaded registers kept through an AXI reset
 
 Results of ``make eco-bench`` and ``make eco-mutants``: every run passes
 (lock, design, bench), and mutants and coverage pass at both levels with the
@@ -467,3 +482,14 @@ enable also runs in the next cycle. One hand mutant, a fall of the
 occupancy ignored in the cycle after a load, cannot change any output,
 because the mark's clock only fires in that cycle on another load, a rise
 or a reset, none of which the register bus allows in that cycle.
+
+With the loaded rule, ``make eco-bench`` and the partition's bench pass
+every run, and ``make eco-mutants`` gives the figures above at both levels.
+The draw put one mutant into the rule, a counter write that ignores the
+data registers' flags, and ``counter_access`` caught it. Hand-made mutants
+in a scratch copy were caught too: a ``CNT_DATA_HI`` read never refused, a
+counter read that does not load ``CNT_DATA_LO``, and a counter write that
+ignores ``CNT_INDEX`` (the last by ``counter_access`` alone). On the release
+1.2.1 RTL without the rule, the run ``+test=reset_core +then=counter_access``
+fails with 134 errors (12 in ``reset_core`` and 122 in ``counter_access``,
+in all six of its parts) and the other eleven runs pass.

@@ -5,7 +5,7 @@
 ECO_BUILD = $(CURDIR)/build/eco1
 ECO_SOURCES = $(ECO_BUILD)/src
 ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch)
-ECO_FOLLOWERS = +test=errors:error_info +test=axi:ring_hwm
+ECO_FOLLOWERS = +test=errors:error_info +test=axi:ring_hwm +test=reset_core:counter_access
 
 .PHONY: eco-sources eco-bench eco-mutants
 
@@ -25,7 +25,7 @@ eco-sources:
 	for level in havelock_dcs dcs_partition; do \
 	  source=$$( [ $$level = havelock_dcs ] && echo design.json || echo designs/dcs_partition.json ); \
 	  jq --arg src build/eco1/src --arg then "$(ECO_FOLLOWERS)" -f eco/design.jq $$source > $(ECO_BUILD)/$$level.json.new || exit 1; \
-	  test $$(grep -c '+then=' $(ECO_BUILD)/$$level.json.new) = 2 || { echo "eco-sources: the new tests did not join two runs"; exit 1; }; \
+	  test $$(grep -c '+then=' $(ECO_BUILD)/$$level.json.new) = 3 || { echo "eco-sources: the new tests did not join three runs"; exit 1; }; \
 	  cmp -s $(ECO_BUILD)/$$level.json.new $(ECO_BUILD)/$$level.json || mv $(ECO_BUILD)/$$level.json.new $(ECO_BUILD)/$$level.json; \
 	  rm -f $(ECO_BUILD)/$$level.json.new; \
 	done
