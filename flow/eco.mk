@@ -74,7 +74,7 @@ eco-synth: eco-sources
 # report and GDS merge then run on the result as they do on the base.
 ECO_PARTITION_RESULTS = $(ECO_PARTITION_BUILD)/results
 ECO_TOP_RESULTS = $(ECO_TOP_BUILD)/results
-ECO_ROUTE_THREADS ?= 4
+ECO_ROUTE_THREADS ?= 8
 
 .PHONY: eco eco-partition eco-top eco-partition-logic eco-top-logic eco-partition-route eco-top-route \
   eco-partition-final eco-top-final eco-partition-views eco-top-views

@@ -278,6 +278,15 @@ if { $stage eq "scratch" } {
     if { $drc_count == 0 && $antenna_count == 0 } {
       break
     }
+
+    # A repair pass that removes no violation meets the obstructions and
+    # special wires that it cannot move (run E4 lost an hour a round to
+    # such passes), so the rest goes straight to the check.
+    if { $round > 0 && $antenna_count == 0 && $drc_count >= $last_count } {
+      log_line "route $check_round.$round: $drc_count DRC violations after a pass that removed none, left to the check with every net regular"
+      break
+    }
+    set last_count $drc_count
     incr round
     if { $round > $repair_rounds } {
       if { $antenna_count > 0 } {
