@@ -306,7 +306,7 @@ the plan and the specification.
        the partition, M5 to M9 and V4 to V8 at the top. Held nets are
        special only in the route step's scratch session, and the changed
        wiring is written back into the patched database.
-     - ``frozen`` in sign-off of the four change names (M7)
+     - ``frozen`` in sign-off of the four change names (E3, E4)
    * - C2
      - Used spares keep their ``spare_*`` names, so on the changed database
        the spare check fails every used input, output and lifted
@@ -337,3 +337,82 @@ the plan and the specification.
      - The specification gives this case, and that only a ``CNT_*``
        register loaded before the read shows such a reset afterwards.
      - ``error_info`` bench test (write-back across a core reset)
+
+The counter access mend added to release 1.2.1 (a loaded flag for each of
+``CNT_INDEX``, ``CNT_DATA_LO`` and ``CNT_DATA_HI``, and SLVERR for an
+access that needs an unloaded register) was reviewed at limits, on errors
+and at mode changes, against the plan, the specification, the patched RTL,
+the spare-cell script and the bench. Its gate equations were compared with
+the patched RTL over every input, with no difference.
+
+.. list-table:: Review of the counter access mend
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C5
+     - The bench did not know the rule. ``reset_core`` loads the twelve
+       ``CNT_*`` registers, resets the core and expects OKAY and 0 on each
+       read, which the mended RTL answers with SLVERR, and no test checked
+       a refused command or the data of a refused read.
+     - high
+     - The reference model keeps the loaded state of each partition's
+       registers, and the new ``counter_access`` test covers each refusal,
+       each register loaded alone, a read split by a core reset and the
+       first access after core ready.
+     - ``counter_access`` after ``reset_core``, which fails on the RTL
+       without the mend
+   * - C6
+     - The status documents called release 1.2.1 two register fixes signed
+       off in run E3, which predates the mend, and the spare counts left
+       out the flags' spares.
+     - medium
+     - The status, release note and spare tables come from run E4, which
+       builds the mend.
+     - run E4
+   * - C7
+     - The software note of the integration notes left out the refusal, so
+       a release 1.2 driver that reads ``CNT_*`` back after a core reset
+       would meet SLVERR unwarned.
+     - medium
+     - The integration notes and the release note give the refusal and
+       what software does.
+     - document review
+   * - C8
+     - The plan gave as the reason for an unchanged spine that the
+       partition already returned an error on reads, which release 1.2
+       never did.
+     - low
+     - The reason is the spine's response path, which passes a partition's
+       error on any acknowledged access.
+     - ``counter_access`` (SLVERR at the AXI master on refused reads)
+   * - C9
+     - The cause of the hold miss at ``MORE``'s scan input was stated the
+       wrong way round. A later launch clock raises hold slack, so the miss
+       means that ``MORE``'s clock arrives later than its predecessor's.
+     - low
+     - The plan, the stitch script and the run record state it the right
+       way round. Each new flop's scan input keeps its two buffers, and
+       sign-off holds every scan hop to 10 ps of hold.
+     - sign-off of the change's names in run E4
+   * - C10
+     - The third flag's flop sits in bucket 0's statistics cluster, but its
+       gates and scan buffers came from around ``dcs_part_regs``, so its
+       D, QN and SI wires crossed between the two areas.
+     - low
+     - Each flag takes its next-state gates and scan buffers from around
+       its own flop.
+     - the change's logic step in run E4
+   * - C11
+     - An AXI reset alone leaves the flags as they are, and a ``CNT_*``
+       write cut by it may or may not have loaded its register, so a later
+       command can answer OKAY on a half-written sequence. This predates
+       the mend.
+     - low
+     - The specification tells software to start a counter access sequence
+       again after an AXI reset. The bench marks an access cut by a reset
+       as unknown until a later response settles it.
+     - ``counter_access`` (flags kept through an AXI reset)
