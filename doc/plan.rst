@@ -1078,7 +1078,10 @@ of release 1.2.
   the changed nets' area). Each marker on a changed net becomes a routing
   obstruction in a new scratch session, and only the nets it names are
   routed again, until no marker is left on a changed net. Markers between
-  two held nets are the base's and are only counted.
+  two held nets are the base's and are only counted. In the scratch
+  session a repair pass that removes no violation ends the repairs, since
+  what is left there lies against obstructions and special wires that the
+  router cannot move, and the check decides.
 - The flow's own final report and GDS merge run on the result, and the
   views are written from it as on the base.
 
