@@ -1111,8 +1111,9 @@ The command check, whose net feeds the error port register's AND5 and the
 start term, is found by the port registers behind it and replaced at both
 loads, so that the start, the acknowledge and the error follow the flags
 together. Each flag is stitched like ``MORE``, into the chain of its
-nearest chain flop, so that three partition chains grow by one flop each
-or one chain by more.
+nearest chain flop (in run E4 after ``u_bucket0/u_window/entry_value[0][50]``
+and ``[0][51]`` and after ``u_bucket1/u_stats/stat_commits[9]``), so the
+partition's chains grow by three flops in all.
 
 Spares used
 ~~~~~~~~~~~
@@ -1126,17 +1127,25 @@ Spares used
      - function
    * - ``dcs_partition``
      - ``spare_register_u_regs``
-     - 3 NAND2, 3 NOR2, 1 AOI22, 1 OAI22, 1 INV
+     - 3 NAND2, 3 NOR2, 1 AOI22, 1 OAI22, 1 INV; 2 SDFH, 1 BUF
      - write decode of word b x 0x40 + 0x04 from the register bus input
-       registers
+       registers; the ``CNT_INDEX`` and ``CNT_DATA_LO`` flags, scan data
+       delay
    * - ``dcs_partition``
      - ``spare_plain_grid_5_3``
-     - 1 NAND2, 1 NOR2
-     - the rest of the decode
+     - 1 NAND2, 1 NOR2; 1 INV, 1 BUF
+     - the rest of the decode; a flag's next state, scan data delay
    * - ``dcs_partition``
      - ``spare_register_u_bucket0_u_stats``, ``..._u_bucket1_u_stats``
-     - 1 INV and 1 OAI22 each
-     - the load as one more term of the mark gate's enable
+     - 1 INV and 1 OAI22 each; in bucket 0's also 1 SDFH, 2 NOR2, 1 BUF
+     - the load as one more term of the mark gate's enable; the
+       ``CNT_DATA_HI`` flag, its next state and scan data delay
+   * - ``dcs_partition``
+     - eleven plain clusters around ``dcs_part_regs`` (``spare_plain_grid_2_3``
+       to ``_6_4``)
+     - 11 NAND2, 8 NOR2, 4 INV, 3 BUF
+     - the flags' next state, the command refusal, the read refusal and its
+       decode, the error port register's OR, scan data delay
    * - ``havelock_dcs``
      - ``spare_register_u_regs``
      - 1 SDFH, 3 NAND2, 3 NOR2, 1 AOI22, 1 OAI22, 1 INV, 1 BUF
@@ -1148,7 +1157,8 @@ Spares used
      - the ``ERROR_INFO`` word decode, ``MORE`` into bit 28 of the top
        word mux, scan data delay
 
-The partition uses 15 spares and the spine 18. A cluster gives up its last
+The partition uses 50 spares (15 for ``RING_HWM`` and 35 for the counter
+access flags, run E4's logic step) and the spine 18. A cluster gives up its last
 spare of a kind to no change, so that every cell stays within reach of a
 free spare of each kind for the next one. The first record run (E2) took
 every NAND2, NOR2 and OAI22 of the partition's ``dcs_part_regs`` cluster,
