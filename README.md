@@ -18,25 +18,24 @@ own logic (`havelock_dcs`).
 
 ## Status
 
-Release 1.2.1 is built and signed off, but not declared. It changes two
-registers in metal only, from the spares of release 1.2 (`ERROR_INFO`
-write-1-to-clear with a new `MORE` bit, and `RING_HWM` reloaded by a
-write), at both levels. In run E3 (the change's steps on the final
-databases of run M6, record at commit 076a92a) the four change names give
-SIGNOFF PASS, with `frozen`, `equiv` and `rtl` among the checks and no cell
-added, removed, moved or resized: `dcs_partition_eco1`,
+Release 1.2.1 is not signed off in its present form and not declared. It
+changes three registers in metal only, from the spares of release 1.2, at
+both levels: `ERROR_INFO` write-1-to-clear with a new `MORE` bit,
+`RING_HWM` reloaded by a write, and a loaded flag for each of `CNT_INDEX`,
+`CNT_DATA_LO` and `CNT_DATA_HI`, which mends the counter access fault of
+release 1.2 given below. The first two were built and signed off in run E3
+(the change's steps on the final databases of run M6, record at commit
+076a92a), with SIGNOFF PASS for `dcs_partition_eco1`,
 `dcs_partition_eco1_900`, `havelock_dcs_eco1` and `havelock_dcs_eco1_900`.
-On the changed layouts the spare check (every cluster keeps its last spare
-of a kind, so the reach of release 1.2 stands), the floorplan and scan
-checks with the used spares, the scan shift runs, flat timing at both
-grades, the port budgets in all four placements and the project's other
-checks pass (IR sums 1.67% and 2.27% at 850 MHz, as in release 1.2), the
-change's hand-off set of 42 files is gathered with its manifest
-(`make eco-handoff`), and both LEF files equal release 1.2's byte for
-byte. The release run M7 (`make signoff RELEASE=1` from a clean clone,
-which builds release 1.2 and then the change) has not been made, so
-release 1.2.1 is not declared. The section "Release 1.2.1" below gives E3's figures and what
-is open.
+Run E4 builds all three. The base, rebuilt from the committed files on
+this machine, gives the top's final database of M6 bit for bit (stage
+digest), the logic steps of both levels ran (50 spares in the partition,
+18 in the spine, no cell added, removed, moved or resized), the top's
+route is clean, and at the end of this session the partition's route was
+still in its check rounds (see the section "Release 1.2.1" below). Sign-off
+of the four change names, flat timing, the budgets and the own checks on
+the changed layouts have not been run for E4, so no figure of the three-fix
+change is claimed yet.
 
 Release 1.2, commit 914d1b7, run M6, is the current release. Both levels
 give SIGNOFF PASS under the release bars at both grades, with nothing
@@ -46,6 +45,15 @@ one uninterrupted `make signoff RELEASE=1` from a clean clone of commit
 914d1b7. Every own check passes at both grades, the spare reach check
 among them. CI passed on the same commit. The targets table below gives
 its figures.
+
+Release 1.2 as declared keeps a fault in counter access across a core
+reset. Core reset clears `CNT_INDEX`, `CNT_DATA_LO` and `CNT_DATA_HI` while
+the AXI side runs on, so a counter command after the reset answers OKAY and
+acts on counter 0 of bucket 0 with the cleared data, and a counter read
+split by the reset returns halves of two values with OKAY. Release 1.2.1
+carries the mend: an access that needs a register not loaded since core
+reset answers SLVERR with no effect (interface note, "Registers"). The
+release note gives what software must do on release 1.2.
 
 Release 1.2 is release 1.1 made ready for a later change in metal only.
 Function, RTL, testbench, outlines, south pin order, read latency and both
@@ -92,7 +100,7 @@ Open:
   rest on their typical-only view, and repeatability was shown on machines
   of one kind only.
 
-### Release 1.2.1 (run E3, not declared)
+### Release 1.2.1 (not signed off with the counter access mend, not declared)
 
 What changed (release note `doc/release.rst`, plan section "Metal-only
 change (release 1.2.1)"):
@@ -101,23 +109,34 @@ change (release 1.2.1)"):
   `MORE` marks a drop that was not captured. A write of any value to
   `RING_HWM` loads the bucket's ring occupancy. The interface note gives
   every same-cycle meeting and what release 1.2 did.
+- Counter access: core reset marks `CNT_INDEX`, `CNT_DATA_LO` and
+  `CNT_DATA_HI` not loaded, and a counter command or read that needs an
+  unloaded register answers SLVERR with no effect. Three spare flops hold
+  the flags in each partition.
 - RTL, reference model and testbench change only through `eco/rtl.patch`
   and `eco/bench.patch`, which make applies to a copy under `build/eco1`.
-  The bench runs the two new tests after `errors` and `axi` in the same
-  runs, since sign-off allows twelve runs.
+  The bench runs the three new tests (`error_info`, `ring_hwm`,
+  `counter_access`) after `errors`, `axi` and `reset_core` in the same
+  runs, since sign-off allows twelve runs. `counter_access` covers cases A,
+  B and C of the fault in every partition and fails with 134 errors on the
+  RTL without the mend; `make eco-bench` and `make eco-mutants` pass with
+  it (partition 29 of 30, top 28 of 30 mutants).
 - `make eco`: spares rewired on each level's released database
   (`flow/*/eco1.tcl`), only the changed nets routed with every other net
   held (`flow/scripts/eco_route.tcl`), then the flow's final report, GDS
   and views. `make signoff` builds the base and then the change.
-- Spares used: 15 in the partition and 18 in the spine, from the register
-  clusters beside the changed logic and the nearest plain clusters, each
-  cluster keeping its last spare of a kind; `MORE` is a spare flop
-  stitched into a spine chain.
+- Spares used: 50 in the partition (15 in E3, 35 more for the flags) and
+  18 in the spine, from the register clusters beside the changed logic and
+  the nearest plain clusters, each cluster keeping its last spare of a
+  kind. `MORE` and the three flags are spare flops stitched into chains.
 - Layers changed: M1 to M4 and V1 to V3 at both levels (the change routes
   on M1 to M4 in the partition and M1 to M3 at the top, and the nets it
   reroutes ran on M4 before); M5 and everything above as released.
 
-| figure | release 1.2 (M6) | release 1.2.1 (E3) |
+The figures below are those of the two-fix change (E3). The three-fix
+change has not reached sign-off.
+
+| figure | release 1.2 (M6) | two fixes (E3) |
 |---|---|---|
 | partition setup, 850 / 900 MHz; hold | +65.3 / +23.9, +13.0 ps | +65.3 / +23.9, +13.0 ps |
 | top setup, 850 / 900 MHz; hold | +163.2 / +132.0, +14.4 ps | +159.3 / +125.9, +14.4 ps |
@@ -131,8 +150,21 @@ change (release 1.2.1)"):
 
 Open:
 
+- Run E4 of the three-fix change: the partition's route, then sign-off of
+  the four change names, flat timing, budgets, slack against the base, own
+  checks and hand-off on the changed layouts. The partition's route
+  converges slowly (64, 45, 19 and 11 markers on changed nets after its
+  first four check rounds, about 25 minutes a round at 8 threads), because
+  the flags' logic spreads over eleven plain clusters.
 - The release run M7 and CI on its commit; then release 1.2.1 is declared,
   with the README targets and the change's hand-off manifest from M7.
+- `reset_axi` fails at bench seeds 3, 5, 6, 7 and 8 (sign-off runs seed 1),
+  on release 1.2's bench and on the change's. At seeds 3, 5 and 7 the
+  reference model drops a counter write sequence cut by an AXI reset whose
+  write the design still carried out, so a later read of that key is
+  reported wrong; at seeds 6 and 8 a `SCRATCH` read after the AXI reset
+  differs from the model, which has not been diagnosed. Seen by a probe
+  with other seeds, not yet mended.
 - The largest move of an untouched endpoint at the top, -11.9 ps of setup
   at `u_regs/core_resp[1]` (417 ps of slack left), is more than the 7 ps
   that the base's margins assume. Where the base had under 100 ps of slack
@@ -141,9 +173,10 @@ Open:
 - The frozen tables hold M5 and every layer above unchanged. M1 to M4
   change, because the change reroutes each tapped net whole rather than
   adding a branch to it.
-- The partition's route step took three check rounds, one with the
-  router's repair rounds spent on violations that it reports only against
-  held special wires (26 minutes at 4 threads).
+- The route step's repair passes in the scratch session now end at the
+  first pass that removes no violation, since what is left there lies
+  against obstructions and special wires. E4's first attempt spent an hour
+  a round in such passes and was stopped.
 
 Closed in earlier releases and unchanged since:
 
