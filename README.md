@@ -210,7 +210,7 @@ sign-off figures equal those of the record run S14).
 | flat setup and hold, SS and FF, func and shift | 0 ps | 0 ps | setup +95.2 / +29.8 ps (func SS, 850 / 900 MHz), hold +13.0 ps (worst of all) |
 | margin for a later change (release 1.2) | 10 ps setup and hold at sign-off, in flat timing and at every partition pin | same | every figure in the three rows above and the budget row below over 10 ps |
 | port delays: lanes in, read data and `ready` out, ordering unit, AXI4-Lite | 470, 590, 640, 940 ps | 444, 558, 605, 888 ps | in each SDC's grade table (sign-off `sdc` check) |
-| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns, scan input minimum -10 ps (shift) | 576 ps (func); shift as at 850 MHz | every pin passes at SS and FF with 10 ps over; worst +28.0 ps over a minimum (`u_part_sw/scan_in[5]`, FF), +33.3 ps in func (`u_part_se/upd1_data[26]`) |
+| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns, scan input minimum -10 ps (shift) | 576 ps (func); shift as at 850 MHz | every pin passes at SS and FF with 10 ps over; worst +28.0 ps over a minimum (`u_part_sw/scan_in[5]`, FF), +33.3 ps in func (`u_part_se/upd1_data[26]`); `scan_en`, measured from run E4 on the rebuilt base, at least +172.0 ps over its minimum (`u_part_ne`, FF) and 1,399.0 ps inside its maximum |
 | spare cells | a spare of each kind within 20 um (Manhattan) of every cell | same | partition 36 clusters, 495 cells, worst 16.9 um; spine 32 clusters, 434 cells, worst 15.7 um |
 | throughput, keys spread | 2 updates and 1 read a cycle | same | 2.000 and 1.000 (bench `workload`) |
 | throughput, one hot key | 1 commit a cycle | same | 1.000 (bench `hotkey`) |
