@@ -4,17 +4,22 @@ Havelock-DCS releases
 Release 1.2.1 (not declared)
 ----------------------------
 
-Release 1.2.1 of ``havelock_dcs`` is release 1.2 with two register fixes
-made in metal only, from the spares of release 1.2, at both levels. It is
-built and signed off, but not declared: the release run M7, one
+Release 1.2.1 of ``havelock_dcs`` is release 1.2 with three register
+fixes made in metal only, from the spares of release 1.2, at both levels.
+It is not declared, and in its present form not signed off. In run E3, the
+change's steps on the final databases of run M6, the first two fixes gave
+SIGNOFF PASS under the four change names (``dcs_partition_eco1``,
+``dcs_partition_eco1_900``, ``havelock_dcs_eco1``,
+``havelock_dcs_eco1_900``) with ``frozen``, ``equiv`` and ``rtl`` among the
+checks, and the project's own checks, flat timing and the port budgets
+passed on the changed layouts at both grades. The third, the counter
+access mend, is specified and passes the change's bench and mutants. Run
+E4 builds all three on a base rebuilt from the committed files, whose top
+equals M6's bit for bit; its logic steps and the top's route are done, and
+the partition's route had not converged when the session ended, so
+sign-off of the three-fix change is open. The release run M7, one
 uninterrupted ``make signoff RELEASE=1`` from a clean clone, which builds
-release 1.2 and then the change, has not been made. In run E3, the change's
-steps on the final databases of run M6, the four change names
-(``dcs_partition_eco1``, ``dcs_partition_eco1_900``,
-``havelock_dcs_eco1``, ``havelock_dcs_eco1_900``) give SIGNOFF PASS with
-``frozen``, ``equiv`` and ``rtl`` among the checks, and the project's own
-checks, flat timing and the port budgets pass on the changed layouts at
-both grades.
+release 1.2 and then the change, has not been made.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -49,11 +54,13 @@ Changes since 1.2
 Spares used and layers changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition uses 15 spares and the spine 18 (plan, section "Spares
-used"), each cluster keeping its last spare of a kind. ``MORE`` is a spare
-flop of the ``dcs_regs`` register cluster, stitched into the spine chain
-after ``u_regs/lane_drops[60]`` through two spare buffers, so that chain
-grows by one flop.
+The partition uses 50 spares (35 of them for the counter access flags) and
+the spine 18 (plan, section "Spares used"), each cluster keeping its last
+spare of a kind. ``MORE`` is a spare flop of the ``dcs_regs`` register
+cluster, stitched into the spine chain after ``u_regs/lane_drops[60]``
+through two spare buffers, so that chain grows by one flop. The three flags
+are spare flops of the ``dcs_part_regs`` cluster and of bucket 0's
+statistics cluster, stitched the same way into the partition's chains.
 
 .. list-table:: Layers of the change
    :header-rows: 1
@@ -77,12 +84,15 @@ are as the other level uses them.
 Margins
 ~~~~~~~
 
-.. list-table:: Margins of the change (run E3, ps)
+The margins below are those of the first two fixes (run E3). The three-fix
+change has not reached sign-off.
+
+.. list-table:: Margins of the two-fix change (run E3, ps)
    :header-rows: 1
 
    * - figure
      - release 1.2 (M6)
-     - change (E3)
+     - two fixes (E3)
    * - partition setup, 850 / 900 MHz; hold
      - +65.3 / +23.9, +13.0
      - +65.3 / +23.9, +13.0
@@ -120,8 +130,14 @@ Known weaknesses of the change
   end-of-line rules) by checking the spliced design with every net regular
   and routing again around each marker. It converged after three rounds at
   each level (run E3) and has not been tried on a larger change.
-- Both fixes have no new register field beyond ``MORE``. ``MORE`` is on
-  the ungated clock, so it draws clock power in every cycle.
+- ``MORE`` and the three counter access flags are on the ungated clock,
+  so they draw clock power in every cycle.
+- A refused read returns 0 because core reset clears each counter access
+  register on the same edge as its flag; the read data is not forced to 0
+  on a refusal.
+- The counter access flags' logic spreads over eleven plain clusters
+  around ``dcs_part_regs``, because every cluster keeps its last spare of a
+  kind, and the partition's route needs more check rounds for it.
 - The change's sign-off configurations repeat the settings of the base's
   common files (power sources, scan, crossings, port budgets), because the
   base's configurations stay as released and an included file cannot be
