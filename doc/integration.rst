@@ -330,9 +330,10 @@ must accept it too.
 Release 1.2.1 (not declared)
 ----------------------------
 
-Release 1.2.1 changes ``ERROR_INFO`` and ``RING_HWM`` in metal only, at
-both levels, from the spares of release 1.2. It is not declared yet, and
-the views below are those of run E3. Cells, places, outlines, pins,
+Release 1.2.1 changes ``ERROR_INFO``, ``RING_HWM`` and counter access in
+metal only, at both levels, from the spares of release 1.2. It is not
+declared yet. The views below are those of run E3, which holds the first
+two changes; views with the counter access mend have not been written. Cells, places, outlines, pins,
 the south pin order and the read latency stay those of release 1.2, and so
 do M5 and every layer above it.
 
@@ -360,7 +361,8 @@ do M5 and every layer above it.
      - unchanged
      - unchanged
    * - spare lists
-     - issued again: free spares, and the 15 used ones apart
+     - issued again: free spares, and the used ones apart (15 in E3, 50
+       with the counter access mend)
      - issued again: free spares, and the 18 used ones apart
 
 A chip that was built with release 1.2 takes the new GDS and netlists of
