@@ -2,10 +2,11 @@ Metal-only change runs (release 1.2.1)
 ======================================
 
 These runs made the release 1.2.1 change (``ERROR_INFO`` write-1-to-clear
-with ``MORE``, ``RING_HWM`` reload) from spares on the final databases of
-release 1.2 (run M6, whose every stage equals P31 and top-18), with the
-steps of the plan's section "Metal-only change (release 1.2.1)". The route
-step runs at 4 threads, sign-off at 8.
+with ``MORE``, ``RING_HWM`` reload, and from E4 the counter access flags)
+from spares on the final databases of release 1.2 (run M6, whose every
+stage equals P31 and top-18), with the steps of the plan's section
+"Metal-only change (release 1.2.1)". The route step ran at 4 threads up to
+E3 and at 8 from E4, sign-off at 8.
 
 E1: spares rewired, changed nets routed with the rest held
 ----------------------------------------------------------
@@ -209,3 +210,64 @@ fed by it count as changed.
 Not run in E3: the hand-off of the change was gathered, but stage digests
 of the change are not written; the change was not rebuilt from a clean
 clone (that is M7).
+
+E4: the counter access flags (in progress)
+------------------------------------------
+
+E4 adds the counter access mend to the change. The machine had been
+replaced, so the base was built again from commit 800e402 with
+``make partition-views`` and ``make top-final`` at 8 threads (1 h 46 min).
+The top's final DEF gives the digest of M6 (``279cf123...``), so the base is
+release 1.2's.
+
+The logic step took 35 more spares in the partition (3 SDFH, 11 NAND2,
+10 NOR2, 5 INV, 6 BUF; 50 with the ``RING_HWM`` decode) and changed 96
+nets. Two of its taps had to change on the routed database: the inverse of
+address bit 0 routes on M5 wherever an existing inverter drives it, so a
+spare inverter makes it, and the third flag's gates now come from around
+its own flop in bucket 0's statistics cluster. The spine's step took the
+same 18 spares as E3, through the shared stitch procedure::
+
+    50 spares used, 96 nets changed, released wiring on M1,M2,M3,M4
+    stitch u_bucket0/u_window/entry_value\[0\]\[50\]$_DFF_P_ -> spare_register_u_regs_sdfh_19 -> ...
+    stitch u_bucket0/u_window/entry_value\[0\]\[51\]$_DFF_P_ -> spare_register_u_regs_sdfh_20 -> ...
+    stitch u_bucket1/u_stats/stat_commits\[9\]$_SDFF_PN0_ -> spare_register_u_bucket0_u_stats_sdfh_19 -> ...
+    18 spares used, 38 nets changed, released wiring on M1,M2,M3,M4
+
+The partition's first route attempt, at 4 threads, spent an hour in its
+second check round on repair passes that never lowered the scratch
+session's count (6, 9, 12, 15, 18 violations), all against obstructions or
+held special wires, and was stopped in its third round. The step now ends
+the repairs at the first pass that removes no violation and leaves the rest
+to the check with every net regular. The second attempt, at 8 threads::
+
+    check 0: box 17.94 36.92 85.16 110.70 um, 64 markers on changed nets, 266 between held nets
+    round 0 done after 681 s
+    route 1.1: 9 DRC violations after a pass that removed none, left to the check with every net regular
+    check 1: box 17.94 36.92 85.16 110.70 um, 45 markers on changed nets, 266 between held nets
+    check 2: box 17.94 36.92 85.16 110.70 um, 19 markers on changed nets, 266 between held nets
+    check 3: box 17.94 36.92 85.16 110.70 um, 11 markers on changed nets, 266 between held nets
+
+Most markers are corner spacing and end-of-line rules between a changed
+net and a held one, which the router does not apply against special wires.
+The flags' gates sit in eleven plain clusters, so the checked box is most
+of the partition and each round costs about 25 minutes. The top's route
+ran beside it against release 1.2's partition LEF, which the change's
+equals byte for byte, and came clean in four rounds (3, 1, 1, 0 markers on
+changed nets, 11 minutes; 11,205 held nets compared, none differing).
+
+On the rebuilt base, with ``scan_en`` added to the shift run of
+``make check-port-budgets``, every pin passes at SS and FF::
+
+    budget u_part_sw/scan_en shift SS, input_max 1399.0 ps, input_min 430.3 ps
+    budget u_part_ne/scan_en shift FF, input_max 1753.1 ps, input_min 172.0 ps
+    BUDGET PASS: shift FF, input -10 to 4000 ps, output 0 to 4000 ps, 10 ps over each
+
+and the new bad case (``scan_en`` alone against a 1,000 ps maximum) fails
+with ``4 pin budgets missed``.
+
+Not run in E4 when the session ended: the end of the partition's route,
+its final report and views, the top's final report and views, sign-off of
+the four change names, flat timing, budgets, slack against the base, the
+own checks and the hand-off on the changed layouts.
+
