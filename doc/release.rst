@@ -348,6 +348,12 @@ Known weaknesses
   turn after a reset to fill the second entry, which the bench cannot see.
 - ``axi_rdata`` may change while ``axi_rvalid`` is low, and the bench does
   not check what it holds then.
+- ``reset_axi`` passes at the bench seed that sign-off runs (1) but fails
+  at seeds 3, 5, 6, 7 and 8. At seeds 3, 5 and 7 the reference model drops
+  a counter write sequence cut by an AXI reset whose write the design still
+  carried out, and at 6 and 8 a ``SCRATCH`` read after the AXI reset
+  differs from the model, which has not been diagnosed. This was found by a
+  probe with other seeds and is not mended.
 - The partition holds 27,703 cells against an estimate of 24,000 at the
   smallest forwarding window allowed.
 - The whole design was built and checked in R0; MY presents the south pin
