@@ -229,6 +229,7 @@ proc eco_pool {register_cluster} {
     }
   }
   if {![llength $anchor]} { eco_fail "no spare cluster $register_cluster" }
+  set ::eco_register_cluster $register_cluster
   set xs 0
   set ys 0
   foreach inst $anchor {
@@ -269,9 +270,15 @@ proc eco_free_in_cluster {inst} {
   return $free
 }
 
-# Takes the first free spare of a kind whose pins left on their tie net sit
-# at the level that the gate's function needs.
-proc eco_take {kind ties} {
+# Takes a free spare of a kind whose pins left on their tie net sit at the
+# level that the gate's function needs: from the register cluster while it
+# has one, else from the plain cluster nearest the given point (the gate's
+# inputs), else the first in the pool. Taken by distance from the register
+# cluster alone, a chain of gates zigzagged across the partition once the
+# near clusters were used (run E4).
+proc eco_take {kind ties {point {}}} {
+  set best ""
+  set best_distance -1
   foreach inst $::eco_pool {
     if {[eco_kind_of $inst] ne $kind || [$inst getName] in $::eco_used} continue
     if {[eco_free_in_cluster $inst] < 2} continue
@@ -279,9 +286,32 @@ proc eco_take {kind ties} {
     foreach {pin level} $ties {
       if {[eco_tie_level [eco_net_of $inst $pin]] ne $level} { set fits 0 }
     }
-    if {$fits} { return $inst }
+    if {!$fits} continue
+    if {[eco_cluster_of $inst] eq $::eco_register_cluster || ![llength $point]} { return $inst }
+    set distance [eco_distance [eco_centre $inst] $point]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
   }
+  if {$best ne ""} { return $best }
   eco_fail "no free spare $kind with ties $ties"
+}
+
+# The mean centre of the pins on a gate's input nets
+proc eco_inputs_centre {inputs} {
+  set xs 0
+  set ys 0
+  set count 0
+  foreach {pin net} $inputs {
+    set box [$net getTermBBox]
+    if {$box eq "NULL"} continue
+    incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {!$count} { return {} }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
 }
 
 proc eco_changed {net} {
@@ -309,7 +339,7 @@ proc eco_connect {inst pin net} {
 # One new gate: its input pins on the given nets, the rest left on their
 # tie net at the given level, and its output on a new net of the role's name.
 proc eco_gate {kind role output inputs ties} {
-  set inst [eco_take $kind $ties]
+  set inst [eco_take $kind $ties [eco_inputs_centre $inputs]]
   set ::eco_last [$inst getName]
   lappend ::eco_used [$inst getName]
   $inst setDoNotTouch 0
@@ -333,11 +363,14 @@ proc eco_break {inst pin net} {
 }
 
 # SCAN STITCH
-# A new flop goes into the chain of the nearest scan flop whose QN drives
-# the next flop's SI directly: SI from that flop through two spare buffers,
-# its QN on to the next one. The new flop's ungated clock can arrive later
-# than that of the flop before it, and a direct wire missed hold at FF by
-# 0.9 ps, so the buffers delay the scan data.
+# A new flop goes into a chain at the nearest scan flop's SI: the net that
+# fed that SI feeds the new flop's SI through two spare buffers, and the new
+# flop's QN feeds the SI. A scan net that drives that SI alone (a hold
+# buffer's output) is taken first, because a tapped net is routed again
+# whole, and a functional QN net in dense logic left a short at a pin that
+# no check round mended (run E4). The new flop's ungated clock can arrive
+# later than that of the flop before it, and a direct wire missed hold at FF
+# by 0.9 ps, so the buffers delay the scan data.
 proc eco_stitch {flop role} {
   set centre [eco_centre $flop]
   set ranked {}
@@ -345,26 +378,26 @@ proc eco_stitch {flop role} {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lappend ranked [list [eco_distance [eco_centre $inst] $centre] $inst]
   }
-  set previous ""
-  foreach entry [lsort -integer -index 0 $ranked] {
-    set candidate [lindex $entry 1]
-    set candidate_qn [[eco_iterm $candidate QN] getNet]
-    if {$candidate_qn eq "NULL"} continue
-    foreach iterm [$candidate_qn getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        set previous $candidate
-        set following [$iterm getInst]
-        break
-      }
+  set following ""
+  foreach pins_wanted {2 any} {
+    foreach entry [lsort -integer -index 0 $ranked] {
+      set candidate [lindex $entry 1]
+      set scan_net [[eco_iterm $candidate SI] getNet]
+      if {$scan_net eq "NULL" || [$scan_net getFirstDriverInst] eq "NULL"} continue
+      if {[eco_tie_level $scan_net] ne ""} continue
+      if {$pins_wanted ne "any" && [llength [$scan_net getITerms]] != $pins_wanted} continue
+      if {[llength [eco_wire_layers $scan_net]] && [lindex [eco_wire_layers $scan_net] end] >= 5} continue
+      set following $candidate
+      break
     }
-    if {$previous ne ""} break
+    if {$following ne ""} break
   }
-  if {$previous eq ""} { eco_fail "no chain flop found for [$flop getName]" }
-  set previous_qn [eco_net_of $previous QN]
-  set scan_enable [eco_nearest_copy [eco_net_of $previous SE] $centre 5]
+  if {$following eq ""} { eco_fail "no chain flop found for [$flop getName]" }
+  set previous [$scan_net getFirstDriverInst]
+  set scan_enable [eco_nearest_copy [eco_net_of $following SE] $centre 5]
   eco_connect $following SI [eco_net_of $flop QN]
   eco_connect $flop SE $scan_enable
-  set scan_delayed [eco_gate buf ${role}_scan_in0 Y [list A $previous_qn] {}]
+  set scan_delayed [eco_gate buf ${role}_scan_in0 Y [list A $scan_net] {}]
   set scan_in [eco_gate buf ${role}_scan_in1 Y [list A $scan_delayed] {}]
   eco_connect $flop SI $scan_in
   eco_note "stitch [$previous getName] -> [$flop getName] -> [$following getName], SE on [$scan_enable getName]"
