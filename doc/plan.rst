@@ -1054,8 +1054,9 @@ of release 1.2.
 - The logic step (``flow/dcs_partition/eco1.tcl``,
   ``flow/havelock_dcs/eco1.tcl``, with ``flow/scripts/eco_spares.tcl``)
   finds the existing logic by query from named registers and clock gates,
-  takes spares from the register cluster beside the changed logic and then
-  from the plain clusters nearest it, cuts each used input from its tie
+  takes spares from the register cluster beside the changed logic and then,
+  for each gate, from the plain cluster nearest the pins of its inputs,
+  so that a chain of gates stays together, cuts each used input from its tie
   net, connects it, and moves the pins where the new logic enters (the
   mark gates' enables, one input of the capture AOI21, one input of the bit
   28 result mux) to the new nets. An input left on its tie net sets the
@@ -1095,10 +1096,12 @@ M5 to M9 with V4 to V8 at the top.
 
 ``MORE`` is the first spare flop of the ``dcs_regs`` register cluster. Its
 clock pin is already a sink of the ungated tree, and its reset is
-synchronous, through its data logic. It is stitched into the spine chain of
-the nearest chain flop whose QN drives the next flop's SI directly: SI from
-that flop through two spare buffers, SE from the nearest ``scan_en`` net,
-and QN on to the next flop's SI. That chain grows by one flop. With a direct
+synchronous, through its data logic. It is stitched into the spine chain at
+the SI of the nearest chain flop whose scan net drives that SI alone (a
+hold buffer's output), so that no functional net is tapped: the scan net
+feeds ``MORE``'s SI through two spare buffers, SE comes from the nearest
+``scan_en`` net, and ``MORE``'s QN feeds that SI. That chain grows by one
+flop. With a direct
 wire the SI pin missed hold at FF by 0.9 ps, because ``MORE``'s clock
 arrives later than that of the flop before it.
 
@@ -1110,15 +1113,15 @@ reset, because each enable is already the register's load term or reset.
 The command check, whose net feeds the error port register's AND5 and the
 start term, is found by the port registers behind it and replaced at both
 loads, so that the start, the acknowledge and the error follow the flags
-together. Each flag is stitched like ``MORE``, into the chain of its
-nearest chain flop (in run E4 after ``u_bucket0/u_window/entry_value[0][50]``
-and ``[0][51]`` and after ``u_bucket1/u_stats/stat_commits[9]``), so the
-partition's chains grow by three flops in all.
+together. Each flag is stitched like ``MORE`` (in run E5 before
+``u_bucket0/u_window/entry_value[0][52]`` and ``[0][56]`` and before
+``u_bucket0/u_stats/stat_drops[19]``), so the partition's chains grow by
+three flops in all.
 
 Spares used
 ~~~~~~~~~~~
 
-.. list-table:: Spares used by the change
+.. list-table:: Spares used by the change (logic steps of run E5)
    :header-rows: 1
 
    * - level
@@ -1127,38 +1130,37 @@ Spares used
      - function
    * - ``dcs_partition``
      - ``spare_register_u_regs``
-     - 3 NAND2, 3 NOR2, 1 AOI22, 1 OAI22, 1 INV; 2 SDFH, 1 BUF
+     - 3 NAND2, 3 NOR2, 1 AOI22, 1 OAI22, 1 INV, 2 SDFH, 1 BUF
      - write decode of word b x 0x40 + 0x04 from the register bus input
-       registers; the ``CNT_INDEX`` and ``CNT_DATA_LO`` flags, scan data
+       registers, the ``CNT_INDEX`` and ``CNT_DATA_LO`` flags, scan data
        delay
    * - ``dcs_partition``
-     - ``spare_plain_grid_5_3``
-     - 1 NAND2, 1 NOR2; 1 INV, 1 BUF
-     - the rest of the decode; a flag's next state, scan data delay
+     - ``spare_register_u_bucket0_u_stats``
+     - 1 INV, 1 OAI22, 1 SDFH, 2 NOR2, 1 BUF
+     - the load as one more term of bucket 0's mark gate enable, the
+       ``CNT_DATA_HI`` flag and its next state, scan data delay
    * - ``dcs_partition``
-     - ``spare_register_u_bucket0_u_stats``, ``..._u_bucket1_u_stats``
-     - 1 INV and 1 OAI22 each; in bucket 0's also 1 SDFH, 2 NOR2, 1 BUF
-     - the load as one more term of the mark gate's enable; the
-       ``CNT_DATA_HI`` flag, its next state and scan data delay
+     - ``spare_register_u_bucket1_u_stats``
+     - 1 INV, 1 OAI22
+     - the load as one more term of bucket 1's mark gate enable
    * - ``dcs_partition``
-     - eleven plain clusters around ``dcs_part_regs`` (``spare_plain_grid_2_3``
-       to ``_6_4``)
-     - 11 NAND2, 8 NOR2, 4 INV, 3 BUF
-     - the flags' next state, the command refusal, the read refusal and its
-       decode, the error port register's OR, scan data delay
+     - twelve plain clusters from ``spare_plain_grid_2_3`` to ``_6_5``
+     - 12 NAND2, 9 NOR2, 5 INV, 4 BUF
+     - the rest of the decode, the flags' next state, the command and read
+       refusals, the error port register's OR, scan data delay
    * - ``havelock_dcs``
      - ``spare_register_u_regs``
      - 1 SDFH, 3 NAND2, 3 NOR2, 1 AOI22, 1 OAI22, 1 INV, 1 BUF
      - ``MORE`` and its next state, the clear qualified by data bits 31
        and 28, scan data delay
    * - ``havelock_dcs``
-     - ``spare_plain_grid_8_1``, ``_8_0``, ``_7_1``
+     - ``spare_plain_grid_8_1``, ``_8_0``, ``_7_1``, ``_7_0``, ``_6_1``
      - 2 INV, 3 NOR2, 1 NAND2, 1 BUF
      - the ``ERROR_INFO`` word decode, ``MORE`` into bit 28 of the top
        word mux, scan data delay
 
 The partition uses 50 spares (15 for ``RING_HWM`` and 35 for the counter
-access flags, run E4's logic step) and the spine 18. A cluster gives up its last
+access flags) and the spine 18. A cluster gives up its last
 spare of a kind to no change, so that every cell stays within reach of a
 free spare of each kind for the next one. The first record run (E2) took
 every NAND2, NOR2 and OAI22 of the partition's ``dcs_part_regs`` cluster,
