@@ -211,8 +211,8 @@ Not run in E3: the hand-off of the change was gathered, but stage digests
 of the change are not written; the change was not rebuilt from a clean
 clone (that is M7).
 
-E4: the counter access flags (in progress)
-------------------------------------------
+E4: the counter access flags (stopped)
+--------------------------------------
 
 E4 adds the counter access mend to the change. The machine had been
 replaced, so the base was built again from commit 800e402 with
@@ -247,11 +247,35 @@ to the check with every net regular. The second attempt, at 8 threads::
     check 1: box 17.94 36.92 85.16 110.70 um, 45 markers on changed nets, 266 between held nets
     check 2: box 17.94 36.92 85.16 110.70 um, 19 markers on changed nets, 266 between held nets
     check 3: box 17.94 36.92 85.16 110.70 um, 11 markers on changed nets, 266 between held nets
+    check 4: box 17.94 36.92 85.16 110.70 um, 4 markers on changed nets, 266 between held nets
+    check 5: box 17.94 36.69 85.16 110.70 um, 2 markers on changed nets, 266 between held nets
 
 Most markers are corner spacing and end-of-line rules between a changed
 net and a held one, which the router does not apply against special wires.
 The flags' gates sit in eleven plain clusters, so the checked box is most
-of the partition and each round costs about 25 minutes. The top's route
+of the partition and each round costs about 25 minutes. Two markers did not
+go away: a short on M2 between ``u_bucket1/u_stats/_0090_`` and the held
+``net2403`` at the A1 pin of an OAI21, at the same place in rounds 2, 4 and
+5, and a short or spacing marker between the read refusal net and a held
+clock wire beside ``spare_plain_grid_2_3``, moving by a few tenths of a
+micrometre each round::
+
+    Short M2 66127 94032 66164 94050 {net2403 u_bucket1/u_stats/_0090_}
+    Short M2 49855 39366 50135 39384 {clknet_leaf_30_clk_regs eco1_read_space_refused_n}
+
+``_0090_`` is the QN net of ``stat_commits[9]``, the chain flop before the
+third flag, and the stitch tapped it, so it was routed again whole through
+dense logic; the obstruction that each round put on the marker covers the
+pin's only access. The read refusal net ran 62 um, from
+``spare_plain_grid_2_3`` (y = 39 um) to ``_6_3`` (y = 101 um), because each
+gate took the first free spare in order of distance from the register
+cluster, and once the near clusters' single free NAND2 and NOR2 were used
+a chain of gates zigzagged across the partition. The run was stopped in
+round 6. Two changes followed (E5): a gate takes its spare from the plain
+cluster nearest the pins of its inputs, which cut the new nets from 1,415
+to 1,147 um of half-perimeter, and a new flop joins a chain at a scan net
+that drives the next SI alone (a hold buffer's output), so no functional
+net is tapped for the stitch. The top's route
 ran beside it against release 1.2's partition LEF, which the change's
 equals byte for byte, and came clean in four rounds (3, 1, 1, 0 markers on
 changed nets, 11 minutes; 11,205 held nets compared, none differing).
@@ -266,8 +290,23 @@ On the rebuilt base, with ``scan_en`` added to the shift run of
 and the new bad case (``scan_en`` alone against a 1,000 ps maximum) fails
 with ``4 pin budgets missed``.
 
-Not run in E4 when the session ended: the end of the partition's route,
-its final report and views, the top's final report and views, sign-off of
-the four change names, flat timing, budgets, slack against the base, the
-own checks and the hand-off on the changed layouts.
+Not run in E4: the end of the partition's route, the final reports and
+views, sign-off of the four change names, flat timing, budgets, slack
+against the base, the own checks and the hand-off on the changed layouts.
+
+E5: spares by their inputs, stitch at scan nets (in progress)
+-------------------------------------------------------------
+
+E5 runs the change's steps again on E4's base with the two changes above.
+The logic steps took 50 spares in the partition (12 plain clusters) and 18
+in the spine (five plain clusters, no longer the same as E3's), with 97 and
+40 changed nets::
+
+    stitch hold5070 -> spare_register_u_regs_sdfh_19 -> u_bucket0/u_window/entry_value\[0\]\[52\]$_DFF_P_, SE on net2993
+    stitch hold5752 -> spare_register_u_regs_sdfh_20 -> u_bucket0/u_window/entry_value\[0\]\[56\]$_DFF_P_, SE on net2993
+    stitch hold4422 -> spare_register_u_bucket0_u_stats_sdfh_19 -> u_bucket0/u_stats/stat_drops\[19\]$_SDFF_PN0_, SE on net2967
+    stitch hold3890 -> spare_register_u_regs_sdfh_19 -> u_ingress\/g_steer_lane\[0\].g_steer_part\[2\].steered\[50\]$_DFF_P_, SE on net1449
+
+The routes of both levels were running when the session ended (see the
+run table for the rounds reached). Nothing after the route has run.
 
