@@ -306,7 +306,7 @@ the plan and the specification.
        the partition, M5 to M9 and V4 to V8 at the top. Held nets are
        special only in the route step's scratch session, and the changed
        wiring is written back into the patched database.
-     - ``frozen`` in sign-off of the four change names (E3, E4)
+     - ``frozen`` in sign-off of the four change names (E3)
    * - C2
      - Used spares keep their ``spare_*`` names, so on the changed database
        the spare check fails every used input, output and lifted
@@ -370,9 +370,10 @@ the patched RTL over every input, with no difference.
        off in run E3, which predates the mend, and the spare counts left
        out the flags' spares.
      - medium
-     - The status, release note and spare tables come from run E4, which
-       builds the mend.
-     - run E4
+     - The status, release note and spare tables say what the runs that
+       build the mend (E4, E5) have reached, and the spare tables come
+       from E5's logic steps.
+     - runs E4 and E5
    * - C7
      - The software note of the integration notes left out the refusal, so
        a release 1.2 driver that reads ``CNT_*`` back after a core reset
@@ -397,7 +398,7 @@ the patched RTL over every input, with no difference.
      - The plan, the stitch script and the run record state it the right
        way round. Each new flop's scan input keeps its two buffers, and
        sign-off holds every scan hop to 10 ps of hold.
-     - sign-off of the change's names in run E4
+     - sign-off of the change's names (E5, not yet run)
    * - C10
      - The third flag's flop sits in bucket 0's statistics cluster, but its
        gates and scan buffers came from around ``dcs_part_regs``, so its
@@ -405,7 +406,7 @@ the patched RTL over every input, with no difference.
      - low
      - Each flag takes its next-state gates and scan buffers from around
        its own flop.
-     - the change's logic step in run E4
+     - the change's logic step in runs E4 and E5
    * - C11
      - An AXI reset alone leaves the flags as they are, and a ``CNT_*``
        write cut by it may or may not have loaded its register, so a later

@@ -14,10 +14,11 @@ SIGNOFF PASS under the four change names (``dcs_partition_eco1``,
 checks, and the project's own checks, flat timing and the port budgets
 passed on the changed layouts at both grades. The third, the counter
 access mend, is specified and passes the change's bench and mutants. Run
-E4 builds all three on a base rebuilt from the committed files, whose top
-equals M6's bit for bit; its logic steps and the top's route are done, and
-the partition's route had not converged when the session ended, so
-sign-off of the three-fix change is open. The release run M7, one
+E4 and E5 build all three on a base rebuilt from the committed files,
+whose top equals M6's bit for bit. E4's partition route did not converge,
+and E5's routes, with each spare taken near its gate's inputs, were
+running when the session ended, so sign-off of the three-fix change is
+open. The release run M7, one
 uninterrupted ``make signoff RELEASE=1`` from a clean clone, which builds
 release 1.2 and then the change, has not been made.
 
@@ -57,8 +58,8 @@ Spares used and layers changed
 The partition uses 50 spares (35 of them for the counter access flags) and
 the spine 18 (plan, section "Spares used"), each cluster keeping its last
 spare of a kind. ``MORE`` is a spare flop of the ``dcs_regs`` register
-cluster, stitched into the spine chain after ``u_regs/lane_drops[60]``
-through two spare buffers, so that chain grows by one flop. The three flags
+cluster, stitched into a spine chain at a scan net that drives one SI
+alone, through two spare buffers, so that chain grows by one flop. The three flags
 are spare flops of the ``dcs_part_regs`` cluster and of bucket 0's
 statistics cluster, stitched the same way into the partition's chains.
 

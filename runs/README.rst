@@ -12,7 +12,7 @@ and H1a to Z5 are builds of the top under changed host conditions, recorded
 under top-12 in ``havelock_dcs.rst``. B1, P24, top-13 and S10 are the
 900 MHz grade's (``grade_900.rst``), C1 to C4 time the scan capture
 cycle (``capture.rst``), and P25 to P31, top-15 to top-18 and S11 to S14
-are release 1.2's (``eco_readiness.rst``). E1 to E4 make the metal-only
+are release 1.2's (``eco_readiness.rst``). E1 to E5 make the metal-only
 change of release 1.2.1 on M6's databases (``metal_change.rst``). WNS and TNS are setup at SS in ``func``; hold is the worst over the
 corners that the run judged. Placement figures use placement parasitics and
 ideal clocks, global route figures global-route parasitics, and sign-off
@@ -535,12 +535,20 @@ figures extracted parasitics.
      - 0
      - 15 and 18 spares, no cell added
    * - E4
-     - base rebuilt (top equal to M6), the change with the counter access flags: logic steps of both levels, top route clean; the partition's route in its check rounds (64, 45, 19, 11 markers) when the session ended; no sign-off yet
+     - base rebuilt (top equal to M6), the change with the counter access flags: logic steps of both levels, top route clean; the partition's route stopped in round 6 on two markers that recurred (a tapped QN net at an OAI21 pin, a 62 um gate chain beside a clock wire); no sign-off
      -
      -
      -
      -
-     - 11 markers on changed nets after round 3 (partition), 0 (top)
+     - 2 markers on changed nets after round 5 (partition), 0 (top)
+     - 50 and 18 spares, no cell added
+   * - E5
+     - spares by each gate's inputs, stitches at scan nets: logic steps of both levels; routes running when the session ended; no sign-off
+     -
+     -
+     -
+     -
+     -
      - 50 and 18 spares, no cell added
 
 

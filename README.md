@@ -27,15 +27,16 @@ release 1.2 given below. The first two were built and signed off in run E3
 (the change's steps on the final databases of run M6, record at commit
 076a92a), with SIGNOFF PASS for `dcs_partition_eco1`,
 `dcs_partition_eco1_900`, `havelock_dcs_eco1` and `havelock_dcs_eco1_900`.
-Run E4 builds all three. The base, rebuilt from the committed files on
-this machine, gives the top's final database of M6 bit for bit (stage
-digest), the logic steps of both levels ran (50 spares in the partition,
-18 in the spine, no cell added, removed, moved or resized), the top's
-route is clean, and at the end of this session the partition's route was
-still in its check rounds (see the section "Release 1.2.1" below). Sign-off
-of the four change names, flat timing, the budgets and the own checks on
-the changed layouts have not been run for E4, so no figure of the three-fix
-change is claimed yet.
+Runs E4 and E5 build all three. The base, rebuilt from the committed
+files on this machine, gives the top's final database of M6 bit for bit
+(stage digest). E4's partition route stopped converging on two markers at
+a tapped net and a long gate chain, and E5 runs the logic steps again with
+each gate's spare taken near its inputs and the new flops stitched at scan
+nets (50 spares in the partition, 18 in the spine, no cell added, removed,
+moved or resized); its routes were running when this session ended (see
+the section "Release 1.2.1" below). Sign-off of the four change names, flat
+timing, the budgets and the own checks on the changed layouts have not
+been run for the three-fix change, so no figure of it is claimed yet.
 
 Release 1.2, commit 914d1b7, run M6, is the current release. Both levels
 give SIGNOFF PASS under the release bars at both grades, with nothing
@@ -150,12 +151,12 @@ change has not reached sign-off.
 
 Open:
 
-- Run E4 of the three-fix change: the partition's route, then sign-off of
-  the four change names, flat timing, budgets, slack against the base, own
-  checks and hand-off on the changed layouts. The partition's route
-  converges slowly (64, 45, 19 and 11 markers on changed nets after its
-  first four check rounds, about 25 minutes a round at 8 threads), because
-  the flags' logic spreads over eleven plain clusters.
+- Run E5 of the three-fix change: the routes of both levels, then sign-off
+  of the four change names, flat timing, budgets, slack against the base,
+  own checks and hand-off on the changed layouts. In E4 the partition's
+  route came down to 64, 45, 19, 11, 4 and 2 markers on changed nets in six
+  check rounds of about 25 minutes at 8 threads, and two of them never went
+  away (run record E4).
 - The release run M7 and CI on its commit; then release 1.2.1 is declared,
   with the README targets and the change's hand-off manifest from M7.
 - `reset_axi` fails at bench seeds 3, 5, 6, 7 and 8 (sign-off runs seed 1),
@@ -177,6 +178,9 @@ Open:
   first pass that removes no violation, since what is left there lies
   against obstructions and special wires. E4's first attempt spent an hour
   a round in such passes and was stopped.
+- The spine's change in E5 takes other plain clusters than E3 and stitches
+  `MORE` elsewhere, because spares now follow each gate's inputs, so E3's
+  figures for the spine do not carry over.
 
 Closed in earlier releases and unchanged since:
 
