@@ -307,6 +307,13 @@ in the spine (five plain clusters, no longer the same as E3's), with 97 and
     stitch hold4422 -> spare_register_u_bucket0_u_stats_sdfh_19 -> u_bucket0/u_stats/stat_drops\[19\]$_SDFF_PN0_, SE on net2967
     stitch hold3890 -> spare_register_u_regs_sdfh_19 -> u_ingress\/g_steer_lane\[0\].g_steer_part\[2\].steered\[50\]$_DFF_P_, SE on net1449
 
-The routes of both levels were running when the session ended (see the
-run table for the rounds reached). Nothing after the route has run.
+The top's route came clean in two rounds (3 and 0 markers on changed
+nets, 393 s). The partition's first check found fewer markers than E4's,
+none of them a short, over a smaller box::
+
+    check 0: box 31.73 36.74 85.16 104.26 um, 57 markers on changed nets, 200 between held nets
+    round 0 done after 1112 s
+
+and its round 1 was running when the session ended. Nothing after the
+route has run.
 
