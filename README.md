@@ -122,7 +122,8 @@ change (release 1.2.1)"):
   runs, since sign-off allows twelve runs. `counter_access` covers cases A,
   B and C of the fault in every partition and fails with 134 errors on the
   RTL without the mend; `make eco-bench` and `make eco-mutants` pass with
-  it (partition 29 of 30, top 28 of 30 mutants).
+  it (run at commit 5e5248d: partition 29 of 30, top 28 of 30 mutants),
+  and CI passed at 330b580.
 - `make eco`: spares rewired on each level's released database
   (`flow/*/eco1.tcl`), only the changed nets routed with every other net
   held (`flow/scripts/eco_route.tcl`), then the flow's final report, GDS
