@@ -543,12 +543,12 @@ figures extracted parasitics.
      - 2 markers on changed nets after round 5 (partition), 0 (top)
      - 50 and 18 spares, no cell added
    * - E5
-     - spares by each gate's inputs, stitches at scan nets: logic steps of both levels, top route clean in two rounds; the partition's route in round 1 (57 markers after round 0) when the session ended; no sign-off
+     - spares by each gate's inputs, stitches at scan nets: logic steps of both levels, top route clean in two rounds; the partition's route in round 2 (57 and 34 markers after rounds 0 and 1) when the session ended; no sign-off
      -
      -
      -
      -
-     - 57 markers on changed nets after round 0 (partition), 0 (top)
+     - 34 markers on changed nets after round 1 (partition), 0 (top)
      - 50 and 18 spares, no cell added
 
 

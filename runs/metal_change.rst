@@ -313,7 +313,9 @@ none of them a short, over a smaller box::
 
     check 0: box 31.73 36.74 85.16 104.26 um, 57 markers on changed nets, 200 between held nets
     round 0 done after 1112 s
+    check 1: box 31.73 36.74 85.16 104.26 um, 34 markers on changed nets, 200 between held nets
+    round 1 done after 2358 s
 
-and its round 1 was running when the session ended. Nothing after the
+(E4: 64 and 45), and its round 2 was running when the session ended. Nothing after the
 route has run.
 

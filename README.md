@@ -34,7 +34,8 @@ a tapped net and a long gate chain, and E5 runs the logic steps again with
 each gate's spare taken near its inputs and the new flops stitched at scan
 nets (50 spares in the partition, 18 in the spine, no cell added, removed,
 moved or resized); its top route is clean and its partition route was in
-its second check round when this session ended (see the section "Release
+its third check round (57 and 34 markers on changed nets after the first
+two, against E4's 64 and 45) when this session ended (see the section "Release
 1.2.1" below). Sign-off of the four change names, flat
 timing, the budgets and the own checks on the changed layouts have not
 been run for the three-fix change, so no figure of it is claimed yet.
