@@ -316,6 +316,12 @@ none of them a short, over a smaller box::
     check 1: box 31.73 36.74 85.16 104.26 um, 34 markers on changed nets, 200 between held nets
     round 1 done after 2358 s
 
-(E4: 64 and 45), and its round 2 was running when the session ended. Nothing after the
+(E4: 64 and 45), and its round 2 was running when the session ended.
+Round 1 left two shorts on M2 between a changed net and a held one, one of
+them beside a clock wire as in E4, so whether the route converges is not
+yet known::
+
+    Short M2 64534 54756 64571 54774 {eco1_lo_idle u_bucket0/u_queue/_0915_}
+    Short M2 78403 55026 78539 55044 {clknet_leaf_15_clk_regs eco1_hwm_zero_10_n} Nothing after the
 route has run.
 
