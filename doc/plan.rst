@@ -1083,6 +1083,17 @@ of release 1.2.
   session a repair pass that removes no violation ends the repairs, since
   what is left there lies against obstructions and special wires that the
   router cannot move, and the check decides.
+- From the fourth round on, a held signal or clock net that a marker names
+  is routed again with the changed nets, when its wiring lies on M1 to the
+  change's top layer, and is then checked and spliced as a changed net. The
+  router then sees both nets of the violation with every rule. Without
+  this, a spare's output pin under a clock leaf wire gave the same short in
+  every round. Clock nets keep their cells and sinks, so ``frozen``'s
+  ``clock_tree`` holds, and their new wiring is timed in sign-off like any
+  other. The held net check covers every other net.
+- A route stopped between rounds goes on from the last round that left
+  markers when the patched design, the changed nets and the settings are
+  the same, since the router repeats exactly at a fixed thread count.
 - The flow's own final report and GDS merge run on the result, and the
   views are written from it as on the base.
 

@@ -17,6 +17,7 @@ set bottom_layer [env_value ECO_ROUTE_BOTTOM_LAYER M2]
 set top_layer [env_value ECO_ROUTE_TOP_LAYER M3]
 set threads [env_value ECO_ROUTE_THREADS 4]
 set drt_iterations [env_value ECO_ROUTE_DRT_ITERATIONS 20]
+set pull_round 3
 set repair_rounds [env_value ECO_ROUTE_ROUNDS 4]
 set check_rounds [env_value ECO_ROUTE_CHECK_ROUNDS 6]
 set_thread_count $threads
@@ -111,13 +112,29 @@ set splice_def $work_dir/changed_nets.def
 set check_round [env_value ECO_ROUTE_CHECK_ROUND 0]
 set routed_def $work_dir/routed_$check_round.def
 
+# HELD NETS ROUTED AGAIN
+# Nets taken from the held set in earlier rounds are routed and spliced as
+# changed nets. The scratch session of a round reads the list of the round
+# before and writes its own, and the splice reads the round's own list.
+set listed_nets $changed_nets
+set pulled_nets {}
+set pulled_list [expr {$stage eq "splice" ? $check_round : $check_round - 1}]
+if { $stage ne "route" && [file exists $work_dir/pulled_$pulled_list.txt] } {
+  set channel [open $work_dir/pulled_$pulled_list.txt r]
+  set pulled_nets [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach name $pulled_nets {
+    set changed($name) 1
+  }
+  set changed_nets [lsort -unique [concat $changed_nets $pulled_nets]]
+}
+
 if { $stage eq "route" } {
   # PATCHED DESIGN TO DEF
   # The router works on a scratch copy read from DEF, because the detailed
   # router has crashed on held nets in a session read from .odb.
-  file delete $log_file $output_odb
-  log_line "eco_route: $input_odb -> $output_odb"
-  log_line "layers $bottom_layer to $top_layer, $threads threads, detailed route to $drt_iterations iterations, $repair_rounds repair rounds, $check_rounds check rounds"
+  file delete $output_odb
+  set settings "layers $bottom_layer to $top_layer, $threads threads, detailed route to $drt_iterations iterations, $repair_rounds repair rounds"
   set patched_db [odb::dbDatabase_create]
   odb::read_db $patched_db $input_odb
   set patched_block [[$patched_db getChip] getBlock]
@@ -126,8 +143,43 @@ if { $stage eq "route" } {
       fail "changed net $name is not in $input_odb"
     }
   }
-  odb::write_def $patched_block $patched_def
+  odb::write_def $patched_block $patched_def.new
   odb::dbDatabase_destroy $patched_db
+
+  # RESUME
+  # The router repeats exactly at a fixed thread count, so a route stopped
+  # between rounds goes on from the last round whose check left markers,
+  # when the patched design, the changed nets and the settings are the same
+  # as that route's. Anything else starts again from round 0.
+  set first_round 0
+  set same_input [expr {[file exists $patched_def] && [file exists $log_file]}]
+  if { $same_input && ![catch {exec cmp -s $patched_def $patched_def.new}] } {
+    set channel [open $log_file r]
+    set old_log [split [read $channel] "\n"]
+    close $channel
+    set old_nets {}
+    foreach line $old_log {
+      if { [regexp {^  (\S+) \(\d+ pins\)$} $line -> name] } {
+        lappend old_nets $name
+      }
+    }
+    if { [string match "$settings, *" [lindex $old_log 1]] && [lsort $old_nets] eq $listed_nets } {
+      while { [file exists $work_dir/markers_$first_round.txt] && [file exists $work_dir/routed_$first_round.def] } {
+        incr first_round
+      }
+    }
+  }
+  file rename -force $patched_def.new $patched_def
+  if { $first_round == 0 } {
+    file delete $log_file
+    foreach old [glob -nocomplain $work_dir/markers_*.txt $work_dir/routed_*.def $work_dir/pulled_*.txt] {
+      file delete $old
+    }
+    log_line "eco_route: $input_odb -> $output_odb"
+    log_line "$settings, $check_rounds check rounds"
+  } else {
+    log_line "resumed at round $first_round with the same patched design, changed nets and settings"
+  }
 
   # ROUTE, SPLICE AND CHECK ROUNDS
   # Each round routes in a scratch session and splices and checks in a
@@ -135,7 +187,7 @@ if { $stage eq "route" } {
   # so a round that adds keep-outs needs a session of its own.
   set openroad [env_value OPENROAD_EXE openroad]
   set start_time [clock seconds]
-  for { set check_round 0 } { 1 } { incr check_round } {
+  for { set check_round $first_round } { 1 } { incr check_round } {
     set ::env(ECO_ROUTE_CHECK_ROUND) $check_round
     set ::env(ECO_ROUTE_STAGE) scratch
     if { [catch {exec $openroad -exit -no_init -no_splash -threads $threads $script_file \
@@ -229,11 +281,107 @@ if { $stage eq "scratch" } {
     # a pitch, obstructions covered pin access points and left shorts in the
     # scratch session. The changed nets that a marker names are routed again,
     # and the others keep their wiring.
+    #
+    # From round $pull_round on, a held signal or clock net that a marker
+    # names is routed again too, when its wiring lies on the layers that the
+    # change routes on, so that the router sees both nets of the violation
+    # with every rule. A marker between such nets alone gets no obstruction.
+    # The first rounds move changed nets alone, which cleared most markers in
+    # E5, but a spare's output pin under a clock leaf wire gave the same
+    # short in every round after.
+    set route_layers {}
+    set routing_level_high [[$tech findLayer $top_layer] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+      if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $routing_level_high } {
+        lappend route_layers [$layer getName]
+        set upper [$layer getUpperLayer]
+        if { $upper ne "NULL" && [$layer getRoutingLevel] < $routing_level_high } {
+          lappend route_layers [$upper getName]
+        }
+      }
+    }
+    set new_pulled {}
     set channel [open $work_dir/markers_[expr {$check_round - 1}].txt r]
+    set markers [split [string trim [read $channel]] "\n"]
+    close $channel
+    if { $check_round >= $pull_round } {
+      foreach line $markers {
+        foreach name [lindex $line 6] {
+          if { [info exists changed($name)] || [lsearch -exact $new_pulled $name] >= 0 } {
+            continue
+          }
+          set net [$block findNet $name]
+          if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getSWires]] == 0 } {
+            continue
+          }
+          set layers {}
+          foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+              if { [$box isVia] } {
+                set via [$box getTechVia]
+                if { $via eq "NULL" } {
+                  set via [$box getBlockVia]
+                }
+                foreach via_box [$via getBoxes] {
+                  lappend layers [[$via_box getTechLayer] getName]
+                }
+              } else {
+                lappend layers [[$box getTechLayer] getName]
+              }
+            }
+          }
+          set outside 0
+          foreach layer_name [lsort -unique $layers] {
+            if { [lsearch -exact $route_layers $layer_name] < 0 } {
+              set outside 1
+            }
+          }
+          if { !$outside } {
+            lappend new_pulled $name
+          }
+        }
+      }
+    }
+    foreach name $new_pulled {
+      set net [$block findNet $name]
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      set changed($name) 1
+    }
+    set pulled_nets [lsort [concat $pulled_nets $new_pulled]]
+    set changed_nets [lsort -unique [concat $changed_nets $new_pulled]]
+    if { [llength $pulled_nets] } {
+      set channel [open $work_dir/pulled_$check_round.txt w]
+      puts $channel [join $pulled_nets "\n"]
+      close $channel
+    }
+    if { [llength $new_pulled] } {
+      log_line "round $check_round: [llength $new_pulled] held nets routed again, [llength $pulled_nets] in all: $new_pulled"
+    }
+
     set reroute {}
     set obstruction_count 0
-    while { [gets $channel line] >= 0 } {
+    foreach line $markers {
       lassign $line rule layer_name x1 y1 x2 y2 nets
+      set held 0
+      set pulled 0
+      foreach name $nets {
+        if { ![info exists changed($name)] } {
+          set held 1
+        } elseif { [lsearch -exact $listed_nets $name] < 0 } {
+          set pulled 1
+        }
+      }
+      foreach name $nets {
+        if { [info exists changed($name)] } {
+          lappend reroute $name
+        }
+      }
+      if { $pulled && !$held } {
+        continue
+      }
       set layer [$tech findLayer $layer_name]
       set width [$layer getWidth]
       set spacing [$layer getSpacing]
@@ -242,13 +390,7 @@ if { $stage eq "scratch" } {
       odb::dbObstruction_create $block $layer [expr {$x1 - $grow_x}] [expr {$y1 - $grow_y}] \
         [expr {$x2 + $grow_x}] [expr {$y2 + $grow_y}]
       incr obstruction_count
-      foreach name $nets {
-        if { [info exists changed($name)] } {
-          lappend reroute $name
-        }
-      }
     }
-    close $channel
     set reroute [lsort -unique $reroute]
     log_line "round $check_round: $obstruction_count new obstructions, [llength [$block getObstructions]] in all, rerouting [llength $reroute] nets: $reroute"
     foreach name $reroute {
