@@ -582,10 +582,10 @@ spare flop was stitched between ``u_regs/lane_drops[59]`` and
 
 Every bad input above failed as expected on the same copies.
 
-On the changed layouts of run E3 (``make eco-checks``), with each level's
+On the changed layouts of run E5 (``make eco-checks``), with each level's
 list of used spares:
 
-.. list-table:: The change's checks in run E3
+.. list-table:: The change's checks in run E5
    :header-rows: 1
    :widths: 30 52 18
 
@@ -593,10 +593,14 @@ list of used spares:
      - result
      - status
    * - spares, partition
-     - 15 used, 480 free; worst reach 16.9 um (OAI22), as in release 1.2
+     - 50 used, 445 free; worst reach 16.9 um (OAI22), as in release 1.2
      - pass
    * - spares, top
      - 18 used, 416 free; worst reach 15.7 um (XOR2), as in release 1.2
+     - pass
+   * - floorplan, partition
+     - 3,429 scan flops on 8 chains of 428 to 430 with the three flags, 3
+       of 3 used spare flops on a chain
      - pass
    * - floorplan, top
      - 1,829 scan flops on 6 chains of 304 to 306 with ``MORE``, 1 of 1
@@ -605,6 +609,11 @@ list of used spares:
      - pass
    * - scan shift, both levels
      - 8 partition chains and 38 block chains, no wrong bit
+     - pass
+   * - four-state reset, RTL and netlists; SLVT share; channels; south pin
+       order; read latency; IR sum at both grades
+     - as in release 1.2 (IR sum 1.67% VDD and 2.27% VSS at 850 MHz, 1.73%
+       and 2.35% at 900 MHz)
      - pass
    * - bad inputs of the change
      - the eight cases above, each failing with its line

@@ -398,7 +398,9 @@ the patched RTL over every input, with no difference.
      - The plan, the stitch script and the run record state it the right
        way round. Each new flop's scan input keeps its two buffers, and
        sign-off holds every scan hop to 10 ps of hold.
-     - sign-off of the change's names (E5, not yet run)
+     - sign-off of the change's names and the slack comparison in run E5
+       (worst new scan hop +13.7 ps of hold in the partition, +16.2 ps at
+       the top)
    * - C10
      - The third flag's flop sits in bucket 0's statistics cluster, but its
        gates and scan buffers came from around ``dcs_part_regs``, so its

@@ -332,8 +332,8 @@ Release 1.2.1 (not declared)
 
 Release 1.2.1 changes ``ERROR_INFO``, ``RING_HWM`` and counter access in
 metal only, at both levels, from the spares of release 1.2. It is not
-declared yet. The views below are those of run E3, which holds the first
-two changes; views with the counter access mend have not been written. Cells, places, outlines, pins,
+declared yet. The views below are those of run E5, which holds all three
+changes. Cells, places, outlines, pins,
 the south pin order and the read latency stay those of release 1.2, and so
 do M5 and every layer above it.
 
@@ -354,15 +354,16 @@ do M5 and every layer above it.
      - issued again
      - issued again
    * - Liberty
-     - issued again: same pins and arcs, values within about 1 ps of
-       release 1.2's, from the new parasitics
+     - issued again: same pins and arcs, values within 5 ps of release
+       1.2's at SS, except ``scan_out[4]``, whose clock-to-output is up
+       to 78 ps later, because one of the change's address taps is a hold
+       buffer on the chain that ends there
      - issued again at both grades, same pins and arcs
    * - SDC, port budgets, south pin order
      - unchanged
      - unchanged
    * - spare lists
-     - issued again: free spares, and the used ones apart (15 in E3, 50
-       with the counter access mend)
+     - issued again: free spares, and the 50 used ones apart
      - issued again: free spares, and the 18 used ones apart
 
 A chip that was built with release 1.2 takes the new GDS and netlists of

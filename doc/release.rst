@@ -6,21 +6,15 @@ Release 1.2.1 (not declared)
 
 Release 1.2.1 of ``havelock_dcs`` is release 1.2 with three register
 fixes made in metal only, from the spares of release 1.2, at both levels.
-It is not declared, and in its present form not signed off. In run E3, the
-change's steps on the final databases of run M6, the first two fixes gave
-SIGNOFF PASS under the four change names (``dcs_partition_eco1``,
-``dcs_partition_eco1_900``, ``havelock_dcs_eco1``,
-``havelock_dcs_eco1_900``) with ``frozen``, ``equiv`` and ``rtl`` among the
-checks, and the project's own checks, flat timing and the port budgets
-passed on the changed layouts at both grades. The third, the counter
-access mend, is specified and passes the change's bench and mutants. Run
-E4 and E5 build all three on a base rebuilt from the committed files,
-whose top equals M6's bit for bit. E4's partition route did not converge,
-and E5's routes, with each spare taken near its gate's inputs, were
-running when the session ended, so sign-off of the three-fix change is
-open. The release run M7, one
-uninterrupted ``make signoff RELEASE=1`` from a clean clone, which builds
-release 1.2 and then the change, has not been made.
+In run E5, the change's steps on the base rebuilt from the committed files
+(whose top equals M6's bit for bit), it gives SIGNOFF PASS under the four
+change names (``dcs_partition_eco1``, ``dcs_partition_eco1_900``,
+``havelock_dcs_eco1``, ``havelock_dcs_eco1_900``) with ``frozen``,
+``equiv`` and ``rtl`` among the checks, and the project's own checks, flat
+timing, the port budgets and the slack comparison with the base pass on
+the changed layouts at both grades. It is not declared: the release run
+M7, one uninterrupted ``make signoff RELEASE=1`` from a clean clone, which
+builds release 1.2 and then the change, has not been made.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -85,40 +79,37 @@ are as the other level uses them.
 Margins
 ~~~~~~~
 
-The margins below are those of the first two fixes (run E3). The three-fix
-change has not reached sign-off.
-
-.. list-table:: Margins of the two-fix change (run E3, ps)
+.. list-table:: Margins of release 1.2.1 (run E5, ps)
    :header-rows: 1
 
    * - figure
      - release 1.2 (M6)
-     - two fixes (E3)
+     - release 1.2.1 (E5)
    * - partition setup, 850 / 900 MHz; hold
      - +65.3 / +23.9, +13.0
-     - +65.3 / +23.9, +13.0
+     - +65.4 / +24.0, +13.0
    * - top setup, 850 / 900 MHz; hold
      - +163.2 / +132.0, +14.4
-     - +159.3 / +125.9, +14.4
+     - +157.4 / +124.0, +14.4
    * - flat ``func`` setup at SS, 850 / 900 MHz; hold
      - +95.2 / +29.8, +13.0
-     - +95.2 / +29.8, +13.0
+     - +95.1 / +29.7, +13.0
    * - partition pins over their budget minimum
      - +28.0 (scan), +33.3 (functional)
-     - +28.1 (scan), +33.4 (functional)
+     - +27.7 (scan), +32.5 (functional), +172.0 (``scan_en``)
    * - largest move of an untouched endpoint, partition
      -
-     - -5.9 setup, +4.3 hold
+     - -7.7 setup (452.9 ps left), -3.1 hold (50.7 ps left)
    * - largest move of an untouched endpoint, top
      -
-     - -11.9 setup (417 ps left), +5.4 hold
+     - -12.0 setup (416.7 ps left), +6.0 hold
    * - worst changed endpoint, setup at SS 900 MHz / hold at FF
      -
-     - partition +227.7 / +27.0, top +118.3 / +22.1
+     - partition +29.7 / +13.7, top +116.4 / +16.2
 
 Where the base had under 100 ps of slack, no untouched endpoint moved by
-more than 3.2 ps. The top's largest move lies on a path with 417 ps to
-spare, beside a rerouted net.
+more than 4.4 ps. The two hold figures of the changed endpoints are new
+scan hops, a flag's or ``MORE``'s QN into the next chain flop's SI.
 
 Known weaknesses of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,21 +120,23 @@ Known weaknesses of the change
 - The route step keeps the changed nets clear of violations that the
   detailed router does not see against held wires (corner spacing and
   end-of-line rules) by checking the spliced design with every net regular
-  and routing again around each marker. It converged after three rounds at
-  each level (run E3) and has not been tried on a larger change.
+  and routing again around each marker, and from the fourth round it also
+  routes again the held nets that a marker names. The partition took eight
+  check rounds, about two hours at 8 threads, and 19 held nets were routed
+  again, two of them clock leaf nets (run E5).
 - ``MORE`` and the three counter access flags are on the ungated clock,
   so they draw clock power in every cycle.
 - A refused read returns 0 because core reset clears each counter access
   register on the same edge as its flag; the read data is not forced to 0
   on a refusal.
-- The counter access flags' logic spreads over eleven plain clusters
+- The counter access flags' logic spreads over twelve plain clusters
   around ``dcs_part_regs``, because every cluster keeps its last spare of a
-  kind, and the partition's route needs more check rounds for it.
+  kind.
 - The change's sign-off configurations repeat the settings of the base's
   common files (power sources, scan, crossings, port budgets), because the
   base's configurations stay as released and an included file cannot be
   overridden.
-- The partition's ``scan_out[4]`` lost 78 ps of setup at SS (347 to 269
+- The partition's ``scan_out[4]`` lost 81 ps of setup at SS (347 to 266
   ps), because one address tap is a hold buffer on the chain that ends
   there.
 

@@ -543,12 +543,12 @@ figures extracted parasitics.
      - 2 markers on changed nets after round 5 (partition), 0 (top)
      - 50 and 18 spares, no cell added
    * - E5
-     - spares by each gate's inputs, stitches at scan nets: logic steps of both levels, top route clean in two rounds; the partition's route in round 2 (57 and 34 markers after rounds 0 and 1) when the session ended; no sign-off
-     -
-     -
-     -
-     -
-     - 34 markers on changed nets after round 1 (partition), 0 (top)
+     - spares by each gate's inputs, stitches at scan nets, and from the fourth check round the held nets that a marker names routed again (19 in the partition): both routes clean (partition after 8 check rounds, top after 2), record of the four change names: all SIGNOFF PASS, the change's own checks, flat timing, budgets and slack comparison pass
+     - +65.4 / +24.0 (partition), +157.4 / +124.0 (top), +95.1 / +29.7 (flat, 850 / 900 MHz)
+     - 0
+     - +13.0 (partition, flat), +14.4 (top)
+     - 0
+     - 0
      - 50 and 18 spares, no cell added
 
 

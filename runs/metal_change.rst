@@ -294,8 +294,8 @@ Not run in E4: the end of the partition's route, the final reports and
 views, sign-off of the four change names, flat timing, budgets, slack
 against the base, the own checks and the hand-off on the changed layouts.
 
-E5: spares by their inputs, stitch at scan nets (in progress)
--------------------------------------------------------------
+E5: spares by their inputs, stitch at scan nets, held nets routed again (record run)
+------------------------------------------------------------------------------------
 
 E5 runs the change's steps again on E4's base with the two changes above.
 The logic steps took 50 spares in the partition (12 plain clusters) and 18
@@ -308,20 +308,133 @@ in the spine (five plain clusters, no longer the same as E3's), with 97 and
     stitch hold3890 -> spare_register_u_regs_sdfh_19 -> u_ingress\/g_steer_lane\[0\].g_steer_part\[2\].steered\[50\]$_DFF_P_, SE on net1449
 
 The top's route came clean in two rounds (3 and 0 markers on changed
-nets, 393 s). The partition's first check found fewer markers than E4's,
-none of them a short, over a smaller box::
+nets, 393 s). The partition's checks fell from 57 to 34 and 10 markers in
+the first three rounds, fewer than E4's, but rounds 1 and 2 left the same
+two shorts on M2::
 
-    check 0: box 31.73 36.74 85.16 104.26 um, 57 markers on changed nets, 200 between held nets
-    round 0 done after 1112 s
-    check 1: box 31.73 36.74 85.16 104.26 um, 34 markers on changed nets, 200 between held nets
-    round 1 done after 2358 s
+    Short/M2: eco1_lo_idle and u_bucket0/u_queue/_0915_ at 64.490 54.765 um
+    Short/M2: clknet_leaf_15_clk_regs and eco1_hwm_zero_10_n at 78.314 55.035 um
 
-(E4: 64 and 45), and its round 2 was running when the session ended.
-Round 1 left two shorts on M2 between a changed net and a held one, one of
-them beside a clock wire as in E4, so whether the route converges is not
-yet known::
+Each lies on the output pin of a spare gate (``spare_plain_grid_3_4_nor2_7``
+and ``spare_plain_grid_3_5_nand2_4``). The second pin lies under the M2
+wire of the clock leaf net that serves the cluster's own flop, so no access
+to it was left while that wire stayed held, and the obstruction that each
+round added there only moved the short. The route step was changed (commit
+e5f02d4): from the fourth round on, a held signal or clock net that a
+marker names is routed again with the changed nets when its wiring lies on
+M1 to M4, and a route stopped between rounds goes on from its last round.
+The route had been stopped twice between rounds, once when a session
+ended and once to change the step, so it went on from rounds 2 and 3.
+Rounds 0 to 2 are the same under the changed step, since it pulls nothing
+in before round 3::
 
-    Short M2 64534 54756 64571 54774 {eco1_lo_idle u_bucket0/u_queue/_0915_}
-    Short M2 78403 55026 78539 55044 {clknet_leaf_15_clk_regs eco1_hwm_zero_10_n} Nothing after the
-route has run.
+    check 3: box 31.73 36.74 85.16 104.26 um, 7 markers on changed nets, 200 between held nets
+    check 4: box 31.73 36.74 85.16 104.26 um, 9 markers on changed nets, 200 between held nets
+    check 5: box 31.73 32.36 85.16 104.26 um, 2 markers on changed nets, 201 between held nets
+    check 6: box 31.73 32.47 85.16 104.26 um, 1 markers on changed nets, 201 between held nets
+    check 7: box 31.73 32.47 85.16 104.26 um, 0 markers on changed nets, 201 between held nets
+    metal layers touched: M1 M2 M3 M4
+    via layers touched: V1 V2 V3
+    held nets compared with the input: 30470, differing: 0
 
+The rounds from 3 on took 12 to 15 minutes each at 8 threads, and the
+partition's route about 2 h 8 min in all. Nineteen held nets were routed
+again, two of them clock leaf nets (``clknet_leaf_15_clk_regs`` and the
+leaf of ``u_bucket0/u_queue`` entry 7's gated clock), all on M1 to M4.
+Sign-off counts 115 rerouted nets in the partition. The top's route, run
+again against the change's partition LEF, went on from its last round and
+came clean as before.
+
+Sign-off of the four names with ``--record`` (the 850 MHz names from one
+clone and the 900 MHz names from a second sharing its build folder, so the
+lock was compared by ``signoff lock`` in the project itself)::
+
+    SIGNOFF PASS dcs_partition_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dcs_partition_eco1_900: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS havelock_dcs_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS havelock_dcs_eco1_900: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    spare cells pass: dcs_partition, 36 clusters (3 register), 495 cells, 57.78 um2, worst reach in um ... oai22 16.9 ...
+    spare cells pass: havelock_dcs, 32 clusters (2 register), 434 cells, 50.42 um2, worst reach in um ... xor2 15.7 ...
+    pass  scan: 3 of 3 used spare flops on a chain, 0 on none
+    scan shift pass: havelock_dcs, 38 chains
+
+.. list-table:: Run E5 against release 1.2 (M6), ps unless given
+   :header-rows: 1
+
+   * - figure
+     - M6
+     - E5
+   * - partition setup 850 / 900 MHz, hold
+     - +65.3 / +23.9, +13.0
+     - +65.4 / +24.0, +13.0
+   * - top setup 850 / 900 MHz, hold
+     - +163.2 / +132.0, +14.4
+     - +157.4 / +124.0, +14.4
+   * - flat func SS 850 / 900 MHz, hold (FF)
+     - +95.2 / +29.8, +13.0
+     - +95.1 / +29.7, +13.0
+   * - partition pins over their minimum, scan / functional
+     - +28.0 / +33.3
+     - +27.7 / +32.5
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted, partition / top (sign-off)
+     -
+     - 115 / 40
+   * - spare reach, worst kind, partition / spine
+     - 16.9 / 15.7 um
+     - 16.9 / 15.7 um
+   * - block power 850 MHz (sign-off, TT)
+     - 210.3 mW
+     - 210.3 mW
+
+The new paths and the moves of untouched endpoints, from ``make
+eco-slack`` (worst over both grades and corners; setup at SS, hold at FF):
+
+.. list-table:: Endpoints of the change
+   :header-rows: 1
+
+   * - endpoint
+     - base
+     - E5
+   * - worst changed endpoint, partition setup (``u_bucket1/u_queue/hzn_bucket[2]`` D, SS, 900 MHz)
+     - +29.8
+     - +29.7
+   * - worst changed endpoint, partition hold (``u_bucket0/u_stats/stat_drops[19]`` SI, the chain flop after the third flag, FF)
+     - +56.1
+     - +13.7
+   * - worst changed endpoint, top setup (``scan_out[18]``, SS, 900 MHz)
+     - +198.9
+     - +116.4
+   * - worst changed endpoint, top hold (``steered[50]`` SI after ``MORE``, FF)
+     - +53.4
+     - +16.2
+   * - largest move of an untouched endpoint, partition setup / hold
+     -
+     - -7.7 (460.6 left) / -3.1 (50.7 left)
+   * - the same where the base had under 100 ps, partition setup / hold
+     -
+     - -4.4 / -3.1
+   * - largest move of an untouched endpoint, top setup / hold
+     -
+     - -12.0 (``u_regs/core_resp[1]``, 416.7 left) / +6.0
+   * - the same where the base had under 100 ps, top setup / hold
+     -
+     - no untouched endpoint has under 100 ps of setup slack / +2.5
+
+The two hold figures of 13.7 and 16.2 ps are new scan paths, a flag's or
+``MORE``'s QN straight into the next chain flop's SI, and keep the 10 ps
+margin. The endpoints in the fanout of a rerouted held net count as
+untouched, so the largest moves above include the nineteen held nets
+routed again.
+
+``make eco-flat``, ``eco-slack``, ``eco-checks``, ``eco-cases`` and
+``eco-views-compare`` passed on the same outputs (both LEFs byte-equal to
+release 1.2's), and ``make eco-handoff HANDOFF_RUN=E5`` gathered 42 files
+with ``HANDOFF PASS``, from a clone at b636740 carrying the route step of
+e5f02d4.
+
+Not run in E5: the change was not rebuilt from a clean clone in one
+uninterrupted run (that is M7), sign-off's ``lock`` check was not
+applicable in the clones, and no stage digest of the change was written.

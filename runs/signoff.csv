@@ -43,13 +43,13 @@ dcs_partition_eco1,core_area_um2,9381.01
 dcs_partition_eco1,die_area_um2,9426.99
 dcs_partition_eco1,excepted_endpoints,0
 dcs_partition_eco1,exceptions,1
-dcs_partition_eco1,hold_slack_ns,0.013026
+dcs_partition_eco1,hold_slack_ns,0.012985
 dcs_partition_eco1,period_ns,1.1765
-dcs_partition_eco1,power_mw,51.5627
-dcs_partition_eco1,setup_slack_ns,0.06527
-dcs_partition_eco1,synth_cells,28119
-dcs_partition_eco1,timed_endpoints,18398
-dcs_partition_eco1,wire_length_um,200334
+dcs_partition_eco1,power_mw,51.5653
+dcs_partition_eco1,setup_slack_ns,0.065434
+dcs_partition_eco1,synth_cells,27817
+dcs_partition_eco1,timed_endpoints,18413
+dcs_partition_eco1,wire_length_um,201750
 dcs_partition_eco1_900,bench_cycles,2872
 dcs_partition_eco1_900,bench_hot_commit_rate,1
 dcs_partition_eco1_900,bench_read_latency_max,8
@@ -60,13 +60,13 @@ dcs_partition_eco1_900,core_area_um2,9381.01
 dcs_partition_eco1_900,die_area_um2,9426.99
 dcs_partition_eco1_900,excepted_endpoints,0
 dcs_partition_eco1_900,exceptions,1
-dcs_partition_eco1_900,hold_slack_ns,0.013026
+dcs_partition_eco1_900,hold_slack_ns,0.012985
 dcs_partition_eco1_900,period_ns,1.1111
-dcs_partition_eco1_900,power_mw,53.4449
-dcs_partition_eco1_900,setup_slack_ns,0.02387
-dcs_partition_eco1_900,synth_cells,28119
-dcs_partition_eco1_900,timed_endpoints,18398
-dcs_partition_eco1_900,wire_length_um,200334
+dcs_partition_eco1_900,power_mw,53.4477
+dcs_partition_eco1_900,setup_slack_ns,0.024034
+dcs_partition_eco1_900,synth_cells,27817
+dcs_partition_eco1_900,timed_endpoints,18413
+dcs_partition_eco1_900,wire_length_um,201750
 havelock_dcs,bench_cycles,2872
 havelock_dcs,bench_hot_commit_rate,1
 havelock_dcs,bench_read_latency_max,8
@@ -116,11 +116,11 @@ havelock_dcs_eco1,exceptions,5
 havelock_dcs_eco1,hold_slack_ns,0.014432
 havelock_dcs_eco1,max_delays_ns,1.1765
 havelock_dcs_eco1,period_ns,1.1765
-havelock_dcs_eco1,power_mw,210.274
-havelock_dcs_eco1,setup_slack_ns,0.15931
+havelock_dcs_eco1,power_mw,210.286
+havelock_dcs_eco1,setup_slack_ns,0.157384
 havelock_dcs_eco1,synth_cells,6511
 havelock_dcs_eco1,timed_endpoints,11171
-havelock_dcs_eco1,wire_length_um,127367
+havelock_dcs_eco1,wire_length_um,127242
 havelock_dcs_eco1_900,bench_cycles,2872
 havelock_dcs_eco1_900,bench_hot_commit_rate,1
 havelock_dcs_eco1_900,bench_read_latency_max,8
@@ -134,8 +134,8 @@ havelock_dcs_eco1_900,exceptions,5
 havelock_dcs_eco1_900,hold_slack_ns,0.014432
 havelock_dcs_eco1_900,max_delays_ns,1.1111
 havelock_dcs_eco1_900,period_ns,1.1111
-havelock_dcs_eco1_900,power_mw,218.034
-havelock_dcs_eco1_900,setup_slack_ns,0.12591
+havelock_dcs_eco1_900,power_mw,218.046
+havelock_dcs_eco1_900,setup_slack_ns,0.123983
 havelock_dcs_eco1_900,synth_cells,6511
 havelock_dcs_eco1_900,timed_endpoints,11171
-havelock_dcs_eco1_900,wire_length_um,127367
+havelock_dcs_eco1_900,wire_length_um,127242

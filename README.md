@@ -18,27 +18,19 @@ own logic (`havelock_dcs`).
 
 ## Status
 
-Release 1.2.1 is not signed off in its present form and not declared. It
-changes three registers in metal only, from the spares of release 1.2, at
-both levels: `ERROR_INFO` write-1-to-clear with a new `MORE` bit,
-`RING_HWM` reloaded by a write, and a loaded flag for each of `CNT_INDEX`,
-`CNT_DATA_LO` and `CNT_DATA_HI`, which mends the counter access fault of
-release 1.2 given below. The first two were built and signed off in run E3
-(the change's steps on the final databases of run M6, record at commit
-076a92a), with SIGNOFF PASS for `dcs_partition_eco1`,
-`dcs_partition_eco1_900`, `havelock_dcs_eco1` and `havelock_dcs_eco1_900`.
-Runs E4 and E5 build all three. The base, rebuilt from the committed
-files on this machine, gives the top's final database of M6 bit for bit
-(stage digest). E4's partition route stopped converging on two markers at
-a tapped net and a long gate chain, and E5 runs the logic steps again with
-each gate's spare taken near its inputs and the new flops stitched at scan
-nets (50 spares in the partition, 18 in the spine, no cell added, removed,
-moved or resized); its top route is clean and its partition route was in
-its third check round (57 and 34 markers on changed nets after the first
-two, against E4's 64 and 45) when this session ended (see the section "Release
-1.2.1" below). Sign-off of the four change names, flat
-timing, the budgets and the own checks on the changed layouts have not
-been run for the three-fix change, so no figure of it is claimed yet.
+Release 1.2.1 changes three registers in metal only, from the spares of
+release 1.2, at both levels: `ERROR_INFO` write-1-to-clear with a new
+`MORE` bit, `RING_HWM` reloaded by a write, and a loaded flag for each of
+`CNT_INDEX`, `CNT_DATA_LO` and `CNT_DATA_HI`, which mends the counter
+access fault of release 1.2 given below. Run E5 (the change's steps on
+the base rebuilt from commit 800e402, whose top equals M6 bit for bit;
+route step at commit e5f02d4, run record E5) gives SIGNOFF
+PASS for `dcs_partition_eco1`, `dcs_partition_eco1_900`,
+`havelock_dcs_eco1` and `havelock_dcs_eco1_900`, and the change's own
+checks, flat timing, port budgets and slack comparison pass at both
+grades. No cell is added, removed, moved or resized. Release 1.2.1 is not
+declared: its release run M7, one uninterrupted `make signoff RELEASE=1`
+from a clean clone, has not been made.
 
 Release 1.2, commit 914d1b7, run M6, is the current release. Both levels
 give SIGNOFF PASS under the release bars at both grades, with nothing
@@ -95,15 +87,15 @@ Against release 1.1 (M5), measured in M6:
 Open:
 
 - The 10 ps margins rest on a change that moves slack by up to about 7 ps.
-  A change that reroutes far more than its own nets can move more.
-- No metal-only change has been made or rehearsed on this base, so the
-  spares' use is shown by the reach check and the clock traces only.
+  Release 1.2.1's change moved an untouched endpoint by 12.0 ps where 416.7
+  ps were left, and by at most 4.4 ps where under 100 ps were left (run
+  E5).
 - The known weaknesses of the release note (`doc/release.rst`): the IR
   figures rest on an assumed bump map, figures through the register files
   rest on their typical-only view, and repeatability was shown on machines
   of one kind only.
 
-### Release 1.2.1 (not signed off with the counter access mend, not declared)
+### Release 1.2.1 (signed off in run E5, not declared)
 
 What changed (release note `doc/release.rst`, plan section "Metal-only
 change (release 1.2.1)"):
@@ -122,46 +114,41 @@ change (release 1.2.1)"):
   `counter_access`) after `errors`, `axi` and `reset_core` in the same
   runs, since sign-off allows twelve runs. `counter_access` covers cases A,
   B and C of the fault in every partition and fails with 134 errors on the
-  RTL without the mend; `make eco-bench` and `make eco-mutants` pass with
-  it (run at commit 5e5248d: partition 29 of 30, top 28 of 30 mutants),
-  and CI passed at 330b580.
+  RTL without the mend.
 - `make eco`: spares rewired on each level's released database
   (`flow/*/eco1.tcl`), only the changed nets routed with every other net
   held (`flow/scripts/eco_route.tcl`), then the flow's final report, GDS
-  and views. `make signoff` builds the base and then the change.
-- Spares used: 50 in the partition (15 in E3, 35 more for the flags) and
-  18 in the spine, from the register clusters beside the changed logic and
-  the nearest plain clusters, each cluster keeping its last spare of a
-  kind. `MORE` and the three flags are spare flops stitched into chains.
+  and views. Held nets that a check marker names from the fourth check
+  round on are routed again with the changed nets (19 in the partition in
+  E5, two of them clock leaf nets; none at the top). `make signoff` builds
+  the base and then the change.
+- Spares used: 50 in the partition and 18 in the spine, from the register
+  clusters beside the changed logic and the plain clusters nearest each
+  gate's inputs, each cluster keeping its last spare of a kind. `MORE` and
+  the three flags are spare flops stitched into chains.
 - Layers changed: M1 to M4 and V1 to V3 at both levels (the change routes
   on M1 to M4 in the partition and M1 to M3 at the top, and the nets it
-  reroutes ran on M4 before); M5 and everything above as released.
+  reroutes ran on M4 before); M5 and everything above as released, which
+  sign-off's `frozen` check holds.
 
-The figures below are those of the two-fix change (E3). The three-fix
-change has not reached sign-off.
-
-| figure | release 1.2 (M6) | two fixes (E3) |
+| figure | release 1.2 (M6) | release 1.2.1 (E5) |
 |---|---|---|
-| partition setup, 850 / 900 MHz; hold | +65.3 / +23.9, +13.0 ps | +65.3 / +23.9, +13.0 ps |
-| top setup, 850 / 900 MHz; hold | +163.2 / +132.0, +14.4 ps | +159.3 / +125.9, +14.4 ps |
-| flat `func` setup SS, 850 / 900 MHz; hold | +95.2 / +29.8, +13.0 ps | +95.2 / +29.8, +13.0 ps |
-| worst partition pin over its budget minimum | +28.0 ps (scan), +33.3 ps (func) | +28.1 ps (scan), +33.4 ps (func) |
-| largest move of an untouched endpoint, setup / hold | | partition -5.9 / +4.3 ps; top -11.9 / +5.4 ps (at most 3.2 ps where the base had under 100 ps of slack) |
-| worst slack of a changed endpoint, setup (SS, 900 MHz) / hold (FF) | | partition +227.7 / +27.0 ps; top +118.3 / +22.1 ps |
+| partition setup, 850 / 900 MHz; hold | +65.3 / +23.9, +13.0 ps | +65.4 / +24.0, +13.0 ps |
+| top setup, 850 / 900 MHz; hold | +163.2 / +132.0, +14.4 ps | +157.4 / +124.0, +14.4 ps |
+| flat `func` setup SS, 850 / 900 MHz; hold | +95.2 / +29.8, +13.0 ps | +95.1 / +29.7, +13.0 ps |
+| worst partition pin over its budget minimum | +28.0 ps (scan), +33.3 ps (func) | +27.7 ps (scan), +32.5 ps (func); `scan_en` +172.0 ps |
+| largest move of an untouched endpoint, setup / hold | | partition -7.7 / -3.1 ps; top -12.0 / +6.0 ps (at most 4.4 ps where the base had under 100 ps) |
+| worst slack of a changed endpoint, setup (SS, 900 MHz) / hold (FF) | | partition +29.7 / +13.7 ps; top +116.4 / +16.2 ps |
 | spare reach after the change, worst kind | partition 16.9 um, spine 15.7 um | partition 16.9 um, spine 15.7 um |
-| cells added, removed, moved, resized; nets rerouted | | 0, 0, 0, 0; partition 34, top 38 |
+| cells added, removed, moved, resized; nets rerouted (sign-off) | | 0, 0, 0, 0; partition 115, top 40 |
 | block power, 850 MHz | 210.3 mW | 210.3 mW |
 
 Open:
 
-- Run E5 of the three-fix change: the routes of both levels, then sign-off
-  of the four change names, flat timing, budgets, slack against the base,
-  own checks and hand-off on the changed layouts. In E4 the partition's
-  route came down to 64, 45, 19, 11, 4 and 2 markers on changed nets in six
-  check rounds of about 25 minutes at 8 threads, and two of them never went
-  away (run record E4).
 - The release run M7 and CI on its commit; then release 1.2.1 is declared,
-  with the README targets and the change's hand-off manifest from M7.
+  with the change's hand-off manifest from M7. The E5 sign-off ran the four
+  names from two clones that share one build folder, so its `lock` check
+  was not applicable there; `signoff lock` in the project passed.
 - `reset_axi` fails at bench seeds 3, 5, 6, 7 and 8 (sign-off runs seed 1),
   on release 1.2's bench and on the change's. At seeds 3, 5 and 7 the
   reference model drops a counter write sequence cut by an AXI reset whose
@@ -169,21 +156,14 @@ Open:
   reported wrong; at seeds 6 and 8 a `SCRATCH` read after the AXI reset
   differs from the model, which has not been diagnosed. Seen by a probe
   with other seeds, not yet mended.
-- The largest move of an untouched endpoint at the top, -11.9 ps of setup
-  at `u_regs/core_resp[1]` (417 ps of slack left), is more than the 7 ps
-  that the base's margins assume. Where the base had under 100 ps of slack
-  no endpoint moved by more than 3.2 ps, and every endpoint keeps over
-  10 ps in sign-off.
-- The frozen tables hold M5 and every layer above unchanged. M1 to M4
-  change, because the change reroutes each tapped net whole rather than
-  adding a branch to it.
-- The route step's repair passes in the scratch session now end at the
-  first pass that removes no violation, since what is left there lies
-  against obstructions and special wires. E4's first attempt spent an hour
-  a round in such passes and was stopped.
-- The spine's change in E5 takes other plain clusters than E3 and stitches
-  `MORE` elsewhere, because spares now follow each gate's inputs, so E3's
-  figures for the spine do not carry over.
+- The largest move of an untouched endpoint, -12.0 ps of setup at the
+  top's `u_regs/core_resp[1]` (416.7 ps of slack left), is more than the
+  7 ps that the base's margins assume. Where the base had under 100 ps of
+  slack no endpoint moved by more than 4.4 ps, and every endpoint keeps
+  over 10 ps in sign-off.
+- The two clock leaf nets that the partition's route laid again move the
+  clock arrival of their sinks, which sign-off and the slack comparison
+  time; the comparison counts their endpoints as untouched.
 
 Closed in earlier releases and unchanged since:
 
@@ -207,34 +187,36 @@ Closed in earlier releases and unchanged since:
 
 ## Targets
 
-The measured column is release 1.2 (run M6 at commit 914d1b7, whose
-sign-off figures equal those of the record run S14).
+The first measured column is release 1.2 (run M6 at commit 914d1b7, whose
+sign-off figures equal those of the record run S14). The second is release
+1.2.1 on its changed layouts (run E5, with the route step of commit
+e5f02d4), which is not declared.
 
-| target | limit, 850 MHz | limit, 900 MHz | measured (run M6) |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176.5 ps | 1,111.1 ps | partition setup +65.3 / +23.9 ps; top +163.2 / +132.0 ps (850 / 900 MHz) |
-| hold at FF (and all corners) | 0 ps | 0 ps | partition +13.0 ps; top +14.4 ps |
-| flat setup and hold, SS and FF, func and shift | 0 ps | 0 ps | setup +95.2 / +29.8 ps (func SS, 850 / 900 MHz), hold +13.0 ps (worst of all) |
-| margin for a later change (release 1.2) | 10 ps setup and hold at sign-off, in flat timing and at every partition pin | same | every figure in the three rows above and the budget row below over 10 ps |
-| port delays: lanes in, read data and `ready` out, ordering unit, AXI4-Lite | 470, 590, 640, 940 ps | 444, 558, 605, 888 ps | in each SDC's grade table (sign-off `sdc` check) |
-| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns, scan input minimum -10 ps (shift) | 576 ps (func); shift as at 850 MHz | every pin passes at SS and FF with 10 ps over; worst +28.0 ps over a minimum (`u_part_sw/scan_in[5]`, FF), +33.3 ps in func (`u_part_se/upd1_data[26]`); `scan_en`, measured from run E4 on the rebuilt base, at least +172.0 ps over its minimum (`u_part_ne`, FF) and 1,399.0 ps inside its maximum |
-| spare cells | a spare of each kind within 20 um (Manhattan) of every cell | same | partition 36 clusters, 495 cells, worst 16.9 um; spine 32 clusters, 434 cells, worst 15.7 um |
-| throughput, keys spread | 2 updates and 1 read a cycle | same | 2.000 and 1.000 (bench `workload`) |
-| throughput, one hot key | 1 commit a cycle | same | 1.000 (bench `hotkey`) |
-| read latency | 8 planned, 10 at most | same | 8 cycles, north and south pairs |
-| outlines at the RTL freeze | `die_area_um2` 9,426.9 to 9,427.0 and 46,032.0 to 46,032.2 | same | 85.158 x 110.700 um (9,427), 200.340 x 229.770 um (46,032) |
-| partition outline | 1.3:1, 54% start | same | 1.30:1, 54.0% of the synthesized area (run P05) |
-| partition cells | about 24,000 | same | 27,703 at `FWD_DEPTH` = 8 (15% over, the smallest window allowed); 30,630 placed |
-| top's own cells | about 16,000 | same | 6,553 after synthesis, 10,966 placed |
-| plain channels | at most 10 um | same | 8.148 um |
-| SLVT share | at most 35% | same | partition 14.76%, top 3.91%, block 13.87% |
-| static IR drop per rail | 3% (0.6% partition, 2.4% top) | same | 850 MHz: partition 0.42% VDD, 0.41% VSS, top 1.25%, 1.85%, sum 1.67%, 2.27%; 900 MHz: sum 1.73%, 2.35% |
-| clock pin slew at TT | 60 ps | same | partition 24.2 ps; top 36.3 ps |
-| south pin order | committed order | same | 255 pins, 0 out of place |
-| scan | chains at most 600 flops, within 10% | same | partition 8 chains of 428 to 429; spine 6 chains of 304 to 305; all 38 chains of the block shifted clean |
-| mutants, coverage | sign-off bars; 90% lines and branches | same | top 28 of 30 and 20 of 20 control, partition 29 of 30 and 20 of 20; 99.8% lines, 99.0% branches (top) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | all four names PASS, release |
-| layout repeat | the same build on any host | same | every stage digest of M6 equals P31 and top-18 |
+| target | limit, 850 MHz | limit, 900 MHz | measured (run M6) | measured, release 1.2.1 (run E5) |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176.5 ps | 1,111.1 ps | partition setup +65.3 / +23.9 ps; top +163.2 / +132.0 ps (850 / 900 MHz) | partition +65.4 / +24.0 ps; top +157.4 / +124.0 ps |
+| hold at FF (and all corners) | 0 ps | 0 ps | partition +13.0 ps; top +14.4 ps | partition +13.0 ps; top +14.4 ps |
+| flat setup and hold, SS and FF, func and shift | 0 ps | 0 ps | setup +95.2 / +29.8 ps (func SS, 850 / 900 MHz), hold +13.0 ps (worst of all) | setup +95.1 / +29.7 ps, hold +13.0 ps |
+| margin for a later change (release 1.2) | 10 ps setup and hold at sign-off, in flat timing and at every partition pin | same | every figure in the three rows above and the budget row below over 10 ps | every figure in the three rows above and the budget row below over 10 ps |
+| port delays: lanes in, read data and `ready` out, ordering unit, AXI4-Lite | 470, 590, 640, 940 ps | 444, 558, 605, 888 ps | in each SDC's grade table (sign-off `sdc` check) | the same SDCs (sign-off `sdc` check) |
+| partition port budgets in all four placements | 600 ps in and out, input minimum -40 ps (func); 4.0 ns, scan input minimum -10 ps (shift) | 576 ps (func); shift as at 850 MHz | every pin passes at SS and FF with 10 ps over; worst +28.0 ps over a minimum (`u_part_sw/scan_in[5]`, FF), +33.3 ps in func (`u_part_se/upd1_data[26]`); `scan_en`, measured from run E4 on the rebuilt base, at least +172.0 ps over its minimum (`u_part_ne`, FF) and 1,399.0 ps inside its maximum | every pin passes at SS and FF with 10 ps over; worst +27.7 ps (`u_part_sw/scan_in[5]`, FF), +32.5 ps in func (`u_part_se/upd1_data[26]`); `scan_en` at least +172.0 ps over its minimum (`u_part_ne`, FF) and 1,402.8 ps inside its maximum |
+| spare cells | a spare of each kind within 20 um (Manhattan) of every cell | same | partition 36 clusters, 495 cells, worst 16.9 um; spine 32 clusters, 434 cells, worst 15.7 um | 50 used in the partition, 18 in the spine; the free ones within 16.9 um and 15.7 um |
+| throughput, keys spread | 2 updates and 1 read a cycle | same | 2.000 and 1.000 (bench `workload`) | 2.000 and 1.000 |
+| throughput, one hot key | 1 commit a cycle | same | 1.000 (bench `hotkey`) | 1.000 |
+| read latency | 8 planned, 10 at most | same | 8 cycles, north and south pairs | 8 cycles |
+| outlines at the RTL freeze | `die_area_um2` 9,426.9 to 9,427.0 and 46,032.0 to 46,032.2 | same | 85.158 x 110.700 um (9,427), 200.340 x 229.770 um (46,032) | unchanged (`frozen` outline) |
+| partition outline | 1.3:1, 54% start | same | 1.30:1, 54.0% of the synthesized area (run P05) | unchanged |
+| partition cells | about 24,000 | same | 27,703 at `FWD_DEPTH` = 8 (15% over, the smallest window allowed); 30,630 placed | no cell added, removed, moved or resized |
+| top's own cells | about 16,000 | same | 6,553 after synthesis, 10,966 placed | no cell added, removed, moved or resized |
+| plain channels | at most 10 um | same | 8.148 um | 8.148 um |
+| SLVT share | at most 35% | same | partition 14.76%, top 3.91%, block 13.87% | partition 14.76%, top 3.91%, block 13.87% |
+| static IR drop per rail | 3% (0.6% partition, 2.4% top) | same | 850 MHz: partition 0.42% VDD, 0.41% VSS, top 1.25%, 1.85%, sum 1.67%, 2.27%; 900 MHz: sum 1.73%, 2.35% | 850 MHz: sum 1.67% VDD, 2.27% VSS; 900 MHz: 1.73%, 2.35% |
+| clock pin slew at TT | 60 ps | same | partition 24.2 ps; top 36.3 ps | partition 24.3 ps; top 36.3 ps |
+| south pin order | committed order | same | 255 pins, 0 out of place | 255 pins, 0 out of place |
+| scan | chains at most 600 flops, within 10% | same | partition 8 chains of 428 to 429; spine 6 chains of 304 to 305; all 38 chains of the block shifted clean | partition 8 chains of 428 to 430 (three flags); spine 6 chains of 304 to 306 (`MORE`); all 38 chains of the block shifted clean |
+| mutants, coverage | sign-off bars; 90% lines and branches | same | top 28 of 30 and 20 of 20 control, partition 29 of 30 and 20 of 20; 99.8% lines, 99.0% branches (top) | top 28 of 30 and 20 of 20 control, partition 29 of 30 and 20 of 20; 99.8% lines, 99.0% branches (top) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | all four names PASS, release | all four change names PASS, record (release run M7 not made) |
+| layout repeat | the same build on any host | same | every stage digest of M6 equals P31 and top-18 | not run for the change (M7) |
 
 Figures through the register files rest on their typical-only view with a
 10% derate on arcs and checks and are estimates. Power for the block on the
