@@ -845,9 +845,10 @@ maximum margin is ``u_part_nw/reg_ack``, the smallest input minimum margin
 ``u_part_se/upd1_data[26]`` and the smallest output minimum margin
 ``u_part_sw/cmt_ready``, both at FF. In ``shift`` the scan pins keep over
 1.8 ns of their 4.0 ns, and the smallest minimum margin is +28.0 ps
-(``u_part_sw/scan_in[5]`` at FF). In run E4 ``scan_en`` arrives with over 1.3 ns of
+(``u_part_sw/scan_in[5]`` at FF). ``scan_en`` arrives with over 1.3 ns of
 its 4.0 ns to spare and at least +172 ps over its minimum
-(``u_part_ne/scan_en`` at FF). Release 1.1 had +7.5 ps at an output
+(``u_part_ne/scan_en`` at FF), on the rebuilt base (run E4) and on the
+release 1.2.1 change (run E5) alike. Release 1.1 had +7.5 ps at an output
 minimum and +0.7 ps at a scan input, before the budgets became hold
 targets of the top's flow (see "ECO readiness").
 
