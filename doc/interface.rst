@@ -463,7 +463,8 @@ have no effect:
 - a counter write (command 2) while any of the three is not loaded
 
 A counter access sequence split by a core reset therefore fails at its
-next access instead of acting on, or returning, what the reset left. An AXI
+first access that needs a register that the reset cleared, instead of
+acting on, or returning, what the reset left. An AXI
 reset alone leaves the three registers and their loaded state as they are,
 but a write cut by it may or may not have loaded its register, so software
 starts a counter access sequence again from its first write after an AXI

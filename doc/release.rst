@@ -308,10 +308,10 @@ Known weaknesses
   runs on, and nothing tells software. A counter command after the reset
   answers OKAY and acts on counter 0 of bucket 0 (a counter write writes
   0 there), and a counter read split by the reset returns a high half of 0
-  with OKAY. Release 1.2.1 carries the mend. On release 1.2, software
-  must write ``CNT_INDEX`` and both data registers again after a core reset
-  before a command, and cannot tell a counter read split by a core reset
-  from a whole one.
+  with OKAY. Release 1.2.1 carries the mend. On release 1.2 no order of
+  accesses avoids the fault, because a core reset can fall between any two
+  accesses of the sequence and nothing shows it afterwards. Writing the
+  registers just before each command only narrows it.
 - The partition keeps the least hold margin, +13.0 ps at FF between two
   registers of the forwarding window on two leaves of one gated tree. A
   change there has 3 ps over the 10 ps that the plan sets aside.
