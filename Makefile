@@ -60,11 +60,15 @@ floorplan-check: partition-check top-check floorplan-check-cases
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the partition first, with its
-# views rewritten from the routed database for the top. The partition's
-# sign-off run and the top's layout then go side by side, and the top's run
-# follows both. The project's own checks, flat timing, the port budgets,
-# the top's views, the stage digests and the hand-off set come last. Each step runs even where
-# an earlier one failed, and the target then fails at the end.
+# views rewritten from the routed database for the top. The steps after it
+# run four at a time as their inputs become ready, so that the release
+# 1.2.1 change is routed on the partition's final database while the base's
+# top is built and signed off, and each level's two grades are signed off
+# side by side. The project's own checks, flat timing, the port budgets,
+# the top's views, the stage digests and the hand-off sets follow the runs
+# that they read. Each step writes a log of its own under build/signoff_steps
+# and runs even where a step that it follows failed, and the target then
+# fails at the end.
 # RELEASE=1 runs sign-off with the release bars, so that nothing may be
 # open. A release run compares its figures with runs/signoff.csv, and any
 # other run writes them there. Each level is signed off at both grades,
@@ -78,21 +82,84 @@ RUN_NAME ?= local
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 SIGNOFF_FLAGS_900 = $(if $(GRADE_900_OPEN),,$(SIGNOFF_FLAGS))
 HANDOFF_RUN = $(RUN_NAME)
+SIGNOFF_STEPS = $(CURDIR)/build/signoff_steps
 
-# The release 1.2.1 change is built on the base's final databases while
-# the top's sign-off runs, and signed off while the base's own checks run.
 signoff:
+	rm -rf $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
 	$(MAKE) --no-print-directory partition-views
-	status=0; \
-	$(MAKE) --no-print-directory -k -j2 partition-signoff-run top-final || status=1; \
-	$(MAKE) --no-print-directory -k -j2 top-signoff-run eco-layouts || status=1; \
-	$(MAKE) --no-print-directory -k -j2 base-checks eco-signoff-runs || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-flat eco-slack eco-views-compare eco-cases eco-handoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -j4 signoff-steps
+	@failed=$$(cd $(SIGNOFF_STEPS) && ls | sed -n 's/\.failed$$//p'); \
+	if [ -n "$$failed" ]; then echo "make signoff failed in:" $$failed; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 base-checks:
 	$(MAKE) --no-print-directory -k checks flat-timing flat-cases check-port-budgets top-views check-views handoff-cases \
 	  stage-digests handoff
+
+# step name, command. A step's sub-make runs its targets one at a time.
+define signoff_step
+	@echo "step $(1) started $$(date -u +%T)"
+	@if $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then echo "step $(1) passed $$(date -u +%T)"; \
+	else touch $(SIGNOFF_STEPS)/$(1).failed; echo "step $(1) FAILED $$(date -u +%T), log $(SIGNOFF_STEPS)/$(1).log"; fi
+endef
+
+signoff_command = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) $(2) --out build/signoff/$(1)
+step_make = $(MAKE) -j1 -k --no-print-directory
+
+.PHONY: signoff-steps step-top-final step-partition-850 step-partition-900 step-top-850 step-top-900 \
+  step-base-checks step-eco-partition step-eco-top step-eco-partition-850 step-eco-partition-900 \
+  step-eco-top-850 step-eco-top-900 step-eco-timing step-eco-checks step-eco-end
+
+signoff-steps: step-eco-end
+
+# The change's partition route is the longest step, so it starts first.
+step-eco-partition:
+	$(call signoff_step,eco-partition,$(step_make) eco-partition)
+
+step-top-final:
+	$(call signoff_step,top-final,$(step_make) top-final)
+
+# The partition's sign-off waits for the top's layout, so that no more than
+# two flows share the cores while the change is routed.
+step-partition-850: step-top-final
+	$(call signoff_step,partition-850,$(call signoff_command,dcs_partition,$(SIGNOFF_FLAGS)))
+
+step-partition-900: step-top-final
+	$(call signoff_step,partition-900,$(call signoff_command,dcs_partition_900,$(SIGNOFF_FLAGS_900)))
+
+step-top-850: step-partition-850
+	$(call signoff_step,top-850,$(call signoff_command,havelock_dcs,$(SIGNOFF_FLAGS)))
+
+step-top-900: step-partition-900
+	$(call signoff_step,top-900,$(call signoff_command,havelock_dcs_900,$(SIGNOFF_FLAGS_900)))
+
+step-base-checks: step-top-850 step-top-900
+	$(call signoff_step,base-checks,$(step_make) base-checks)
+
+step-eco-top: step-eco-partition step-top-final
+	$(call signoff_step,eco-top,$(step_make) eco-top)
+
+step-eco-partition-850: step-eco-partition
+	$(call signoff_step,eco-partition-850,$(call signoff_command,dcs_partition_eco1,$(SIGNOFF_FLAGS)))
+
+step-eco-partition-900: step-eco-partition
+	$(call signoff_step,eco-partition-900,$(call signoff_command,dcs_partition_eco1_900,$(SIGNOFF_FLAGS_900)))
+
+step-eco-top-850: step-eco-top step-eco-partition-850
+	$(call signoff_step,eco-top-850,$(call signoff_command,havelock_dcs_eco1,$(SIGNOFF_FLAGS)))
+
+step-eco-top-900: step-eco-top step-eco-partition-900
+	$(call signoff_step,eco-top-900,$(call signoff_command,havelock_dcs_eco1_900,$(SIGNOFF_FLAGS_900)))
+
+step-eco-timing: step-eco-top step-base-checks
+	$(call signoff_step,eco-timing,$(step_make) eco-flat eco-slack)
+
+step-eco-checks: step-eco-top-850 step-eco-top-900 step-base-checks
+	$(call signoff_step,eco-checks,$(step_make) eco-checks eco-views-compare)
+
+step-eco-end: step-eco-timing step-eco-checks
+	$(call signoff_step,eco-end,$(step_make) eco-cases eco-handoff)
 
 partition-views: partition-final
 	$(MAKE) --no-print-directory partition-abstract PARTITION_VIEW_SOURCE=6_final

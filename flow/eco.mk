@@ -96,7 +96,7 @@ define eco_logic
 	  RUN_LOG_NAME_STEM=6_eco1_logic
 endef
 
-# The partition's change came clean after five check rounds, so ten leave
+# The partition's change came clean after seven check rounds, so ten leave
 # room for a router that takes another path.
 define eco_route
 	$(1) run ECO_ROUTE_IN=$(2)/results/6_eco1_patched.odb ECO_ROUTE_NETS=$(2)/results/eco_nets.txt \
