@@ -163,13 +163,14 @@ root in the same edge, and reads after the scan shift returned zeros.
 Results
 -------
 
-``make signoff RELEASE=1`` (run M6 at commit 914d1b7, one uninterrupted run
-from a clean clone) ran ``make -k checks`` on its own outputs: the routed
-databases and final netlists of both levels, whose stage digests equal
-those of partition run P31 and top run top-18, and its own sign-off reports
-under all four names.
+``make signoff RELEASE=1`` (run M7 at commit 58e08cb, one uninterrupted
+run from a clean clone) ran ``make -k checks`` on its own outputs for
+release 1.2's layouts: the routed databases and final netlists of both
+levels, whose stage digests equal those of the base rebuilt in run E4 (the
+top's final DEF has the digest of release run M6), and its own sign-off
+reports under the four base names. Every line equals M6's.
 
-.. list-table:: Results of run M6
+.. list-table:: Results of run M7 on release 1.2's layouts
    :header-rows: 1
    :widths: 26 50 24
 
@@ -202,7 +203,7 @@ under all four names.
      - 255 pins on the routed top, 0 positions differ
      - pass
    * - read latency
-     - 8 cycles (the bench of M6)
+     - 8 cycles (the bench of M7)
      - pass
    * - IR drop sum, 850 MHz
      - VDD 0.420% + 1.247% = 1.667%, VSS 0.413% + 1.853% = 2.266%
@@ -395,7 +396,7 @@ layouts of run S11 (P28 and top-16), where the partition passed with every
 kind within 16.4 um and the top failed on one clock trunk buffer, 20.0 to
 21.8 um from the spares where a grid row had been dropped, and on P30 on
 its own (every kind within 17.0 um). The top now keeps every grid point,
-and both levels passed in S14 and M6 (results above). Before any clock
+and both levels passed in S14, M6 and M7 (results above). Before any clock
 tree it was run on both levels placed with their spares:
 
 .. list-table:: Worst reach on the placed levels (um)
@@ -582,10 +583,10 @@ spare flop was stitched between ``u_regs/lane_drops[59]`` and
 
 Every bad input above failed as expected on the same copies.
 
-On the changed layouts of run E5 (``make eco-checks``), with each level's
+On the changed layouts of run M7 (``make eco-checks``), with each level's
 list of used spares:
 
-.. list-table:: The change's checks in run E5
+.. list-table:: The change's checks in run M7
    :header-rows: 1
    :widths: 30 52 18
 

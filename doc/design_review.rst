@@ -371,9 +371,9 @@ the patched RTL over every input, with no difference.
        out the flags' spares.
      - medium
      - The status, release note and spare tables say what the runs that
-       build the mend (E4, E5) have reached, and the spare tables come
-       from E5's logic steps.
-     - runs E4 and E5
+       build the mend (E4, E5, M7) have reached, and the spare tables come
+       from E5's logic steps, which M7 repeats.
+     - runs E4, E5 and M7
    * - C7
      - The software note of the integration notes left out the refusal, so
        a release 1.2 driver that reads ``CNT_*`` back after a core reset
@@ -398,8 +398,8 @@ the patched RTL over every input, with no difference.
      - The plan, the stitch script and the run record state it the right
        way round. Each new flop's scan input keeps its two buffers, and
        sign-off holds every scan hop to 10 ps of hold.
-     - sign-off of the change's names and the slack comparison in run E5
-       (worst new scan hop +13.7 ps of hold in the partition, +16.2 ps at
+     - sign-off of the change's names and the slack comparison in runs E5
+       and M7 (worst new scan hop +13.7 ps of hold in the partition, +16.2 ps at
        the top)
    * - C10
      - The third flag's flop sits in bucket 0's statistics cluster, but its

@@ -18,10 +18,12 @@ Views
 -----
 
 ``make signoff`` rebuilds both levels from the checkout, runs sign-off and
-the project's checks, and ends with ``make handoff``, which gathers the set
-below under ``build/handoff`` with a manifest (``MANIFEST.tsv``) that names
-each file, its level, the run and the commit that made it, and its SHA-256.
-The target fails when a file is missing or a port budget is not met.
+the project's checks, and gathers the set below under ``build/handoff``
+(``make handoff``, release 1.2's layouts) and under ``build/handoff_eco1``
+(``make eco-handoff``, release 1.2.1's), each with a manifest
+(``MANIFEST.tsv``) that names each file, its level, the run and the commit
+that made it, and its SHA-256. The target fails when a file is missing or
+a port budget is not met.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -327,15 +329,15 @@ at the position of its copy's placement and orientation. A new register
 word of a partition is a change at both levels, since the spine's decode
 must accept it too.
 
-Release 1.2.1 (not declared)
-----------------------------
+Release 1.2.1
+-------------
 
 Release 1.2.1 changes ``ERROR_INFO``, ``RING_HWM`` and counter access in
-metal only, at both levels, from the spares of release 1.2. It is not
-declared yet. The views below are those of run E5, which holds all three
-changes. Cells, places, outlines, pins,
-the south pin order and the read latency stay those of release 1.2, and so
-do M5 and every layer above it.
+metal only, at both levels, from the spares of release 1.2. Its views are
+those of run M7 at commit 58e08cb, which ``make eco-handoff`` gathers
+under ``build/handoff_eco1`` with a manifest like release 1.2's. Cells,
+places, outlines, pins, the south pin order and the read latency stay
+those of release 1.2, and so do M5 and every layer above it.
 
 .. list-table:: Views of release 1.2.1
    :header-rows: 1

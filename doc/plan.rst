@@ -848,7 +848,7 @@ maximum margin is ``u_part_nw/reg_ack``, the smallest input minimum margin
 (``u_part_sw/scan_in[5]`` at FF). ``scan_en`` arrives with over 1.3 ns of
 its 4.0 ns to spare and at least +172 ps over its minimum
 (``u_part_ne/scan_en`` at FF), on the rebuilt base (run E4) and on the
-release 1.2.1 change (run E5) alike. Release 1.1 had +7.5 ps at an output
+release 1.2.1 change (runs E5 and M7) alike. Release 1.1 had +7.5 ps at an output
 minimum and +0.7 ps at a scan input, before the budgets became hold
 targets of the top's flow (see "ECO readiness").
 
@@ -1133,7 +1133,7 @@ three flops in all.
 Spares used
 ~~~~~~~~~~~
 
-.. list-table:: Spares used by the change (logic steps of run E5)
+.. list-table:: Spares used by the change (logic steps of runs E5 and M7)
    :header-rows: 1
 
    * - level

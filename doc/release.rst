@@ -1,20 +1,20 @@
 Havelock-DCS releases
 =====================
 
-Release 1.2.1 (not declared)
-----------------------------
+Release 1.2.1
+-------------
 
 Release 1.2.1 of ``havelock_dcs`` is release 1.2 with three register
 fixes made in metal only, from the spares of release 1.2, at both levels.
-In run E5, the change's steps on the base rebuilt from the committed files
-(whose top equals M6's bit for bit), it gives SIGNOFF PASS under the four
-change names (``dcs_partition_eco1``, ``dcs_partition_eco1_900``,
-``havelock_dcs_eco1``, ``havelock_dcs_eco1_900``) with ``frozen``,
-``equiv`` and ``rtl`` among the checks, and the project's own checks, flat
-timing, the port budgets and the slack comparison with the base pass on
-the changed layouts at both grades. It is not declared: the release run
-M7, one uninterrupted ``make signoff RELEASE=1`` from a clean clone, which
-builds release 1.2 and then the change, has not been made.
+It is the design at commit 58e08cb as built and signed off by run M7, one
+uninterrupted ``make signoff RELEASE=1`` from a clean clone, which builds
+release 1.2 and then the change, and CI passed on the same commit. Under
+the release bars the four change names (``dcs_partition_eco1``,
+``dcs_partition_eco1_900``, ``havelock_dcs_eco1``,
+``havelock_dcs_eco1_900``) give SIGNOFF PASS with ``frozen``, ``equiv``
+and ``rtl`` among the checks, as do release 1.2's four names on the base.
+The project's own checks, flat timing, the port budgets and the slack
+comparison with the base pass on the changed layouts at both grades.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -79,12 +79,12 @@ are as the other level uses them.
 Margins
 ~~~~~~~
 
-.. list-table:: Margins of release 1.2.1 (run E5, ps)
+.. list-table:: Margins of release 1.2.1 (run M7, ps)
    :header-rows: 1
 
    * - figure
      - release 1.2 (M6)
-     - release 1.2.1 (E5)
+     - release 1.2.1 (M7)
    * - partition setup, 850 / 900 MHz; hold
      - +65.3 / +23.9, +13.0
      - +65.4 / +24.0, +13.0
@@ -122,8 +122,8 @@ Known weaknesses of the change
   end-of-line rules) by checking the spliced design with every net regular
   and routing again around each marker, and from the fourth round it also
   routes again the held nets that a marker names. The partition took eight
-  check rounds, about two hours at 8 threads, and 19 held nets were routed
-  again, two of them clock leaf nets (run E5).
+  check rounds, 86 minutes at 8 threads, and 19 held nets were routed
+  again, two of them clock leaf nets (run M7).
 - ``MORE`` and the three counter access flags are on the ungated clock,
   so they draw clock power in every cycle.
 - A refused read returns 0 because core reset clears each counter access
@@ -139,6 +139,20 @@ Known weaknesses of the change
 - The partition's ``scan_out[4]`` lost 81 ps of setup at SS (347 to 266
   ps), because one address tap is a hold buffer on the chain that ends
   there.
+
+Hand-off set of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-handoff`` gathers the set under ``build/handoff_eco1`` with a
+manifest that names each file, its level, run M7 and commit 58e08cb. It
+holds the files of release 1.2's set, taken from the changed databases,
+flat timing and budgets, and each level's used spares in a list of their
+own beside the free ones. Two files of release 1.2's set are not in it:
+the stage digests, which cover release 1.2's layouts only, and the record
+of ``make check-views``, which reads release 1.2's views around one
+instance and was not run on the change's. The change's LEFs are checked
+byte-equal to release 1.2's instead. The integration notes say which
+views a chip built with release 1.2 takes again.
 
 Release 1.2
 -----------

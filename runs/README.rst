@@ -4,9 +4,10 @@ Havelock-DCS runs
 One row for each run that decided something, failed ones included. Runs P01
 to P23 and S1 to S9 are the partition's (records in ``dcs_partition.rst``),
 top-1 to top-12 the top's (``havelock_dcs.rst``), F1 to F5 the flat timing
-across both levels (``flat_timing.rst``). M1 to M6 are ``make signoff``
+across both levels (``flat_timing.rst``). M1 to M7 are ``make signoff``
 runs, described below; M2 closed sign-off in one run, M3 is the release
-run of 1.0, M4 that of 1.0.1, M5 that of 1.1 and M6 that of 1.2. R1 rebuilt release 1.0 on another machine,
+run of 1.0, M4 that of 1.0.1, M5 that of 1.1, M6 that of 1.2 and M7 that
+of 1.2.1. R1 rebuilt release 1.0 on another machine,
 and R2 rebuilt release 1.0.1 in a later session,
 and H1a to Z5 are builds of the top under changed host conditions, recorded
 under top-12 in ``havelock_dcs.rst``. B1, P24, top-13 and S10 are the
@@ -550,6 +551,14 @@ figures extracted parasitics.
      - 0
      - 0
      - 50 and 18 spares, no cell added
+   * - M7
+     - ``make signoff RELEASE=1`` at 58e08cb, the release run of 1.2.1, uninterrupted from a clean clone: release 1.2 rebuilt (stage digests equal E4's base) and the change on it (every check round and hand-off file as in E5); all eight names SIGNOFF PASS under the release bars, every own check passes
+     - +65.3 / +23.9 (base partition), +163.2 / +132.0 (base top); change +65.4 / +24.0 (partition), +157.4 / +124.0 (top), +95.1 / +29.7 (flat, 850 / 900 MHz)
+     - 0
+     - +13.0 (partition, flat), +14.4 (top)
+     - 0
+     - 0
+     - 50 and 18 spares, no cell added
 
 
 M1: make signoff
@@ -906,3 +915,71 @@ Sign-off's ``lock`` check is not applicable in a clone outside the project
 folder; ``signoff lock`` in the working checkout gives LOCK PASS on the
 limits and the bench that M6 used.
 
+M7: the release run of 1.2.1
+----------------------------
+
+``make signoff`` was first made to run its steps as their inputs become
+ready, four at a time (commit 58e08cb): the change's partition route, the
+longest step, now starts beside the base's top layout instead of after
+the base's top sign-off, and each level's two grades are signed off side
+by side. Each step logs to ``build/signoff_steps``. At commit 58e08cb,
+``make signoff JOBS=8 NUM_CORES=8 ECO_ROUTE_THREADS=8 RELEASE=1
+RUN_NAME=M7`` ran once, without a stop, in a clean clone of 58e08cb beside
+the project folder with an empty build folder, from 15:18:26 to 18:06:18
+UTC (2 h 48 min, with CI beside it for the first 18 min). It exited with
+status 0::
+
+    step top-final passed 16:31:00
+    step partition-850 passed 16:41:22
+    step top-850 passed 16:58:05
+    step base-checks passed 17:23:59
+    step eco-partition passed 17:34:00
+    step eco-top passed 17:42:11
+    step eco-partition-850 passed 17:45:21
+    step eco-top-900 passed 18:00:23
+    step eco-checks passed 18:06:17
+    step eco-end passed 18:06:18
+    make signoff: every step passed
+
+All eight names give SIGNOFF PASS under the release bars, each record
+compared and passed. Because the clone lies beside the project folder,
+``lock`` was applicable and passed in every run, and ``frozen`` in the
+four change names::
+
+    SIGNOFF PASS dcs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcs_partition_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS havelock_dcs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS havelock_dcs_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dcs_partition_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcs_partition_eco1_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS havelock_dcs_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS havelock_dcs_eco1_900: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every stage digest of release 1.2's layouts equals that of the base
+rebuilt in E4, whose top's final DEF has M6's digest (``279cf123...``),
+and the four base names give M6's figures. The change's partition route
+repeated E5's check rounds exactly (57, 34, 10, 7, 9, 2, 1 and 0 markers
+on changed nets, 30,470 held nets compared and none differing at the
+end), in 5,185 s at 8 threads, against about 2 h 8 min in E5, which was
+stopped and resumed twice. The top's route came clean in two rounds as
+before. Every figure of the four change names equals E5's, apart from the
+bench's run time, and so do the slack comparison's summary and the flat
+timing and budget reports. Of the 42 files of the change's hand-off set,
+36 have E5's SHA-256; the GDS and SPEF of both levels differ only in the
+dates of their headers, and the flat timing summary and budget table only
+in the run and commit of their first line::
+
+    flat func SS setup WNS 95.1 TNS 0.0 hold WNS 37.0 TNS 0.0 ps
+    flat func_900 SS setup WNS 29.7 TNS 0.0 hold WNS 37.0 TNS 0.0 ps
+    flat func FF setup WNS 313.6 TNS 0.0 hold WNS 13.0 TNS 0.0 ps
+    BUDGET PASS: shift FF, input -10 to 4000 ps, output 0 to 4000 ps, 10 ps over each
+    slack move havelock_dcs_eco1_850_slow setup 4543 -12.0 u_regs/core_resp[1]$_DFF_P_/D 428.7 416.7
+    spare cells pass: dcs_partition, 36 clusters (3 register), 495 cells, 57.78 um2, worst reach in um ... oai22 16.9 ...
+    handoff: 42 files under build/handoff_eco1, manifest build/handoff_eco1/MANIFEST.tsv, run M7, commit 58e08cb7e996c44caaf0b6d02cd8cc0a58f9dbb3
+    HANDOFF PASS
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on the same
+commit in 18 minutes.
+
+Not run in M7: stage digests of the change's layouts, which ``make
+stage-digests`` does not cover.

@@ -438,3 +438,15 @@ e5f02d4.
 Not run in E5: the change was not rebuilt from a clean clone in one
 uninterrupted run (that is M7), sign-off's ``lock`` check was not
 applicable in the clones, and no stage digest of the change was written.
+
+M7: the change in the release run
+---------------------------------
+
+The release run M7 (run table and record in ``README.rst``) built release
+1.2 again and made the change on it within one ``make signoff RELEASE=1``
+from a clean clone of commit 58e08cb. The partition's route went through
+E5's eight check rounds with the same marker counts, in 86 minutes without
+a stop, and the top's came clean in two rounds. Every figure of the four
+change names, the slack comparison and the flat timing and budget reports
+equal E5's, and the change's GDS and SPEF differ from E5's only in the
+dates of their headers.
