@@ -144,7 +144,9 @@ Hand-off set of release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-handoff`` gathers the set under ``build/handoff_eco1`` with a
-manifest that names each file, its level, run M7 and commit 58e08cb. It
+manifest that names each file, its level, run M7 and commit 58e08cb, and
+gives its size and SHA-256. M7's manifest is kept as
+``runs/handoff_eco1_M7.tsv``. It
 holds the files of release 1.2's set, taken from the changed databases,
 flat timing and budgets, and each level's used spares in a list of their
 own beside the free ones. Two files of release 1.2's set are not in it:

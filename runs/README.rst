@@ -978,8 +978,9 @@ in the run and commit of their first line::
     handoff: 42 files under build/handoff_eco1, manifest build/handoff_eco1/MANIFEST.tsv, run M7, commit 58e08cb7e996c44caaf0b6d02cd8cc0a58f9dbb3
     HANDOFF PASS
 
-CI (``.ci/run`` on a clean clone with an empty HOME) passed on the same
-commit in 18 minutes.
+The change's manifest, as ``make eco-handoff`` wrote it in M7, is kept
+in ``handoff_eco1_M7.tsv``. CI (``.ci/run`` on a clean clone with an empty
+HOME) passed on the same commit in 18 minutes.
 
 Not run in M7: stage digests of the change's layouts, which ``make
 stage-digests`` does not cover.
